@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan, and a second reading of the plan added four more cases (DR-14 to DR-17). Each row gives the failing case, its severity, the fix that the specification now carries, and the testbench run or flow run that covers it. Bench runs are named as ``signoff`` reports them (``test=NAME``). A run that is listed but still fails is in ``tb/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Armed after the exciter's TxID symbol has passed but before the demodulator returns it, the capture waits for the next frame while the received side opens a block one frame early. The FIFO overflows and later cells pair with the wrong reference. Frames with several preamble symbols open false blocks the same way, and ``x[k]`` could be read before it is written.
+     - serious
+     - The TxID symbol has its own frame-lane code. A received block opens only at the first TxID marker after the capture has taken its ``ref_first`` cell, other cells are discarded at full rate, ``x[k]`` is read only after the write count has passed ``k``, and overflow aborts the block.
+     - ``test=pairing`` (random arming phase, one to three preamble symbols per frame), ``test=abort``
+   * - DR-2
+     - After reset the code is loaded with nothing armed, but the code macros sit behind the closed datapath gate, so nothing is written and the loops never lock.
+     - serious
+     - The code memory has its own clock gate, opened by a code access or an armed measurement. A code access while armed returns ``apb_pslverr``.
+     - ``test=code_load``
+   * - DR-3
+     - ``fwd_rst_n`` pulses alone with the write pointer at 13 and the read pointer at 11, and the read side pops stale entries. ``core_rst_n`` alone replays consumed cells.
+     - serious
+     - Each FIFO side's reset is synchronized into the other domain. Either clears both pointers, neither side moves until both are released, and an open block is aborted.
+     - ``test=reset_fwd``, ``test=reset_core``, ``test=reset_min``
+   * - DR-4
+     - The host disarms in mid-block, or the demodulator stops ``fwd_clk``. The datapath gate never closes or the aligner freezes, and the next arm pairs a stale cell with the wrong reference.
+     - serious
+     - Disarm, or no popped cell for 192 ``core_clk`` cycles, aborts the block: the FIFO is flushed, the sums dropped, the loop update skipped and an error bit set. The ``fwd_clk`` gate follows "armed or block open".
+     - ``test=abort``, ``test=workload`` (idle window after disarm)
+   * - DR-5
+     - ``core_clk`` stops or ``core_rst_n`` is held during an APB access, so ``apb_pready`` never rises. A core reset between acknowledge and completion repeats an arm write.
+     - serious
+     - The bridge ends the access with ``apb_pslverr`` when the core is in reset or after 64 ``apb_clk`` cycles without acknowledge, and a request pending at a core reset is dropped.
+     - ``test=apb_errors``, ``test=reset_core``
+   * - DR-6
+     - In shift mode a falling-edge flop at a chain head captures a 20 ns input delay after a long route, at half the period.
+     - serious
+     - ``scan_in`` never meets a falling-edge flop first, and every rising-to-falling step in a chain has a ``sky130_fd_sc_hd__dlxtn`` lockup latch.
+     - Shift-mode timing and the scan shift simulation (not yet run, chains are stitched in the first full pass)
+   * - DR-7
+     - At 95 um spacing the reference row leaves the outer macros' side pins 1.3 um from the core edge, and the code row with its centre gap does not fit.
+     - serious
+     - Channels of at least 60 um at the row ends and between macros, the code row turned R180 and MX so port 0 faces inward, and the outline taken as the larger of 45% utilization and what the rows need.
+     - The floorplan check in CI and the placed utilization
+   * - DR-8
+     - Turned by 90 degrees, the group-table macros' met4 ring sides run parallel to the met5 straps and stay unconnected.
+     - serious
+     - No macro is turned by 90 degrees. The group-table pair is R0 over MX.
+     - The unconnected-supply check after the floorplan, and the IR-drop check
+   * - DR-9
+     - A ripple carry takes 0.69 to 0.81 ns a bit at ss, so a 16-bit subtract already misses the period and a 34-bit sum takes about 25 ns.
+     - serious
+     - Every add or subtract wider than 12 bits in one stage is a parallel-prefix adder in the RTL.
+     - Placed timing at ss with scan flops, clock gates, OCV and uncertainty
+   * - DR-10
+     - Capture flops allowed 0.3 ns from the mean clock arrival can differ by 0.6 ns between two lanes, beyond the 0.4 ns spread, and the window left out OCV.
+     - serious
+     - All 18 capture flops on one leaf clock net beside the pins, native falling-edge flops, capture clocks within 0.15 ns and data paths within 0.2 ns, and the window derived with OCV.
+     - The per-lane port report at ss and ff (first full pass)
+   * - DR-11
+     - The first block correlates at delay 0, and a true delay of 8 samples shrinks each sub-band sum to 0.64, so the first level estimate is up to 36% low and lock at the second block fails.
+     - moderate
+     - The delay is updated first, and the level is formed from sub-band sums derotated by the measured delay and divided by its in-band loss.
+     - ``test=lock_20``, ``test=lock_45``, and the model's lock check over the delay range
+   * - DR-12
+     - ``res_ready`` held low for more than one block period lets block n+2 overwrite the group-table half still being sent for block n.
+     - moderate
+     - That block is skipped and the overrun bit and flag are set, with the interrupt.
+     - ``test=backpressure``
+   * - DR-13
+     - A table of 64 groups for two blocks holds half a block each and overwrites the block being read.
+     - moderate
+     - The group table holds 128 groups, 64 for each of two blocks, error and reference sums in separate macros as low and high words.
+     - Every bench run that compares records with the model
+   * - DR-14
+     - Block n waits in half 0 while ``res_ready`` is low for over a frame. Block n+1 uses the free half 1 and restarts the block totals, which were kept once, in registers. Record n then carries block n+1's totals, with no error bit.
+     - serious
+     - Each group-table half has its own copy of the block totals, loop state, flags and sequence number, written at block end and released with the half.
+     - ``test=backpressure``
+   * - DR-15
+     - ``ref_ready`` sits behind the datapath gate, so it stays low after reset until arming, and the exciter queues old cells. The first ``ref_first`` accepted after arming belongs to an old frame, and the block compares different frames.
+     - moderate
+     - ``ref_ready`` is a register on the free-running branch, high whenever the core is out of reset, and cells that no block needs are discarded.
+     - ``test=workload``, ``test=reset_core``
+   * - DR-16
+     - An access times out with ``core_clk`` stopped, the host starts a read, and the clock resumes. The core executes the old write and its acknowledge answers the new read with wrong data, one acknowledge behind from then on.
+     - serious
+     - After a timeout every new access ends with ``apb_pslverr`` until the old handshake is idle. The timed-out access may still take effect, which the specification states.
+     - ``test=apb_errors``
+   * - DR-17
+     - With four sub-bands, a delay of 7.9 samples at -45 dB and noise at -40 dB wraps the delay estimate in about one first block in six. The regenerated code is then 16 samples off and the loops cannot recover.
+     - serious
+     - The guaranteed delay range has a noise margin (6 samples at four sub-bands), checked with noise at -45 dB, and a block whose sub-band sum is below a minimum level restarts acquisition.
+     - The model's lock check, ``test=lock_20``, ``test=lock_45``
