@@ -1,0 +1,274 @@
+// Cell port
+
+module cell_port (
+  input  logic        fwd_clk,
+  input  logic        fwd_rst_n,
+  input  logic [7:0]  cell_data,
+  input  logic        cell_frame,
+  input  logic        scan_en,
+  input  logic        scan_mode,
+  input  logic        core_clk,
+  input  logic        core_reset_n,
+  input  logic        capture_enable,
+  input  logic        pop,
+  input  logic        flush,
+  output logic        cell_valid,
+  output logic [33:0] cell_word,
+  output logic        overflow_event,
+  output logic        fwd_reset_event
+);
+
+  localparam int DEPTH = 16;
+
+  logic        fwd_reset_n;
+  logic        fwd_reset_core_n;
+  logic        read_reset_n;
+  logic        write_reset_n;
+  logic        capture_enable_fwd;
+  logic        capture_clk;
+  logic        capture_open;
+
+  logic [8:0]  rise_capture;
+  logic [8:0]  fall_capture;
+  logic        assembling;
+  logic        malformed;
+  logic [15:0] in_phase_word;
+  logic        cell_complete;
+  logic        full;
+  logic        push;
+  logic        overflow;
+  logic        overflow_toggle;
+
+  logic [3:0]  write_address;
+  logic [4:0]  write_count_next;
+  logic [4:0]  write_gray;
+  logic [4:0]  read_gray_fwd;
+  logic [33:0] fifo_entry [DEPTH];
+
+  logic [3:0]  read_address;
+  logic [4:0]  read_count_next;
+  logic [4:0]  read_gray;
+  logic [4:0]  write_gray_core;
+  logic [3:0]  write_address_core;
+  logic        overflow_toggle_core;
+  logic        overflow_toggle_seen;
+  logic        fwd_running;
+  logic        fwd_running_core;
+  logic        fwd_running_seen;
+
+  // Synchronize the fwd reset in its own domain
+  reset_sync u_fwd_reset_sync (
+    .clk       (fwd_clk),
+    .rst_in_n  (fwd_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (fwd_reset_n)
+  );
+
+  // Carry the fwd reset into the read side
+  reset_sync u_fwd_reset_core_sync (
+    .clk       (core_clk),
+    .rst_in_n  (fwd_reset_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (fwd_reset_core_n)
+  );
+
+  assign read_reset_n = core_reset_n & fwd_reset_core_n;
+
+  // The write side takes the combined read-side reset, so it is released
+  // last and no pointer moves before both sides are out of reset.
+  reset_sync u_read_reset_fwd_sync (
+    .clk       (fwd_clk),
+    .rst_in_n  (read_reset_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (write_reset_n)
+  );
+
+  // Gate the forwarded clock
+  sync_bits #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_enable_sync (
+    .clk   (fwd_clk),
+    .rst_n (fwd_reset_n),
+    .d     (capture_enable),
+    .q     (capture_enable_fwd)
+  );
+
+  clock_gate u_fwd_gate (
+    .clk         (fwd_clk),
+    .enable      (capture_enable_fwd),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  // The first gated edge after the gate opens still sees capture and
+  // assembly state from before it closed, so hold off assembly for that edge.
+  always_ff @(posedge fwd_clk or negedge fwd_reset_n) begin
+    if (!fwd_reset_n) begin
+      capture_open <= 1'b0;
+    end else begin
+      capture_open <= capture_enable_fwd;
+    end
+  end
+
+  // Capture the lanes straight from the pins
+  always_ff @(posedge capture_clk) begin
+    rise_capture <= {cell_frame, cell_data};
+  end
+
+  always_ff @(negedge capture_clk) begin
+    fall_capture <= {cell_frame, cell_data};
+  end
+
+  // Track the two beat pairs of a cell
+  always_ff @(posedge capture_clk or negedge write_reset_n) begin
+    if (!write_reset_n) begin
+      assembling <= 1'b0;
+    end else begin
+      assembling <= capture_open && !assembling && rise_capture[8];
+    end
+  end
+
+  // Hold the first pair
+  always_ff @(posedge capture_clk) begin
+    if (!assembling) begin
+      in_phase_word <= {rise_capture[7:0], fall_capture[7:0]};
+      malformed <= fall_capture[8];
+    end
+  end
+
+  // Push or drop the finished cell
+  assign cell_complete = capture_open && assembling && !malformed;
+  assign full = write_gray == {~read_gray_fwd[4:3], read_gray_fwd[2:0]};
+  assign push = cell_complete && !full;
+  assign overflow = cell_complete && full;
+
+  // Advance the write pointer, whose binary and Gray top bits agree
+  assign write_count_next = {write_gray[4], write_address} + 5'd1;
+
+  always_ff @(posedge capture_clk or negedge write_reset_n) begin
+    if (!write_reset_n) begin
+      write_address <= '0;
+      write_gray <= '0;
+    end else if (push) begin
+      write_address <= write_count_next[3:0];
+      write_gray <= write_count_next ^ (write_count_next >> 1);
+    end
+  end
+
+  // Store the entry
+  always_ff @(posedge capture_clk) begin
+    if (push) begin
+      fifo_entry[write_address] <= {fall_capture[8], rise_capture[8], in_phase_word,
+                                        rise_capture[7:0], fall_capture[7:0]};
+    end
+  end
+
+  // Toggle on every dropped cell
+  always_ff @(posedge capture_clk or negedge write_reset_n) begin
+    if (!write_reset_n) begin
+      overflow_toggle <= 1'b0;
+    end else if (overflow) begin
+      overflow_toggle <= !overflow_toggle;
+    end
+  end
+
+  // Bring the read pointer to the write side
+  sync_bits #(
+    .WIDTH  (5),
+    .STAGES (2)
+  ) u_read_pointer_sync (
+    .clk   (capture_clk),
+    .rst_n (write_reset_n),
+    .d     (read_gray),
+    .q     (read_gray_fwd)
+  );
+
+  // Bring the write pointer and overflow toggle to the read side
+  sync_bits #(
+    .WIDTH  (5),
+    .STAGES (2)
+  ) u_write_pointer_sync (
+    .clk   (core_clk),
+    .rst_n (read_reset_n),
+    .d     (write_gray),
+    .q     (write_gray_core)
+  );
+
+  sync_bits #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_overflow_sync (
+    .clk   (core_clk),
+    .rst_n (read_reset_n),
+    .d     (overflow_toggle),
+    .q     (overflow_toggle_core)
+  );
+
+  // Decode the synchronized write pointer for a flush
+  always_comb begin
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      write_address_core[bit_index] = ^(write_gray_core >> bit_index);
+    end
+  end
+
+  // Advance or flush the read pointer
+  assign cell_valid = read_gray != write_gray_core;
+  assign read_count_next = {read_gray[4], read_address} + 5'd1;
+
+  always_ff @(posedge core_clk or negedge read_reset_n) begin
+    if (!read_reset_n) begin
+      read_address <= '0;
+      read_gray <= '0;
+    end else if (flush) begin
+      read_address <= write_address_core;
+      read_gray <= write_gray_core;
+    end else if (pop && cell_valid) begin
+      read_address <= read_count_next[3:0];
+      read_gray <= read_count_next ^ (read_count_next >> 1);
+    end
+  end
+
+  assign cell_word = fifo_entry[read_address];
+
+  // Turn the overflow toggle into a pulse
+  always_ff @(posedge core_clk or negedge read_reset_n) begin
+    if (!read_reset_n) begin
+      overflow_toggle_seen <= 1'b0;
+    end else begin
+      overflow_toggle_seen <= overflow_toggle_core;
+    end
+  end
+
+  assign overflow_event = overflow_toggle_core != overflow_toggle_seen;
+
+  // Pulse once when the fwd reset asserts
+  always_ff @(posedge fwd_clk or negedge fwd_reset_n) begin
+    if (!fwd_reset_n) begin
+      fwd_running <= 1'b0;
+    end else begin
+      fwd_running <= 1'b1;
+    end
+  end
+
+  sync_bits #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_fwd_state_sync (
+    .clk   (core_clk),
+    .rst_n (core_reset_n),
+    .d     (fwd_running),
+    .q     (fwd_running_core)
+  );
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      fwd_running_seen <= 1'b0;
+    end else begin
+      fwd_running_seen <= fwd_running_core;
+    end
+  end
+
+  assign fwd_reset_event = fwd_running_seen && !fwd_running_core;
+
+endmodule
