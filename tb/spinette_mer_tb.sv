@@ -1,0 +1,2087 @@
+// Spinette-MER testbench
+`timescale 1ns/1ps
+
+module spinette_mer_tb;
+
+  // Register map
+  localparam logic [11:0] ADDR_ID           = 12'h000;
+  localparam logic [11:0] ADDR_CTRL         = 12'h004;
+  localparam logic [11:0] ADDR_STATUS       = 12'h008;
+  localparam logic [11:0] ADDR_ERROR        = 12'h00C;
+  localparam logic [11:0] ADDR_IRQ_ENABLE   = 12'h010;
+  localparam logic [11:0] ADDR_IRQ_STATUS   = 12'h014;
+  localparam logic [11:0] ADDR_BLOCK_OFFSET = 12'h018;
+  localparam logic [11:0] ADDR_RECORDS      = 12'h01C;
+  localparam logic [11:0] ADDR_DELAY        = 12'h020;
+  localparam logic [11:0] ADDR_LEVEL        = 12'h024;
+  localparam logic [11:0] ADDR_PHASE        = 12'h028;
+  localparam logic [11:0] ADDR_CODE_ADDR    = 12'h030;
+  localparam logic [11:0] ADDR_CODE_DATA    = 12'h034;
+  localparam logic [11:0] ADDR_ERR_LO       = 12'h040;
+  localparam logic [11:0] ADDR_ERR_HI       = 12'h044;
+  localparam logic [11:0] ADDR_REF_LO       = 12'h048;
+  localparam logic [11:0] ADDR_REF_HI       = 12'h04C;
+  localparam logic [31:0] ID_VALUE          = 32'h5350_4D01;
+
+  // Error and status bits
+  localparam logic [31:0] ERROR_DISARM   = 32'h01;
+  localparam logic [31:0] ERROR_TIMEOUT  = 32'h02;
+  localparam logic [31:0] ERROR_OVERFLOW = 32'h04;
+  localparam logic [31:0] ERROR_RESET    = 32'h08;
+  localparam logic [31:0] ERROR_OVERRUN  = 32'h10;
+  localparam logic [31:0] STATUS_ARMED   = 32'h01;
+  localparam logic [31:0] STATUS_OPEN    = 32'h02;
+  localparam logic [31:0] STATUS_PENDING = 32'h20;
+
+  // Sizes
+  localparam int  RECORD_WORDS = 264;
+  localparam int  BLOCK_CELLS = 2048;
+  localparam int  GROUPS = 64;
+  localparam int  MAX_FRAMES = 64;
+  localparam int  EXPECTED_DEPTH = 1 << 15;
+  localparam real FWD_PERIOD = 18.084;
+  localparam real APB_PERIOD = 40.0;
+  localparam real RESET_NS = 200.0;
+
+  // Clocks
+  real     core_period = 12.056;
+  real     core_phase = 0.0;
+  real     fwd_phase = 3.1;
+  real     apb_phase = 7.3;
+  bit      clocks_started = 0;
+  bit      core_run = 1;
+  bit      fwd_run = 1;
+  logic    core_clk = 1'b0;
+  logic    fwd_clk = 1'b0;
+  logic    apb_clk = 1'b0;
+
+  // Ports
+  logic        core_rst_n = 1'b1;
+  logic        fwd_rst_n = 1'b1;
+  logic        apb_rst_n = 1'b1;
+  logic [7:0]  cell_data;
+  logic        cell_frame;
+  logic        ref_valid;
+  logic        ref_ready;
+  logic        ref_first;
+  logic [31:0] ref_data;
+  logic        res_valid;
+  logic        res_ready;
+  logic        res_last;
+  logic [31:0] res_data;
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        irq;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [5:0]  scan_in = 6'd0;
+  logic [5:0]  scan_out;
+
+  // Run state
+  string   test_name = "workload";
+  int      errors = 0;
+  real     watchdog_ns = 2.0e6;
+  longint  core_cycles = 0;
+  int      stream_epoch = 0;
+
+  // Case data
+  string       case_name;
+  logic [31:0] params [16];
+  logic [31:0] code [2048];
+  logic [35:0] expected [EXPECTED_DEPTH];
+  logic [35:0] variant [EXPECTED_DEPTH];
+  int          expected_records = 0;
+  int          variant_records = 0;
+  int          block_offset = 0;
+
+  // Frames of the loaded streams
+  int          frames = 0;
+  int          marker_index [MAX_FRAMES];
+  int          first_index [MAX_FRAMES];
+  bit          frame_complete [MAX_FRAMES];
+  logic [47:0] frame_error [MAX_FRAMES][GROUPS];
+  logic [47:0] frame_reference [MAX_FRAMES][GROUPS];
+  logic [47:0] frame_error_total [MAX_FRAMES];
+  logic [47:0] frame_reference_total [MAX_FRAMES];
+
+  // Cells of a group; a variable so that the loop stays a loop in the build
+  int          group_cells = 32;
+
+  // Checked records
+  int          checked_records = 0;
+  int          lock_sequence = 0;
+  int          arm_record_base = 0;
+
+  spinette_mer dut (
+    .fwd_clk      (fwd_clk),
+    .fwd_rst_n    (fwd_rst_n),
+    .cell_data    (cell_data),
+    .cell_frame   (cell_frame),
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .ref_valid    (ref_valid),
+    .ref_ready    (ref_ready),
+    .ref_first    (ref_first),
+    .ref_data     (ref_data),
+    .res_valid    (res_valid),
+    .res_ready    (res_ready),
+    .res_last     (res_last),
+    .res_data     (res_data),
+    .apb_clk      (apb_clk),
+    .apb_rst_n    (apb_rst_n),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_paddr    (apb_paddr),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .irq          (irq),
+    .scan_en      (scan_en),
+    .scan_mode    (scan_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  apb_master u_apb (
+    .clk     (apb_clk),
+    .rst_n   (apb_rst_n),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  cell_driver u_cells (
+    .clk   (fwd_clk),
+    .data  (cell_data),
+    .frame (cell_frame)
+  );
+
+  ref_driver u_ref (
+    .clk   (core_clk),
+    .valid (ref_valid),
+    .ready (ref_ready),
+    .first (ref_first),
+    .data  (ref_data)
+  );
+
+  result_monitor u_res (
+    .clk   (core_clk),
+    .valid (res_valid),
+    .ready (res_ready),
+    .last  (res_last),
+    .data  (res_data)
+  );
+
+  // Generate the clocks; a stopped clock is parked low
+  initial begin
+    wait (clocks_started);
+    #(core_phase);
+    forever begin
+      #(core_period / 2.0);
+      if (core_run || core_clk)
+        core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    wait (clocks_started);
+    #(fwd_phase);
+    forever begin
+      #(FWD_PERIOD / 2.0);
+      if (fwd_run || fwd_clk)
+        fwd_clk = ~fwd_clk;
+    end
+  end
+
+  initial begin
+    wait (clocks_started);
+    #(apb_phase);
+    forever begin
+      #(APB_PERIOD / 2.0);
+      apb_clk = ~apb_clk;
+    end
+  end
+
+  always @(posedge core_clk)
+    core_cycles++;
+
+  // Stop a run that hangs
+  initial begin
+    wait (clocks_started);
+    forever begin
+      #(5000.0);
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog: run not finished after %0.0f ns", watchdog_ns));
+        $display("BENCH FAIL %s: watchdog", test_name);
+        $finish;
+      end
+    end
+  end
+
+  // Reporting
+  function automatic void fail(input string message);
+    errors++;
+    $display("BENCH FAIL %s at %0.1f ns: %s", test_name, $realtime, message);
+  endfunction
+
+  function automatic void note(input string message);
+    $display("[%9.3f us] %s", $realtime / 1000.0, message);
+  endfunction
+
+  task automatic finish_run();
+    if (u_res.framing_errors != 0)
+      fail($sformatf("%0d result words with res_last misplaced", u_res.framing_errors));
+    $display("FIGURE cycles %0d", core_cycles);
+    note($sformatf("%s done: %0d records checked, %0d errors", test_name, checked_records, errors));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  endtask
+
+  // APB access helpers
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] value);
+    u_apb.access(1'b1, address, value);
+    if (u_apb.last_hung)
+      fail($sformatf("write 0x%03h: apb_pready never rose", address));
+    else if (u_apb.last_error)
+      fail($sformatf("write 0x%03h = 0x%08h: unexpected apb_pslverr", address, value));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] value);
+    u_apb.access(1'b0, address, 32'h0);
+    value = u_apb.last_rdata;
+    if (u_apb.last_hung)
+      fail($sformatf("read 0x%03h: apb_pready never rose", address));
+    else if (u_apb.last_error)
+      fail($sformatf("read 0x%03h: unexpected apb_pslverr", address));
+  endtask
+
+  task automatic read_check(input logic [11:0] address, input logic [31:0] want, input string label);
+    logic [31:0] value;
+    apb_read(address, value);
+    if (!u_apb.last_error && !u_apb.last_hung && value !== want)
+      fail($sformatf("%s: read 0x%03h = 0x%08h, expected 0x%08h", label, address, value, want));
+  endtask
+
+  task automatic read_check_mask(input logic [11:0] address, input logic [31:0] want, input logic [31:0] mask,
+                                 input string label);
+    logic [31:0] value;
+    apb_read(address, value);
+    if (!u_apb.last_error && !u_apb.last_hung && (value & mask) !== (want & mask))
+      fail($sformatf("%s: read 0x%03h = 0x%08h, expected 0x%08h under mask 0x%08h",
+                     label, address, value, want, mask));
+  endtask
+
+  task automatic write_expect_error(input logic [11:0] address, input logic [31:0] value, input string label);
+    u_apb.access(1'b1, address, value);
+    if (u_apb.last_hung)
+      fail($sformatf("%s: write 0x%03h hung", label, address));
+    else if (!u_apb.last_error)
+      fail($sformatf("%s: write 0x%03h = 0x%08h returned no apb_pslverr", label, address, value));
+  endtask
+
+  task automatic read_expect_error(input logic [11:0] address, input string label);
+    u_apb.access(1'b0, address, 32'h0);
+    if (u_apb.last_hung)
+      fail($sformatf("%s: read 0x%03h hung", label, address));
+    else if (!u_apb.last_error)
+      fail($sformatf("%s: read 0x%03h returned no apb_pslverr (data 0x%08h)", label, address, u_apb.last_rdata));
+    else if (u_apb.last_rdata !== 32'h0)
+      fail($sformatf("%s: read 0x%03h with apb_pslverr returned 0x%08h, expected 0", label, address,
+                     u_apb.last_rdata));
+  endtask
+
+  // Read ID, retrying while the bridge still reports the core in reset
+  task automatic read_id_after_reset(input string label);
+    int tries;
+    tries = 0;
+    forever begin
+      u_apb.access(1'b0, ADDR_ID, 32'h0);
+      tries++;
+      if (u_apb.last_hung) begin
+        fail($sformatf("%s: ID read hung", label));
+        break;
+      end
+      if (!u_apb.last_error) begin
+        if (u_apb.last_rdata !== ID_VALUE)
+          fail($sformatf("%s: ID read 0x%08h", label, u_apb.last_rdata));
+        break;
+      end
+      if (u_apb.last_rdata !== 32'h0)
+        fail($sformatf("%s: ID read with apb_pslverr returned 0x%08h", label, u_apb.last_rdata));
+      if (tries > 8) begin
+        fail($sformatf("%s: ID read refused %0d times after reset", label, tries));
+        break;
+      end
+    end
+  endtask
+
+  task automatic apb_cycles(input int cycles);
+    repeat (cycles) @(posedge apb_clk);
+  endtask
+
+  task automatic core_wait(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // Wait for irq to reach a level within a number of apb_clk cycles
+  task automatic expect_irq(input logic level, input int cycles, input string label);
+    bit seen;
+    seen = 0;
+    for (int n = 0; n < cycles && !seen; n++) begin
+      @(negedge apb_clk);
+      seen = (irq === level);
+    end
+    if (!seen)
+      fail($sformatf("%s: irq not %0d within %0d apb_clk cycles", label, level, cycles));
+  endtask
+
+  // Start all clocks with every reset asserted, then release
+  task automatic power_on();
+    string value;
+    if ($value$plusargs("period_ns=%s", value))
+      core_period = value.atoreal();
+    note($sformatf("test %s, core_clk period %0.3f ns", test_name, core_period));
+
+    // Assert the resets with a falling edge, so that every asynchronous reset acts
+    #1;
+    core_rst_n = 1'b0;
+    fwd_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    clocks_started = 1;
+    #(RESET_NS + 100.0);
+    apb_rst_n = 1'b1;
+    fwd_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+
+    // Pulse again once the synchronizers have released, so that the internal resets fall too
+    #(4.0 * APB_PERIOD);
+    core_rst_n = 1'b0;
+    fwd_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    #(RESET_NS);
+    apb_rst_n = 1'b1;
+    fwd_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    apb_cycles(4);
+    u_res.active = 1;
+    read_id_after_reset("after power-on reset");
+  endtask
+
+  // Check the register file after a core reset
+  task automatic check_cleared(input string label);
+    read_check(ADDR_CTRL, 32'h0, {label, " CTRL"});
+    read_check(ADDR_STATUS, 32'h0, {label, " STATUS"});
+    read_check(ADDR_ERROR, 32'h0, {label, " ERROR"});
+    read_check(ADDR_IRQ_ENABLE, 32'h0, {label, " IRQ_ENABLE"});
+    read_check(ADDR_IRQ_STATUS, 32'h0, {label, " IRQ_STATUS"});
+    read_check(ADDR_BLOCK_OFFSET, 32'h0, {label, " BLOCK_OFFSET"});
+    read_check(ADDR_RECORDS, 32'h0, {label, " RECORDS"});
+    read_check(ADDR_DELAY, 32'h0, {label, " DELAY"});
+    read_check(ADDR_LEVEL, 32'h0, {label, " LEVEL"});
+    read_check(ADDR_PHASE, 32'h0, {label, " PHASE"});
+    read_check(ADDR_CODE_ADDR, 32'h0, {label, " CODE_ADDR"});
+    read_check(ADDR_ERR_LO, 32'h0, {label, " ERR_LO"});
+    read_check(ADDR_REF_HI, 32'h0, {label, " REF_HI"});
+    if (irq !== 1'b0)
+      fail({label, ": irq high with IRQ_STATUS clear"});
+  endtask
+
+  // Case files
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle != 0)
+      $fclose(handle);
+    return handle != 0;
+  endfunction
+
+  task automatic load_case(input string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    case_name = name;
+    foreach (params[n])
+      params[n] = 32'hFFFF_FFFF;
+    if (!file_exists({folder, "params.hex"}) || !file_exists({folder, "code.hex"})
+        || !file_exists({folder, "cells.hex"}) || !file_exists({folder, "ref.hex"})
+        || !file_exists({folder, "records.hex"})) begin
+      fail({"case files missing in ", folder});
+      finish_run();
+    end
+    $readmemh({folder, "params.hex"}, params, 0, 10);
+    $readmemh({folder, "code.hex"}, code);
+    block_offset = int'(params[0]);
+    if (params[1] > (1 << 19) || params[2] > (1 << 19) || params[3] > EXPECTED_DEPTH
+        || params[3] % RECORD_WORDS != 0) begin
+      fail($sformatf("case %s: sizes out of range (%0d cells, %0d exciter cells, %0d record words)",
+                     name, params[1], params[2], params[3]));
+      finish_run();
+    end
+    u_cells.load({folder, "cells.hex"}, int'(params[1]));
+    u_ref.load({folder, "ref.hex"}, int'(params[2]));
+    for (int n = 0; n < EXPECTED_DEPTH; n++)
+      expected[n] = '1;
+    if (params[3] != 0)
+      $readmemh({folder, "records.hex"}, expected, 0, int'(params[3]) - 1);
+    expected_records = int'(params[3]) / RECORD_WORDS;
+    if (u_cells.cells[params[1] - 1][39:34] != 0 || u_ref.cells[params[2] - 1][35:33] != 0
+        || (expected_records != 0 && expected[params[3] - 1][35:33] != 0))
+      fail($sformatf("case %s: a file is shorter than params.hex says", name));
+    index_frames();
+    compute_frames(block_offset);
+    note($sformatf("case %s: offset %0d, %0d cells, %0d exciter cells, %0d frames, %0d records, lock frame %0d",
+                   name, block_offset, params[1], params[2], frames, expected_records, params[4]));
+    if (frames != int'(params[7]))
+      note($sformatf("case %s: %0d frames found in the streams, params.hex says %0d", name, frames, params[7]));
+  endtask
+
+  // Load another expected record file of the case, if the model wrote it
+  task automatic load_variant(input string file, output bit found);
+    string path;
+    int    words;
+    path = {"tests/cases/", case_name, "/", file};
+    found = file_exists(path);
+    variant_records = 0;
+    if (!found)
+      return;
+    for (int n = 0; n < EXPECTED_DEPTH; n++)
+      variant[n] = '1;
+    $readmemh(path, variant);
+    words = 0;
+    while (words < EXPECTED_DEPTH && variant[words][35:33] == 0)
+      words++;
+    variant_records = words / RECORD_WORDS;
+    note($sformatf("expected records for this run from %s: %0d records", file, variant_records));
+  endtask
+
+  // Find each frame's TxID marker cell and ref_first cell
+  function automatic void index_frames();
+    int markers;
+    int firsts;
+    markers = 0;
+    firsts = 0;
+    for (int n = 0; n < u_cells.count && markers < MAX_FRAMES; n++)
+      if (u_cells.cells[n][33]) begin
+        marker_index[markers] = n;
+        markers++;
+      end
+    for (int n = 0; n < u_ref.count && firsts < MAX_FRAMES; n++)
+      if (u_ref.cells[n][32]) begin
+        first_index[firsts] = n;
+        firsts++;
+      end
+    frames = markers < firsts ? markers : firsts;
+  endfunction
+
+  // Error and reference sums of each frame with subtraction off
+  function automatic void compute_frames_body(input int offset);
+    for (int f = 0; f < frames; f++) begin
+      frame_complete[f] = (marker_index[f] + offset + BLOCK_CELLS <= u_cells.count)
+                          && (first_index[f] + offset + BLOCK_CELLS <= u_ref.count);
+      frame_error_total[f] = 0;
+      frame_reference_total[f] = 0;
+      if (frame_complete[f])
+        for (int g = 0; g < GROUPS; g++) begin
+          longint error_sum;
+          longint reference_sum;
+          error_sum = 0;
+          reference_sum = 0;
+          for (int c = 0; c < group_cells; c++) begin
+            logic [55:0] y;
+            logic [51:0] x;
+            longint      ri;
+            longint      rq;
+            longint      xi;
+            longint      xq;
+            y = u_cells.cells[marker_index[f] + offset + 32 * g + c];
+            x = u_ref.cells[first_index[f] + offset + 32 * g + c];
+            xi = longint'($signed(x[31:16]));
+            xq = longint'($signed(x[15:0]));
+            ri = longint'($signed(y[31:16])) - xi;
+            rq = longint'($signed(y[15:0])) - xq;
+            error_sum += ri * ri + rq * rq;
+            reference_sum += xi * xi + xq * xq;
+          end
+          frame_error[f][g] = 48'(error_sum);
+          frame_reference[f][g] = 48'(reference_sum);
+          frame_error_total[f] += 48'(error_sum);
+          frame_reference_total[f] += 48'(reference_sum);
+        end
+    end
+  endfunction
+
+  // Run the long checks in one process, so that one copy of them is built
+  int    service_request = 0;
+  int    service_args [3];
+  string service_label;
+  int    service_result;
+
+  initial begin
+    forever begin
+      wait (service_request != 0);
+      case (service_request)
+        1: compute_frames_body(service_args[0]);
+        2: service_result = check_record_spec_body(service_args[0], service_args[1], service_args[2], service_label);
+        default: compare_record_body(service_args[0], service_args[1] != 0, service_args[2], service_label);
+      endcase
+      service_request = 0;
+    end
+  end
+
+  task automatic compute_frames(input int offset);
+    service_args[0] = offset;
+    service_request = 1;
+    wait (service_request == 0);
+  endtask
+
+  // Check a received record from the specification alone and find its frame
+  task automatic check_record(input int record, input int sequence_number, input int want_frame, input string label,
+                              output int frame);
+    service_args[0] = record;
+    service_args[1] = sequence_number;
+    service_args[2] = want_frame;
+    service_label = label;
+    service_request = 2;
+    wait (service_request == 0);
+    frame = service_result;
+  endtask
+
+  // Compare a received record with an expected record, word by word
+  task automatic compare_record(input int record, input bit use_variant, input int entry, input string label);
+    service_args[0] = record;
+    service_args[1] = use_variant;
+    service_args[2] = entry;
+    service_label = label;
+    service_request = 3;
+    wait (service_request == 0);
+  endtask
+
+  // Record access
+  function automatic logic [31:0] record_word(input int record, input int word);
+    return u_res.words[record * RECORD_WORDS + word][31:0];
+  endfunction
+
+  function automatic logic [47:0] record_pair(input int record, input int low_word);
+    logic [31:0] low;
+    logic [31:0] high;
+    low = record_word(record, low_word);
+    high = record_word(record, low_word + 1);
+    return {high[15:0], low};
+  endfunction
+
+  function automatic logic [15:0] record_upper(input int record, input int word);
+    logic [31:0] value;
+    value = record_word(record, word);
+    return value[31:16];
+  endfunction
+
+  function automatic real mer_db(input logic [47:0] reference_total, input logic [47:0] error_total);
+    if (error_total == 0)
+      return 999.0;
+    if (reference_total == 0)
+      return -999.0;
+    return 10.0 * $log10(real'(reference_total) / real'(error_total));
+  endfunction
+
+  // Compare a received record with an expected record, word by word
+  function automatic void compare_record_body(input int record, input bit use_variant, input int entry,
+                                             input string label);
+    int mismatches;
+    mismatches = 0;
+    for (int w = 0; w < RECORD_WORDS; w++) begin
+      logic [32:0] got;
+      logic [35:0] want;
+      got = u_res.words[record * RECORD_WORDS + w];
+      want = use_variant ? variant[entry * RECORD_WORDS + w] : expected[entry * RECORD_WORDS + w];
+      if (got !== want[32:0]) begin
+        mismatches++;
+        if (mismatches <= 6)
+          fail($sformatf("%s: record %0d word %0d expected last=%0d 0x%08h, got last=%0d 0x%08h",
+                         label, record + 1, w, want[32], want[31:0], got[32], got[31:0]));
+      end
+    end
+    if (mismatches > 6)
+      fail($sformatf("%s: record %0d has %0d mismatching words", label, record + 1, mismatches));
+  endfunction
+
+  // Check a received record from the specification alone and find its frame
+  function automatic int check_record_spec_body(input int record, input int sequence_number, input int want_frame,
+                                                input string label);
+    logic [31:0] head;
+    logic [47:0] error_total;
+    logic [47:0] reference_total;
+    logic [47:0] error_groups;
+    logic [47:0] reference_groups;
+    logic [31:0] delay_word;
+    int          frame;
+    head = record_word(record, 0);
+    error_total = record_pair(record, 1);
+    reference_total = record_pair(record, 3);
+    if (head[15:4] != 0)
+      fail($sformatf("%s: record %0d word 0 = 0x%08h has reserved bits set", label, record + 1, head));
+    if (sequence_number >= 0 && int'(head[31:16]) != sequence_number)
+      fail($sformatf("%s: record %0d sequence number %0d, expected %0d", label, record + 1, head[31:16], sequence_number));
+    if (record_upper(record, 2) != 0 || record_upper(record, 4) != 0)
+      fail($sformatf("%s: record %0d total high words not zero-extended", label, record + 1));
+    delay_word = record_word(record, 5);
+    if (delay_word[31:16] != {16{delay_word[15]}})
+      fail($sformatf("%s: record %0d d_hat word 0x%08h not sign-extended", label, record + 1,
+                     record_word(record, 5)));
+    if (record_upper(record, 6) != 0 || record_upper(record, 7) > 16'h00FF)
+      fail($sformatf("%s: record %0d a_hat or phi_hat word not zero-extended", label, record + 1));
+
+    // Totals are the sums of the groups
+    error_groups = 0;
+    reference_groups = 0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (record_upper(record, 9 + 4 * g) != 0 || record_upper(record, 11 + 4 * g) != 0)
+        fail($sformatf("%s: record %0d group %0d high word not zero-extended", label, record + 1, g));
+      error_groups += record_pair(record, 8 + 4 * g);
+      reference_groups += record_pair(record, 10 + 4 * g);
+    end
+    if (error_groups != error_total || reference_groups != reference_total)
+      fail($sformatf("%s: record %0d totals 0x%012h/0x%012h differ from group sums 0x%012h/0x%012h",
+                     label, record + 1, error_total, reference_total, error_groups, reference_groups));
+
+    // Find the exciter frame from the reference sums
+    frame = -1;
+    for (int f = 0; f < frames && frame < 0; f++)
+      if (frame_complete[f] && frame_reference_total[f] == reference_total) begin
+        bit same;
+        same = 1;
+        for (int g = 0; g < GROUPS; g++)
+          if (record_pair(record, 10 + 4 * g) != frame_reference[f][g])
+            same = 0;
+        if (same)
+          frame = f;
+      end
+    if (frame < 0) begin
+      fail($sformatf("%s: record %0d reference sums (total 0x%012h) match no exciter block of the case",
+                     label, record + 1, reference_total));
+      return -1;
+    end
+    if (want_frame >= 0 && frame != want_frame)
+      fail($sformatf("%s: record %0d measured frame %0d, expected frame %0d", label, record + 1, frame, want_frame));
+
+    // With subtraction off the error is y - x of the same frame
+    if (!head[0]) begin
+      if (error_total != frame_error_total[frame])
+        fail($sformatf("%s: record %0d error total 0x%012h, expected 0x%012h for frame %0d (wrong pairing?)",
+                       label, record + 1, error_total, frame_error_total[frame], frame));
+      else
+        for (int g = 0; g < GROUPS; g++)
+          if (record_pair(record, 8 + 4 * g) != frame_error[frame][g])
+            fail($sformatf("%s: record %0d group %0d error sum differs from frame %0d", label, record + 1, g,
+                           frame));
+    end
+    else if (mer_db(reference_total, error_total) < 20.0)
+      fail($sformatf("%s: record %0d MER %0.2f dB with subtraction on, frames paired wrong?", label, record + 1,
+                     mer_db(reference_total, error_total)));
+    return frame;
+  endfunction
+
+  // Print one line per received record
+  function automatic void report_record(input int record);
+    logic [31:0] head;
+    logic [47:0] error_total;
+    logic [47:0] reference_total;
+    logic [31:0] delay_word;
+    head = record_word(record, 0);
+    delay_word = record_word(record, 5);
+    error_total = record_pair(record, 1);
+    reference_total = record_pair(record, 3);
+    note($sformatf("record %0d received: sequence %0d, MER %0.2f dB, overrun %0d, level lock %0d, delay lock %0d, subtraction %0d, d_hat %0d, a_hat %0d",
+                   record + 1, head[31:16], mer_db(reference_total, error_total), head[3], head[2], head[1],
+                   head[0], $signed(delay_word[15:0]), record_word(record, 6)));
+    if (head[2] && head[1] && lock_sequence == 0)
+      lock_sequence = int'(head[31:16]);
+  endfunction
+
+  // Wait until the monitor holds a number of records
+  task automatic wait_records(input int target, input real timeout_ns, input string label);
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    while (u_res.records < target && $realtime < limit)
+      #(100.0);
+    if (u_res.records < target) begin
+      fail($sformatf("%s: %0d records after %0.0f us, expected %0d", label, u_res.records, timeout_ns / 1000.0,
+                     target));
+      finish_run();
+    end
+  endtask
+
+  // Check that no record arrives for a while
+  task automatic expect_no_record(input real window_ns, input string label);
+    int words_before;
+    words_before = u_res.count;
+    #(window_ns);
+    if (u_res.count != words_before)
+      fail($sformatf("%s: %0d result words arrived", label, u_res.count - words_before));
+  endtask
+
+  // After a record: irq, IRQ_STATUS, RECORDS, totals and loop registers
+  task automatic host_check_record(input int record, input string label);
+    logic [31:0] value;
+    logic [31:0] head;
+    head = record_word(record, 0);
+    expect_irq(1'b1, 8, {label, " record irq"});
+    read_check_mask(ADDR_IRQ_STATUS, 32'h1, 32'h1, {label, " IRQ_STATUS after record"});
+    if (u_res.records == record + 1 && u_res.count == u_res.records * RECORD_WORDS) begin
+      read_check(ADDR_RECORDS, record + 1 - arm_record_base, {label, " RECORDS"});
+      read_check(ADDR_ERR_LO, record_word(record, 1), {label, " ERR_LO"});
+      read_check(ADDR_ERR_HI, record_word(record, 2), {label, " ERR_HI"});
+      read_check(ADDR_REF_LO, record_word(record, 3), {label, " REF_LO"});
+      read_check(ADDR_REF_HI, record_word(record, 4), {label, " REF_HI"});
+      read_check(ADDR_DELAY, record_word(record, 5), {label, " DELAY"});
+      read_check(ADDR_LEVEL, record_word(record, 6), {label, " LEVEL"});
+      read_check(ADDR_PHASE, record_word(record, 7), {label, " PHASE"});
+      apb_read(ADDR_STATUS, value);
+      if (value[0] !== 1'b1 || value[3:2] !== head[2:1])
+        fail($sformatf("%s: STATUS 0x%08h after record %0d with lock flags %0d%0d", label, value, record + 1,
+                       head[2], head[1]));
+      if (head[0] && !value[4])
+        fail($sformatf("%s: STATUS 0x%08h shows subtraction off after a record with subtraction on", label, value));
+    end
+    apb_write(ADDR_IRQ_STATUS, 32'h1);
+    expect_irq(1'b0, 8, {label, " irq clear after IRQ_STATUS write"});
+  endtask
+
+  // Load the code memory and read back a sample
+  task automatic load_code(input int sample_step);
+    logic [31:0] value;
+    note("loading the code memory");
+    apb_write(ADDR_CODE_ADDR, 32'h0);
+    for (int w = 0; w < 2048; w++)
+      apb_write(ADDR_CODE_DATA, code[w]);
+    read_check(ADDR_CODE_ADDR, 32'h0, "CODE_ADDR after 2048 writes");
+    for (int w = 0; w < 2048; w += sample_step) begin
+      apb_write(ADDR_CODE_ADDR, w);
+      read_check(ADDR_CODE_DATA, code[w], $sformatf("code word %0d read back", w));
+    end
+    apb_write(ADDR_CODE_ADDR, 32'd2045);
+    for (int w = 2045; w < 2048; w++)
+      read_check(ADDR_CODE_DATA, code[w], $sformatf("code word %0d read in sequence", w));
+    read_check(ADDR_CODE_ADDR, 32'h0, "CODE_ADDR wraps after word 2047");
+  endtask
+
+  task automatic configure(input int offset, input logic [31:0] irq_enable);
+    apb_write(ADDR_BLOCK_OFFSET, offset);
+    read_check(ADDR_BLOCK_OFFSET, offset, "BLOCK_OFFSET");
+    apb_write(ADDR_IRQ_ENABLE, irq_enable);
+    read_check(ADDR_IRQ_ENABLE, irq_enable, "IRQ_ENABLE");
+  endtask
+
+  task automatic arm();
+    apb_write(ADDR_CTRL, 32'h1);
+    arm_record_base = u_res.records;
+    note("armed");
+  endtask
+
+  task automatic disarm();
+    apb_write(ADDR_CTRL, 32'h0);
+    note("disarmed");
+  endtask
+
+  // Nominal stream times from the case gaps
+  function automatic real cell_time(input int entry);
+    real t;
+    t = real'(params[5]) * FWD_PERIOD;
+    for (int n = 0; n < entry; n++)
+      t += (real'(u_cells.cells[n][55:40]) + 2.0) * FWD_PERIOD;
+    return t;
+  endfunction
+
+  function automatic real ref_time(input int entry);
+    real t;
+    t = real'(params[6]) * core_period;
+    for (int n = 0; n < entry; n++)
+      t += (real'(u_ref.cells[n][51:36]) + 1.0) * core_period;
+    return t;
+  endfunction
+
+  // Start both streams at the given entries, keeping their nominal offset
+  task automatic start_streams(input int cell_entry, input int ref_entry, input bit after_arming);
+    real cell_start;
+    real ref_start;
+    real base;
+    int  epoch;
+    cell_start = cell_time(cell_entry);
+    ref_start = ref_time(ref_entry);
+    base = after_arming ? 0.0 : (cell_start < ref_start ? cell_start : ref_start);
+    stream_epoch++;
+    epoch = stream_epoch;
+    u_cells.stop = 0;
+    u_ref.stop = 0;
+    fork
+      begin
+        #(cell_start - base);
+        if (epoch == stream_epoch)
+          u_cells.play(cell_entry, u_cells.count);
+      end
+      begin
+        #(ref_start - base);
+        if (epoch == stream_epoch)
+          u_ref.play(ref_entry, u_ref.count);
+      end
+    join_none
+  endtask
+
+  // Wait for a cell entry of the given pass of the cell stream
+  task automatic wait_cell(input int pass, input int entry);
+    while (u_cells.plays < pass || (u_cells.plays == pass && u_cells.index < entry))
+      #(50.0);
+  endtask
+
+  task automatic wait_streams_idle();
+    #(100.0);
+    while (u_cells.busy || u_ref.busy)
+      #(100.0);
+  endtask
+
+  // Play the whole case once, with the start delays counted from now
+  task automatic start_pass();
+    note($sformatf("pass %0d of case %s", u_cells.plays + 1, case_name));
+    start_streams(0, 0, 1);
+  endtask
+
+  // Nominal case length, for time-outs
+  function automatic real case_ns();
+    real cells;
+    real refs;
+    cells = cell_time(u_cells.count);
+    refs = ref_time(u_ref.count);
+    return cells > refs ? cells : refs;
+  endfunction
+
+  function automatic real frame_ns();
+    return frames > 0 ? case_ns() / real'(frames) : 1.0e5;
+  endfunction
+
+  // Receive and check every record of the case against records.hex
+  task automatic check_case_records(input int first_record, input int count, input bit host, input string label);
+    for (int r = 0; r < count; r++) begin
+      wait_records(first_record + r + 1, 2.0 * case_ns() + 2.0e5, label);
+      report_record(first_record + r);
+      compare_record(first_record + r, 0, r, label);
+      checked_records++;
+      if (host)
+        host_check_record(first_record + r, label);
+    end
+  endtask
+
+  // Check the lock frame against the case
+  task automatic check_lock(input string label);
+    if (lock_sequence != 0)
+      $display("FIGURE lock_frames %0d", lock_sequence);
+    else
+      note($sformatf("%s: no record with both lock flags", label));
+    if (lock_sequence != int'(params[4]))
+      fail($sformatf("%s: lock at record %0d, the case expects %0d", label, lock_sequence, params[4]));
+  endtask
+
+  // Synthetic frame: ref_first and a block on the exciter port, the TxID marker cell
+  // and the block on the cell port lead_cycles fwd_clk cycles later
+  task automatic make_synthetic(input int frame_count, input int ref_gap, input int lead_cycles,
+                                input int noise);
+    int cell_entry;
+    int ref_entry;
+    cell_entry = 0;
+    ref_entry = 0;
+    for (int f = 0; f < frame_count; f++) begin
+      for (int k = 0; k < BLOCK_CELLS; k++) begin
+        logic [15:0] xi;
+        logic [15:0] xq;
+        logic [15:0] yi;
+        logic [15:0] yq;
+        xi = 16'($signed(14'($urandom)));
+        xq = 16'($signed(14'($urandom)));
+        yi = xi + 16'(int'($urandom % (2 * noise + 1)) - noise);
+        yq = xq + 16'(int'($urandom % (2 * noise + 1)) - noise);
+        u_ref.cells[ref_entry] = {16'(k == 0 ? 4 : ref_gap), 3'b000, k == 0, xi, xq};
+        u_cells.cells[cell_entry] = {16'(k == 0 ? lead_cycles : 0), 6'd0, k == 0, k == 0, yi, yq};
+        ref_entry++;
+        cell_entry++;
+      end
+      // Idle tail long enough for the record before the next frame
+      u_ref.cells[ref_entry] = {16'd20, 3'b000, 1'b0, 32'h0};
+      u_cells.cells[cell_entry] = {16'd4, 6'd0, 2'b00, 32'h0};
+      ref_entry++;
+      cell_entry++;
+    end
+    u_ref.count = ref_entry;
+    u_cells.count = cell_entry;
+    params[5] = 0;
+    params[6] = 0;
+    index_frames();
+    compute_frames(0);
+  endtask
+
+  // Play synthetic frames: exciter first, cells after lead_cycles
+  task automatic play_synthetic_frame(input int frame);
+    stream_epoch++;
+    fork
+      u_ref.play(first_index[frame], first_index[frame] + BLOCK_CELLS + 1);
+      u_cells.play(marker_index[frame], marker_index[frame] + BLOCK_CELLS + 1);
+    join
+  endtask
+
+  //--------------------------------------------------------------------------
+  // workload: code load, full-rate streaming, every record, idle window
+  task automatic run_workload();
+    real full_start;
+    real full_end;
+    real idle_start;
+    real idle_end;
+    int  idle_words;
+    load_case("workload");
+    watchdog_ns = 3.0 * case_ns() + 2.0e6;
+    power_on();
+    check_cleared("after reset");
+    load_code(97);
+    configure(block_offset, 32'h3);
+    arm();
+    read_check(ADDR_CTRL, 32'h1, "CTRL after arming");
+    read_check_mask(ADDR_STATUS, STATUS_ARMED, STATUS_ARMED, "STATUS after arming");
+    full_start = $realtime;
+    u_ref.counting = 1;
+    start_streams(0, 0, 1);
+    check_case_records(0, expected_records, 1, "workload");
+    full_end = $realtime;
+    check_lock("workload");
+    read_check(ADDR_ERROR, 32'h0, "ERROR after the workload");
+
+    // Idle: disarmed while the cell bus keeps streaming
+    while (u_cells.busy || u_ref.busy)
+      #(100.0);
+    u_ref.counting = 0;
+    disarm();
+    read_check_mask(ADDR_STATUS, 32'h0, STATUS_ARMED | STATUS_OPEN | STATUS_PENDING, "STATUS after disarming");
+    read_check(ADDR_RECORDS, expected_records, "RECORDS after disarming");
+    idle_words = u_res.count;
+    fork
+      u_cells.play_random(64, 4, 0);
+    join_none
+    #(2000.0);
+    idle_start = $realtime;
+    #(50000.0);
+    idle_end = $realtime;
+    u_cells.stop = 1;
+    while (u_cells.busy)
+      #(20.0);
+    u_cells.stop = 0;
+    if (u_res.count != idle_words)
+      fail("result words while idle");
+    read_check(ADDR_ERROR, 32'h0, "ERROR after the idle window");
+    read_check_mask(ADDR_STATUS, 32'h0, STATUS_ARMED | STATUS_OPEN | STATUS_PENDING, "STATUS after the idle window");
+
+    $display("FIGURE cells_per_cycle %0.4f", u_ref.valid_cycles == 0 ? 0.0
+             : real'(u_ref.accepted) / real'(u_ref.valid_cycles));
+    note($sformatf("exciter cells accepted %0d in %0d cycles with ref_valid high", u_ref.accepted,
+                   u_ref.valid_cycles));
+    $display("FIGURE full_start_ns %0.0f", full_start);
+    $display("FIGURE full_end_ns %0.0f", full_end);
+    $display("FIGURE idle_start_ns %0.0f", idle_start);
+    $display("FIGURE idle_end_ns %0.0f", idle_end);
+    if (u_ref.accepted != u_ref.valid_cycles)
+      fail($sformatf("exciter port took %0d cells in %0d valid cycles, below one per cycle", u_ref.accepted,
+                     u_ref.valid_cycles));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // lock_20, lock_45: records and the lock frame
+  task automatic run_lock(input string name);
+    load_case(name);
+    watchdog_ns = 3.0 * case_ns() + 2.0e6;
+    power_on();
+    load_code(512);
+    configure(block_offset, 32'h1);
+    arm();
+    start_streams(0, 0, 1);
+    check_case_records(0, expected_records, 0, name);
+    check_lock(name);
+    read_check(ADDR_ERROR, 32'h0, {name, " ERROR"});
+  endtask
+
+  //--------------------------------------------------------------------------
+  // reset_core: core reset alone during an open block, an APB access and a record
+  task automatic run_reset_core();
+    logic [31:0] value;
+    realtime     assert_time;
+    int          words;
+    int          frame;
+    bit          found;
+    load_case("plain");
+    load_variant("records_skip1.hex", found);
+    if (frames != 2 || expected_records != 2 || !found || variant_records != 1) begin
+      fail("reset_core needs the plain case with two frames and records_skip1.hex");
+      finish_run();
+    end
+    watchdog_ns = 4.0 * case_ns() + 2.0e6;
+    power_on();
+    load_code(512);
+    configure(block_offset, 32'h3);
+    arm();
+    start_pass();
+
+    // Reset during the open block of frame 1 with an APB read in flight
+    wait_cell(1, marker_index[0] + block_offset + 1000);
+    read_check_mask(ADDR_STATUS, STATUS_ARMED | STATUS_OPEN, STATUS_ARMED | STATUS_OPEN, "STATUS in frame 1");
+    note("core reset during the open block of frame 1 and an APB read");
+    fork
+      u_apb.access(1'b0, ADDR_STATUS, 32'h0);
+      begin
+        @(posedge apb_clk);
+        #3;
+        @(posedge core_clk);
+        #1;
+        core_rst_n = 1'b0;
+        assert_time = $realtime;
+        @(negedge core_clk);
+        if (ref_ready !== 1'b0 || res_valid !== 1'b0)
+          fail($sformatf("core reset: ref_ready=%0d res_valid=%0d while asserted", ref_ready, res_valid));
+        #(RESET_NS - ($realtime - assert_time));
+        core_rst_n = 1'b1;
+        @(negedge core_clk);
+        if (ref_ready !== 1'b0)
+          fail("ref_ready high in the first core_clk cycle after core_rst_n rose");
+      end
+    join
+    if (!u_apb.last_error || u_apb.last_rdata !== 32'h0)
+      fail($sformatf("APB read in flight at the core reset ended with pslverr=%0d data 0x%08h", u_apb.last_error,
+                     u_apb.last_rdata));
+    check_ref_ready_returns("core reset");
+
+    // Access issued right after the reset, then the cleared registers
+    read_id_after_reset("first access after core reset");
+    check_cleared("after core reset");
+    expect_no_record(1000.0, "after the core reset");
+
+    // Re-arm before frame 2, which is then the first block
+    configure(block_offset, 32'h3);
+    if (u_ref.firsts > 1)
+      fail("core reset test: frame 2 started before re-arming");
+    arm();
+    wait_records(1, 3.0 * frame_ns() + 1.0e5, "reset_core frame 2");
+    report_record(0);
+    check_record(0, 1, 1, "reset_core after core reset", frame);
+    compare_record(0, 1, 0, "reset_core after core reset");
+    checked_records++;
+    wait_streams_idle();
+
+    // Second pass from a fresh arming; reset while the second record is sent
+    disarm();
+    arm();
+    start_pass();
+    wait_records(2, 3.0 * frame_ns() + 1.0e5, "reset_core second pass");
+    report_record(1);
+    compare_record(1, 0, 0, "reset_core second pass");
+    checked_records++;
+    u_res.mode = 2;
+    words = u_res.count;
+    while (u_res.count < words + 100)
+      #(20.0);
+    note("core reset while a record is being sent");
+    @(posedge core_clk);
+    #1;
+    core_rst_n = 1'b0;
+    assert_time = $realtime;
+    @(negedge core_clk);
+    if (res_valid !== 1'b0 || ref_ready !== 1'b0)
+      fail($sformatf("core reset during a record: res_valid=%0d ref_ready=%0d", res_valid, ref_ready));
+    u_res.drop_partial();
+    #(RESET_NS - ($realtime - assert_time));
+    core_rst_n = 1'b1;
+    @(negedge core_clk);
+    if (ref_ready !== 1'b0)
+      fail("ref_ready high in the first core_clk cycle after core_rst_n rose");
+    u_res.mode = 0;
+    check_ref_ready_returns("second core reset");
+    read_id_after_reset("after the second core reset");
+    read_check(ADDR_STATUS, 32'h0, "STATUS after the second core reset");
+    read_check(ADDR_RECORDS, 32'h0, "RECORDS after the second core reset");
+    read_check(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after the second core reset");
+    expect_no_record(2000.0, "after the second core reset");
+
+    // A third pass measures both frames as the case says
+    wait_streams_idle();
+    configure(block_offset, 32'h3);
+    arm();
+    start_pass();
+    check_case_records(u_res.records, 2, 1, "reset_core third pass");
+    read_check(ADDR_ERROR, 32'h0, "ERROR at the end");
+  endtask
+
+  // ref_ready must come back a few cycles after the core reset
+  task automatic check_ref_ready_returns(input string label);
+    int cycles;
+    cycles = 0;
+    while (ref_ready !== 1'b1 && cycles < 8) begin
+      @(negedge core_clk);
+      cycles++;
+    end
+    if (ref_ready !== 1'b1)
+      fail($sformatf("%s: ref_ready still low 8 cycles after release", label));
+    else if (cycles < 2)
+      fail($sformatf("%s: ref_ready high %0d cycles after core_rst_n rose, before the synchronizer released",
+                     label, cycles));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // reset_fwd: cell-port reset alone during an open block
+  task automatic run_reset_fwd();
+    realtime release_time;
+    realtime assert_time;
+    int      frame;
+    bit      found;
+    load_case("plain");
+    load_variant("records_skip1.hex", found);
+    if (frames != 2 || !found || variant_records != 1) begin
+      fail("reset_fwd needs the plain case with two frames and records_skip1.hex");
+      finish_run();
+    end
+    watchdog_ns = 3.0 * case_ns() + 2.0e6;
+    power_on();
+    load_code(512);
+    configure(block_offset, 32'h3);
+    arm();
+    start_pass();
+
+    // Reset of the cell port in the open block of frame 1, released just before a cell starts
+    wait_cell(1, marker_index[0] + block_offset + 1000);
+    read_check_mask(ADDR_STATUS, STATUS_ARMED | STATUS_OPEN, STATUS_ARMED | STATUS_OPEN, "STATUS in frame 1");
+    while (u_cells.beat != 3)
+      #(1.0);
+    release_time = $realtime + 0.25 * FWD_PERIOD + 1.0;
+    while (release_time < $realtime + RESET_NS + 5.0)
+      release_time += 2.0 * FWD_PERIOD;
+    assert_time = release_time - RESET_NS;
+    #(assert_time - $realtime);
+    note("cell port reset during the open block of frame 1");
+    fwd_rst_n = 1'b0;
+    #(RESET_NS);
+    fwd_rst_n = 1'b1;
+    note("cell port reset released; a cell starts on the next rising edge");
+    apb_cycles(8);
+
+    // The block is aborted with ERROR bit 3, the measurement stays armed
+    read_check(ADDR_ERROR, ERROR_RESET, "ERROR after the cell port reset");
+    read_check_mask(ADDR_STATUS, STATUS_ARMED, STATUS_ARMED | STATUS_OPEN, "STATUS after the cell port reset");
+    read_check_mask(ADDR_IRQ_STATUS, 32'h2, 32'h2, "IRQ_STATUS after the cell port reset");
+    expect_irq(1'b1, 4, "error irq");
+    apb_write(ADDR_ERROR, ERROR_RESET);
+    read_check(ADDR_ERROR, 32'h0, "ERROR after clearing");
+    apb_write(ADDR_IRQ_STATUS, 32'h2);
+    expect_irq(1'b0, 8, "irq after clearing");
+    read_check(ADDR_RECORDS, 32'h0, "RECORDS after the aborted block");
+
+    // Frame 2 opens a new block as the first one
+    wait_records(1, 3.0 * frame_ns() + 1.0e5, "reset_fwd frame 2");
+    report_record(0);
+    check_record(0, 1, 1, "reset_fwd after the cell port reset", frame);
+    compare_record(0, 1, 0, "reset_fwd after the cell port reset");
+    checked_records++;
+
+    // Still armed: the next pass goes on counting
+    wait_streams_idle();
+    start_pass();
+    for (int r = 1; r < 3; r++) begin
+      wait_records(r + 1, 3.0 * frame_ns() + 1.0e5, "reset_fwd second pass");
+      report_record(r);
+      check_record(r, r + 1, r - 1, "reset_fwd second pass", frame);
+      checked_records++;
+    end
+    read_check(ADDR_ERROR, 32'h0, "ERROR at the end");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // reset_apb: APB reset alone during an access, an open block and a record
+  task automatic run_reset_apb();
+    int words;
+    load_case("plain");
+    watchdog_ns = 3.0 * case_ns() + 2.0e6;
+    power_on();
+    load_code(512);
+    configure(block_offset, 32'h1);
+    arm();
+    start_pass();
+    wait_records(1, 3.0 * frame_ns() + 1.0e5, "reset_apb first record");
+    expect_irq(1'b1, 8, "record irq");
+
+    // APB reset in the open block of frame 1, a write in flight
+    wait_cell(1, marker_index[1] + block_offset + 800);
+    apb_reset_during_access(1'b1, ADDR_IRQ_ENABLE, 32'h1, "open block");
+    read_check(ADDR_IRQ_ENABLE, 32'h1, "IRQ_ENABLE kept over the APB reset");
+    read_check(ADDR_CTRL, 32'h1, "CTRL kept over the APB reset");
+    read_check(ADDR_BLOCK_OFFSET, block_offset, "BLOCK_OFFSET kept over the APB reset");
+    read_check_mask(ADDR_STATUS, STATUS_ARMED | STATUS_OPEN, STATUS_ARMED | STATUS_OPEN,
+                    "STATUS kept over the APB reset");
+
+    // APB reset while record 2 is sent, a read in flight
+    u_res.mode = 2;
+    words = RECORD_WORDS + 60;
+    while (u_res.count < words)
+      #(20.0);
+    apb_reset_during_access(1'b0, ADDR_RECORDS, 32'h0, "record");
+    u_res.mode = 0;
+
+    // The measurement goes on untouched
+    for (int r = 0; r < expected_records; r++) begin
+      wait_records(r + 1, 3.0 * frame_ns() + 1.0e5, "reset_apb records");
+      report_record(r);
+      compare_record(r, 0, r, "reset_apb");
+      checked_records++;
+    end
+    read_check(ADDR_RECORDS, expected_records, "RECORDS at the end");
+    read_check(ADDR_ERROR, 32'h0, "ERROR at the end");
+  endtask
+
+  task automatic apb_reset_during_access(input logic write, input logic [11:0] address, input logic [31:0] value,
+                                         input string label);
+    logic [31:0] status;
+    realtime     assert_time;
+    realtime     release_time;
+    note($sformatf("APB reset during the %s with an access in flight", label));
+    fork
+      u_apb.access(write, address, value);
+      begin
+        @(posedge apb_clk);
+        @(posedge apb_clk);
+        #5;
+        apb_rst_n = 1'b0;
+        assert_time = $realtime;
+        @(negedge apb_clk);
+        if (irq !== 1'b0)
+          fail($sformatf("APB reset (%s): irq high while apb_rst_n is asserted", label));
+        #(RESET_NS - ($realtime - assert_time));
+        apb_rst_n = 1'b1;
+        release_time = $realtime;
+      end
+    join
+    if (!u_apb.last_abandoned)
+      note($sformatf("APB reset (%s): the access had completed before the reset", label));
+
+    // Access in the first cycle after the reset ends
+    u_apb.access(1'b0, ADDR_ID, 32'h0);
+    if (u_apb.last_hung || u_apb.last_error || u_apb.last_rdata !== ID_VALUE)
+      fail($sformatf("APB reset (%s): ID read issued at %0.1f ns, apb_rst_n rose at %0.1f ns, ended after %0d access cycles with hung=%0d pslverr=%0d data 0x%08h", label,
+                     u_apb.last_start, release_time, u_apb.last_cycles, u_apb.last_hung, u_apb.last_error,
+                     u_apb.last_rdata));
+    if ($realtime - u_apb.last_start > 40.0 * APB_PERIOD)
+      fail($sformatf("APB reset (%s): first access took %0.0f ns", label, $realtime - u_apb.last_start));
+
+    // irq follows IRQ_STATUS and IRQ_ENABLE again
+    expect_irq(1'b1, 6, $sformatf("APB reset (%s): irq back with the record bit still set", label));
+    apb_read(ADDR_IRQ_STATUS, status);
+    if (status[0] !== 1'b1)
+      fail($sformatf("APB reset (%s): IRQ_STATUS 0x%08h lost the record bit", label, status));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // reset_min: minimum-length resets from a random state, and swept over crossings
+  task automatic run_reset_min();
+    int record;
+    int frame;
+    watchdog_ns = 3.0e6;
+    core_phase = real'($urandom % 1000) / 100.0;
+    fwd_phase = real'($urandom % 1000) / 100.0;
+    apb_phase = real'($urandom % 1000) / 100.0;
+    power_on();
+    note($sformatf("clock phases %0.2f %0.2f %0.2f ns", core_phase, fwd_phase, apb_phase));
+
+    // Random traffic first
+    make_synthetic(1, 0, 180, 64);
+    random_traffic(20000.0);
+
+    // Each reset alone and all together at the minimum length, then measure a block
+    for (int kind = 0; kind < 4; kind++) begin
+      string label;
+      label = kind == 0 ? "core reset" : kind == 1 ? "cell port reset" : kind == 2 ? "APB reset" : "all resets";
+      apb_write(ADDR_BLOCK_OFFSET, 32'h0);
+      apb_write(ADDR_IRQ_ENABLE, 32'h3);
+      arm();
+      fork
+        u_cells.play_random(300, 2, 1);
+        begin
+          #(3000.0 + real'($urandom % 4000));
+          pulse_resets(kind == 0 || kind == 3, kind == 1 || kind == 3, kind == 2 || kind == 3);
+
+          // An exciter cell offered in the first core_clk cycle after the core reset waits for ref_ready
+          if (kind == 0 || kind == 3) begin
+            u_ref.send(1'b0, 32'h1234_5678);
+            note($sformatf("exciter cell offered right after the core reset waited %0d cycles", u_ref.last_waits));
+            if (u_ref.last_waits < 2 || u_ref.last_waits > 8)
+              fail($sformatf("exciter cell offered right after the core reset waited %0d cycles, expected 2 to 8",
+                             u_ref.last_waits));
+          end
+          u_cells.stop = 1;
+        end
+      join
+      u_cells.stop = 0;
+      u_res.drop_partial();
+      note($sformatf("%s of %0.0f ns released", label, RESET_NS));
+      read_id_after_reset({"after the ", label});
+      if (kind == 0 || kind == 3)
+        check_cleared({"after the ", label});
+      apb_write(ADDR_ERROR, 32'h1F);
+      apb_write(ADDR_IRQ_STATUS, 32'h3);
+      apb_write(ADDR_CTRL, 32'h0);
+      apb_write(ADDR_BLOCK_OFFSET, 32'h0);
+      apb_write(ADDR_IRQ_ENABLE, 32'h1);
+      arm();
+      record = u_res.records;
+      play_synthetic_frame(0);
+      wait_records(record + 1, 40000.0, {"block after the ", label});
+      report_record(record);
+      check_record(record, 1, 0, {"block after the ", label}, frame);
+      checked_records++;
+      disarm();
+    end
+
+    // Core reset swept over the cycles of one APB write crossing
+    for (int step = 0; step < 24; step++) begin
+      apb_write(ADDR_IRQ_ENABLE, 32'h0);
+      fork
+        u_apb.access(1'b1, ADDR_IRQ_ENABLE, 32'h3);
+        begin
+          @(posedge apb_clk);
+          #1;
+          #(real'(step) * core_period);
+          core_rst_n = 1'b0;
+          #(RESET_NS);
+          core_rst_n = 1'b1;
+        end
+      join
+      if (u_apb.last_hung)
+        fail($sformatf("APB write with core reset at step %0d hung", step));
+      read_id_after_reset($sformatf("core reset at APB step %0d", step));
+      read_check(ADDR_IRQ_ENABLE, 32'h0, $sformatf("IRQ_ENABLE after core reset at APB step %0d", step));
+    end
+
+    // APB reset swept over the cycles of one APB read crossing
+    for (int step = 0; step < 8; step++) begin
+      fork
+        u_apb.access(1'b0, ADDR_STATUS, 32'h0);
+        begin
+          @(posedge apb_clk);
+          #(1.0 + real'(step) * APB_PERIOD / 2.0);
+          apb_rst_n = 1'b0;
+          #(RESET_NS);
+          apb_rst_n = 1'b1;
+        end
+      join
+      read_id_after_reset($sformatf("APB reset at step %0d", step));
+      apb_write(ADDR_IRQ_ENABLE, 32'h2);
+      read_check(ADDR_IRQ_ENABLE, 32'h2, $sformatf("IRQ_ENABLE after APB reset at step %0d", step));
+    end
+
+    // Cell port and core resets swept over a FIFO pointer transfer
+    for (int step = 0; step < 24; step++) begin
+      bit core_side;
+      core_side = step >= 12;
+      apb_write(ADDR_CTRL, 32'h0);
+      apb_write(ADDR_ERROR, 32'h1F);
+      apb_write(ADDR_BLOCK_OFFSET, 32'h0);
+      arm();
+      fork
+        u_cells.play_random(100000, 1, 0);
+        begin
+          while (u_cells.sent < 40 || u_cells.beat != 3)
+            #(1.0);
+          #(real'(step % 12) * 3.0);
+          if (core_side)
+            core_rst_n = 1'b0;
+          else
+            fwd_rst_n = 1'b0;
+          #(RESET_NS);
+          core_rst_n = 1'b1;
+          fwd_rst_n = 1'b1;
+          #(300.0);
+          u_cells.stop = 1;
+        end
+      join
+      u_cells.stop = 0;
+      u_res.drop_partial();
+      read_id_after_reset($sformatf("%s reset at FIFO step %0d", core_side ? "core" : "cell port", step % 12));
+      apb_write(ADDR_CTRL, 32'h0);
+      apb_write(ADDR_ERROR, 32'h1F);
+      apb_write(ADDR_BLOCK_OFFSET, 32'h0);
+      arm();
+      check_block_opens($sformatf("%s reset at FIFO step %0d", core_side ? "core" : "cell port", step % 12));
+    end
+
+    // One full block at the end
+    apb_write(ADDR_CTRL, 32'h0);
+    apb_write(ADDR_ERROR, 32'h1F);
+    apb_write(ADDR_IRQ_STATUS, 32'h3);
+    arm();
+    record = u_res.records;
+    play_synthetic_frame(0);
+    wait_records(record + 1, 40000.0, "block after the sweeps");
+    report_record(record);
+    check_record(record, 1, 0, "block after the sweeps", frame);
+    checked_records++;
+    read_check(ADDR_ERROR, 32'h0, "ERROR after the sweeps");
+  endtask
+
+  // Assert the chosen resets together for the minimum length
+  task automatic pulse_resets(input bit core, input bit fwd, input bit apb);
+    if (core)
+      core_rst_n = 1'b0;
+    if (fwd)
+      fwd_rst_n = 1'b0;
+    if (apb)
+      apb_rst_n = 1'b0;
+    #(RESET_NS);
+    core_rst_n = 1'b1;
+    fwd_rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+  endtask
+
+  // A ref_first and a TxID marker open a block; disarm closes it again
+  task automatic check_block_opens(input string label);
+    logic [31:0] status;
+    u_ref.send(1'b1, 32'h0100_0100);
+    u_ref.send(1'b0, 32'h0200_0200);
+    u_cells.idle(4);
+    u_cells.send_cell(16'h0100, 16'h0100, 1'b1, 1'b1, 1'b0);
+    u_cells.idle(8);
+    apb_read(ADDR_STATUS, status);
+    if ((status & (STATUS_ARMED | STATUS_OPEN)) != (STATUS_ARMED | STATUS_OPEN))
+      fail($sformatf("%s: STATUS 0x%08h, no block opened at the TxID marker", label, status));
+    disarm();
+    read_check_mask(ADDR_ERROR, ERROR_DISARM, ERROR_DISARM, {label, ": ERROR after disarming an open block"});
+  endtask
+
+  // Random traffic on every port
+  task automatic random_traffic(input real length_ns);
+    realtime stop_time;
+    logic [31:0] value;
+    stop_time = $realtime + length_ns;
+    apb_write(ADDR_IRQ_ENABLE, 32'h3);
+    apb_write(ADDR_BLOCK_OFFSET, $urandom % 64);
+    arm();
+    fork
+      u_cells.play_random(50 + $urandom % 200, 1 + $urandom % 3, $urandom % 2);
+      begin
+        while ($realtime < stop_time) begin
+          u_ref.send(($urandom % 50) == 0, $urandom);
+          if ($urandom % 2)
+            core_wait(1 + $urandom % 4);
+        end
+      end
+      begin
+        while ($realtime < stop_time) begin
+          case ($urandom % 4)
+            0: apb_read(ADDR_STATUS, value);
+            1: apb_read(ADDR_ID, value);
+            2: apb_write(ADDR_IRQ_STATUS, 32'h3);
+            default: apb_read(ADDR_RECORDS, value);
+          endcase
+        end
+        u_cells.stop = 1;
+      end
+    join
+    u_cells.stop = 0;
+    disarm();
+    apb_write(ADDR_ERROR, 32'h1F);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // pairing: arming at random phases, also between ref_first and the TxID marker
+  task automatic run_pairing();
+    int record;
+    int frame;
+    int expected_frame;
+    int pass_firsts;
+    int pass_markers;
+    int firsts_before;
+    int firsts_after;
+    int trial;
+    logic [31:0] error_bits;
+    load_case("multi_preamble");
+    watchdog_ns = 6.0 * case_ns() + 2.0e6;
+    power_on();
+    load_code(512);
+    configure(block_offset, 32'h3);
+
+    // Nominal arming: the case's records, with a malformed cell that reads as a TxID marker
+    // sent between each later frame's ref_first and its TxID marker
+    arm();
+    start_pass();
+    fork
+      begin
+        for (int f = 1; f < frames; f++) begin
+          while (u_ref.firsts < f + 1)
+            #(50.0);
+          u_cells.inject = 1;
+          while (u_cells.inject)
+            #(50.0);
+          if (u_cells.markers != f)
+            fail($sformatf("pairing: malformed cell sent after the TxID marker of frame %0d", f));
+          note($sformatf("malformed cell sent before the TxID marker of frame %0d", f));
+        end
+      end
+    join_none
+    check_case_records(0, expected_records, 0, "pairing nominal");
+    wait_streams_idle();
+
+    // Later passes: one arming each, in the latency window or at a random phase
+    trial = 0;
+    for (int pass = 2; pass <= 5; pass++) begin
+      disarm();
+      apb_read(ADDR_ERROR, error_bits);
+      if (error_bits & ~ERROR_DISARM)
+        fail($sformatf("pairing: ERROR 0x%08h after disarming", error_bits));
+      apb_write(ADDR_ERROR, 32'h1F);
+      apb_write(ADDR_IRQ_STATUS, 32'h3);
+      wait_streams_idle();
+      pass_firsts = u_ref.firsts;
+      pass_markers = u_cells.markers;
+      start_pass();
+      if (pass % 2 == 0) begin
+        // Inside the window: after ref_first of a frame, before its TxID marker
+        while (u_ref.firsts < pass_firsts + 1 + pass / 4)
+          #(50.0);
+        #(real'($urandom % 1500));
+        note($sformatf("trial %0d: arming between ref_first and the TxID marker of frame %0d", trial,
+                       u_ref.firsts - pass_firsts - 1));
+      end
+      else begin
+        // Random phase over the first frame and a half
+        #(real'($urandom % int'(1.5 * frame_ns())));
+        note($sformatf("trial %0d: arming at a random phase", trial));
+      end
+      firsts_before = u_ref.firsts;
+      arm();
+      firsts_after = u_ref.firsts;
+      if (pass % 2 == 0 && u_cells.markers - pass_markers > firsts_before - pass_firsts - 1)
+        fail("pairing: the TxID marker came before arming finished, the case leaves no window");
+      expected_frame = firsts_before == firsts_after ? firsts_after - pass_firsts : -1;
+      if (firsts_after - pass_firsts >= frames) begin
+        note("armed after the last frame of the pass");
+        continue;
+      end
+      record = u_res.records;
+      wait_records(record + 1, 3.0 * frame_ns() + 1.0e5, "pairing");
+      report_record(record);
+      check_record(record, 1, expected_frame, $sformatf("pairing trial %0d", trial), frame);
+      if (expected_frame < 0 && frame != firsts_before - pass_firsts && frame != firsts_after - pass_firsts)
+        fail($sformatf("pairing trial %0d measured frame %0d, armed during ref_first of frame %0d", trial, frame,
+                       firsts_before - pass_firsts));
+      checked_records++;
+      trial++;
+
+      // The following frame pairs too
+      if (frame >= 0 && frame + 1 < frames) begin
+        wait_records(record + 2, 3.0 * frame_ns() + 1.0e5, "pairing");
+        report_record(record + 1);
+        check_record(record + 1, 2, frame + 1, $sformatf("pairing trial %0d second record", trial), frame);
+        checked_records++;
+      end
+    end
+    if (trial < 4)
+      fail($sformatf("pairing: only %0d re-arming trials ran", trial));
+    read_check_mask(ADDR_ERROR, 32'h0, ~ERROR_DISARM, "ERROR at the end");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // code_load: load and read back with nothing armed, refuse code access while armed
+  task automatic run_code_load();
+    logic [31:0] value;
+    load_case("lock_20");
+    watchdog_ns = 3.0 * case_ns() + 3.0e6;
+    power_on();
+    load_code(1);
+    apb_write(ADDR_CODE_ADDR, 32'h7FF);
+    read_check(ADDR_CODE_ADDR, 32'h7FF, "CODE_ADDR holds 11 bits");
+    apb_write(ADDR_CODE_ADDR, 32'h10);
+    configure(block_offset, 32'h1);
+    arm();
+    start_streams(0, 0, 1);
+
+    // Code and offset accesses while armed are refused
+    write_expect_error(ADDR_CODE_DATA, ~code[16], "CODE_DATA write while armed");
+    read_expect_error(ADDR_CODE_DATA, "CODE_DATA read while armed");
+    read_check(ADDR_CODE_ADDR, 32'h10, "CODE_ADDR after refused accesses");
+    write_expect_error(ADDR_BLOCK_OFFSET, block_offset + 16, "BLOCK_OFFSET write while armed");
+    read_check(ADDR_BLOCK_OFFSET, block_offset, "BLOCK_OFFSET after the refused write");
+
+    check_case_records(0, expected_records, 0, "code_load");
+    check_lock("code_load");
+
+    // Nothing changed
+    disarm();
+    read_check(ADDR_CODE_ADDR, 32'h10, "CODE_ADDR after disarming");
+    read_check(ADDR_CODE_DATA, code[16], "code word 16 after the refused write");
+    read_check(ADDR_CODE_ADDR, 32'h11, "CODE_ADDR after a read");
+    read_check(ADDR_ERROR, 32'h0, "ERROR at the end");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // abort: disarm mid-block, fwd_clk stopped, exciter-only block, FIFO overflow
+  task automatic run_abort();
+    logic [31:0] value;
+    int          record;
+    int          frame;
+    bit          found;
+    load_case("plain");
+    load_variant("records_skip1.hex", found);
+    if (frames != 2 || expected_records != 2 || !found || variant_records != 1) begin
+      fail("abort needs the plain case with two frames and records_skip1.hex");
+      finish_run();
+    end
+    watchdog_ns = 5.0 * case_ns() + 2.0e6;
+    power_on();
+    load_code(512);
+    configure(block_offset, 32'h3);
+    arm();
+    start_pass();
+
+    // Disarm at cell 1000 of frame 1, re-arm at once
+    wait_cell(1, marker_index[0] + block_offset + 1000);
+    read_check_mask(ADDR_STATUS, STATUS_OPEN, STATUS_OPEN, "STATUS in frame 1");
+    disarm();
+    read_check(ADDR_ERROR, ERROR_DISARM, "ERROR after disarming an open block");
+    read_check_mask(ADDR_STATUS, 32'h0, STATUS_ARMED | STATUS_OPEN, "STATUS after disarming");
+    read_check_mask(ADDR_IRQ_STATUS, 32'h2, 32'h2, "IRQ_STATUS after the disarm abort");
+    expect_irq(1'b1, 4, "error irq after the disarm abort");
+    apb_write(ADDR_ERROR, ERROR_DISARM);
+    read_check(ADDR_ERROR, 32'h0, "ERROR cleared");
+    apb_write(ADDR_IRQ_STATUS, 32'h3);
+    expect_irq(1'b0, 8, "irq after clearing");
+    if (u_ref.firsts > 1)
+      fail("abort test: frame 2 started before re-arming");
+    arm();
+
+    // Frame 2 is the first block of the new arming
+    wait_records(1, 3.0 * frame_ns() + 1.0e5, "abort re-armed");
+    report_record(0);
+    check_record(0, 1, 1, "abort after re-arming", frame);
+    compare_record(0, 1, 0, "abort after re-arming");
+    checked_records++;
+    host_check_record(0, "abort after re-arming");
+    wait_streams_idle();
+
+    // Fresh arming; stop fwd_clk at cell 1000 of frame 2
+    disarm();
+    arm();
+    start_pass();
+    check_case_records(1, 1, 0, "abort second pass");
+    wait_cell(2, marker_index[1] + block_offset + 1000);
+    note("fwd_clk stopped in the open block of frame 2");
+    u_ref.hold = 1;
+    fwd_run = 0;
+    #(1700.0);
+    read_check_mask(ADDR_STATUS, STATUS_OPEN, STATUS_OPEN,
+                    "STATUS 1.7 us after fwd_clk stopped (before the time-out)");
+    read_check(ADDR_ERROR, 32'h0, "ERROR before the time-out");
+    #(3000.0);
+    read_check(ADDR_ERROR, ERROR_TIMEOUT, "ERROR after the time-out");
+    read_check_mask(ADDR_STATUS, STATUS_ARMED, STATUS_ARMED | STATUS_OPEN, "STATUS after the time-out");
+    expect_irq(1'b1, 4, "error irq after the time-out");
+    fwd_run = 1;
+    u_ref.hold = 0;
+    note("fwd_clk restarted");
+    apb_write(ADDR_ERROR, ERROR_TIMEOUT);
+    apb_write(ADDR_IRQ_STATUS, 32'h3);
+    expect_no_record(1000.0, "after the time-out abort");
+    read_check(ADDR_RECORDS, 32'h1, "RECORDS after the time-out abort");
+    wait_streams_idle();
+
+    // Still armed: hold the cell stream before frame 1's marker while the exciter block is captured
+    u_cells.hold = 1;
+    value = u_ref.firsts;
+    record = u_cells.markers;
+    start_pass();
+    while (u_ref.firsts == value)
+      #(50.0);
+    note("exciter block of frame 1 started, cell stream held before its TxID marker");
+    #(6000.0);
+    read_check(ADDR_ERROR, 32'h0, "ERROR while only the exciter block is captured");
+    if (u_cells.markers != record)
+      fail("abort test: the TxID marker went out during the hold");
+    u_cells.hold = 0;
+    note("cell stream released");
+    wait_records(3, 3.0 * frame_ns() + 1.0e5, "abort third pass");
+    report_record(2);
+    check_record(2, 2, 0, "abort third pass frame 1", frame);
+    checked_records++;
+    wait_records(4, 3.0 * frame_ns() + 1.0e5, "abort third pass");
+    report_record(3);
+    check_record(3, 3, 1, "abort third pass frame 2", frame);
+    checked_records++;
+    read_check(ADDR_ERROR, 32'h0, "ERROR after the third pass");
+
+    // FIFO overflow: the exciter feeds x[k] slower than the cells arrive
+    wait_streams_idle();
+    disarm();
+    apb_write(ADDR_IRQ_STATUS, 32'h3);
+    make_synthetic(2, 30, 200, 32);
+    apb_write(ADDR_BLOCK_OFFSET, 32'h0);
+    apb_write(ADDR_IRQ_ENABLE, 32'h1);
+    arm();
+    note("exciter at one cell per 31 cycles, cells at full rate: FIFO overflow");
+    record = u_res.records;
+    stream_epoch++;
+    fork
+      u_ref.play(first_index[0], first_index[0] + 150);
+      u_cells.play(marker_index[0], marker_index[0] + 600);
+    join
+    read_check(ADDR_ERROR, ERROR_OVERFLOW, "ERROR after the overflow");
+    read_check_mask(ADDR_STATUS, STATUS_ARMED, STATUS_ARMED | STATUS_OPEN, "STATUS after the overflow");
+    read_check(ADDR_IRQ_STATUS, 32'h2, "IRQ_STATUS after the overflow");
+    if (irq !== 1'b0)
+      fail("irq high for an error with IRQ_ENABLE bit 1 clear");
+    apb_write(ADDR_IRQ_ENABLE, 32'h3);
+    expect_irq(1'b1, 6, "error irq after enabling it");
+    if (u_res.records != record)
+      fail("a record was sent for the overflowed block");
+    apb_write(ADDR_ERROR, ERROR_OVERFLOW);
+    apb_write(ADDR_IRQ_STATUS, 32'h3);
+
+    // The next frame is measured
+    for (int n = first_index[1]; n < first_index[1] + BLOCK_CELLS; n++)
+      u_ref.cells[n][51:36] = 0;
+    play_synthetic_frame(1);
+    wait_records(record + 1, 40000.0, "abort after the overflow");
+    report_record(record);
+    check_record(record, 1, 1, "abort after the overflow", frame);
+    checked_records++;
+    read_check(ADDR_ERROR, 32'h0, "ERROR at the end");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // apb_errors: bridge error paths
+  task automatic run_apb_errors();
+    logic [31:0] value;
+    int          refused;
+    watchdog_ns = 1.0e6;
+    power_on();
+    apb_write(ADDR_BLOCK_OFFSET, 32'h123);
+    apb_write(ADDR_IRQ_ENABLE, 32'h2);
+
+    // Unmapped addresses
+    read_expect_error(12'h02C, "unmapped read 0x02C");
+    read_expect_error(12'h038, "unmapped read 0x038");
+    read_expect_error(12'h050, "unmapped read 0x050");
+    read_expect_error(12'hFFC, "unmapped read 0xFFC");
+    write_expect_error(12'h02C, 32'hFFFF_FFFF, "unmapped write 0x02C");
+    write_expect_error(12'h3F8, 32'hFFFF_FFFF, "unmapped write 0x3F8");
+    read_check(ADDR_BLOCK_OFFSET, 32'h123, "BLOCK_OFFSET after unmapped writes");
+    read_check(ADDR_IRQ_ENABLE, 32'h2, "IRQ_ENABLE after unmapped writes");
+    read_check(ADDR_CTRL, 32'h0, "CTRL after unmapped writes");
+
+    // Address bits 1:0 are ignored
+    read_check(12'h003, ID_VALUE, "ID at byte address 0x003");
+    apb_write(12'h01A, 32'h45);
+    read_check(ADDR_BLOCK_OFFSET, 32'h45, "BLOCK_OFFSET written at 0x01A");
+    apb_write(ADDR_BLOCK_OFFSET, 32'h123);
+
+    // Accesses during a core reset
+    note("core reset held; accesses end with apb_pslverr");
+    core_rst_n = 1'b0;
+    apb_cycles(4);
+    read_expect_error(ADDR_ID, "ID read during core reset");
+    if (u_apb.last_cycles > 16)
+      fail($sformatf("read during core reset took %0d cycles", u_apb.last_cycles));
+    write_expect_error(ADDR_IRQ_ENABLE, 32'h3, "IRQ_ENABLE write during core reset");
+    write_expect_error(ADDR_CTRL, 32'h1, "CTRL write during core reset");
+    #(RESET_NS);
+    core_rst_n = 1'b1;
+    read_id_after_reset("after the held core reset");
+    read_check(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE write during reset had no effect");
+    read_check(ADDR_CTRL, 32'h0, "CTRL write during reset had no effect");
+    apb_write(ADDR_BLOCK_OFFSET, 32'h123);
+
+    // core_clk stopped: time-out after 64 apb_clk cycles
+    note("core_clk stopped");
+    @(negedge core_clk);
+    core_run = 0;
+    u_apb.access(1'b0, ADDR_ID, 32'h0);
+    if (u_apb.last_hung)
+      fail("read with core_clk stopped hung");
+    else begin
+      if (!u_apb.last_error || u_apb.last_rdata !== 32'h0)
+        fail($sformatf("read with core_clk stopped: pslverr=%0d data 0x%08h", u_apb.last_error, u_apb.last_rdata));
+      if (u_apb.last_cycles < 63 || u_apb.last_cycles > 70)
+        fail($sformatf("time-out after %0d apb_clk cycles, expected 64", u_apb.last_cycles));
+      note($sformatf("time-out after %0d access cycles", u_apb.last_cycles));
+    end
+    read_expect_error(ADDR_BLOCK_OFFSET, "read while the timed-out handshake is pending");
+    if (u_apb.last_cycles > 8)
+      fail($sformatf("refused read took %0d cycles, expected at once", u_apb.last_cycles));
+
+    // Restart core_clk during a read: pslverr or the right data, never the stale ID
+    fork
+      u_apb.access(1'b0, ADDR_BLOCK_OFFSET, 32'h0);
+      begin
+        @(posedge apb_clk);
+        #5;
+        core_run = 1;
+        note("core_clk restarted during a read");
+      end
+    join
+    if (u_apb.last_hung)
+      fail("read across the core_clk restart hung");
+    else if (u_apb.last_error && u_apb.last_rdata !== 32'h0)
+      fail($sformatf("refused read returned 0x%08h", u_apb.last_rdata));
+    else if (!u_apb.last_error && u_apb.last_rdata !== 32'h123)
+      fail($sformatf("read across the core_clk restart returned 0x%08h (stale data?), expected 0x123",
+                     u_apb.last_rdata));
+    refused = 0;
+    forever begin
+      u_apb.access(1'b0, ADDR_BLOCK_OFFSET, 32'h0);
+      if (u_apb.last_hung) begin
+        fail("read after the restart hung");
+        break;
+      end
+      if (!u_apb.last_error) begin
+        if (u_apb.last_rdata !== 32'h123)
+          fail($sformatf("read after the restart returned 0x%08h, expected 0x123", u_apb.last_rdata));
+        break;
+      end
+      refused++;
+      if (refused > 6) begin
+        fail("reads still refused long after core_clk restarted");
+        break;
+      end
+    end
+    read_check(ADDR_ID, ID_VALUE, "ID after the restart");
+
+    // Core reset swept over an ARM write: never repeated after the reset
+    for (int step = 0; step < 30; step++) begin
+      fork
+        u_apb.access(1'b1, ADDR_CTRL, 32'h1);
+        begin
+          @(posedge apb_clk);
+          #(1.0 + real'(step) * core_period);
+          core_rst_n = 1'b0;
+          #(RESET_NS);
+          core_rst_n = 1'b1;
+        end
+      join
+      if (u_apb.last_hung)
+        fail($sformatf("ARM write with core reset at step %0d hung", step));
+      read_id_after_reset($sformatf("core reset at ARM write step %0d", step));
+      apb_cycles(20);
+      read_check(ADDR_CTRL, 32'h0, $sformatf("CTRL after core reset at ARM write step %0d", step));
+      read_check_mask(ADDR_STATUS, 32'h0, STATUS_ARMED, $sformatf("STATUS after core reset at step %0d", step));
+    end
+    read_check(ADDR_ERROR, 32'h0, "ERROR at the end");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // backpressure: res_ready low over two block periods, then random stalls
+  task automatic run_backpressure();
+    logic [31:0] value;
+    int          frame;
+    bit          found;
+    realtime     limit;
+    load_case("workload");
+    if (frames != 4 || expected_records != 4) begin
+      fail("backpressure needs the workload case with four frames");
+      finish_run();
+    end
+    watchdog_ns = 3.0 * case_ns() + 2.0e6;
+    power_on();
+    load_code(512);
+    configure(block_offset, 32'h3);
+    u_res.mode = 1;
+    arm();
+    start_pass();
+
+    // Records of frames 1 and 2 wait; frame 3 is skipped
+    limit = $realtime + 4.0 * frame_ns() + 1.0e5;
+    value = 0;
+    while (!(value & ERROR_OVERRUN) && $realtime < limit) begin
+      #(2000.0);
+      apb_read(ADDR_ERROR, value);
+    end
+    if (!(value & ERROR_OVERRUN))
+      fail("ERROR.OVERRUN never set with res_ready held low");
+    if (value != ERROR_OVERRUN)
+      fail($sformatf("ERROR 0x%08h with res_ready held low, expected only the overrun bit", value));
+    note($sformatf("overrun seen with %0d exciter frames started", u_ref.firsts));
+    if (u_ref.firsts != 3)
+      fail($sformatf("overrun seen after %0d frames, expected at frame 3", u_ref.firsts));
+    read_check_mask(ADDR_STATUS, STATUS_PENDING | STATUS_ARMED, STATUS_PENDING | STATUS_ARMED,
+                    "STATUS with records pending");
+    read_check_mask(ADDR_IRQ_STATUS, 32'h2, 32'h2, "IRQ_STATUS after the overrun");
+    read_check(ADDR_RECORDS, 32'h0, "RECORDS while res_ready is low");
+    if (u_res.count != 0)
+      fail("result words taken while res_ready was low");
+
+    // Release: record 1 then record 2, each with its own totals
+    u_res.mode = 0;
+    wait_records(1, 1.0e5, "backpressure first record");
+    report_record(0);
+    compare_record(0, 0, 0, "backpressure record 1");
+    checked_records++;
+    wait_records(2, 1.0e5, "backpressure second record");
+    report_record(1);
+    compare_record(1, 0, 1, "backpressure record 2");
+    checked_records++;
+    #(200.0);
+    read_check(ADDR_RECORDS, 32'h2, "RECORDS after release");
+    read_check(ADDR_ERR_LO, record_word(1, 1), "ERR_LO of record 2");
+    read_check(ADDR_ERR_HI, record_word(1, 2), "ERR_HI of record 2");
+    read_check(ADDR_REF_LO, record_word(1, 3), "REF_LO of record 2");
+    read_check(ADDR_REF_HI, record_word(1, 4), "REF_HI of record 2");
+    apb_write(ADDR_ERROR, ERROR_OVERRUN);
+    apb_write(ADDR_IRQ_STATUS, 32'h3);
+    read_check(ADDR_ERROR, 32'h0, "ERROR after clearing the overrun");
+
+    // Random stalls on the record of frame 4, which carries the overrun flag
+    u_res.mode = 2;
+    load_variant("records_overrun3.hex", found);
+    wait_records(3, 3.0 * frame_ns() + 1.0e5, "backpressure frame 4");
+    report_record(2);
+    check_record(2, 3, 3, "backpressure frame 4", frame);
+    value = record_word(2, 0);
+    if (value[3] !== 1'b1)
+      fail("record 3 after the skipped frame has no overrun flag");
+    if (found && variant_records > 2)
+      compare_record(2, 1, 2, "backpressure frame 4");
+    else
+      note("records_overrun3.hex not in the case: record 3 checked from the specification only");
+    checked_records++;
+    u_res.mode = 0;
+    read_check(ADDR_RECORDS, 32'h3, "RECORDS at the end");
+    read_check(ADDR_ERROR, 32'h0, "ERROR at the end");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Each test in its own process
+  bit run_done = 0;
+  bit test_ready = 0;
+
+  initial begin
+    string name;
+    if ($value$plusargs("test=%s", name))
+      test_name = name;
+    case (test_name)
+      "workload", "lock_20", "lock_45", "reset_core", "reset_fwd", "reset_apb", "reset_min", "pairing",
+      "code_load", "abort", "apb_errors", "backpressure":
+        ;
+      default: begin
+        fail({"unknown test ", test_name});
+        finish_run();
+      end
+    endcase
+    test_ready = 1;
+    wait (run_done);
+    finish_run();
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "workload") begin
+      run_workload();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "lock_20") begin
+      run_lock("lock_20");
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "lock_45") begin
+      run_lock("lock_45");
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "reset_core") begin
+      run_reset_core();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "reset_fwd") begin
+      run_reset_fwd();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "reset_apb") begin
+      run_reset_apb();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "reset_min") begin
+      run_reset_min();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "pairing") begin
+      run_pairing();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "code_load") begin
+      run_code_load();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "abort") begin
+      run_abort();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "apb_errors") begin
+      run_apb_errors();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "backpressure") begin
+      run_backpressure();
+      run_done = 1;
+    end
+  end
+
+endmodule
