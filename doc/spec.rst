@@ -29,43 +29,7 @@ Every internal stage and the exciter port accept one cell per ``core_clk`` cycle
 Ports
 -----
 
-Every input is driven by a ``sky130_fd_sc_hd__buf_4`` and every output drives 20 fF.
-
-============================ ====== ======== ================================================================
-Port                         Dir    Clock    Function
-============================ ====== ======== ================================================================
-``fwd_clk``                  in              forwarded cell clock, 55.296 MHz
-``fwd_rst_n``                in              cell port reset, active low, asynchronous assert
-``cell_data[7:0]``           in     fwd_clk  cell data lanes, DDR
-``cell_frame``               in     fwd_clk  frame lane, DDR
-``core_clk``                 in              core clock, 82.944 MHz
-``core_rst_n``               in              core reset, active low, asynchronous assert
-``ref_valid``                in     core_clk exciter cell valid
-``ref_ready``                out    core_clk exciter cell accepted
-``ref_first``                in     core_clk first cell of the TxID symbol
-``ref_data[31:0]``           in     core_clk exciter cell, I in [31:16], Q in [15:0], two's complement
-``res_valid``                out    core_clk result word valid
-``res_ready``                in     core_clk result word accepted
-``res_last``                 out    core_clk last word of a record
-``res_data[31:0]``           out    core_clk result word
-``apb_clk``                  in              APB clock, 25 MHz
-``apb_rst_n``                in              APB reset, active low, asynchronous assert
-``apb_psel``                 in     apb_clk  APB3 select
-``apb_penable``              in     apb_clk  APB3 enable
-``apb_pwrite``               in     apb_clk  APB3 write
-``apb_paddr[11:0]``          in     apb_clk  APB3 byte address, bits 1:0 ignored
-``apb_pwdata[31:0]``         in     apb_clk  APB3 write data
-``apb_prdata[31:0]``         out    apb_clk  APB3 read data
-``apb_pready``               out    apb_clk  APB3 ready
-``apb_pslverr``              out    apb_clk  APB3 error
-``irq``                      out    apb_clk  interrupt, active high, level
-``scan_en``                  in              scan shift enable
-``scan_mode``                in              scan test mode
-``scan_in[5:0]``             in              scan chain inputs
-``scan_out[5:0]``            out             scan chain outputs
-============================ ====== ======== ================================================================
-
-A transfer on the exciter port or the result stream takes place in a ``core_clk`` cycle in which valid and ready are both high. In the RTL, ``scan_out`` is tied low and ``scan_in`` is unused. Scan insertion in the flow rewires them. Chains 0 to 3 hold ``core_clk`` registers, chain 4 ``fwd_clk`` registers and chain 5 ``apb_clk`` registers.
+The ports, their protocols and the scan chains are given in the Spinette-MER interface, section "Ports".
 
 Clocks and modes
 ----------------
@@ -91,22 +55,11 @@ Every clock gate is a ``sky130_fd_sc_hd__sdlclkp`` behind the ``clock_gate`` wra
 Cell port
 ---------
 
-A cell is sent as four beats on consecutive edges of ``fwd_clk``: rising, falling, rising, falling. The eight data lanes carry one byte per beat and the frame lane one bit per beat.
-
-===== ======= ================= ============================================
-Beat  Edge    ``cell_data``     ``cell_frame``
-===== ======= ================= ============================================
-0     rising  I[15:8]           1, start of a cell
-1     falling I[7:0]            0
-2     rising  Q[15:8]           1 on the first cell of every symbol
-3     falling Q[7:0]            1 on the first cell of the TxID symbol
-===== ======= ================= ============================================
-
-The TxID symbol's first cell has beats 2 and 3 of the frame lane both set. Between cells the frame lane is low on every beat and the data lanes are ignored. A cell starts only on a rising edge on which ``cell_frame`` is high while no cell is being assembled. A cell with frame-lane beat 1 high is malformed and is dropped.
+The beats of a cell, the frame lane and the input window are given in the Spinette-MER interface, section "Cell port".
 
 When the gate opens, or the write side leaves reset, in the middle of a cell, beat 2 of a symbol-start cell looks like the start of a cell. One mis-assembled cell with the TxID marker clear can then enter the FIFO within 400 ns of the opening. A TxID marker is never forged this way, so blocks still open at the right cell, and the mis-assembled cell is discarded outside a block.
 
-At the block ports each lane is valid from 2.0 ns before to 2.0 ns after every ``fwd_clk`` edge (center-aligned DDR). All 18 capture flops hang on one leaf clock net beside the west pins. The falling-edge beats use native falling-edge flops.
+All 18 capture flops hang on one leaf clock net beside the west pins. The falling-edge beats use native falling-edge flops.
 
 FIFO
 ~~~~
@@ -134,7 +87,7 @@ An open block is aborted when:
 
 An abort flushes the FIFO (the read pointer is set to the synchronized write pointer), drops the partial sums and the correlator sums, skips the loop update, sets the sticky error bit of its cause and raises the interrupt if enabled. No record is sent for an aborted block. The loop state is kept. A block that is only captured on the reference side, with no received block opened, is not aborted by the timeout.
 
-An abort is taken in the cycle of its event. Its error bit and ``IRQ_STATUS[1]`` are set at the next edge, and the sequencer returns to waiting for ``ref_first`` (or to idle on a disarm). The timeout counts the cycles of an open block without a pop, starting in the cycle after the TxID marker is popped. An aborted block uses no sequence number.
+An abort is taken in the cycle of its event. Its error bit and ``IRQ_STATUS[1]`` are set at the next edge, and the sequencer returns to waiting for ``ref_first`` (or to idle on a disarm). The timeout counts the cycles of an open block without a pop, starting in the cycle after the block opens, while the TxID marker is still at the head of the FIFO. An aborted block uses no sequence number.
 
 A disarm, overflow or cell-port reset after the capture has started but before the received block opens cancels the capture without an error bit, flushes the FIFO and waits for the next ``ref_first``. A disarm after the block's last cell was popped lets the loop update and the record complete. An overflow outside an open block sets no error bit.
 
@@ -346,91 +299,17 @@ The group table holds two halves of 64 groups. Block records alternate between h
 Result records
 --------------
 
-A record is 264 words. ``res_last`` is high on the last word.
-
-========= ======================================================================
-Word      Content
-========= ======================================================================
-0         [31:16] sequence number (1 for the first block after arming), [15:4] 0, [3] overrun (a block was skipped since the previous record), [2] level lock, [1] delay lock, [0] subtraction was on during this block
-1         error total bits 31:0
-2         error total bits 47:32 in [15:0], zero above
-3         reference total bits 31:0
-4         reference total bits 47:32 in [15:0], zero above
-5         ``d_hat`` after this block's update, sign-extended
-6         ``a_hat`` after this block's update, zero-extended
-7         ``phi_hat`` after this block's update, zero-extended
-8 + 4g    group ``g`` error sum bits 31:0
-9 + 4g    group ``g`` error sum bits 47:32, zero-extended
-10 + 4g   group ``g`` reference sum bits 31:0
-11 + 4g   group ``g`` reference sum bits 47:32, zero-extended
-========= ======================================================================
-
-The lock flags are those after this block's update. Bit 0 of word 0 is set exactly when both lock flags were set after the previous record's update. The sequence number counts every block that opened and was not aborted. The result stream sends the oldest pending half first, and a half is released in the cycle in which its last word is transferred. With ``res_ready`` held high a record takes about 580 cycles, because each group takes two table reads and a table write delays a read by one cycle. ``res_valid``, ``res_last`` and ``res_data`` are registered at the pins.
+The record format, the order of records and the stream protocol are given in the Spinette-MER interface, section "Result stream".
 
 Registers
 ---------
 
-The register file is in the ``core_clk`` domain and every APB access crosses into it. Addresses are byte addresses. A read of an unmapped address returns 0 with ``apb_pslverr``, and a write to one has no effect and returns ``apb_pslverr``.
-
-======= ================ ====== ==========================================================================
-Address Name             Access Fields
-======= ================ ====== ==========================================================================
-0x000   ``ID``           RO     0x5350_4D01
-0x004   ``CTRL``         RW     [0] ``ARM``
-0x008   ``STATUS``       RO     [0] armed, [1] block open, [2] delay lock, [3] level lock, [4] subtraction on, [5] record pending
-0x00C   ``ERROR``        W1C    [0] disarm abort, [1] timeout abort, [2] FIFO overflow, [3] reset abort, [4] overrun
-0x010   ``IRQ_ENABLE``   RW     [0] record, [1] error
-0x014   ``IRQ_STATUS``   W1C    [0] record sent, [1] error set
-0x018   ``BLOCK_OFFSET`` RW     [12:0] offset, 0 to 6144; writes while armed return ``apb_pslverr``
-0x01C   ``RECORDS``      RO     [15:0] records sent since arming
-0x020   ``DELAY``        RO     ``d_hat``, sign-extended
-0x024   ``LEVEL``        RO     ``a_hat``
-0x028   ``PHASE``        RO     ``phi_hat``
-0x030   ``CODE_ADDR``    RW     [10:0] code word address, incremented after each ``CODE_DATA`` access
-0x034   ``CODE_DATA``    RW     code word at ``CODE_ADDR``; with a measurement armed, an access returns ``apb_pslverr`` and does nothing
-0x040   ``ERR_LO``       RO     error total bits 31:0 of the last record sent
-0x044   ``ERR_HI``       RO     error total bits 47:32 of the last record sent
-0x048   ``REF_LO``       RO     reference total bits 31:0 of the last record sent
-0x04C   ``REF_HI``       RO     reference total bits 47:32 of the last record sent
-======= ================ ====== ==========================================================================
-
-``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. It is a registered ``apb_clk`` output fed by a synchronizer, so it follows the register with a latency of up to three ``apb_clk`` cycles.
-
-APB bridge
-~~~~~~~~~~
-
-Every access takes wait states. The bridge raises a request level into ``core_clk`` with the address, direction and write data held steady, and the core answers with an acknowledge level and held read data (four-phase handshake). ``apb_pready`` rises once the acknowledge is seen, with ``apb_pslverr`` as the core returned it.
-
-The bridge ends an access with ``apb_pslverr`` (and read data 0) when:
-
-* the core is in reset, as seen through a synchronizer of the core reset state,
-* no acknowledge arrives within 64 ``apb_clk`` cycles of the request, for example with ``core_clk`` stopped.
-
-After such a timeout, every new access ends with ``apb_pslverr`` at once until the old handshake has returned to idle (acknowledge seen and dropped). A timed-out access may still take effect in the core when ``core_clk`` resumes. A request pending when the core reset asserts is dropped by the core's reset and is not repeated after it.
-
-A normal access completes with ``apb_pready`` in its fifth access-phase cycle. ``apb_prdata`` and ``apb_pslverr`` are registered and valid in that cycle only. With the core in reset the access ends in its second cycle. A new access also waits for a synchronized core-ready level, so that after an APB reset it never takes an old acknowledge, and that wait counts towards the 64-cycle timeout. After a core reset the core side waits three cycles and then for the request to drop, so a request pending at the reset is not repeated.
-
-Register rules:
-
-* ``BLOCK_OFFSET`` writes above 6144 return ``apb_pslverr`` and have no effect.
-* Writes to read-only registers have no effect and return no error.
-* "Armed" for the ``CODE_DATA`` and ``BLOCK_OFFSET`` refusals means ``CTRL.ARM`` is set.
-* ``CODE_ADDR`` wraps at 2,047.
-* An event and a write-one-to-clear of the same bit in one cycle leave the bit set.
-* Subtraction on or off for a block is fixed when its capture starts.
+The register map, the APB access timing and the register rules are given in the Spinette-MER interface, sections "APB access" and "Registers".
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-flop reset synchronizer in its own domain. Each must stay asserted for at least 200 ns (five ``apb_clk`` cycles) with all three clocks running.
-
-=============== ============================================================================================================
-Reset           Effect when asserted alone
-=============== ============================================================================================================
-``core_rst_n``  Clears the register file, the measurement (disarmed), the loop state, the group-table state and the result stream. ``ref_ready`` and ``res_valid`` fall. An open block ends without a record and without an error bit (the error register is cleared too). The FIFO read side and, through the synchronized reset, the write side are cleared. The APB bridge ends a pending access with ``apb_pslverr`` and answers every access with ``apb_pslverr`` until the core is out of reset.
-``fwd_rst_n``   Clears the cell port and both FIFO pointers. An open block is aborted with ``ERROR`` bit 3. The measurement stays armed and the next frame starts a new block.
-``apb_rst_n``   Clears the bridge and ``irq``. The core's registers are kept. An access in flight is abandoned by the bus, and the core completes it or not; the bridge waits for the old handshake to return to idle before it takes a new access.
-=============== ============================================================================================================
+Each reset is asserted asynchronously and released through a two-flop reset synchronizer in its own domain. The effect of each reset, its minimum length and the first access after it are given in the Spinette-MER interface, section "Resets".
 
 Memories
 --------
