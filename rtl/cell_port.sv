@@ -48,6 +48,10 @@ module cell_port (
   logic [3:0]  read_address;
   logic [4:0]  read_count_next;
   logic [4:0]  read_gray;
+  logic        fifo_filled;
+  logic        head_load;
+  logic        head_valid;
+  logic [33:0] head_word;
   logic [4:0]  write_gray_core;
   logic [3:0]  write_address_core;
   logic        overflow_toggle_core;
@@ -213,7 +217,8 @@ module cell_port (
   end
 
   // Advance or flush the read pointer
-  assign cell_valid = read_gray != write_gray_core;
+  assign fifo_filled = read_gray != write_gray_core;
+  assign head_load = fifo_filled && (!head_valid || pop);
   assign read_count_next = {read_gray[4], read_address} + 5'd1;
 
   always_ff @(posedge core_clk or negedge read_reset_n) begin
@@ -223,13 +228,35 @@ module cell_port (
     end else if (flush) begin
       read_address <= write_address_core;
       read_gray <= write_gray_core;
-    end else if (pop && cell_valid) begin
+    end else if (head_load) begin
       read_address <= read_count_next[3:0];
       read_gray <= read_count_next ^ (read_count_next >> 1);
     end
   end
 
-  assign cell_word = fifo_entry[read_address];
+  // Register the head entry in core_clk
+  // The qualified entry is taken into a core register first, so that the crossing
+  // ends here and the aligner's pop decision starts from a flop.
+  always_ff @(posedge core_clk or negedge read_reset_n) begin
+    if (!read_reset_n) begin
+      head_valid <= 1'b0;
+    end else if (flush) begin
+      head_valid <= 1'b0;
+    end else if (head_load) begin
+      head_valid <= 1'b1;
+    end else if (pop) begin
+      head_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (head_load && !flush) begin
+      head_word <= fifo_entry[read_address];
+    end
+  end
+
+  assign cell_valid = head_valid;
+  assign cell_word = head_word;
 
   // Turn the overflow toggle into a pulse
   always_ff @(posedge core_clk or negedge read_reset_n) begin
