@@ -64,7 +64,7 @@ All 18 capture flops hang on one leaf clock net beside the west pins. The fallin
 FIFO
 ~~~~
 
-The FIFO is 16 entries deep. An entry is 34 bits: I, Q, the symbol marker and the TxID marker. Its pointers are 5-bit Gray counters that cross through two-flop synchronizers, and the data is read from the entry that the synchronized write pointer qualifies. A cell that arrives while the FIFO is full is dropped and sets the ``overflow`` event, which crosses into ``core_clk`` as a toggle.
+The FIFO is 16 entries deep. An entry is 34 bits: I, Q, the symbol marker and the TxID marker. Its pointers are 5-bit Gray counters that cross through two-flop synchronizers, and the data is read from the entry that the synchronized write pointer qualifies. The oldest entry is then taken into a head register in ``core_clk``, which the aligner reads, so the FIFO and its head hold 17 cells. A cell that arrives while the FIFO is full is dropped and sets the ``overflow`` event, which crosses into ``core_clk`` as a toggle.
 
 Each FIFO side's reset is synchronized into the other domain. Either reset clears both pointers, and neither side moves until both sides are out of reset. A cell that was being assembled when the reset arrived is lost.
 
