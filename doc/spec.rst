@@ -98,7 +98,7 @@ Arming (``CTRL.ARM`` written from 0 to 1) clears the loop state, both lock flags
 Block timing
 ~~~~~~~~~~~~
 
-Twelve cycles after the block's last cell is popped, the loop engine starts, and it needs 260 cycles at two sub-bands (476 at four, 908 at eight). The record fields are then copied into the block's half in one cycle, the result stream starts on the next cycle, and the sequencer waits for ``ref_first`` again. A ``ref_first`` that arrives before then is ignored, so the next block always starts with the updated loop state. The exciter's next TxID symbol must therefore start at least 12 us after the demodulator delivered the last cell of the previous block.
+Twelve cycles after the block's last cell is popped, the loop engine starts, and it needs 263 cycles at two sub-bands (479 at four, 911 at eight). The record fields are then copied into the block's half in one cycle, the result stream starts on the next cycle, and the sequencer waits for ``ref_first`` again. A ``ref_first`` that arrives before then is ignored, so the next block always starts with the updated loop state. The exciter's next TxID symbol must therefore start at least 12 us after the demodulator delivered the last cell of the previous block.
 
 Regenerator arithmetic
 ----------------------
@@ -248,7 +248,7 @@ Both flags are rewritten on every tracking block until a block sets them both. T
 Sequencing
 ~~~~~~~~~~
 
-Each correlator has three register stages ahead of its accumulator and runs its own clock only for samples of its sub-band, while they drain, and for a clear. The sums are cleared at arming, by ``block_abort`` and once the loop engine has read them. The engine starts after ``block_done`` as soon as the correlators have drained. It uses one 36-bit adder for products (bit serial, 16 cycles each), sums, the division and the updates, and one CORDIC stage that iterates. An update takes at most 260, 476 and 908 cycles for 2, 4 and 8 sub-bands. ``busy`` is high from ``block_done`` until ``update_done``, and the state outputs change only in the last cycles of an update.
+Each correlator has three register stages ahead of its accumulator and runs its own clock only for samples of its sub-band, while they drain, and for a clear. The sums are cleared at arming, by ``block_abort`` and once the loop engine has read them. The engine starts after ``block_done`` as soon as the correlators have drained. It uses one 36-bit adder for products (bit serial, 16 cycles each), sums, the division and the updates, and one CORDIC stage that iterates. An update takes at most 263, 479 and 911 cycles for 2, 4 and 8 sub-bands. ``busy`` is high from ``block_done`` until ``update_done``, and the state outputs change only in the last cycles of an update.
 
 Lock range and noise
 ~~~~~~~~~~~~~~~~~~~~

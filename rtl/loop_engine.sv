@@ -44,6 +44,7 @@ module loop_engine #(
     CORDIC_FOLD,
     CORDIC_ITERATE,
     DELTA,
+    DELTA_WAIT,
     ANGLE_START,
     ROTATE_SELECT_X,
     ROTATE_LOAD_X,
@@ -56,17 +57,20 @@ module loop_engine #(
     GAIN_ITERATE,
     DIVIDE_START,
     DIVIDE_ITERATE,
+    DIVIDE_WAIT,
     LEVEL,
     UPDATE_PHASE,
     UPDATE_DIFFERENCE,
-    UPDATE_COMPARE,
     UPDATE_DELAY,
+    UPDATE_COMPARE,
     UPDATE_LEVEL,
     UPDATE_STATE,
+    UPDATE_COMMIT,
     FINISH
   } state_t;
 
   state_t state;
+  state_t alu_step;
 
   logic [3:0]  component;
   logic [2:0]  band;
@@ -154,6 +158,11 @@ module loop_engine #(
   logic [ACCUMULATOR_WIDTH-1:0] alu_a;
   logic [ACCUMULATOR_WIDTH-1:0] alu_b;
   logic                         alu_carry;
+  logic [ACCUMULATOR_WIDTH-1:0] alu_a_q;
+  logic [ACCUMULATOR_WIDTH-1:0] alu_b_q;
+  logic                         alu_carry_q;
+  logic                         chain;
+  logic [ACCUMULATOR_WIDTH-1:0] remainder;
   logic [ACCUMULATOR_WIDTH-1:0] alu_sum;
   logic                         unused_alu_carry;
   logic                         subtract;
@@ -168,7 +177,9 @@ module loop_engine #(
 
   assign subtract = negate ^ (count == 6'd15 && !unsigned_mode);
   assign addend = multiplier_bits[0] ? operand : '0;
-  assign trial = {accumulator[1][17:0], accumulator[0][34]};
+  assign chain = alu_step == state;
+  assign remainder = alu_sum[35] ? alu_a_q : alu_sum;
+  assign trial = {chain ? remainder[17:0] : accumulator[1][17:0], accumulator[0][34]};
   assign delay_unit = 24'($signed(delta)) << (13 - LOG_SUBBANDS);
   assign angle_spread = delay_unit << LOG_SUBBANDS;
   assign angle_step = {delay_unit[22:0], 1'b0};
@@ -182,7 +193,7 @@ module loop_engine #(
     alu_carry = 1'b0;
     case (state)
       PRODUCT_ITERATE, GAIN_ITERATE: begin
-        alu_a = accumulator[product_target];
+        alu_a = chain ? alu_sum : accumulator[product_target];
         alu_b = (subtract && multiplier_bits[0]) ? ~operand : addend;
         alu_carry = subtract && multiplier_bits[0];
       end
@@ -244,10 +255,19 @@ module loop_engine #(
     endcase
   end
 
+  // Register the operands so that the step decode and operand select end a cycle
+  // ahead of the sum. A step's result is written in the following cycle, and an
+  // iterating step takes its running value straight from the sum.
+  always_ff @(posedge clk) begin
+    alu_a_q <= alu_a;
+    alu_b_q <= alu_b;
+    alu_carry_q <= alu_carry;
+  end
+
   prefix_adder #(.WIDTH(ACCUMULATOR_WIDTH)) u_alu (
-    .a(alu_a),
-    .b(alu_b),
-    .carry_in(alu_carry),
+    .a(alu_a_q),
+    .b(alu_b_q),
+    .carry_in(alu_carry_q),
     .sum(alu_sum),
     .carry_out(unused_alu_carry)
   );
@@ -455,6 +475,7 @@ module loop_engine #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
+      alu_step <= IDLE;
       component <= '0;
       band <= '0;
       term <= '0;
@@ -469,6 +490,7 @@ module loop_engine #(
       acquire <= 1'b1;
     end else if (clear) begin
       state <= IDLE;
+      alu_step <= IDLE;
       d_hat <= '0;
       a_hat <= '0;
       phi_hat <= '0;
@@ -564,7 +586,8 @@ module loop_engine #(
         end
 
         // Turn the phase step into the residual delay
-        DELTA: state <= ANGLE_START;
+        DELTA: state <= DELTA_WAIT;
+        DELTA_WAIT: state <= ANGLE_START;
         ANGLE_START: begin
           band <= '0;
           state <= ROTATE_SELECT_X;
@@ -611,9 +634,10 @@ module loop_engine #(
         DIVIDE_ITERATE: begin
           count <= count + 6'd1;
           if (count == divide_count) begin
-            state <= LEVEL;
+            state <= DIVIDE_WAIT;
           end
         end
+        DIVIDE_WAIT: state <= LEVEL;
 
         // Keep the state on a weak block
         LEVEL: begin
@@ -627,28 +651,32 @@ module loop_engine #(
 
         // Update the loops
         UPDATE_PHASE: state <= UPDATE_DIFFERENCE;
-        UPDATE_DIFFERENCE: state <= UPDATE_COMPARE;
-        UPDATE_COMPARE: state <= UPDATE_DELAY;
-        UPDATE_DELAY: begin
-          d_hat <= new_delay;
-          state <= UPDATE_LEVEL;
-        end
-        UPDATE_LEVEL: begin
-          a_hat <= alu_sum[15:0];
-          state <= UPDATE_STATE;
-        end
+        UPDATE_DIFFERENCE: state <= UPDATE_DELAY;
+        UPDATE_DELAY: state <= UPDATE_COMPARE;
+        UPDATE_COMPARE: state <= UPDATE_LEVEL;
+        UPDATE_LEVEL: state <= UPDATE_STATE;
         UPDATE_STATE: begin
-          phi_hat <= alu_sum[23:0];
           if (!acquire && !(delay_lock && level_lock)) begin
             delay_lock <= delay_close;
             level_lock <= level_close && phase_close;
           end
           acquire <= 1'b0;
-          state <= FINISH;
+          state <= UPDATE_COMMIT;
         end
+        UPDATE_COMMIT: state <= FINISH;
 
         default: state <= IDLE;
       endcase
+
+      // Write the loop state a cycle after its step
+      case (alu_step)
+        UPDATE_DELAY: d_hat <= new_delay;
+        UPDATE_LEVEL: a_hat <= alu_sum[15:0];
+        UPDATE_STATE: phi_hat <= alu_sum[23:0];
+        default: begin
+        end
+      endcase
+      alu_step <= state;
     end
   end
 
@@ -680,7 +708,6 @@ module loop_engine #(
         unsigned_mode <= 1'b0;
       end
       PRODUCT_ITERATE, GAIN_ITERATE: begin
-        accumulator[product_target] <= alu_sum;
         operand <= operand << 1;
         multiplier_bits <= multiplier_bits >> 1;
       end
@@ -717,12 +744,8 @@ module loop_engine #(
         z <= z_next;
       end
 
-      DELTA: begin
-        alpha <= z;
-        delta <= alu_sum[15:0];
-      end
+      DELTA: alpha <= z;
       ANGLE_START: begin
-        angle <= alu_sum[23:0];
         accumulator[0] <= '0;
         accumulator[1] <= '0;
       end
@@ -734,9 +757,6 @@ module loop_engine #(
         y <= {{2{normal_value[15]}}, normal_value, 2'b00};
         z <= angle;
       end
-      ROTATE_ADD_X: accumulator[0] <= alu_sum;
-      ROTATE_ADD_Y: accumulator[1] <= alu_sum;
-      ANGLE_NEXT: angle <= alu_sum[23:0];
 
       GAIN_LOAD: begin
         operand <= ACCUMULATOR_WIDTH'(x);
@@ -752,19 +772,29 @@ module loop_engine #(
         quotient <= '0;
         overflow <= 1'b0;
       end
-      DIVIDE_ITERATE: begin
-        accumulator[0] <= accumulator[0] << 1;
-        accumulator[1] <= alu_sum[35] ? ACCUMULATOR_WIDTH'(trial) : alu_sum;
-        quotient <= {quotient[14:0], ~alu_sum[35]};
-        overflow <= overflow | quotient[15];
-      end
+      DIVIDE_ITERATE: accumulator[0] <= accumulator[0] << 1;
 
       LEVEL: level <= level_value;
 
+      default: begin
+      end
+    endcase
+
+    // Take each sum a cycle after its step
+    case (alu_step)
+      PRODUCT_ITERATE, GAIN_ITERATE: accumulator[product_target] <= alu_sum;
+      DELTA: delta <= alu_sum[15:0];
+      ANGLE_START, ANGLE_NEXT: angle <= alu_sum[23:0];
+      ROTATE_ADD_X: accumulator[0] <= alu_sum;
+      ROTATE_ADD_Y: accumulator[1] <= alu_sum;
+      DIVIDE_ITERATE: begin
+        accumulator[1] <= remainder;
+        quotient <= {quotient[14:0], ~alu_sum[35]};
+        overflow <= overflow | quotient[15];
+      end
       UPDATE_PHASE: phase_measure <= alu_sum[23:0];
       UPDATE_DIFFERENCE: level_difference <= alu_sum[17:0];
       UPDATE_COMPARE: level_close <= level_difference[17] ? (!alu_sum[35] && alu_sum != '0) : !alu_sum[35];
-
       default: begin
       end
     endcase
