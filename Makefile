@@ -1,0 +1,91 @@
+# Spinette-MER build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+FLOW_VARIANT ?= base
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+WORK_HOME := $(CURDIR)/build/flow
+RESULTS := $(WORK_HOME)/results/sky130hd/spinette_mer/$(FLOW_VARIANT)
+REPORTS := $(WORK_HOME)/reports/sky130hd/spinette_mer/$(FLOW_VARIANT)
+OUTLINE := $(WORK_HOME)/outline-$(FLOW_VARIANT).mk
+SYNTH_COUNT := $(WORK_HOME)/SYNTH_COUNT$(if $(filter base,$(FLOW_VARIANT)),,-$(FLOW_VARIANT)).txt
+OUTLINE_ARGS ?=
+ORFS_ARGS := DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
+ORFS := env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) $(ORFS_ARGS)
+
+PHONY_CI := ci bench model-check early picture
+.PHONY: $(PHONY_CI) all views synth floorplan place timing-place cts route gds check-floorplan test-check-floorplan clean-flow
+
+all: place
+
+# SRAM views without the pin slew limit
+views:
+	$(PYTHON) flow/sram_views.py $(WORK_HOME)/views
+
+# Synthesis
+synth: views
+	$(ORFS) synth
+	$(OPENROAD) -exit -threads 1 -python flow/synth_count.py $(RESULTS)/1_synth.odb $(SYNTH_COUNT)
+
+# Floorplan: outline, macros, pins, taps and grid
+floorplan: synth
+	$(OPENROAD) -exit -threads $(NUM_CORES) -python flow/floorplan.py outline $(OUTLINE_ARGS) $(RESULTS)/1_synth.odb $(OUTLINE)
+	$(ORFS) do-2_1_floorplan
+	$(OPENROAD) -exit -threads $(NUM_CORES) -python flow/floorplan.py place $(RESULTS)/2_1_floorplan.odb $(RESULTS)/2_2_floorplan_macro.odb
+	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# Global placement, repair and legalization
+place: floorplan
+	$(ORFS) do-place
+	$(ORFS) do-3_6_place_repair_timing
+	$(MAKE) --no-print-directory check-floorplan
+
+# Timing by clock after placement
+timing-place:
+	cd $(FLOW_HOME) && env REPORT_STAGE=3_6_place_repair_timing $(MAKE) --no-print-directory $(ORFS_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl \
+	  > $(REPORTS)/timing-place.log 2>&1
+	grep '^timing:' $(REPORTS)/timing-place.log
+
+check-floorplan:
+	$(OPENROAD) -exit -threads 1 -python flow/check_floorplan.py $(RESULTS)/3_6_place_repair_timing.odb flow/config.mk
+
+# The check must reject settings that let signals onto met5
+test-check-floorplan:
+	@if $(OPENROAD) -exit -threads 1 -python flow/check_floorplan.py $(RESULTS)/3_place.odb tests/cases/wrong_layer.mk \
+	  > $(WORK_HOME)/test-check-floorplan.log 2>&1; then \
+	  cat $(WORK_HOME)/test-check-floorplan.log; echo "test-check-floorplan: FAIL, the check accepted met5"; exit 1; \
+	fi
+	@grep "MISS MAX_ROUTING_LAYER is met5" $(WORK_HOME)/test-check-floorplan.log
+	@echo "test-check-floorplan: PASS, the check rejected met5"
+
+cts route gds:
+	@echo "$@: not built yet"
+	@exit 1
+
+clean-flow:
+	rm -rf $(WORK_HOME)/results/sky130hd/spinette_mer/$(FLOW_VARIANT) $(WORK_HOME)/logs/sky130hd/spinette_mer/$(FLOW_VARIANT) \
+	  $(WORK_HOME)/reports/sky130hd/spinette_mer/$(FLOW_VARIANT) $(WORK_HOME)/objects/sky130hd/spinette_mer/$(FLOW_VARIANT) $(OUTLINE)
+
+# Testbench, mutants and the locked limits
+bench:
+	signoff run signoff/spinette_mer.toml --only lock,design,bench,mutants -j 4 --out build/signoff/bench
+
+# Reference model against its own cases
+model-check:
+	$(PYTHON) model/spinette_model.py --selftest
+
+# Constraints and taps of the placed database
+early:
+	signoff run signoff/spinette_mer.toml --early $(RESULTS)/3_6_place_repair_timing.odb -j 4 --out build/signoff/early
+
+# Placed layout picture
+picture:
+	echo "read_db $(RESULTS)/3_6_place_repair_timing.odb" > $(WORK_HOME)/picture.tcl
+	echo "write_def $(WORK_HOME)/picture.def" >> $(WORK_HOME)/picture.tcl
+	$(OPENROAD) -exit -no_splash $(WORK_HOME)/picture.tcl
+	FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/layout_picture.py -rd def=$(WORK_HOME)/picture.def -rd png=$(WORK_HOME)/place.png
+
+# Continuous integration: bench, model, flow through placement, early sign-off, floorplan checks
+ci: bench model-check place timing-place early test-check-floorplan
