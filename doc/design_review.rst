@@ -95,5 +95,5 @@ The plan was reviewed before design work by readers who had only the requirement
    * - DR-17
      - With four sub-bands, a delay of 7.9 samples at -45 dB and noise at -40 dB wraps the delay estimate in about one first block in six. The regenerated code is then 16 samples off and the loops cannot recover.
      - serious
-     - The guaranteed delay range has a noise margin (6 samples at four sub-bands), checked with noise at -45 dB, and a block whose sub-band sum is below a minimum level restarts acquisition.
+     - The guaranteed delay range has a noise margin (3 samples at the chosen two sub-bands, 6 at four), checked with noise at -45 dB, and a block whose sub-band sum is below a minimum level restarts acquisition.
      - The model's lock check, ``test=lock_20``, ``test=lock_45``
