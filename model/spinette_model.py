@@ -316,7 +316,8 @@ def selftest_case(case_name, expect_path, num_subbands):
 
 
 def selftest(case_name, expect_path, num_subbands):
-    names = [case_name] if case_name else sorted(os.listdir(CASES_DIR))
+    names = [case_name] if case_name else sorted(
+        name for name in os.listdir(CASES_DIR) if os.path.exists(os.path.join(CASES_DIR, name, "params.hex")))
     if not names:
         print("selftest: FAIL, no cases found")
         return 1
