@@ -1,7 +1,7 @@
 # Timing by clock
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(REPORT_STAGE).odb $::env(REPORT_STAGE).sdc
+load_design $::env(REPORT_STAGE).odb 3_place.sdc
 read_sdc $::env(SPINETTE_SDC)
 estimate_parasitics -placement
 
