@@ -6,7 +6,7 @@ The block is a rectangle about 1.3 times as wide as it is tall. Ten SRAM macros 
 Outline
 -------
 
-The outline is sized from the synthesized netlist for 45% utilization, counting standard cells, taps and macros over the core.
+The outline is sized from the synthesized netlist for 45% utilization, counting standard cells, taps and macros over the core. The figures in this section were computed from an earlier netlist of 50,518 cells, mapped without the kit's full adders. Run base-1 (36,546 cells) gives a die of 3,102.70 x 2,393.60 um and a core of 3,082.46 x 2,371.84 um by the same steps.
 
 ============================ ============================================ ==============
 Item                         Basis                                        Area (um2)

@@ -62,6 +62,18 @@ Each row is one flow run that decided something. WNS and TNS are setup slack at 
      - ``-``
      - 592,805
 
+   * - base-1, both fixes in
+     - d6e4a57
+     - placement timing repair
+     - 36,546 synthesized, 50,220 placed
+     - -0.092
+     - -0.120
+     - -0.085
+     - 0.163
+     - 0.100 (placement density)
+     - ``-``
+     - 597,174
+
 Records
 -------
 

@@ -31,4 +31,23 @@ Diagnosis and fixes:
 * The loop engine's state register drives the operand multiplexers of its shared 40-bit ALU, the prefix adder and the result selection in one cycle (-1.32 ns after repair). The engine runs once per block, so the ALU can take a second cycle at no cost in throughput. This fix is open.
 * The cell port inputs miss by 0.53 ns with ideal clocks, against the pin. The capture clock's insertion delay after the tree moves this window, and the per-lane report after clock tree synthesis decides it.
 
-What was not checked: no run has yet been made with both fixes in, and the placed cell count includes 10,999 tie cells that disappear when the scan chains are stitched.
+Run base-1 took both fixes (commit d6e4a57) through the same steps on four threads. Post-placement repair took 14 seconds against 222 in fa2, and the slack at ss is now within 5% of each period:
+
+.. code-block:: text
+
+    timing: slow  core_clk setup worst   -0.092 ns  total     -0.120 ns  failing      2 of  16116
+    timing: slow  fwd_clk  setup worst   -0.085 ns  total     -0.338 ns  failing      4 of   1721
+    timing: fast  core_clk hold worst    0.163 ns  total      0.000 ns  failing      0 of  16116
+
+.. image:: place_base1.png
+   :width: 600
+
+========== ============= ==============
+Figure     fa2           base-1
+========== ============= ==============
+WNS core   -2.373 ns     -0.092 ns
+WNS fwd    -0.531 ns     -0.085 ns
+Placed     49,630 cells  50,220 cells
+========== ============= ==============
+
+``signoff run --early`` on the base-1 database passes lock, constrained, sdc, exceptions and placement (taps). What was not checked: clock trees, routing and every sign-off check that needs them. The placed cell count includes 11,112 tie cells that hold the scan inputs and enables until the chains are stitched.
