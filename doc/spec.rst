@@ -59,7 +59,7 @@ The beats of a cell, the frame lane and the input window are given in the Spinet
 
 When the gate opens, or the write side leaves reset, in the middle of a cell, beat 2 of a symbol-start cell looks like the start of a cell. One mis-assembled cell with the TxID marker clear can then enter the FIFO within 400 ns of the opening. A TxID marker is never forged this way, so blocks still open at the right cell, and the mis-assembled cell is discarded outside a block.
 
-All 18 capture flops hang on one leaf clock net beside the west pins. The falling-edge beats use native falling-edge flops.
+All 18 capture flops hang on one leaf clock net beside the west pins, behind a clock gate of their own (``u_capture_gate``) that shares the ``fwd_clk`` gate's enable. The capture flops are reset with the ``fwd_clk`` domain, so that the falling-edge beats map to native falling-edge flops.
 
 FIFO
 ~~~~

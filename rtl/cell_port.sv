@@ -26,6 +26,7 @@ module cell_port (
   logic        write_reset_n;
   logic        capture_enable_fwd;
   logic        capture_clk;
+  logic        lane_clk;
   logic        capture_open;
 
   logic [8:0]  rise_capture;
@@ -115,13 +116,32 @@ module cell_port (
     end
   end
 
+  // Gate the capture flops on a branch of their own
+  // The 18 capture flops hang on this one gate beside the pins, so that every
+  // lane sees the same clock arrival within the window.
+  clock_gate u_capture_gate (
+    .clk         (fwd_clk),
+    .enable      (capture_enable_fwd),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
   // Capture the lanes straight from the pins
-  always_ff @(posedge capture_clk) begin
-    rise_capture <= {cell_frame, cell_data};
+  // The reset only makes the falling-edge flops native falling-edge cells.
+  always_ff @(posedge lane_clk or negedge fwd_reset_n) begin
+    if (!fwd_reset_n) begin
+      rise_capture <= '0;
+    end else begin
+      rise_capture <= {cell_frame, cell_data};
+    end
   end
 
-  always_ff @(negedge capture_clk) begin
-    fall_capture <= {cell_frame, cell_data};
+  always_ff @(negedge lane_clk or negedge fwd_reset_n) begin
+    if (!fwd_reset_n) begin
+      fall_capture <= '0;
+    end else begin
+      fall_capture <= {cell_frame, cell_data};
+    end
   end
 
   // Track the two beat pairs of a cell
