@@ -50,6 +50,8 @@ The code memory has its own gate, enabled by a code access from APB (for the dur
 
 The ``fwd_clk`` gate is enabled while a measurement is armed or a block is open. The enable is synchronized into ``fwd_clk`` by a two-flop synchronizer on the free-running ``fwd_clk``. While the gate is closed, the cell port captures nothing and the FIFO stays empty.
 
+Inside the datapath, each sub-band correlator and the regenerator's pipeline have gates of their own. These sit on the free-running ``core_clk`` with the datapath enable folded into their enables, so the clock tree has one level of gates and no gated clock feeds another gate.
+
 Every clock gate is a ``sky130_fd_sc_hd__sdlclkp`` behind the ``clock_gate`` wrapper, with ``scan_en`` on its test enable. ``scan_mode`` bypasses the reset synchronizers.
 
 Cell port

@@ -327,6 +327,8 @@ module spinette_mer #(
 
   txid_regen u_txid_regen (
     .clk          (core_gated_clk),
+    .gate_clk     (core_clk),
+    .gate_enable  (datapath_enable),
     .code_clk     (code_clk),
     .rst_n        (core_reset_n),
     .scan_en      (scan_en),
@@ -423,6 +425,8 @@ module spinette_mer #(
     .NUM_SUBBANDS (NUM_SUBBANDS)
   ) u_track_loops (
     .clk          (core_gated_clk),
+    .gate_clk     (core_clk),
+    .gate_enable  (datapath_enable),
     .rst_n        (core_reset_n),
     .scan_en      (scan_en),
     .clear        (loop_clear),

@@ -4,6 +4,8 @@ module subband_correlator #(
   parameter int SUM_WIDTH = 38
 ) (
   input  logic                  clk,
+  input  logic                  gate_clk,
+  input  logic                  gate_enable,
   input  logic                  rst_n,
   input  logic                  scan_en,
   input  logic                  sample_hit,
@@ -23,9 +25,11 @@ module subband_correlator #(
   assign busy = |stage_valid;
 
   // Clock the unit only for its own samples, the drain and a clear
+  // The gate sits on the free-running clock with the datapath enable folded in, so that
+  // the clock tree has one level of gates.
   clock_gate u_gate (
-    .clk(clk),
-    .enable(sample_hit || busy || clear_sums),
+    .clk(gate_clk),
+    .enable(gate_enable && (sample_hit || busy || clear_sums)),
     .test_enable(scan_en),
     .gated_clk(correlator_clk)
   );

@@ -4,6 +4,8 @@ module track_loops #(
   parameter int NUM_SUBBANDS = 4
 ) (
   input  logic        clk,
+  input  logic        gate_clk,
+  input  logic        gate_enable,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        clear,
@@ -55,6 +57,8 @@ module track_loops #(
 
     subband_correlator #(.SUM_WIDTH(SUM_WIDTH)) u_correlator (
       .clk(clk),
+      .gate_clk(gate_clk),
+      .gate_enable(gate_enable),
       .rst_n(rst_n),
       .scan_en(scan_en),
       .sample_hit(sample_hit),

@@ -2,6 +2,8 @@
 
 module txid_regen (
   input  logic        clk,
+  input  logic        gate_clk,
+  input  logic        gate_enable,
   input  logic        code_clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -312,9 +314,11 @@ module txid_regen (
   assign advance = buffer_count != 3'(DEPTH);
   assign issue = advance && word_valid && issuing;
 
+  // Gate from the free-running clock with the datapath enable folded in, so that the
+  // clock tree has one level of gates.
   clock_gate u_pipeline_gate (
-    .clk(clk),
-    .enable(advance || block_start),
+    .clk(gate_clk),
+    .enable(gate_enable && (advance || block_start)),
     .test_enable(scan_en),
     .gated_clk(pipeline_clk)
   );
