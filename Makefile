@@ -16,7 +16,7 @@ ORFS_ARGS := DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_
 ORFS := env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) $(ORFS_ARGS)
 
 PHONY_CI := ci bench model-check early picture
-.PHONY: $(PHONY_CI) all views synth floorplan place timing-place cts route gds check-floorplan test-check-floorplan clean-flow
+.PHONY: $(PHONY_CI) all views synth floorplan place timing-place cts route finish flow check-floorplan test-check-floorplan clean-flow
 
 all: place
 
@@ -60,9 +60,26 @@ test-check-floorplan:
 	@grep "MISS MAX_ROUTING_LAYER is met5" $(WORK_HOME)/test-check-floorplan.log
 	@echo "test-check-floorplan: PASS, the check rejected met5"
 
-cts route gds:
-	@echo "$@: not built yet"
-	@exit 1
+# Clock tree, from the placement after its timing repair
+cts:
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+
+# Global routing with antenna repair, detailed routing and filler cells
+route:
+	$(ORFS) do-route
+
+# Metal fill, final database and reports, and the GDS
+finish:
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+# Every stage from synthesis to GDS
+flow:
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory cts
+	$(MAKE) --no-print-directory route
+	$(MAKE) --no-print-directory finish
 
 clean-flow:
 	rm -rf $(WORK_HOME)/results/sky130hd/spinette_mer/$(FLOW_VARIANT) $(WORK_HOME)/logs/sky130hd/spinette_mer/$(FLOW_VARIANT) \
