@@ -43,6 +43,14 @@ module spinette_mer_tb;
   localparam real APB_PERIOD = 40.0;
   localparam real RESET_NS = 200.0;
 
+  // Loop arithmetic
+  localparam int  SUBBANDS = 2;
+  localparam int  LOG_SUBBANDS = 1;
+  localparam real PI = 3.14159265358979;
+  localparam real LEVEL_TOLERANCE = 0.001;
+  localparam real PHASE_TOLERANCE = 512.0;
+  localparam longint CLIP_RESIDUAL = 2000;
+
   // Clocks
   real     core_period = 12.056;
   real     core_phase = 0.0;
@@ -940,6 +948,334 @@ module spinette_mer_tb;
     join
   endtask
 
+  // Code cell n of the bench's copy of the code, I in the upper nibble
+  function automatic int code_i(input int number);
+    logic [31:0] word;
+    word = code[number / 4];
+    return int'($signed(word[8 * (number % 4) + 4 +: 4]));
+  endfunction
+
+  function automatic int code_q(input int number);
+    logic [31:0] word;
+    word = code[number / 4];
+    return int'($signed(word[8 * (number % 4) +: 4]));
+  endfunction
+
+  // Injected TxID cell k: code cell times level, turned by the phase at cell 0 and the delay ramp
+  function automatic void txid_cell(input int k, input real delay, input real level, input real phase,
+                                    output real value_i, output real value_q);
+    real angle;
+    angle = 2.0 * PI * (phase - real'(k) * delay / 8192.0);
+    value_i = level * (real'(code_i(k)) * $cos(angle) - real'(code_q(k)) * $sin(angle));
+    value_q = level * (real'(code_i(k)) * $sin(angle) + real'(code_q(k)) * $cos(angle));
+  endfunction
+
+  // Synthetic frames that carry the TxID: y = x + s + noise, block at offset 0 from the marker
+  task automatic make_txid(input int frame_count, input real delay, input real level, input real phase,
+                           input int noise);
+    int cell_entry;
+    int ref_entry;
+    cell_entry = 0;
+    ref_entry = 0;
+    for (int f = 0; f < frame_count; f++) begin
+      for (int k = 0; k < BLOCK_CELLS; k++) begin
+        real         s_i;
+        real         s_q;
+        logic [15:0] xi;
+        logic [15:0] xq;
+        logic [15:0] yi;
+        logic [15:0] yq;
+        txid_cell(k, delay, level, phase, s_i, s_q);
+        xi = 16'($signed(14'($urandom)));
+        xq = 16'($signed(14'($urandom)));
+        yi = xi + 16'(int'(s_i) + int'($urandom % (2 * noise + 1)) - noise);
+        yq = xq + 16'(int'(s_q) + int'($urandom % (2 * noise + 1)) - noise);
+        u_ref.cells[ref_entry] = {16'(k == 0 ? 4 : 0), 3'b000, k == 0, xi, xq};
+        u_cells.cells[cell_entry] = {16'(k == 0 ? 200 : 0), 6'd0, k == 0, k == 0, yi, yq};
+        ref_entry++;
+        cell_entry++;
+      end
+      u_ref.cells[ref_entry] = {16'd20, 3'b000, 1'b0, 32'h0};
+      u_cells.cells[cell_entry] = {16'd4, 6'd0, 2'b00, 32'h0};
+      ref_entry++;
+      cell_entry++;
+    end
+    u_ref.count = ref_entry;
+    u_cells.count = cell_entry;
+    params[5] = 0;
+    params[6] = 0;
+    index_frames();
+    compute_frames(0);
+  endtask
+
+  // Loop update of an acquisition block (loop state zero, so u = 32 c), in floating point
+  function automatic void model_acquisition(input int frame, output int delta, output int level,
+                                            output real phase);
+    real    sum_re [SUBBANDS];
+    real    sum_im [SUBBANDS];
+    real    pair_re;
+    real    pair_im;
+    real    alpha;
+    real    total_re;
+    real    total_im;
+    real    turn;
+    real    loss;
+    real    value;
+    longint energy;
+    int     gain_index;
+    for (int b = 0; b < SUBBANDS; b++) begin
+      sum_re[b] = 0.0;
+      sum_im[b] = 0.0;
+    end
+    energy = 0;
+
+    // Sub-band sums of r conj(u)
+    for (int k = 0; k < BLOCK_CELLS; k++) begin
+      logic [55:0] y;
+      logic [51:0] x;
+      real         ri;
+      real         rq;
+      real         ui;
+      real         uq;
+      int          b;
+      y = u_cells.cells[marker_index[frame] + k];
+      x = u_ref.cells[first_index[frame] + k];
+      ri = real'($signed(y[31:16])) - real'($signed(x[31:16]));
+      rq = real'($signed(y[15:0])) - real'($signed(x[15:0]));
+      ui = 32.0 * real'(code_i(k));
+      uq = 32.0 * real'(code_q(k));
+      b = k / (BLOCK_CELLS / SUBBANDS);
+      sum_re[b] += ri * ui + rq * uq;
+      sum_im[b] += rq * ui - ri * uq;
+      energy += longint'(code_i(k) * code_i(k) + code_q(k) * code_q(k));
+    end
+
+    // Delay from the phase step between neighbouring sub-bands
+    pair_re = 0.0;
+    pair_im = 0.0;
+    for (int b = 0; b < SUBBANDS - 1; b++) begin
+      pair_re += sum_re[b + 1] * sum_re[b] + sum_im[b + 1] * sum_im[b];
+      pair_im += sum_im[b + 1] * sum_re[b] - sum_re[b + 1] * sum_im[b];
+    end
+    alpha = $atan2(pair_im, pair_re) / (2.0 * PI) * 16777216.0;
+    delta = -int'($floor((alpha + real'(1 << (13 - LOG_SUBBANDS))) / real'(1 << (14 - LOG_SUBBANDS))));
+
+    // Refer each sub-band to the block centre and add
+    total_re = 0.0;
+    total_im = 0.0;
+    for (int b = 0; b < SUBBANDS; b++) begin
+      turn = 2.0 * PI * real'((2 * b + 1 - SUBBANDS) * delta * (1 << (13 - LOG_SUBBANDS))) / 16777216.0;
+      total_re += sum_re[b] * $cos(turn) - sum_im[b] * $sin(turn);
+      total_im += sum_re[b] * $sin(turn) + sum_im[b] * $cos(turn);
+    end
+
+    // Level with the in-band loss of the rounded residual delay taken out
+    gain_index = int'($floor(((alpha < 0.0 ? -alpha : alpha) + 65536.0) / 131072.0));
+    loss = gain_index == 0 ? 1.0 : $sin(PI * real'(gain_index) / 128.0) / (PI * real'(gain_index) / 128.0);
+    if (energy > 262143)
+      energy = 262143;
+    value = energy == 0 ? 0.0 : 2.0 * $sqrt(total_re * total_re + total_im * total_im) / (loss * real'(energy));
+    level = value > 65535.0 ? 65535 : int'($floor(value));
+
+    // Phase at block cell 0
+    phase = $atan2(total_im, total_re) / (2.0 * PI) + real'(delta) / 2048.0;
+    phase -= $floor(phase);
+  endfunction
+
+  // Loop state of an acquisition block's record against the model
+  function automatic void check_acquisition(input int record, input int frame, input string label);
+    logic [31:0] head;
+    int          delta;
+    int          level;
+    real         phase;
+    int          d_hat;
+    int          a_hat;
+    real         phase_error;
+    model_acquisition(frame, delta, level, phase);
+    head = record_word(record, 0);
+    d_hat = int'($signed(record_word(record, 5)));
+    a_hat = int'(record_word(record, 6));
+    phase_error = real'(record_word(record, 7)) / 16777216.0 - phase;
+    phase_error -= $floor(phase_error + 0.5);
+    note($sformatf("%s: d_hat %0d, a_hat %0d, phi_hat 0x%06h; model %0d, %0d, phase error %0.1f units", label,
+                   d_hat, a_hat, record_word(record, 7), delta, level, phase_error * 16777216.0));
+    if (head[2:1] != 2'b00)
+      fail($sformatf("%s: lock flags %0d%0d after an acquisition block", label, head[2], head[1]));
+    if (level < 128) begin
+      if (d_hat != 0 || a_hat != 0 || record_word(record, 7) != 0)
+        fail($sformatf("%s: a weak block changed the loop state", label));
+      return;
+    end
+    if (d_hat != delta)
+      fail($sformatf("%s: d_hat %0d, expected %0d", label, d_hat, delta));
+    if (real'(a_hat - level) > LEVEL_TOLERANCE * real'(level) + 2.0
+        || real'(level - a_hat) > LEVEL_TOLERANCE * real'(level) + 2.0)
+      fail($sformatf("%s: a_hat %0d, expected %0d", label, a_hat, level));
+    if (phase_error * 16777216.0 > PHASE_TOLERANCE || -phase_error * 16777216.0 > PHASE_TOLERANCE)
+      fail($sformatf("%s: phi_hat 0x%06h is %0.0f units from the model", label, record_word(record, 7),
+                     phase_error * 16777216.0));
+  endfunction
+
+  // Write the 512 code words of a block at offset 0 and keep the bench's copy
+  task automatic write_block_code(input bit unit, input logic [31:0] fill);
+    logic [31:0] word;
+    if (unit)
+      note("loading unit-magnitude code cells for the block");
+    else
+      note($sformatf("filling the block's code with 0x%08h", fill));
+    apb_write(ADDR_CODE_ADDR, 32'h0);
+    for (int w = 0; w < BLOCK_CELLS / 4; w++) begin
+      word = fill;
+      if (unit)
+        for (int j = 0; j < 4; j++)
+          word[8 * j +: 8] = {($urandom % 2) != 0 ? 4'h7 : 4'h9, ($urandom % 2) != 0 ? 4'h7 : 4'h9};
+      code[w] = word;
+      apb_write(ADDR_CODE_DATA, word);
+    end
+    apb_write(ADDR_CODE_ADDR, 32'h0);
+    read_check(ADDR_CODE_DATA, code[0], "block code word 0 read back");
+    block_offset = 0;
+    apb_write(ADDR_BLOCK_OFFSET, 32'h0);
+  endtask
+
+  // One block from a fresh arming, with the loop update checked against the model
+  task automatic acquisition_block(input real delay, input real level, input real phase, input int noise,
+                                   input string label);
+    int record;
+    int frame;
+    apb_write(ADDR_CTRL, 32'h0);
+    apb_write(ADDR_CTRL, 32'h1);
+    arm_record_base = u_res.records;
+    make_txid(1, delay, level, phase, noise);
+    record = u_res.records;
+    play_synthetic_frame(0);
+    wait_records(record + 1, 40000.0, label);
+    check_record(record, 1, 0, label, frame);
+    check_acquisition(record, 0, label);
+    checked_records++;
+  endtask
+
+  // Delay steps of 1/16 sample, alternating in sign, so that every gain entry is used; step 64 sits
+  // just inside the half-turn edge of the range
+  task automatic delay_sweep(input int first_step, input int last_step);
+    real delay;
+    real level;
+    write_block_code(1, 32'h0);
+    for (int step = first_step; step <= last_step; step++) begin
+      delay = step == 64 ? 4.0 - 1.0 / 1024.0 : real'(step) / 16.0;
+      if (step % 2 != 0)
+        delay = -delay;
+      level = 4.0 + real'((step * 23) % 61);
+      acquisition_block(delay, level, real'($urandom % 1000) / 1000.0, 0,
+                        $sformatf("delay %0.4f level %0.0f", delay, level));
+    end
+    apb_write(ADDR_CTRL, 32'h0);
+  endtask
+
+  // Lock on a synthetic TxID, then clip the error of four cells in the block with subtraction on
+  task automatic clipping_blocks();
+    real         delay;
+    real         level;
+    real         phase;
+    real         s_i;
+    real         s_q;
+    int          clip_cell [4];
+    int          record;
+    int          frame;
+    int          group;
+    longint      clip;
+    longint      worst;
+    logic [31:0] head;
+    logic [47:0] error;
+    logic [47:0] error_groups;
+    logic [47:0] reference_groups;
+    delay = 1.25;
+    level = 40.0;
+    phase = 0.3;
+    note("clipping: lock on a synthetic TxID, then four cells at full scale with subtraction on");
+    apb_write(ADDR_CTRL, 32'h0);
+    apb_write(ADDR_CTRL, 32'h1);
+    arm_record_base = u_res.records;
+    make_txid(3, delay, level, phase, 0);
+
+    // Cells whose residual y - x is at full scale against s of the opposite sign: I high, I low, Q high, Q low
+    for (int n = 0; n < 4; n++) begin
+      group = 8 + 16 * n;
+      clip_cell[n] = -1;
+      for (int c = 1; c < 31 && clip_cell[n] < 0; c++) begin
+        real s;
+        txid_cell(32 * group + c, delay, level, phase, s_i, s_q);
+        s = n < 2 ? s_i : s_q;
+        if ((n % 2 == 0 && s < -60.0) || (n % 2 == 1 && s > 60.0))
+          clip_cell[n] = 32 * group + c;
+      end
+      if (clip_cell[n] < 0) begin
+        fail($sformatf("clipping: no cell in group %0d with a large enough TxID component", group));
+        return;
+      end
+      if (n < 2) begin
+        u_ref.cells[first_index[2] + clip_cell[n]][31:16] = n == 0 ? 16'h8000 : 16'h7FFF;
+        u_cells.cells[marker_index[2] + clip_cell[n]][31:16] = n == 0 ? 16'h7FFF : 16'h8000;
+      end
+      else begin
+        u_ref.cells[first_index[2] + clip_cell[n]][15:0] = n == 2 ? 16'h8000 : 16'h7FFF;
+        u_cells.cells[marker_index[2] + clip_cell[n]][15:0] = n == 2 ? 16'h7FFF : 16'h8000;
+      end
+    end
+    compute_frames(0);
+
+    // Block 1 acquires, block 2 locks
+    for (int f = 0; f < 2; f++) begin
+      record = u_res.records;
+      play_synthetic_frame(f);
+      wait_records(record + 1, 40000.0, "clipping");
+      report_record(record);
+      check_record(record, f + 1, f, "clipping", frame);
+      checked_records++;
+    end
+    check_acquisition(record - 1, 0, "clipping block 1");
+    head = record_word(record, 0);
+    if (head[2:1] != 2'b11) begin
+      fail("clipping: both loops should lock at the second block of a noise-free TxID");
+      return;
+    end
+
+    // Block 3: subtraction on; the four cells clip to 65535 or -65536, every other cell nearly cancels
+    record = u_res.records;
+    play_synthetic_frame(2);
+    wait_records(record + 1, 40000.0, "clipping");
+    report_record(record);
+    checked_records++;
+    head = record_word(record, 0);
+    if (head[0] !== 1'b1 || head[31:16] != 16'd3)
+      fail($sformatf("clipping: record word 0 = 0x%08h, expected sequence 3 with subtraction on", head));
+    error_groups = 0;
+    reference_groups = 0;
+    worst = 0;
+    for (int g = 0; g < GROUPS; g++) begin
+      error = record_pair(record, 8 + 4 * g);
+      error_groups += error;
+      reference_groups += record_pair(record, 10 + 4 * g);
+      if (record_pair(record, 10 + 4 * g) != frame_reference[2][g])
+        fail($sformatf("clipping: group %0d reference sum 0x%012h, expected 0x%012h", g,
+                       record_pair(record, 10 + 4 * g), frame_reference[2][g]));
+      clip = 0;
+      for (int n = 0; n < 4; n++)
+        if (clip_cell[n] / 32 == g)
+          clip = n % 2 == 0 ? 64'd4294836225 : 64'd4294967296;
+      if (longint'(error) < clip || longint'(error) - clip > CLIP_RESIDUAL)
+        fail($sformatf("clipping: group %0d error sum %0d, expected %0d plus at most %0d", g, error, clip,
+                       CLIP_RESIDUAL));
+      else if (longint'(error) - clip > worst)
+        worst = longint'(error) - clip;
+    end
+    if (error_groups != record_pair(record, 1) || reference_groups != record_pair(record, 3))
+      fail("clipping: totals differ from the group sums");
+    note($sformatf("clipping: cells %0d %0d %0d %0d clipped, largest group residual %0d", clip_cell[0],
+                   clip_cell[1], clip_cell[2], clip_cell[3], worst));
+    apb_write(ADDR_CTRL, 32'h0);
+  endtask
+
   //--------------------------------------------------------------------------
   // workload: code load, full-rate streaming, every record, idle window
   task automatic run_workload();
@@ -1006,7 +1342,7 @@ module spinette_mer_tb;
   // lock_20, lock_45: records and the lock frame
   task automatic run_lock(input string name);
     load_case(name);
-    watchdog_ns = 3.0 * case_ns() + 2.0e6;
+    watchdog_ns = 3.0 * case_ns() + 6.5e6;
     power_on();
     load_code(512);
     configure(block_offset, 32'h1);
@@ -1015,6 +1351,17 @@ module spinette_mer_tb;
     check_case_records(0, expected_records, 0, name);
     check_lock(name);
     read_check(ADDR_ERROR, 32'h0, {name, " ERROR"});
+
+    // Acquisition over the delay range, lower half in lock_20 and upper half in lock_45
+    wait_streams_idle();
+    disarm();
+    if (name == "lock_20") begin
+      delay_sweep(0, 31);
+      clipping_blocks();
+    end
+    else
+      delay_sweep(32, 64);
+    read_check(ADDR_ERROR, 32'h0, {name, " ERROR after the delay sweep"});
   endtask
 
   //--------------------------------------------------------------------------
@@ -1147,6 +1494,7 @@ module spinette_mer_tb;
     realtime release_time;
     realtime assert_time;
     int      frame;
+    int      record;
     bit      found;
     load_case("plain");
     load_variant("records_skip1.hex", found);
@@ -1154,7 +1502,7 @@ module spinette_mer_tb;
       fail("reset_fwd needs the plain case with two frames and records_skip1.hex");
       finish_run();
     end
-    watchdog_ns = 3.0 * case_ns() + 2.0e6;
+    watchdog_ns = 3.0 * case_ns() + 2.5e6;
     power_on();
     load_code(512);
     configure(block_offset, 32'h3);
@@ -1206,6 +1554,50 @@ module spinette_mer_tb;
       checked_records++;
     end
     read_check(ADDR_ERROR, 32'h0, "ERROR at the end");
+
+    // Cell port reset while only the exciter block is captured: cancelled without an error bit
+    wait_streams_idle();
+    make_synthetic(2, 0, 200, 32);
+    apb_write(ADDR_IRQ_STATUS, 32'h3);
+    record = u_res.records;
+    start_exciter_only(0);
+    note("cell port reset while only the exciter block is captured");
+    fwd_rst_n = 1'b0;
+    #(RESET_NS);
+    fwd_rst_n = 1'b1;
+    apb_cycles(8);
+    read_check(ADDR_ERROR, 32'h0, "ERROR after a cell port reset in the exciter-only capture");
+    read_check(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after a cell port reset in the exciter-only capture");
+    read_check_mask(ADDR_STATUS, STATUS_ARMED, STATUS_ARMED | STATUS_OPEN,
+                    "STATUS after a cell port reset in the exciter-only capture");
+    u_cells.hold = 0;
+    wait_streams_idle();
+    #(20000.0);
+    if (u_res.records != record)
+      fail("reset_fwd: a record was sent for the cancelled capture");
+
+    // The next frame is measured with the next sequence number
+    play_synthetic_frame(1);
+    wait_records(record + 1, 40000.0, "reset_fwd after the cancelled capture");
+    report_record(record);
+    check_record(record, record + 1, 1, "reset_fwd after the cancelled capture", frame);
+    checked_records++;
+    read_check(ADDR_ERROR, 32'h0, "ERROR after the cancelled capture");
+  endtask
+
+  // Hold the cells before a synthetic frame's TxID marker and play its exciter block
+  task automatic start_exciter_only(input int frame);
+    int firsts;
+    firsts = u_ref.firsts;
+    u_cells.hold = 1;
+    fork
+      play_synthetic_frame(frame);
+    join_none
+    while (u_ref.firsts == firsts)
+      #(50.0);
+    #(500.0);
+    read_check_mask(ADDR_STATUS, STATUS_ARMED, STATUS_ARMED | STATUS_OPEN,
+                    "STATUS while only the exciter block is captured");
   endtask
 
   //--------------------------------------------------------------------------
@@ -1296,6 +1688,7 @@ module spinette_mer_tb;
   task automatic run_reset_min();
     int record;
     int frame;
+    int cycles;
     watchdog_ns = 3.0e6;
     core_phase = real'($urandom % 1000) / 100.0;
     fwd_phase = real'($urandom % 1000) / 100.0;
@@ -1423,6 +1816,26 @@ module spinette_mer_tb;
       arm();
       check_block_opens($sformatf("%s reset at FIFO step %0d", core_side ? "core" : "cell port", step % 12));
     end
+
+    // With scan_mode high the core reset bypasses its synchronizer, so ref_ready rises on the first edge
+    scan_mode = 1'b1;
+    @(posedge core_clk);
+    #(core_period / 4.0);
+    core_rst_n = 1'b0;
+    #(RESET_NS);
+    core_rst_n = 1'b1;
+    cycles = 0;
+    while (ref_ready !== 1'b1 && cycles < 8) begin
+      @(posedge core_clk);
+      #1;
+      cycles++;
+    end
+    if (cycles != 1)
+      fail($sformatf("ref_ready rose %0d core_clk edges after a core reset with scan_mode high, expected 1", cycles));
+    core_wait(4);
+    scan_mode = 1'b0;
+    read_id_after_reset("after the core reset with scan_mode high");
+    check_cleared("after the core reset with scan_mode high");
 
     // One full block at the end
     apb_write(ADDR_CTRL, 32'h0);
@@ -1604,7 +2017,7 @@ module spinette_mer_tb;
   task automatic run_code_load();
     logic [31:0] value;
     load_case("lock_20");
-    watchdog_ns = 3.0 * case_ns() + 3.0e6;
+    watchdog_ns = 3.0 * case_ns() + 4.5e6;
     power_on();
     load_code(1);
     apb_write(ADDR_CODE_ADDR, 32'h7FF);
@@ -1630,6 +2043,19 @@ module spinette_mer_tb;
     read_check(ADDR_CODE_DATA, code[16], "code word 16 after the refused write");
     read_check(ADDR_CODE_ADDR, 32'h11, "CODE_ADDR after a read");
     read_check(ADDR_ERROR, 32'h0, "ERROR at the end");
+
+    // Code energy at the ends: zero cells leave the loops alone, (-8, -8) cells reach the energy limit,
+    // and (1, 0) cells under a strong TxID take the level to its limit of 65535
+    write_block_code(0, 32'h0000_0000);
+    acquisition_block(1.5, 20.0, 0.2, 16, "zero code");
+    apb_write(ADDR_CTRL, 32'h0);
+    write_block_code(0, 32'h8888_8888);
+    acquisition_block(-2.5, 30.0, 0.6, 0, "full-scale code");
+    apb_write(ADDR_CTRL, 32'h0);
+    write_block_code(0, 32'h1010_1010);
+    acquisition_block(0.75, 1500.0, 0.45, 0, "level above the limit");
+    apb_write(ADDR_CTRL, 32'h0);
+    read_check(ADDR_ERROR, 32'h0, "ERROR after the code energy blocks");
   endtask
 
   //--------------------------------------------------------------------------
@@ -1638,6 +2064,7 @@ module spinette_mer_tb;
     logic [31:0] value;
     int          record;
     int          frame;
+    int          pass;
     bit          found;
     load_case("plain");
     load_variant("records_skip1.hex", found);
@@ -1645,7 +2072,7 @@ module spinette_mer_tb;
       fail("abort needs the plain case with two frames and records_skip1.hex");
       finish_run();
     end
-    watchdog_ns = 5.0 * case_ns() + 2.0e6;
+    watchdog_ns = 5.0 * case_ns() + 2.5e6;
     power_on();
     load_code(512);
     configure(block_offset, 32'h3);
@@ -1762,6 +2189,42 @@ module spinette_mer_tb;
     report_record(record);
     check_record(record, 1, 1, "abort after the overflow", frame);
     checked_records++;
+    read_check(ADDR_ERROR, 32'h0, "ERROR after the overflow");
+
+    // Disarm while only the exciter block is captured: cancelled without an error bit
+    make_synthetic(2, 0, 200, 32);
+    apb_write(ADDR_IRQ_STATUS, 32'h3);
+    record = u_res.records;
+    start_exciter_only(0);
+    disarm();
+    read_check(ADDR_ERROR, 32'h0, "ERROR after disarming in the exciter-only capture");
+    read_check(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after disarming in the exciter-only capture");
+    read_check_mask(ADDR_STATUS, 32'h0, STATUS_ARMED | STATUS_OPEN,
+                    "STATUS after disarming in the exciter-only capture");
+    u_cells.hold = 0;
+    wait_streams_idle();
+    if (u_res.records != record)
+      fail("a record was sent for the cancelled capture");
+
+    // Disarm once the block's last cell is in: the loop update and the record still complete
+    arm();
+    pass = u_cells.plays + 1;
+    fork
+      play_synthetic_frame(1);
+      begin
+        wait_cell(pass, marker_index[1] + BLOCK_CELLS);
+        #(300.0);
+        disarm();
+        read_check_mask(ADDR_STATUS, 32'h0, STATUS_ARMED | STATUS_OPEN, "STATUS after disarming in the update");
+      end
+    join
+    wait_records(record + 1, 40000.0, "disarm in the loop update");
+    report_record(record);
+    check_record(record, 1, 1, "disarm in the loop update", frame);
+    checked_records++;
+    read_check(ADDR_RECORDS, 32'h1, "RECORDS after disarming in the update");
+    read_check_mask(ADDR_STATUS, 32'h0, STATUS_ARMED | STATUS_OPEN | STATUS_PENDING,
+                    "STATUS after the record of the disarmed block");
     read_check(ADDR_ERROR, 32'h0, "ERROR at the end");
   endtask
 
@@ -1862,6 +2325,52 @@ module spinette_mer_tb;
       end
     end
     read_check(ADDR_ID, ID_VALUE, "ID after the restart");
+
+    // Stop core_clk in the cycle that ends a read, while the core still holds its acknowledge
+    fork
+      u_apb.access(1'b0, ADDR_ID, 32'h0);
+      begin
+        do
+          @(negedge apb_clk);
+        while (apb_pready !== 1'b1);
+        core_run = 0;
+      end
+    join
+    note("core_clk stopped with the acknowledge still raised");
+    u_apb.access(1'b0, ADDR_BLOCK_OFFSET, 32'h0);
+    if (u_apb.last_hung)
+      fail("read behind a held acknowledge hung");
+    else begin
+      if (!u_apb.last_error || u_apb.last_rdata !== 32'h0)
+        fail($sformatf("read behind a held acknowledge: pslverr=%0d data 0x%08h", u_apb.last_error,
+                       u_apb.last_rdata));
+      if (u_apb.last_cycles > 66)
+        fail($sformatf("read behind a held acknowledge ended after %0d apb_clk cycles, expected 64 at most",
+                       u_apb.last_cycles));
+      note($sformatf("read behind a held acknowledge refused after %0d access cycles", u_apb.last_cycles));
+    end
+    read_expect_error(ADDR_BLOCK_OFFSET, "second read behind a held acknowledge");
+    if (u_apb.last_cycles > 8)
+      fail($sformatf("second read behind a held acknowledge took %0d cycles, expected at once", u_apb.last_cycles));
+    core_run = 1;
+    refused = 0;
+    forever begin
+      u_apb.access(1'b0, ADDR_BLOCK_OFFSET, 32'h0);
+      if (u_apb.last_hung) begin
+        fail("read after the second restart hung");
+        break;
+      end
+      if (!u_apb.last_error) begin
+        if (u_apb.last_rdata !== 32'h123)
+          fail($sformatf("read after the second restart returned 0x%08h, expected 0x123", u_apb.last_rdata));
+        break;
+      end
+      refused++;
+      if (refused > 6) begin
+        fail("reads still refused long after core_clk restarted");
+        break;
+      end
+    end
 
     // Core reset swept over an ARM write: never repeated after the reset
     for (int step = 0; step < 30; step++) begin
