@@ -16,7 +16,7 @@ ORFS_ARGS := DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_
 ORFS := env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) $(ORFS_ARGS)
 
 PHONY_CI := ci bench model-check early picture
-.PHONY: $(PHONY_CI) all views synth floorplan place timing-place cts route finish flow check-floorplan test-check-floorplan clean-flow
+.PHONY: $(PHONY_CI) all views synth floorplan place timing-place cts route finish flow signoff signoff-run own-checks $(OWN_CHECKS) check-floorplan test-check-floorplan clean-flow
 
 all: place
 
@@ -81,13 +81,53 @@ flow:
 	$(MAKE) --no-print-directory route
 	$(MAKE) --no-print-directory finish
 
+# Own checks of the targets that the sign-off command does not measure
+VERIFY := $(CURDIR)/build/verify
+OWN_CHECKS := check-scan check-four-state check-latency check-ports check-clocks check-power check-utilization
+
+check-scan:
+	bash verify/scan_shift.sh $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt $(VERIFY)/scan_shift
+
+check-four-state:
+	bash verify/four_state.sh
+
+check-latency:
+	bash verify/latency.sh
+
+check-ports:
+	$(PYTHON) verify/port_lanes.py $(RESULTS)/6_final.odb $(VERIFY)/port_lanes
+
+check-clocks:
+	$(PYTHON) verify/clock_tree.py $(RESULTS)/6_final.odb $(VERIFY)/clock_tree
+
+check-power:
+	$(PYTHON) verify/idle_power.py $(RESULTS)/6_final.odb $(VERIFY)/idle_power
+
+check-utilization:
+	$(PYTHON) verify/utilization.py $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb $(RESULTS)/6_final.odb --csv $(VERIFY)/utilization.csv
+
+own-checks:
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+
+# Whole sign-off: every stage from a clean build, the sign-off command in both modes, and the own checks
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
+
+signoff-run:
+	signoff run signoff/spinette_mer.toml -j $(SIGNOFF_JOBS) --out build/signoff/spinette_mer $(SIGNOFF_ARGS)
+
+signoff:
+	$(MAKE) --no-print-directory clean-flow
+	$(MAKE) --no-print-directory flow
+	$(MAKE) --no-print-directory -k signoff-run own-checks
+
 clean-flow:
 	rm -rf $(WORK_HOME)/results/sky130hd/spinette_mer/$(FLOW_VARIANT) $(WORK_HOME)/logs/sky130hd/spinette_mer/$(FLOW_VARIANT) \
 	  $(WORK_HOME)/reports/sky130hd/spinette_mer/$(FLOW_VARIANT) $(WORK_HOME)/objects/sky130hd/spinette_mer/$(FLOW_VARIANT) $(OUTLINE)
 
 # Testbench, mutants and the locked limits
 bench:
-	signoff run signoff/spinette_mer.toml --only lock,design,bench,mutants -j 4 --out build/signoff/bench
+	signoff run signoff/spinette_mer.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/bench
 
 # Reference model against its own cases
 model-check:

@@ -290,7 +290,32 @@ if not scan_flops:
 else:
     log(f"{len(scan_flops)} scan flops")
 chain_heads = [block.findBTerm(f"scan_in[{index}]") for index in range(6)]
-stitched = any(head is not None and head.getNet() is not None and list(head.getNet().getITerms()) for head in chain_heads)
+BUFFER = re.compile(r"__(buf|clkbuf|dlygate|dlymetal)")
+
+
+def scan_reach(net):
+    # Follow a chain link through the buffers that repair inserted
+    nets = [net]
+    scan_loads = []
+    ports = []
+    while nets:
+        current = nets.pop()
+        ports += [bterm.getName() for bterm in current.getBTerms()]
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            pin = iterm.getMTerm().getName()
+            if pin == "SCD" or (pin == "D" and "dlxtn" in inst.getMaster().getName()):
+                scan_loads.append(inst)
+            elif BUFFER.search(inst.getMaster().getName()):
+                for output in inst.getITerms():
+                    if output.isOutputSignal() and output.getNet() is not None:
+                        nets.append(output.getNet())
+    return scan_loads, ports
+
+
+stitched = any(head is not None and head.getNet() is not None and scan_reach(head.getNet())[0] for head in chain_heads)
 if not stitched:
     log("chains not stitched yet")
 else:
@@ -298,12 +323,16 @@ else:
     for index, head in enumerate(chain_heads):
         net = head.getNet() if head is not None else None
         length = 0
+        ends = False
         while net is not None:
-            loads = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() in ("SCD", "D") and iterm.isInputSignal()]
-            scan_loads = [iterm for iterm in loads if iterm.getMTerm().getName() == "SCD" or "dlxtn" in iterm.getInst().getMaster().getName()]
+            scan_loads, ports = scan_reach(net)
+            if f"scan_out[{index}]" in ports:
+                ends = True
+            if len(scan_loads) > 1:
+                miss(f"chain {index} forks after {length} cells")
             if not scan_loads:
                 break
-            inst = scan_loads[0].getInst()
+            inst = scan_loads[0]
             if inst.getName() in on_chain:
                 miss(f"chain {index} loops at {inst.getName()}")
                 break
@@ -311,7 +340,6 @@ else:
             length += 1
             output = inst.findITerm("Q")
             net = output.getNet() if output is not None else None
-        ends = net is not None and any(bterm.getName() == f"scan_out[{index}]" for bterm in net.getBTerms())
         if not ends:
             miss(f"chain {index} does not reach scan_out[{index}]")
         log(f"chain {index}: {length} cells")

@@ -3,7 +3,6 @@
 # Swap every flop for its scan twin of the same drive. The stock scan_replace takes the
 # twin with an extra inverted output (sdfrbp for dfrtp), so the swap is done here.
 set block [ord::get_db_block]
-set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
 set flops {}
 foreach inst [$block getInsts] {
   if {[regexp {^sky130_fd_sc_hd__e?df} [[$inst getMaster] getName]]} {
@@ -35,19 +34,8 @@ foreach inst $flops {
     [$inst findITerm $pin] connect $net
   }
 
-  # Hold each flop on its functional input until the chains are stitched. Tying every
-  # enable to scan_en here would make one net of 8,000 loads, whose parasitics stall the
-  # timing-driven placer, so each flop gets its own tie and loops its output to scan data.
-  set tie [odb::dbInst_create $block $tie_master "${name}_scan_tie"]
-  set tie_net [odb::dbNet_create $block "${name}_scan_enable"]
-  [$tie findITerm LO] connect $tie_net
-  [$inst findITerm SCE] connect $tie_net
-  set output_net [[$inst findITerm Q] getNet]
-  if {$output_net eq "NULL"} {
-    set output_net [odb::dbNet_create $block "${name}_scan_loop"]
-    [$inst findITerm Q] connect $output_net
-  }
-  [$inst findITerm SCD] connect $output_net
+  # SCE and SCD stay open until scan_stitch.tcl joins the chains after global placement,
+  # so that the placer never sees the 8,000-load scan enable.
   incr swapped
 }
 puts "scan_replace: $swapped flops swapped for their scan twins"

@@ -1,0 +1,4 @@
+# Before the clock tree
+
+# Pad tie cells, which break npc.2 beside some cells
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

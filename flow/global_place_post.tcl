@@ -1,0 +1,114 @@
+# After global placement
+
+# Fence the cell port beside its pins
+# The FIFO's fwd_clk side stays beside the west pins, so its clock tree and the capture
+# lanes stay short, and only the qualified reads cross the die to the read side. The global placer diverges
+# on a region here (GPL-0305), so the fence is made now: the cell port's cells are moved
+# into it in the order the placer gave them, and detailed placement keeps every other cell out.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set fence_inset 30.0
+set fence_density 0.45
+
+# Members: the fwd_clk side of the cell port, found from the clock pins, and the
+# logic in the cell port that feeds it. The read side stays near the aligner.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+set fwd_nets [list [[$block findBTerm fwd_clk] getNet]]
+foreach inst [$block getInsts] {
+  if {[string match *sdlclkp* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] in $fwd_nets} {
+    lappend fwd_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+
+set members {}
+set queue {}
+foreach inst [$block getInsts] {
+  if {![string match u_cell_port/* [$inst getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL" && [$clock_pin getNet] in $fwd_nets} {
+    dict set members $inst 1
+    lappend queue $inst
+  }
+}
+while {[llength $queue] > 0} {
+  set queue [lassign $queue inst]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [dict exists $members $driver] || ![string match u_cell_port/* [$driver getName]]} {
+      continue
+    }
+    if {[$driver findITerm CLK] ne "NULL"} {
+      continue
+    }
+    dict set members $driver 1
+    lappend queue $driver
+  }
+}
+set members [dict keys $members]
+set area 0.0
+foreach inst $members {
+  set master [$inst getMaster]
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+if {[llength $members] == 0} {
+  error "global_place_post: no cell port cells on fwd_clk"
+}
+
+# Size a square fence at the middle of the west edge
+set side [expr {sqrt($area / $fence_density) * $dbu}]
+set clock_box [[$block findBTerm fwd_clk] getBBox]
+set middle [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
+set fence_left [expr {[$core xMin] + int($fence_inset * $dbu) / $site_width * $site_width}]
+set fence_right [expr {$fence_left + int($side) / $site_width * $site_width}]
+set fence_bottom [expr {[$core yMin] + int(($middle - $side / 2 - [$core yMin]) / $row_height) * $row_height}]
+set fence_top [expr {$fence_bottom + int($side) / $row_height * $row_height}]
+set region [odb::dbRegion_create $block cell_port_fence]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region $fence_left $fence_bottom $fence_right $fence_top
+set group [odb::dbGroup_create $region cell_port]
+
+# Move the members in, keeping their relative order
+set xs {}
+set ys {}
+foreach inst $members {
+  lassign [$inst getLocation] x y
+  lappend xs $x
+  lappend ys $y
+}
+set x_low [tcl::mathfunc::min {*}$xs]
+set x_span [expr {max([tcl::mathfunc::max {*}$xs] - $x_low, 1)}]
+set y_low [tcl::mathfunc::min {*}$ys]
+set y_span [expr {max([tcl::mathfunc::max {*}$ys] - $y_low, 1)}]
+set width [expr {$fence_right - $fence_left}]
+set height [expr {$fence_top - $fence_bottom}]
+foreach inst $members {
+  $group addInst $inst
+  lassign [$inst getLocation] x y
+  set master [$inst getMaster]
+  set new_x [expr {$fence_left + int(double($x - $x_low) / $x_span * ($width - [$master getWidth]))}]
+  set new_y [expr {$fence_bottom + int(double($y - $y_low) / $y_span * ($height - [$master getHeight]))}]
+  $inst setLocation $new_x $new_y
+}
+puts [format "global_place_post: cell port fence (%.1f, %.1f) to (%.1f, %.1f) holds %d cells of %.0f um2" \
+  [expr {double($fence_left) / $dbu}] [expr {double($fence_bottom) / $dbu}] \
+  [expr {double($fence_right) / $dbu}] [expr {double($fence_top) / $dbu}] [llength $members] $area]
+
+# Stitch the scan chains by location
+source $::env(PROJECT_DIR)/flow/scan_stitch.tcl
