@@ -74,8 +74,26 @@ Each row is one flow run that decided something. WNS and TNS are setup slack at 
      - ``-``
      - 597,174
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 4371bf9. From there on an RTL change needs a reason from a report, a review or a failing test, and names it in its commit message. At the frozen RTL the testbench reaches 99.85% of lines (1,345 of 1,347) and 99.71% of branches (678 of 680), from the sign-off coverage check on commit 1600b83, and coverage is part of CI.
+
+At 45% starting utilization the frozen synthesized area (36,524 cells, 466,600 um2 before scan, 554,435 um2 counted at scan size with ties and about 76,448 um2 of taps, macros 2,657,733 um2) gives the outline of run dev2:
+
+====================== ============ ============ ===============
+Outline                Width (um)   Height (um)  Area (um2)
+====================== ============ ============ ===============
+Die                    3,102.70     2,393.60     7,426,623
+Core                   3,082.46     2,371.84     7,311,102
+====================== ============ ============ ===============
+
+The core's aspect ratio is 1.300 and its starting utilization 44.98%. The rows need 3,032.4 um of width, so the width is set by 45% and not by the macro rows.
+
 Records
 -------
 
 * `Trial synthesis and the sub-band count <trial-synthesis.rst>`_
 * `First placement <first-placement.rst>`_
+* `Cell port fence <cell-port-fence.rst>`_
+* `Clock tree trials <clock-tree-trial.rst>`_

@@ -1,6 +1,9 @@
 include = "signoff/spinette_mer.limits.toml"
 design = "design.json"
 
+# About 45,000 placed cells: the tools get three times their usual time
+patience = 3
+
 # Routed files appear with the first full pass
 [files]
 synth = "build/flow/results/sky130hd/spinette_mer/base/1_2_yosys.v"
@@ -71,3 +74,15 @@ scheme = "other"
 modes = ["shift"]
 from = ["core_rst_n", "fwd_rst_n", "apb_rst_n", "u_cell_port.fwd_running"]
 reason = "in shift scan_mode bypasses the reset synchronizers, and the tester holds every reset inactive for the whole shift"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement; the RTL declares the scan ports and ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "low-transparent lockup latch where the fwd_clk chain steps from rising-edge to falling-edge flops"
