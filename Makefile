@@ -137,12 +137,13 @@ model-check:
 early:
 	signoff run signoff/spinette_mer.toml --early $(RESULTS)/3_6_place_repair_timing.odb -j 4 --out build/signoff/early
 
-# Placed layout picture
+# Layout picture of a stage (PICTURE_STAGE=6_final for the routed block)
+PICTURE_STAGE ?= 3_6_place_repair_timing
 picture:
-	echo "read_db $(RESULTS)/3_6_place_repair_timing.odb" > $(WORK_HOME)/picture.tcl
+	echo "read_db $(RESULTS)/$(PICTURE_STAGE).odb" > $(WORK_HOME)/picture.tcl
 	echo "write_def $(WORK_HOME)/picture.def" >> $(WORK_HOME)/picture.tcl
 	$(OPENROAD) -exit -no_splash $(WORK_HOME)/picture.tcl
-	FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/layout_picture.py -rd def=$(WORK_HOME)/picture.def -rd png=$(WORK_HOME)/place.png
+	FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/layout_picture.py -rd def=$(WORK_HOME)/picture.def -rd png=$(WORK_HOME)/$(PICTURE_STAGE).png
 
 # Continuous integration: bench, model, flow through placement, early sign-off, floorplan checks
 ci: bench model-check place timing-place early test-check-floorplan

@@ -72,7 +72,7 @@ reason = "read data and error are held in core_clk from before the acknowledge t
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
-from = ["core_rst_n", "fwd_rst_n", "apb_rst_n", "u_cell_port.fwd_running"]
+from = ["core_rst_n", "fwd_rst_n", "apb_rst_n"]
 reason = "in shift scan_mode bypasses the reset synchronizers, and the tester holds every reset inactive for the whole shift"
 
 # Scan
@@ -86,3 +86,8 @@ reason = "the chains are stitched after global placement; the RTL declares the s
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "low-transparent lockup latch where the fwd_clk chain steps from rising-edge to falling-edge flops"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words at word-aligned addresses, so the byte address bits are not decoded"
