@@ -16,7 +16,7 @@ ORFS_ARGS := DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_
 ORFS := env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) $(ORFS_ARGS)
 
 PHONY_CI := ci bench model-check early picture
-.PHONY: $(PHONY_CI) all views synth floorplan place timing-place cts route finish flow signoff signoff-run own-checks $(OWN_CHECKS) check-floorplan test-check-floorplan clean-flow
+.PHONY: $(PHONY_CI) all views synth floorplan place timing-place cts route finish flow signoff signoff-run own-checks $(OWN_CHECKS) views-handoff pin-order port-report check-floorplan test-check-floorplan clean-flow
 
 all: place
 
@@ -81,6 +81,28 @@ flow:
 	$(MAKE) --no-print-directory route
 	$(MAKE) --no-print-directory finish
 
+# Hand-off views of the routed database, one session per corner and mode
+HANDOFF ?= $(WORK_HOME)/handoff
+VIEWS_STEPS := common pins func shift ss ff tt
+
+views-handoff:
+	mkdir -p $(HANDOFF)
+	for step in $(VIEWS_STEPS); do \
+	  VIEWS_STEP=$$step VIEWS_DB=$(RESULTS)/6_final.odb VIEWS_OUT=$(HANDOFF) \
+	    $(OPENROAD) -exit -no_splash -no_init -threads $(NUM_CORES) flow/views.tcl > $(HANDOFF)/views-$$step.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/views-$$step.log; exit 1; }; \
+	  tail -1 $(HANDOFF)/views-$$step.log; \
+	done
+
+# Pin order of the routed database
+pin-order:
+	mkdir -p $(HANDOFF)
+	VIEWS_STEP=pins VIEWS_DB=$(RESULTS)/6_final.odb VIEWS_OUT=$(HANDOFF) \
+	  $(OPENROAD) -exit -no_splash -no_init -threads 1 flow/views.tcl
+
+# Per-lane port report of the routed database
+port-report: check-ports
+
 # Own checks of the targets that the sign-off command does not measure
 VERIFY := $(CURDIR)/build/verify
 OWN_CHECKS := check-scan check-four-state check-latency check-ports check-clocks check-power check-utilization
@@ -119,7 +141,7 @@ signoff-run:
 signoff:
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory flow
-	$(MAKE) --no-print-directory -k signoff-run own-checks
+	$(MAKE) --no-print-directory -k signoff-run own-checks views-handoff
 
 clean-flow:
 	rm -rf $(WORK_HOME)/results/sky130hd/spinette_mer/$(FLOW_VARIANT) $(WORK_HOME)/logs/sky130hd/spinette_mer/$(FLOW_VARIANT) \
