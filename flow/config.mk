@@ -54,7 +54,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # Timing-driven placement stalled in its first repair for 25 minutes without progress,
 # so timing is repaired once after detailed placement instead.
 export GPL_TIMING_DRIVEN = 0
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.10
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place_pre.tcl

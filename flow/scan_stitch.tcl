@@ -139,6 +139,28 @@ proc scan_loop_order {points x y dbu} {
   return [concat $north $south]
 }
 
+# Split points {x y item} at the median of the wider side until each part holds at most
+# size points within a half-perimeter of span.
+proc scan_clusters {points size span} {
+  set pending [list $points]
+  set clusters {}
+  while {[llength $pending]} {
+    set pending [lassign $pending part]
+    set xs [lmap point $part {lindex $point 0}]
+    set ys [lmap point $part {lindex $point 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $part] == 1 || ([llength $part] <= $size && $width + $height <= $span)} {
+      lappend clusters $part
+      continue
+    }
+    set part [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $part]
+    set half [expr {[llength $part] / 2}]
+    lappend pending [lrange $part 0 [expr {$half - 1}]] [lrange $part $half end]
+  }
+  return $clusters
+}
+
 proc scan_point {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
@@ -226,7 +248,6 @@ lappend members [dict get $flops fwd_clk] [dict get $flops apb_clk]
 set chain_file [file join $::env(RESULTS_DIR) scan_chains.txt]
 set chain_lines [list "# chain clock length lockups" "# chain index kind instance"]
 set cell_lines {}
-set enable_loads {}
 set total_flops 0
 set total_lockups 0
 
@@ -341,7 +362,6 @@ for {set chain 0} {$chain < 6} {incr chain} {
     }
     scan_release [$inst findITerm SCE]
     [$inst findITerm SCE] connect $enable_net
-    lappend enable_loads [$inst findITerm SCE]
     scan_release [$inst findITerm SCD]
     [$inst findITerm SCD] connect $previous
     set output [$inst findITerm Q]
@@ -389,7 +409,7 @@ for {set chain 0} {$chain < 6} {incr chain} {
     }
     set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_2] "scan_out_${chain}_buffer"]
     set pin_box [[lindex [$out_port getBPins] 0] getBBox]
-    $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 10 * $dbu}]
+    $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 20 * $dbu}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $previous
     [$buffer findITerm X] connect $out_net
@@ -419,19 +439,23 @@ if {$open} {
   error "scan_stitch: $open scan flops left off the chains"
 }
 
-# Buffer scan_en in chain order
+# Buffer scan_en by location
 # The flow's repair leaves the net alone because the SDC holds it constant, and one net of
-# 7,000 loads slows every parasitics update, so the tree is built here. Consecutive loads
-# on a chain lie close together, so each group is compact.
-set loads $enable_loads
-set fanout 24
-set master [$db findMaster sky130_fd_sc_hd__buf_4]
+# 7,000 loads slows every parasitics update, so the tree is built here from compact clusters.
+set loads {}
+foreach iterm [$enable_net getITerms] {
+  lappend loads [lreplace [scan_point [$iterm getInst]] 2 2 $iterm]
+}
+set sizes {20 8 4}
+set spans [list [expr {250 * $dbu}] [expr {800 * $dbu}] [expr {100000 * $dbu}]]
+set masters {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16}
 set level 0
-set leaf_buffers {}
+set leaf_count 0
 while {[llength $loads] > 1} {
+  set step [expr {min($level, 2)}]
+  set master [$db findMaster [lindex $masters $step]]
   set inputs {}
-  for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
-    set group [lrange $loads $first [expr {$first + $fanout - 1}]]
+  foreach cluster [scan_clusters $loads [lindex $sizes $step] [lindex $spans $step]] {
     set name "scan_en_buffer_${level}_[llength $inputs]"
     set buffer [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block "scan_en_${level}_[llength $inputs]"]
@@ -439,51 +463,40 @@ while {[llength $loads] > 1} {
     set sum_x 0
     set sum_y 0
     set groups {}
-    foreach iterm $group {
+    foreach point $cluster {
+      lassign $point x y iterm
       $iterm disconnect
       $iterm connect $net
-      lassign [scan_point [$iterm getInst]] x y
       incr sum_x $x
       incr sum_y $y
       lappend groups [[$iterm getInst] getGroup]
     }
-    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    set x [expr {$sum_x / [llength $cluster]}]
+    set y [expr {$sum_y / [llength $cluster]}]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     if {[llength [lsort -unique $groups]] == 1 && [lindex $groups 0] ne "NULL"} {
       [lindex $groups 0] addInst $buffer
     }
-    if {$level == 0} {
-      lappend leaf_buffers $buffer
-    }
-    lappend inputs [$buffer findITerm A]
+    lappend inputs [list $x $y [$buffer findITerm A]]
+  }
+  if {$level == 0} {
+    set leaf_count [llength $inputs]
   }
   set loads $inputs
-  set fanout 12
-  set master [$db findMaster sky130_fd_sc_hd__buf_16]
   incr level
 }
-[lindex $loads 0] connect $enable_net
 
-# Hang each clock gate's test enable on the nearest leaf buffer
-foreach iterm [$enable_net getITerms] {
-  if {![regexp {__sdlclkp_} [[[$iterm getInst] getMaster] getName]]} {
-    continue
-  }
-  lassign [scan_point [$iterm getInst]] x y
-  set nearest NULL
-  set best -1
-  foreach buffer $leaf_buffers {
-    lassign [scan_point $buffer] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$best < 0 || $distance < $best} {
-      set best $distance
-      set nearest $buffer
-    }
-  }
-  $iterm disconnect
-  $iterm connect [[$nearest findITerm X] getNet]
-}
-puts "scan_stitch: scan_en buffered in $level levels, [llength $leaf_buffers] leaf buffers"
+# Drive the root from a buffer beside the scan_en pin, so the port sees a short net
+set trunk [odb::dbInst_create $block $master scan_en_buffer_trunk]
+set pin_box [[lindex [$enable_port getBPins] 0] getBBox]
+$trunk setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 20 * $dbu}]
+$trunk setPlacementStatus PLACED
+set trunk_net [odb::dbNet_create $block scan_en_trunk]
+[$trunk findITerm X] connect $trunk_net
+[lindex $loads 0 2] connect $trunk_net
+[$trunk findITerm A] connect $enable_net
+puts "scan_stitch: scan_en buffered in $level levels, $leaf_count leaf buffers"
 
 # Power the new cells
 global_connect
