@@ -71,4 +71,6 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # Finishing
-export USE_FILL = 1
+# Filler cells only: the flow's metal fill reached the database but not the GDS layers
+# that the kit gives fill (run dev2), so no metal fill is added.
+export USE_FILL = 0
