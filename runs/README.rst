@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one flow run that decided something. WNS and TNS are setup slack at the slow corner (ss, 1.60 V, 100 C) with the functional constraints, 5% derate and 3% setup uncertainty, ideal clocks and placement parasitics. Hold is the worst hold slack over both corners. Areas are standard-cell areas without taps. A dash means the stage did not produce the figure.
+Each row is one flow run that decided something. WNS and TNS are setup slack at the slow corner (ss, 1.60 V, 100 C) with the functional constraints, 5% derate and 3% setup uncertainty, ideal clocks and placement parasitics. Rows of routed runs give the sign-off command's figures instead, with propagated clocks and extracted parasitics, and their WNS is the worst over every clock. Hold is the worst hold slack over both corners. Areas are standard-cell areas without taps. A dash means the stage did not produce the figure.
 
 .. list-table::
    :header-rows: 1
@@ -74,6 +74,54 @@ Each row is one flow run that decided something. WNS and TNS are setup slack at 
      - ``-``
      - 597,174
 
+   * - dev, cell port fenced whole
+     - c9abd2d
+     - placement timing repair
+     - placed
+     - -0.290
+     - -8.148
+     - +0.468
+     - 0.149
+     - ``-``
+     - ``-``
+     - ``-``
+
+   * - dev2, fwd_clk side fenced, chains stitched
+     - 4371bf9
+     - placement timing repair
+     - 36,524 synthesized
+     - -0.068
+     - -0.863
+     - +0.308
+     - 0.076
+     - ``-``
+     - ``-``
+     - ``-``
+
+   * - dev2, routed
+     - 4371bf9
+     - GDS, whole sign-off
+     - 55,015 placed
+     - +0.152 (extracted)
+     - 0
+     - +0.152 (extracted)
+     - -0.017
+     - 0 (global route)
+     - 0 (router), decks pass
+     - 666,106
+
+   * - release-1, clean checkout
+     - flow 3bd0c04, checks 17b5d1b
+     - GDS, whole sign-off, own checks
+     - 55,015 placed
+     - +0.152 (extracted)
+     - 0
+     - +0.152 (extracted)
+     - -0.017
+     - 0 (global route)
+     - 0 (router), decks pass
+     - 666,106
+
 RTL freeze
 ----------
 
@@ -97,3 +145,4 @@ Records
 * `First placement <first-placement.rst>`_
 * `Cell port fence <cell-port-fence.rst>`_
 * `Clock tree trials <clock-tree-trial.rst>`_
+* `First routed run and release-1 <first-route.rst>`_
