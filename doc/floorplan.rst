@@ -6,7 +6,7 @@ The block is a rectangle about 1.3 times as wide as it is tall. Ten SRAM macros 
 Outline
 -------
 
-The outline is sized from the synthesized netlist for 45% utilization, counting standard cells, taps and macros over the core. The figures in this section were computed from an earlier netlist of 50,518 cells, mapped without the kit's full adders. Run base-1 (36,546 cells) gives a die of 3,102.70 x 2,393.60 um and a core of 3,082.46 x 2,371.84 um by the same steps.
+The outline is sized from the synthesized netlist for 45% utilization, counting standard cells, taps and macros over the core. The figures in this section were computed from an earlier netlist of 50,518 cells, mapped without the kit's full adders. The frozen RTL (36,524 cells, run dev2) gives a die of 3,102.70 x 2,393.60 um and a core of 3,082.46 x 2,371.84 um by the same steps, at a measured starting utilization of 44.54%.
 
 ============================ ============================================ ==============
 Item                         Basis                                        Area (um2)
@@ -17,7 +17,7 @@ Tie cells                    one per constant load and per scan flop       58,15
 Taps                         1.64% of the area outside the macros          79,524
 ============================ ============================================ ==============
 
-Tie cells are counted because the floorplan step gives every load of a constant its own tie cell, and each scan flop holds its own tie on the scan enable until the chains are stitched. Taps stand one site (0.46 um) every 28 um along each row, because the rows are staggered at a tap distance of 14 um, so they cover 0.46 / 28 = 1.64% of the rows. The core area A then follows from 0.45 A = cells + ties + macros + 0.0164 (A - macros), which gives 7.50 mm2 and, at 1.3:1, a core of 3,122.02 x 2,401.76 um (snapped to the 0.46 um site and the 2.72 um row). The die adds a margin of 10.12 um on the west and east and 10.88 um on the south and north, for 3,142.26 x 2,423.52 um. After placement and repair the utilization is 45.65%.
+Tie cells are counted because the floorplan step gives every load of a constant its own tie cell. The outline step also counts one tie for each scan flop, which the flow no longer places since the chains are stitched after global placement, so the core is sized for about 27,000 um2 more than is placed. Taps stand one site (0.46 um) every 28 um along each row, because the rows are staggered at a tap distance of 14 um, so they cover 0.46 / 28 = 1.64% of the rows. The core area A then follows from 0.45 A = cells + ties + macros + 0.0164 (A - macros), which gives 7.50 mm2 and, at 1.3:1, a core of 3,122.02 x 2,401.76 um (snapped to the 0.46 um site and the 2.72 um row). The die adds a margin of 10.12 um on the west and east and 10.88 um on the south and north, for 3,142.26 x 2,423.52 um. After placement and repair the utilization is 45.65%.
 
 Each macro row needs at least 60 um at both ends and between the macros, because every macro has control pins on its left or right edge. Both rows need 4 x 683.10 + 5 x 60 = 3,032.4 um, which is less than the width that 45% gives, so the row width does not bind at this netlist size. Had it bound, the core would be widened to it at the same area and the aspect ratio would follow. The flow stops when the planned utilization falls outside 44% to 46%.
 
@@ -86,3 +86,19 @@ Checks
 ------
 
 ``make check-floorplan`` reads the placed database and the flow settings. It fails when utilization lies outside 44% to 46%, a macro is missing, turned, moved out of the core or has a pin group facing the wrong way, a row channel is under 60 um, the soft blockages or the keep-outs are missing, a port is on the wrong edge or above met4, the routing layers differ from met1 to met4, a flop has no scan twin or, once the chains are stitched, a scan flop lies on no chain. ``make test-check-floorplan`` runs it on settings that allow signals on met5 and expects it to fail.
+
+Cell port fence
+---------------
+
+After global placement the ``fwd_clk`` side of the cell port (its capture flops, assembly, write pointer and FIFO storage, and the logic that feeds them) is fenced in a square at the middle of the west edge, 30 um inside the core edge. The fence is sized for 45% density, about 220 by 218 um for 21,800 um2 of cells, and the members keep the order that the placer gave them. Each lane's rising-edge and falling-edge capture flops then sit in the row of the lane's pin at the fence's west edge, with their own clock gate in the ``fwd_clk`` pin's row. The read side of the FIFO stays beside the aligner, so only the qualified FIFO words cross the die. The fence is made after global placement because the placer diverged on a region given to it (``runs/cell-port-fence.rst``).
+
+Scan chains
+-----------
+
+The chains are stitched by location right after global placement, inside each clock domain: four ``core_clk`` chains of 1,654 flops in bands from west to east, the ``fwd_clk`` chain of 592 flops with one lockup latch, and the ``apb_clk`` chain of 102 flops. Each chain starts and ends at the south pins, and no chain ends on a synchronizer's first stage. The scan enable is buffered there by location as well, because the functional constraints hold it constant and the flow's repair leaves it alone.
+
+Clock trees
+-----------
+
+Every clock gate sits on its clock's free-running root, so the tree has one level of gates. ``core_clk`` enters at the centre of the south edge, ``fwd_clk`` at the middle of the west edge beside the capture flops, and ``apb_clk`` beside the APB pins. The trees are built by the flow's tree builder, which at ss gives 6.14 ns of ``core_clk`` insertion against the 3.5 ns target (``runs/clock-tree-trial.rst``). A planned trunk is the open step.
+
