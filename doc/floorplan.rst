@@ -90,7 +90,7 @@ Checks
 Cell port fence
 ---------------
 
-After global placement the ``fwd_clk`` side of the cell port (its capture flops, assembly, write pointer and FIFO storage, and the logic that feeds them) is fenced in a square at the middle of the west edge, 30 um inside the core edge. The fence is sized for 45% density, about 220 by 218 um for 21,800 um2 of cells, and the members keep the order that the placer gave them. Each lane's rising-edge and falling-edge capture flops then sit in the row of the lane's pin at the fence's west edge, with their own clock gate in the ``fwd_clk`` pin's row. The read side of the FIFO stays beside the aligner, so only the qualified FIFO words cross the die. The fence is made after global placement because the placer diverged on a region given to it (``runs/cell-port-fence.rst``).
+After global placement the ``fwd_clk`` side of the cell port (its capture flops, assembly, write pointer and FIFO storage, and the logic that feeds them) is fenced in a square at the middle of the west edge, 30 um inside the core edge. The fence is sized for 45% density, about 220 by 218 um for 21,800 um2 of cells, and the members keep the order that the placer gave them. Each lane's rising-edge and falling-edge capture flops then sit in the row of the lane's pin at the fence's west edge, with their own clock gate in the ``fwd_clk`` pin's row. The read side of the FIFO stays beside the aligner, so only the qualified FIFO words cross the die. The fence is made after global placement because the placer diverged on a region given to it (run record "Cell port fence").
 
 Scan chains
 -----------
@@ -100,5 +100,5 @@ The chains are stitched by location right after global placement, inside each cl
 Clock trees
 -----------
 
-Every clock gate sits on its clock's free-running root, so the tree has one level of gates. ``core_clk`` enters at the centre of the south edge, ``fwd_clk`` at the middle of the west edge beside the capture flops, and ``apb_clk`` beside the APB pins. The trees are built by the flow's tree builder, which at ss gives 6.14 ns of ``core_clk`` insertion against the 3.5 ns target (``runs/clock-tree-trial.rst``). A planned trunk is the open step.
+Every clock gate sits on its clock's free-running root, so the tree has one level of gates. ``core_clk`` enters at the centre of the south edge, ``fwd_clk`` at the middle of the west edge beside the capture flops, and ``apb_clk`` beside the APB pins. The trees are built by the flow's tree builder, which at ss gives 6.14 ns of ``core_clk`` insertion against the 3.5 ns target (run record "Clock tree trials"). A planned trunk is the open step.
 

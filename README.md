@@ -4,7 +4,7 @@ Spinette-MER is a TxID-aware MER measurement engine for an ATSC 3.0 exciter moni
 
 ![Routed layout, run release-1](runs/route_release1.png)
 
-The design is **not signed off**. It has been taken from a clean checkout to a routed database and GDS, and `signoff run` has judged it whole in both modes: SIGNOFF FAIL, with 20 checks passing. The figures below come from run release-1: its flow ran on commit 3bd0c04, and the sign-off command and the own checks on commit 17b5d1b, which changes no flow input. `runs/first-route.rst` gives the run and what followed it.
+The design is **not signed off**. It has been taken from a clean checkout to a routed database and GDS, and `signoff run` has judged it whole in both modes: SIGNOFF FAIL, with 20 checks passing. The figures below come from run release-1: its flow ran on commit 3bd0c04, and the sign-off command and the own checks on commit 17b5d1b, which changes no flow input. The run record "First routed run" in `runs/` gives the run and what followed it.
 
 ## Targets and results
 
