@@ -104,7 +104,7 @@ Each row is one flow run that decided something. WNS and TNS are setup slack at 
      - 55,015 placed
      - +0.152 (extracted)
      - 0
-     - +0.152 (extracted)
+     - met (extracted)
      - -0.017
      - 0 (global route)
      - 0 (router), decks pass
@@ -116,11 +116,23 @@ Each row is one flow run that decided something. WNS and TNS are setup slack at 
      - 55,015 placed
      - +0.152 (extracted)
      - 0
-     - +0.152 (extracted)
+     - met (extracted)
      - -0.017
      - 0 (global route)
      - 0 (router), decks pass
      - 666,106
+
+   * - release-2, ``make signoff`` from a clean checkout
+     - e341283
+     - GDS, whole sign-off, own checks, views
+     - 55,175 placed
+     - -0.012 (extracted)
+     - -0.012
+     - met (extracted)
+     - -0.101 (ss, cell-port lanes)
+     - 0 (global route)
+     - 0 (router), decks pass
+     - 669,722
 
 RTL freeze
 ----------
@@ -146,3 +158,4 @@ Records
 * `Cell port fence <cell-port-fence.rst>`_
 * `Clock tree trials <clock-tree-trial.rst>`_
 * `First routed run and release-1 <first-route.rst>`_
+* `Release-2 <release-2.rst>`_

@@ -6,16 +6,16 @@ spinette_mer,bench_full_start_ns,765189
 spinette_mer,bench_idle_end_ns,1.19655e+06
 spinette_mer,bench_idle_start_ns,1.14655e+06
 spinette_mer,bench_lock_frames,2
-spinette_mer,cell_area_um2,666106
+spinette_mer,cell_area_um2,669722
 spinette_mer,core_area_um2,7.3111e+06
 spinette_mer,die_area_um2,7.42662e+06
-spinette_mer,excepted_endpoints,2311
+spinette_mer,excepted_endpoints,2313
 spinette_mer,exceptions,27
-spinette_mer,hold_slack_ns,-0.017331
+spinette_mer,hold_slack_ns,-0.100682
 spinette_mer,max_delays_ns,12
 spinette_mer,period_ns,12.056
-spinette_mer,power_mw,85.3701
-spinette_mer,setup_slack_ns,0.151836
+spinette_mer,power_mw,85.406
+spinette_mer,setup_slack_ns,-0.012264
 spinette_mer,synth_cells,36524
-spinette_mer,timed_endpoints,38093
-spinette_mer,wire_length_um,3.67746e+06
+spinette_mer,timed_endpoints,38094
+spinette_mer,wire_length_um,3.69306e+06
