@@ -82,3 +82,7 @@ min = 1.0
 [[goal]]
 figure = "bench_max_lock_frames"
 max = 2
+
+[[goal]]
+figure = "die_area_um2"
+max = 7426700
