@@ -57,10 +57,21 @@ export GPL_TIMING_DRIVEN = 0
 export HOLD_SLACK_MARGIN = 0.10
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/place_constraints.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/place_constraints.tcl
+
+# Routed wires and antenna diodes added 12% to the worst placed capacitance and pushed
+# 1,193 pins past the 0.75 ns slew limit at ss (run release-2), so repair keeps 20% back.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place_pre.tcl
 
 # Clock tree
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
+
+# The stock repair after the tree would time with the placement constraints, whose clocks
+# are still ideal, so post_cts.tcl repairs setup and hold itself once the capture clock is
+# shortened and the constraints are read with propagated clocks.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 

@@ -117,8 +117,7 @@ def outline(args):
         if master.isBlock():
             macro_area += area
             continue
-        # The floorplan gives each load of a constant its own tie cell, and each scan flop
-        # holds its own tie on the scan enable until the chains are stitched
+        # The floorplan gives each load of a constant its own tie cell
         if master.getName() == TIE_MASTER:
             loads = sum(len(list(iterm.getNet().getITerms())) - 1 for iterm in inst.getITerms() if iterm.getNet() is not None)
             ties += max(loads, 1)
@@ -132,7 +131,6 @@ def outline(args):
             if scan_master is not None:
                 area = scan_master.getWidth() * scan_master.getHeight() / dbu / dbu
                 flops += 1
-                ties += 1
         cell_area += area
     tie_master = db.findMaster(TIE_MASTER)
     cell_area += ties * tie_master.getWidth() * tie_master.getHeight() / dbu / dbu

@@ -110,5 +110,8 @@ puts [format "global_place_post: cell port fence (%.1f, %.1f) to (%.1f, %.1f) ho
   [expr {double($fence_left) / $dbu}] [expr {double($fence_bottom) / $dbu}] \
   [expr {double($fence_right) / $dbu}] [expr {double($fence_top) / $dbu}] [llength $members] $area]
 
+# Capture registers at the SRAM pins, before the chains are ordered by location
+source $::env(PROJECT_DIR)/flow/sram_capture.tcl
+
 # Stitch the scan chains by location
 source $::env(PROJECT_DIR)/flow/scan_stitch.tcl

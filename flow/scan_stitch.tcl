@@ -439,64 +439,81 @@ if {$open} {
   error "scan_stitch: $open scan flops left off the chains"
 }
 
-# Buffer scan_en by location
-# The flow's repair leaves the net alone because the SDC holds it constant, and one net of
-# 7,000 loads slows every parasitics update, so the tree is built here from compact clusters.
-set loads {}
-foreach iterm [$enable_net getITerms] {
-  lappend loads [lreplace [scan_point [$iterm getInst]] 2 2 $iterm]
-}
-set sizes {20 8 4}
-set spans [list [expr {250 * $dbu}] [expr {800 * $dbu}] [expr {100000 * $dbu}]]
-set masters {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16}
-set level 0
-set leaf_count 0
-while {[llength $loads] > 1} {
-  set step [expr {min($level, 2)}]
-  set master [$db findMaster [lindex $masters $step]]
-  set inputs {}
-  foreach cluster [scan_clusters $loads [lindex $sizes $step] [lindex $spans $step]] {
-    set name "scan_en_buffer_${level}_[llength $inputs]"
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block "scan_en_${level}_[llength $inputs]"]
-    [$buffer findITerm X] connect $net
-    set sum_x 0
-    set sum_y 0
-    set groups {}
-    foreach point $cluster {
-      lassign $point x y iterm
-      $iterm disconnect
-      $iterm connect $net
-      incr sum_x $x
-      incr sum_y $y
-      lappend groups [[$iterm getInst] getGroup]
+# Buffer the static scan nets by location
+# The flow's repair leaves these nets alone because the SDC holds them constant. One scan_en
+# net of 7,000 loads slows every parasitics update, and the unbuffered scan_mode net reached
+# 2.9 ns of slew at ss (run release-2), so both trees are built here from compact clusters.
+proc scan_buffer_tree {net prefix trunk_x trunk_y} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [lreplace [scan_point [$iterm getInst]] 2 2 $iterm]
     }
-    set x [expr {$sum_x / [llength $cluster]}]
-    set y [expr {$sum_y / [llength $cluster]}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    if {[llength [lsort -unique $groups]] == 1 && [lindex $groups 0] ne "NULL"} {
-      [lindex $groups 0] addInst $buffer
+  }
+  set sizes {20 8 4}
+  set spans [list [expr {250 * $dbu}] [expr {800 * $dbu}] [expr {100000 * $dbu}]]
+  set masters {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16}
+  set master [$db findMaster [lindex $masters end]]
+  set level 0
+  set leaf_count 0
+  while {[llength $loads] > 1 || $level == 0} {
+    set step [expr {min($level, 2)}]
+    set master [$db findMaster [lindex $masters $step]]
+    set inputs {}
+    foreach cluster [scan_clusters $loads [lindex $sizes $step] [lindex $spans $step]] {
+      set name "${prefix}_buffer_${level}_[llength $inputs]"
+      set buffer [odb::dbInst_create $block $master $name]
+      set branch [odb::dbNet_create $block "${prefix}_${level}_[llength $inputs]"]
+      [$buffer findITerm X] connect $branch
+      set sum_x 0
+      set sum_y 0
+      set groups {}
+      foreach point $cluster {
+        lassign $point x y iterm
+        $iterm disconnect
+        $iterm connect $branch
+        incr sum_x $x
+        incr sum_y $y
+        lappend groups [[$iterm getInst] getGroup]
+      }
+      set x [expr {$sum_x / [llength $cluster]}]
+      set y [expr {$sum_y / [llength $cluster]}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      if {[llength [lsort -unique $groups]] == 1 && [lindex $groups 0] ne "NULL"} {
+        [lindex $groups 0] addInst $buffer
+      }
+      lappend inputs [list $x $y [$buffer findITerm A]]
     }
-    lappend inputs [list $x $y [$buffer findITerm A]]
+    if {$level == 0} {
+      set leaf_count [llength $inputs]
+    }
+    set loads $inputs
+    incr level
   }
-  if {$level == 0} {
-    set leaf_count [llength $inputs]
-  }
-  set loads $inputs
-  incr level
+
+  # Drive the root from a buffer beside the source, so the port sees a short net
+  set trunk [odb::dbInst_create $block $master ${prefix}_buffer_trunk]
+  $trunk setLocation $trunk_x $trunk_y
+  $trunk setPlacementStatus PLACED
+  set trunk_net [odb::dbNet_create $block ${prefix}_trunk]
+  [$trunk findITerm X] connect $trunk_net
+  [lindex $loads 0 2] connect $trunk_net
+  [$trunk findITerm A] connect $net
+  puts "scan_stitch: $prefix buffered in $level levels, $leaf_count leaf buffers"
 }
 
-# Drive the root from a buffer beside the scan_en pin, so the port sees a short net
-set trunk [odb::dbInst_create $block $master scan_en_buffer_trunk]
-set pin_box [[lindex [$enable_port getBPins] 0] getBBox]
-$trunk setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 20 * $dbu}]
-$trunk setPlacementStatus PLACED
-set trunk_net [odb::dbNet_create $block scan_en_trunk]
-[$trunk findITerm X] connect $trunk_net
-[lindex $loads 0 2] connect $trunk_net
-[$trunk findITerm A] connect $enable_net
-puts "scan_stitch: scan_en buffered in $level levels, $leaf_count leaf buffers"
+foreach port_name {scan_en scan_mode} {
+  set port [$block findBTerm $port_name]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    error "scan_stitch: no $port_name port"
+  }
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  scan_buffer_tree [$port getNet] $port_name [$pin_box xMin] [expr {[$pin_box yMax] + 20 * $dbu}]
+}
 
 # Power the new cells
 global_connect
