@@ -49,11 +49,11 @@ timing-place:
 	grep '^timing:' $(REPORTS)/timing-place.log
 
 check-floorplan:
-	$(OPENROAD) -exit -threads 1 -python flow/check_floorplan.py $(RESULTS)/3_6_place_repair_timing.odb flow/config.mk
+	$(OPENROAD) -exit -threads 1 -python flow/check_floorplan.py $(RESULTS)/3_6_place_repair_timing.odb flow/config.mk $(RESULTS)/2_floorplan.odb
 
 # The check must reject settings that let signals onto met5
 test-check-floorplan:
-	@if $(OPENROAD) -exit -threads 1 -python flow/check_floorplan.py $(RESULTS)/3_place.odb tests/cases/wrong_layer.mk \
+	@if $(OPENROAD) -exit -threads 1 -python flow/check_floorplan.py $(RESULTS)/3_place.odb tests/cases/wrong_layer.mk $(RESULTS)/2_floorplan.odb \
 	  > $(WORK_HOME)/test-check-floorplan.log 2>&1; then \
 	  cat $(WORK_HOME)/test-check-floorplan.log; echo "test-check-floorplan: FAIL, the check accepted met5"; exit 1; \
 	fi

@@ -96,9 +96,9 @@ def matches(name, patterns):
 
 
 # Read the settings
-if len(sys.argv) != 3:
-    give_up("usage: check_floorplan.py DATABASE SETTINGS")
-database_path, settings_path = sys.argv[1], sys.argv[2]
+if len(sys.argv) != 4:
+    give_up("usage: check_floorplan.py DATABASE SETTINGS FLOORPLAN_DATABASE")
+database_path, settings_path, floorplan_path = sys.argv[1], sys.argv[2], sys.argv[3]
 settings = read_settings(settings_path, {})
 log(f"read {len(settings)} settings from {settings_path}")
 
@@ -122,6 +122,28 @@ else:
     log(f"grid layers {sorted(grid_layers)}")
 if "scan" not in settings.get("POST_FLOORPLAN_TCL", ""):
     miss("POST_FLOORPLAN_TCL does not insert scan flops")
+
+# Read the cells that the floorplan received
+def cell_areas(check_block):
+    cells = 0.0
+    for inst in check_block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getType() in ("CORE_SPACER", "CORE_ANTENNACELL") or "decap" in master.getName() or "fill" in master.getName():
+            continue
+        cells += master.getWidth() * master.getHeight() / floorplan_dbu / floorplan_dbu
+    return cells
+
+
+if not os.path.isfile(floorplan_path):
+    give_up(f"cannot read {floorplan_path}")
+floorplan_tech = Tech()
+floorplan_design = Design(floorplan_tech)
+floorplan_design.readDb(floorplan_path)
+floorplan_block = floorplan_design.getBlock()
+if floorplan_block is None:
+    give_up(f"no block in {floorplan_path}")
+floorplan_dbu = floorplan_block.getDbUnitsPerMicron()
+floorplan_cells = cell_areas(floorplan_block)
 
 # Load the database
 if not os.path.isfile(database_path):
@@ -179,12 +201,19 @@ if sorted(macros) != sorted(ORIENTATION):
     miss(f"macros found {sorted(macros)}, expected {sorted(ORIENTATION)}")
 
 # Check utilization
+# The band holds the starting utilization, the cells that the floorplan receives. Placement
+# repair then adds buffers, so the placed figure is reported beside it.
+floorplan_core = floorplan_block.getCoreArea()
+if (floorplan_core.xMin(), floorplan_core.yMin(), floorplan_core.xMax(), floorplan_core.yMax()) != (core.xMin(), core.yMin(), core.xMax(), core.yMax()):
+    miss(f"{floorplan_path} has another core than {database_path}")
 core_area = (core_box[2] - core_box[0]) * (core_box[3] - core_box[1])
-utilization = 100 * (cell_area + macro_area) / core_area
+utilization = 100 * (floorplan_cells + macro_area) / core_area
+placed_utilization = 100 * (cell_area + macro_area) / core_area
 if not UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1]:
-    miss(f"utilization {utilization:.2f}% is outside {UTILIZATION_RANGE[0]}% to {UTILIZATION_RANGE[1]}%")
+    miss(f"starting utilization {utilization:.2f}% is outside {UTILIZATION_RANGE[0]}% to {UTILIZATION_RANGE[1]}%")
 else:
-    log(f"utilization {utilization:.2f}%")
+    log(f"starting utilization {utilization:.2f}%")
+log(f"placed utilization {placed_utilization:.2f}%")
 aspect = (core_box[2] - core_box[0]) / (core_box[3] - core_box[1])
 if not 1.2 <= aspect <= 1.4:
     miss(f"core aspect {aspect:.3f}, must be about 1.3")
