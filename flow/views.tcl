@@ -74,8 +74,15 @@ set failed [catch {
     foreach mode {func shift} {
       file copy -force $project_root/constraints/$mode.sdc $output/$design.$mode.sdc
     }
+
+    # Scan order as stitched, for the test patterns
+    set chains [file join [file dirname $database] scan_chains.txt]
+    if {![file isfile $chains]} {
+      error "no scan order $chains beside the database"
+    }
+    file copy -force $chains $output/$design.scan_chains.txt
     check_written [list $output/$design.v $output/$design.power.v $output/$design.lef $output/$design.gds \
-      $output/$design.func.sdc $output/$design.shift.sdc]
+      $output/$design.func.sdc $output/$design.shift.sdc $output/$design.scan_chains.txt]
 
   } elseif {$step eq "pins"} {
     read_db $database
