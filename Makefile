@@ -169,3 +169,11 @@ picture:
 
 # Continuous integration: bench, model, flow through placement, early sign-off, floorplan checks
 ci: bench model-check place timing-place early test-check-floorplan
+
+# Read the hand-off views back with OpenROAD and OpenSTA, and compare the model with flat timing at ss
+READBACK ?= $(CURDIR)/build/verify/views_readback
+READBACK_THREADS ?= 3
+.PHONY: views-readback
+
+views-readback: views
+	$(PYTHON) verify/views_readback.py $(HANDOFF) $(READBACK) --threads $(READBACK_THREADS) --platform $(FLOW_HOME)/platforms/sky130hd
