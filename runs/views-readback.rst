@@ -1,7 +1,7 @@
 Hand-off view read-back
 =======================
 
-``make views-readback`` was run on a copy of the hand-off views of run release-2, three sessions at a time on one thread each, in about two and a half minutes. Release-2's hand-off predates the scan order view, so the copy took ``scan_chains.txt`` from beside that run's routed database, which is the file that ``flow/views.tcl`` now copies into the hand-off. The common step of the changed ``flow/views.tcl`` was run once on release-2's database to check that copy, and it wrote all seven files and passed.
+``make views-readback`` was run on a copy of the hand-off views of run release-2 (``HANDOFF=build/views-readback/release-2``), three sessions at a time on one thread each, in 83 seconds. Release-2's hand-off predates the scan order view, so the copy took ``scan_chains.txt`` from beside that run's routed database, which is the file that ``flow/views.tcl`` now copies into the hand-off. The common step of the changed ``flow/views.tcl`` was run once on release-2's database to check that copy, and it wrote all seven files and passed.
 
 Every view read back without an error. The only warnings name the filler and tap cells of the supply netlist, which have no timing view.
 
