@@ -138,14 +138,14 @@ Boundary timing at ss, read-back of run release-2 (ns, worst over each group's p
      - 1.830 to 1.936
      - -0.114 to -0.110
 
-The lane rows give the range over the nine lanes, and the report lists each lane. Every difference is optimistic: the model asks for less setup and hold time than the flat netlist and gives a smaller maximum and a larger minimum clock-to-output delay. The model agrees with the flat netlist without derates within 0.002 ns on all 336 figures:
+The lane rows give the range over the nine lanes, and the report lists each lane. Every difference is optimistic, because the model asks for less setup and hold time than the flat netlist and gives a smaller maximum and a larger minimum clock-to-output delay. The model agrees with the flat netlist without derates within 0.002 ns on all 336 figures:
 
 .. code-block:: text
 
     largest difference of the model from flat timing: -0.421 ns (res_ready rise setup)
     largest difference of the model from nominal flat timing: -0.002 ns (ref_ready rise clock to output, max)
 
-The cause is that ``write_timing_model`` leaves out ``set_timing_derate``, although ``flow/views.tcl`` reads the derates before it writes the model. The differences follow the block's insertion, 0.28 to 0.42 ns on ``core_clk`` ports, 0.10 to 0.12 ns on the lanes and 0.11 to 0.17 ns on APB ports, because 5% of a path of 6 ns is 0.3 ns. The clock-tree paths in the model (``core_clk`` 4.01 to 4.90 ns at ss) likewise match the underated flat latencies. The tool has no option to fold derates in, and a derate on the model's cell would scale its negative setup times the wrong way, so the views stay as they are. The integration guide gives these differences as the margin to add, with flat timing of the netlist and its SPEF as the alternative for chip sign-off.
+The cause is that ``write_timing_model`` leaves out ``set_timing_derate``, although ``flow/views.tcl`` reads the derates before it writes the model. The differences follow the block's insertion, 0.28 to 0.42 ns on ``core_clk`` ports, 0.10 to 0.12 ns on the lanes and 0.11 to 0.17 ns on APB ports, because 5% of a path of 6 ns is 0.3 ns. The clock-tree paths in the model (``core_clk`` 4.01 to 4.90 ns at ss) likewise match the flat latencies without derates. The tool has no option to fold derates in, and a derate on the model's cell would scale its negative setup times the wrong way, so the views stay as they are. The Spinette-MER integration guide, section "Timing with the Liberty model", gives these differences as the margin to add, with flat timing of the netlist and its SPEF as the alternative for chip sign-off.
 
 Failing inputs
 --------------
