@@ -92,6 +92,18 @@ Cell port fence
 
 After global placement the ``fwd_clk`` side of the cell port (its capture flops, assembly, write pointer and FIFO storage, and the logic that feeds them) is fenced in a square at the middle of the west edge, 30 um inside the core edge. The fence is sized for 45% density, about 220 by 218 um for 21,800 um2 of cells, and the members keep the order that the placer gave them. Each lane's rising-edge and falling-edge capture flops then sit in the row of the lane's pin at the fence's west edge, with their own clock gate in the ``fwd_clk`` pin's row. The read side of the FIFO stays beside the aligner, so only the qualified FIFO words cross the die. The fence is made after global placement because the placer diverged on a region given to it (run record "Cell port fence").
 
+Cell port window
+----------------
+
+Each lane is valid from 2.0 ns before to 2.0 ns after every ``fwd_clk`` edge at the pins, and the edges are 9.042 ns apart. With ``D`` the delay from the pin to the capture flop's D input and ``C`` the clock's delay from the ``fwd_clk`` pin to the flop, the constraints (input delay 7.042 ns late and 2.0 ns early, 0.543 ns setup and 0.05 ns hold uncertainty, 5% OCV on every delay) give
+
+* setup slack = 1.457 + 0.95 C - 1.05 D - t_setup
+* hold slack = 1.95 + 0.95 D - 1.05 C - t_hold
+
+The two are equal when C - D = 0.247 + (t_setup - t_hold) / 2, about 0.7 ns at ss and 0.4 ns at ff for the capture flops, whose setup time includes the scan multiplexer, and their sum, about 3.3 ns, shrinks only by a tenth of C + D. The capture clock therefore has to be short, and the lanes need no delay of their own as long as the clock reaches the flops a few tenths of a nanosecond after the data.
+
+The tree builder first balanced the capture gate against the FIFO's deeper branch with four single-fanout buffers, which put C at 2.28 ns at ss against D of 0.23 ns, so C - D was 2.05 ns and hold missed by 0.10 ns on seven lanes (run release-2). ``flow/capture_clock.tcl`` now drives the capture gate from the nearest branching net of the tree after the builder has run. The flops on the gate's leaf net then see C = 1.29 ns at ss and 0.49 ns at ff, with D = 0.70 and 0.29 ns, which leaves 1.18 to 1.27 ns of setup slack and 1.37 to 1.59 ns of hold slack at ss, 1.41 and 1.73 ns at ff, and a spread of 0.04 ns (run dev3, tree database, placement parasitics). The capture flops lead the FIFO's write side by about 0.9 ns, which post-tree repair covers with hold buffers on those internal paths.
+
 Scan chains
 -----------
 
