@@ -53,14 +53,22 @@ module cordic_rotate (
 
   // Fold the quadrant and apply the first rotation
   logic [1:0]  quadrant;
+  logic        x_negative;
+  logic        y_negative;
   logic [15:0] first_angle;
   assign quadrant = angle[17:16];
 
+  // Register only the signs and form plus or minus START after the flops.
+  // Synthesis reduces a register of the constant to one flop, so a full
+  // 18-bit register would start in states that the netlist cannot hold.
   always_ff @(posedge clk) begin
-    x_stage[1] <= (quadrant == 2'd0 || quadrant == 2'd3) ? START : -START;
-    y_stage[1] <= (quadrant == 2'd0 || quadrant == 2'd1) ? START : -START;
+    x_negative <= quadrant == 2'd1 || quadrant == 2'd2;
+    y_negative <= quadrant == 2'd2 || quadrant == 2'd3;
     first_angle <= {~angle[15], angle[14:0]};
   end
+
+  assign x_stage[1] = x_negative ? -START : START;
+  assign y_stage[1] = y_negative ? -START : START;
 
   // Apply micro-rotations 1 to 13
   for (genvar rotation = 1; rotation < STAGES; rotation++) begin : g_rotation
