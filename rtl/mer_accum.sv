@@ -77,7 +77,7 @@ module mer_accum (
 
   logic        write_low;
   logic        write_high;
-  logic [7:0]  write_address;
+  logic [6:0]  write_address;
   logic [15:0] error_high_hold;
   logic [15:0] reference_high_hold;
 
@@ -318,7 +318,7 @@ module mer_accum (
 
   always_ff @(posedge clk) begin
     if (write_low) begin
-      write_address <= {table_half, stage_index[7][10:5], 1'b1};
+      write_address <= {table_half, stage_index[7][10:5]};
       error_high_hold <= error_group_next[47:32];
       reference_high_hold <= reference_group_next[47:32];
     end
@@ -341,7 +341,7 @@ module mer_accum (
       error_din <= error_group_next[31:0];
       reference_din <= reference_group_next[31:0];
     end else if (write_high) begin
-      table_address <= write_address;
+      table_address <= {write_address, 1'b1};
       error_din <= {16'd0, error_high_hold};
       reference_din <= {16'd0, reference_high_hold};
     end else if (table_read_request) begin
