@@ -92,6 +92,3 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are 32-bit words at word-aligned addresses, so the byte address bits are not decoded"
 
-[[retimed]]
-registers = ["u_txid_regen.u_cordic.*", "u_txid_regen.rotate_q*"]
-reason = "synthesis merges the CORDIC's stage registers with the shifted copies that feed the next stage and names them after the shift wires, so these bits have no partner of the same name"
