@@ -159,3 +159,4 @@ Records
 * `Clock tree trials <clock-tree-trial.rst>`_
 * `First routed run and release-1 <first-route.rst>`_
 * `Release-2 <release-2.rst>`_
+* `RTL comparison <rtl-comparison.rst>`_
