@@ -69,4 +69,6 @@ Other checks
 
 On the changed RTL, ``--only lock,design,bench,coverage -j 3`` gave lock N/A (no lock folder is present), design 14 of 14, bench 17 of 17 and coverage of 99.852% of lines (1,347 of 1,349, with the two new assignments) and 99.706% of branches (678 of 680). ``--only equiv`` passed 6 of 6 items, but with ``6_final.odb`` linked to the synthesized database it compared that netlist with itself, so it shows only that the check reads it.
 
+``--only mutants -j 3`` passed with 27 of 30 mutants caught in the whole draw and 16 of 20 in the control draw, as in run release-2. The draw is the same, with the same seven survivors. Mutant 5 now points to line 100 of ``cordic_rotate`` instead of line 92, and some mutants are first caught by another test.
+
 Not run here: the layout and every layout check, gate-level simulation and the scan chains. The next full run must confirm the comparison on the routed netlist.
