@@ -91,4 +91,3 @@ reason = "low-transparent lockup latch where the fwd_clk chain steps from rising
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are 32-bit words at word-aligned addresses, so the byte address bits are not decoded"
-
