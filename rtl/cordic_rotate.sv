@@ -59,8 +59,8 @@ module cordic_rotate (
   assign quadrant = angle[17:16];
 
   // Register only the signs and form plus or minus START after the flops.
-  // Synthesis reduces a register of the constant to one flop, so a full
-  // 18-bit register would start in states that the netlist cannot hold.
+  // Synthesis keeps two flops and a tie of an 18-bit register that holds
+  // only these values, so the RTL would start in states the netlist lacks.
   always_ff @(posedge clk) begin
     x_negative <= quadrant == 2'd1 || quadrant == 2'd2;
     y_negative <= quadrant == 2'd2 || quadrant == 2'd3;
