@@ -160,3 +160,4 @@ Records
 * `First routed run and release-1 <first-route.rst>`_
 * `Release-2 <release-2.rst>`_
 * `Hand-off view read-back <views-readback.rst>`_
+* `RTL comparison <rtl-comparison.rst>`_
