@@ -1583,6 +1583,22 @@ module spinette_mer_tb;
     check_record(record, record + 1, 1, "reset_fwd after the cancelled capture", frame);
     checked_records++;
     read_check(ADDR_ERROR, 32'h0, "ERROR after the cancelled capture");
+
+    // Offer ref_first in the first core_clk cycle after a cell port reset
+    // The reset has ended at the exciter port, so this capture must run to a record.
+    wait_streams_idle();
+    record = u_res.records;
+    u_ref.cells[first_index[1]][51:36] = 16'd0;
+    note("cell port reset while armed, ref_first right after its release");
+    fwd_rst_n = 1'b0;
+    #(RESET_NS);
+    fwd_rst_n = 1'b1;
+    play_synthetic_frame(1);
+    wait_records(record + 1, 40000.0, "reset_fwd with ref_first right after the release");
+    report_record(record);
+    check_record(record, record + 1, 1, "reset_fwd with ref_first right after the release", frame);
+    checked_records++;
+    read_check(ADDR_ERROR, 32'h0, "ERROR after ref_first right after the release");
   endtask
 
   // Hold the cells before a synthetic frame's TxID marker and play its exciter block
