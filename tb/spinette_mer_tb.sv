@@ -314,29 +314,34 @@ module spinette_mer_tb;
                      u_apb.last_rdata));
   endtask
 
-  // Read ID, retrying while the bridge still reports the core in reset
-  task automatic read_id_after_reset(input string label);
-    int tries;
-    tries = 0;
+  // Read a register, retrying while the bridge refuses the access
+  task automatic read_retrying(input logic [11:0] address, input logic [31:0] want, input int most_refusals,
+                               input string label);
+    int refusals;
+    refusals = 0;
     forever begin
-      u_apb.access(1'b0, ADDR_ID, 32'h0);
-      tries++;
+      u_apb.access(1'b0, address, 32'h0);
       if (u_apb.last_hung) begin
-        fail($sformatf("%s: ID read hung", label));
+        fail($sformatf("%s hung", label));
         break;
       end
       if (!u_apb.last_error) begin
-        if (u_apb.last_rdata !== ID_VALUE)
-          fail($sformatf("%s: ID read 0x%08h", label, u_apb.last_rdata));
+        if (u_apb.last_rdata !== want)
+          fail($sformatf("%s returned 0x%08h, expected 0x%08h", label, u_apb.last_rdata, want));
         break;
       end
       if (u_apb.last_rdata !== 32'h0)
-        fail($sformatf("%s: ID read with apb_pslverr returned 0x%08h", label, u_apb.last_rdata));
-      if (tries > 8) begin
-        fail($sformatf("%s: ID read refused %0d times after reset", label, tries));
+        fail($sformatf("%s with apb_pslverr returned 0x%08h", label, u_apb.last_rdata));
+      refusals++;
+      if (refusals > most_refusals) begin
+        fail($sformatf("%s refused %0d times", label, refusals));
         break;
       end
     end
+  endtask
+
+  task automatic read_id_after_reset(input string label);
+    read_retrying(ADDR_ID, ID_VALUE, 8, {label, ": ID read"});
   endtask
 
   task automatic apb_cycles(input int cycles);
@@ -389,6 +394,13 @@ module spinette_mer_tb;
     apb_cycles(4);
     u_res.active = 1;
     read_id_after_reset("after power-on reset");
+  endtask
+
+  // Power up, load the code and configure the case's offset
+  task automatic start_case(input logic [31:0] irq_enable);
+    power_on();
+    load_code(512);
+    configure(block_offset, irq_enable);
   endtask
 
   // Check the register file after a core reset
@@ -475,6 +487,17 @@ module spinette_mer_tb;
       words++;
     variant_records = words / RECORD_WORDS;
     note($sformatf("expected records for this run from %s: %0d records", file, variant_records));
+  endtask
+
+  // Load the plain case and its records for a run that loses the first block
+  task automatic load_plain_case();
+    bit found;
+    load_case("plain");
+    load_variant("records_skip1.hex", found);
+    if (frames != 2 || expected_records != 2 || !found || variant_records != 1) begin
+      fail({test_name, " needs the plain case with two frames and records_skip1.hex"});
+      finish_run();
+    end
   endtask
 
   // Find each frame's TxID marker cell and ref_first cell
@@ -906,37 +929,7 @@ module spinette_mer_tb;
   // and the block on the cell port lead_cycles fwd_clk cycles later
   task automatic make_synthetic(input int frame_count, input int ref_gap, input int lead_cycles,
                                 input int noise);
-    int cell_entry;
-    int ref_entry;
-    cell_entry = 0;
-    ref_entry = 0;
-    for (int f = 0; f < frame_count; f++) begin
-      for (int k = 0; k < BLOCK_CELLS; k++) begin
-        logic [15:0] xi;
-        logic [15:0] xq;
-        logic [15:0] yi;
-        logic [15:0] yq;
-        xi = 16'($signed(14'($urandom)));
-        xq = 16'($signed(14'($urandom)));
-        yi = xi + 16'(int'($urandom % (2 * noise + 1)) - noise);
-        yq = xq + 16'(int'($urandom % (2 * noise + 1)) - noise);
-        u_ref.cells[ref_entry] = {16'(k == 0 ? 4 : ref_gap), 3'b000, k == 0, xi, xq};
-        u_cells.cells[cell_entry] = {16'(k == 0 ? lead_cycles : 0), 6'd0, k == 0, k == 0, yi, yq};
-        ref_entry++;
-        cell_entry++;
-      end
-      // Idle tail long enough for the record before the next frame
-      u_ref.cells[ref_entry] = {16'd20, 3'b000, 1'b0, 32'h0};
-      u_cells.cells[cell_entry] = {16'd4, 6'd0, 2'b00, 32'h0};
-      ref_entry++;
-      cell_entry++;
-    end
-    u_ref.count = ref_entry;
-    u_cells.count = cell_entry;
-    params[5] = 0;
-    params[6] = 0;
-    index_frames();
-    compute_frames(0);
+    make_frames(frame_count, ref_gap, lead_cycles, noise, 0.0, 0.0, 0.0);
   endtask
 
   // Play synthetic frames: exciter first, cells after lead_cycles
@@ -946,6 +939,18 @@ module spinette_mer_tb;
       u_ref.play(first_index[frame], first_index[frame] + BLOCK_CELLS + 1);
       u_cells.play(marker_index[frame], marker_index[frame] + BLOCK_CELLS + 1);
     join
+  endtask
+
+  // Play a synthetic frame and check the record that it gives
+  task automatic measure_synthetic(input int frame, input int sequence_number, input string label);
+    int record;
+    int found;
+    record = u_res.records;
+    play_synthetic_frame(frame);
+    wait_records(record + 1, 40000.0, label);
+    report_record(record);
+    check_record(record, sequence_number, frame, label, found);
+    checked_records++;
   endtask
 
   // Code cell n of the bench's copy of the code, I in the upper nibble
@@ -973,6 +978,13 @@ module spinette_mer_tb;
   // Synthetic frames that carry the TxID: y = x + s + noise, block at offset 0 from the marker
   task automatic make_txid(input int frame_count, input real delay, input real level, input real phase,
                            input int noise);
+    make_frames(frame_count, 0, 200, noise, delay, level, phase);
+  endtask
+
+  // Fill both streams with frames of random exciter cells, y = x + s + noise
+  // A level of 0 leaves the TxID out, so the code memory need not be loaded.
+  task automatic make_frames(input int frame_count, input int ref_gap, input int lead_cycles, input int noise,
+                             input real delay, input real level, input real phase);
     int cell_entry;
     int ref_entry;
     cell_entry = 0;
@@ -985,16 +997,21 @@ module spinette_mer_tb;
         logic [15:0] xq;
         logic [15:0] yi;
         logic [15:0] yq;
-        txid_cell(k, delay, level, phase, s_i, s_q);
+        s_i = 0.0;
+        s_q = 0.0;
+        if (level != 0.0)
+          txid_cell(k, delay, level, phase, s_i, s_q);
         xi = 16'($signed(14'($urandom)));
         xq = 16'($signed(14'($urandom)));
         yi = xi + 16'(int'(s_i) + int'($urandom % (2 * noise + 1)) - noise);
         yq = xq + 16'(int'(s_q) + int'($urandom % (2 * noise + 1)) - noise);
-        u_ref.cells[ref_entry] = {16'(k == 0 ? 4 : 0), 3'b000, k == 0, xi, xq};
-        u_cells.cells[cell_entry] = {16'(k == 0 ? 200 : 0), 6'd0, k == 0, k == 0, yi, yq};
+        u_ref.cells[ref_entry] = {16'(k == 0 ? 4 : ref_gap), 3'b000, k == 0, xi, xq};
+        u_cells.cells[cell_entry] = {16'(k == 0 ? lead_cycles : 0), 6'd0, k == 0, k == 0, yi, yq};
         ref_entry++;
         cell_entry++;
       end
+
+      // Idle tail long enough for the record before the next frame
       u_ref.cells[ref_entry] = {16'd20, 3'b000, 1'b0, 32'h0};
       u_cells.cells[cell_entry] = {16'd4, 6'd0, 2'b00, 32'h0};
       ref_entry++;
@@ -1225,14 +1242,9 @@ module spinette_mer_tb;
     compute_frames(0);
 
     // Block 1 acquires, block 2 locks
-    for (int f = 0; f < 2; f++) begin
-      record = u_res.records;
-      play_synthetic_frame(f);
-      wait_records(record + 1, 40000.0, "clipping");
-      report_record(record);
-      check_record(record, f + 1, f, "clipping", frame);
-      checked_records++;
-    end
+    for (int f = 0; f < 2; f++)
+      measure_synthetic(f, f + 1, "clipping");
+    record = u_res.records - 1;
     check_acquisition(record - 1, 0, "clipping block 1");
     head = record_word(record, 0);
     if (head[2:1] != 2'b11) begin
@@ -1343,9 +1355,7 @@ module spinette_mer_tb;
   task automatic run_lock(input string name);
     load_case(name);
     watchdog_ns = 3.0 * case_ns() + 6.5e6;
-    power_on();
-    load_code(512);
-    configure(block_offset, 32'h1);
+    start_case(32'h1);
     arm();
     start_streams(0, 0, 1);
     check_case_records(0, expected_records, 0, name);
@@ -1367,21 +1377,11 @@ module spinette_mer_tb;
   //--------------------------------------------------------------------------
   // reset_core: core reset alone during an open block, an APB access and a record
   task automatic run_reset_core();
-    logic [31:0] value;
-    realtime     assert_time;
     int          words;
     int          frame;
-    bit          found;
-    load_case("plain");
-    load_variant("records_skip1.hex", found);
-    if (frames != 2 || expected_records != 2 || !found || variant_records != 1) begin
-      fail("reset_core needs the plain case with two frames and records_skip1.hex");
-      finish_run();
-    end
+    load_plain_case();
     watchdog_ns = 4.0 * case_ns() + 2.0e6;
-    power_on();
-    load_code(512);
-    configure(block_offset, 32'h3);
+    start_case(32'h3);
     arm();
     start_pass();
 
@@ -1394,24 +1394,12 @@ module spinette_mer_tb;
       begin
         @(posedge apb_clk);
         #3;
-        @(posedge core_clk);
-        #1;
-        core_rst_n = 1'b0;
-        assert_time = $realtime;
-        @(negedge core_clk);
-        if (ref_ready !== 1'b0 || res_valid !== 1'b0)
-          fail($sformatf("core reset: ref_ready=%0d res_valid=%0d while asserted", ref_ready, res_valid));
-        #(RESET_NS - ($realtime - assert_time));
-        core_rst_n = 1'b1;
-        @(negedge core_clk);
-        if (ref_ready !== 1'b0)
-          fail("ref_ready high in the first core_clk cycle after core_rst_n rose");
+        pulse_core_reset("core reset");
       end
     join
     if (!u_apb.last_error || u_apb.last_rdata !== 32'h0)
       fail($sformatf("APB read in flight at the core reset ended with pslverr=%0d data 0x%08h", u_apb.last_error,
                      u_apb.last_rdata));
-    check_ref_ready_returns("core reset");
 
     // Access issued right after the reset, then the cleared registers
     read_id_after_reset("first access after core reset");
@@ -1443,21 +1431,9 @@ module spinette_mer_tb;
     while (u_res.count < words + 100)
       #(20.0);
     note("core reset while a record is being sent");
-    @(posedge core_clk);
-    #1;
-    core_rst_n = 1'b0;
-    assert_time = $realtime;
-    @(negedge core_clk);
-    if (res_valid !== 1'b0 || ref_ready !== 1'b0)
-      fail($sformatf("core reset during a record: res_valid=%0d ref_ready=%0d", res_valid, ref_ready));
+    pulse_core_reset("core reset during a record");
     u_res.drop_partial();
-    #(RESET_NS - ($realtime - assert_time));
-    core_rst_n = 1'b1;
-    @(negedge core_clk);
-    if (ref_ready !== 1'b0)
-      fail("ref_ready high in the first core_clk cycle after core_rst_n rose");
     u_res.mode = 0;
-    check_ref_ready_returns("second core reset");
     read_id_after_reset("after the second core reset");
     read_check(ADDR_STATUS, 32'h0, "STATUS after the second core reset");
     read_check(ADDR_RECORDS, 32'h0, "RECORDS after the second core reset");
@@ -1488,6 +1464,24 @@ module spinette_mer_tb;
                      label, cycles));
   endtask
 
+  // Core reset from the next core_clk edge: both handshakes low while asserted and in the first cycle after
+  task automatic pulse_core_reset(input string label);
+    realtime assert_time;
+    @(posedge core_clk);
+    #1;
+    core_rst_n = 1'b0;
+    assert_time = $realtime;
+    @(negedge core_clk);
+    if (ref_ready !== 1'b0 || res_valid !== 1'b0)
+      fail($sformatf("%s: ref_ready=%0d res_valid=%0d while asserted", label, ref_ready, res_valid));
+    #(RESET_NS - ($realtime - assert_time));
+    core_rst_n = 1'b1;
+    @(negedge core_clk);
+    if (ref_ready !== 1'b0)
+      fail($sformatf("%s: ref_ready high in the first core_clk cycle after core_rst_n rose", label));
+    check_ref_ready_returns(label);
+  endtask
+
   //--------------------------------------------------------------------------
   // reset_fwd: cell-port reset alone during an open block
   task automatic run_reset_fwd();
@@ -1495,17 +1489,9 @@ module spinette_mer_tb;
     realtime assert_time;
     int      frame;
     int      record;
-    bit      found;
-    load_case("plain");
-    load_variant("records_skip1.hex", found);
-    if (frames != 2 || !found || variant_records != 1) begin
-      fail("reset_fwd needs the plain case with two frames and records_skip1.hex");
-      finish_run();
-    end
+    load_plain_case();
     watchdog_ns = 3.0 * case_ns() + 2.5e6;
-    power_on();
-    load_code(512);
-    configure(block_offset, 32'h3);
+    start_case(32'h3);
     arm();
     start_pass();
 
@@ -1520,9 +1506,7 @@ module spinette_mer_tb;
     assert_time = release_time - RESET_NS;
     #(assert_time - $realtime);
     note("cell port reset during the open block of frame 1");
-    fwd_rst_n = 1'b0;
-    #(RESET_NS);
-    fwd_rst_n = 1'b1;
+    pulse_resets(1'b0, 1'b1, 1'b0);
     note("cell port reset released; a cell starts on the next rising edge");
     apb_cycles(8);
 
@@ -1562,9 +1546,7 @@ module spinette_mer_tb;
     record = u_res.records;
     start_exciter_only(0);
     note("cell port reset while only the exciter block is captured");
-    fwd_rst_n = 1'b0;
-    #(RESET_NS);
-    fwd_rst_n = 1'b1;
+    pulse_resets(1'b0, 1'b1, 1'b0);
     apb_cycles(8);
     read_check(ADDR_ERROR, 32'h0, "ERROR after a cell port reset in the exciter-only capture");
     read_check(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after a cell port reset in the exciter-only capture");
@@ -1577,11 +1559,7 @@ module spinette_mer_tb;
       fail("reset_fwd: a record was sent for the cancelled capture");
 
     // The next frame is measured with the next sequence number
-    play_synthetic_frame(1);
-    wait_records(record + 1, 40000.0, "reset_fwd after the cancelled capture");
-    report_record(record);
-    check_record(record, record + 1, 1, "reset_fwd after the cancelled capture", frame);
-    checked_records++;
+    measure_synthetic(1, record + 1, "reset_fwd after the cancelled capture");
     read_check(ADDR_ERROR, 32'h0, "ERROR after the cancelled capture");
 
     // Offer ref_first in the first core_clk cycle after a cell port reset
@@ -1590,14 +1568,8 @@ module spinette_mer_tb;
     record = u_res.records;
     u_ref.cells[first_index[1]][51:36] = 16'd0;
     note("cell port reset while armed, ref_first right after its release");
-    fwd_rst_n = 1'b0;
-    #(RESET_NS);
-    fwd_rst_n = 1'b1;
-    play_synthetic_frame(1);
-    wait_records(record + 1, 40000.0, "reset_fwd with ref_first right after the release");
-    report_record(record);
-    check_record(record, record + 1, 1, "reset_fwd with ref_first right after the release", frame);
-    checked_records++;
+    pulse_resets(1'b0, 1'b1, 1'b0);
+    measure_synthetic(1, record + 1, "reset_fwd with ref_first right after the release");
     read_check(ADDR_ERROR, 32'h0, "ERROR after ref_first right after the release");
   endtask
 
@@ -1622,9 +1594,7 @@ module spinette_mer_tb;
     int words;
     load_case("plain");
     watchdog_ns = 3.0 * case_ns() + 2.0e6;
-    power_on();
-    load_code(512);
-    configure(block_offset, 32'h1);
+    start_case(32'h1);
     arm();
     start_pass();
     wait_records(1, 3.0 * frame_ns() + 1.0e5, "reset_apb first record");
@@ -1702,8 +1672,6 @@ module spinette_mer_tb;
   //--------------------------------------------------------------------------
   // reset_min: minimum-length resets from a random state, and swept over crossings
   task automatic run_reset_min();
-    int record;
-    int frame;
     int cycles;
     watchdog_ns = 3.0e6;
     core_phase = real'($urandom % 1000) / 100.0;
@@ -1752,32 +1720,14 @@ module spinette_mer_tb;
       apb_write(ADDR_BLOCK_OFFSET, 32'h0);
       apb_write(ADDR_IRQ_ENABLE, 32'h1);
       arm();
-      record = u_res.records;
-      play_synthetic_frame(0);
-      wait_records(record + 1, 40000.0, {"block after the ", label});
-      report_record(record);
-      check_record(record, 1, 0, {"block after the ", label}, frame);
-      checked_records++;
+      measure_synthetic(0, 1, {"block after the ", label});
       disarm();
     end
 
     // Core reset swept over the cycles of one APB write crossing
     for (int step = 0; step < 24; step++) begin
       apb_write(ADDR_IRQ_ENABLE, 32'h0);
-      fork
-        u_apb.access(1'b1, ADDR_IRQ_ENABLE, 32'h3);
-        begin
-          @(posedge apb_clk);
-          #1;
-          #(real'(step) * core_period);
-          core_rst_n = 1'b0;
-          #(RESET_NS);
-          core_rst_n = 1'b1;
-        end
-      join
-      if (u_apb.last_hung)
-        fail($sformatf("APB write with core reset at step %0d hung", step));
-      read_id_after_reset($sformatf("core reset at APB step %0d", step));
+      write_across_core_reset(ADDR_IRQ_ENABLE, 32'h3, step, $sformatf("core reset at APB step %0d", step));
       read_check(ADDR_IRQ_ENABLE, 32'h0, $sformatf("IRQ_ENABLE after core reset at APB step %0d", step));
     end
 
@@ -1858,12 +1808,7 @@ module spinette_mer_tb;
     apb_write(ADDR_ERROR, 32'h1F);
     apb_write(ADDR_IRQ_STATUS, 32'h3);
     arm();
-    record = u_res.records;
-    play_synthetic_frame(0);
-    wait_records(record + 1, 40000.0, "block after the sweeps");
-    report_record(record);
-    check_record(record, 1, 0, "block after the sweeps", frame);
-    checked_records++;
+    measure_synthetic(0, 1, "block after the sweeps");
     read_check(ADDR_ERROR, 32'h0, "ERROR after the sweeps");
   endtask
 
@@ -1879,6 +1824,24 @@ module spinette_mer_tb;
     core_rst_n = 1'b1;
     fwd_rst_n = 1'b1;
     apb_rst_n = 1'b1;
+  endtask
+
+  // Write over APB with a core reset a number of core_clk periods into the access
+  task automatic write_across_core_reset(input logic [11:0] address, input logic [31:0] value, input int step,
+                                         input string label);
+    fork
+      u_apb.access(1'b1, address, value);
+      begin
+        @(posedge apb_clk);
+        #(1.0 + real'(step) * core_period);
+        core_rst_n = 1'b0;
+        #(RESET_NS);
+        core_rst_n = 1'b1;
+      end
+    join
+    if (u_apb.last_hung)
+      fail({label, ": APB write hung"});
+    read_id_after_reset(label);
   endtask
 
   // A ref_first and a TxID marker open a block; disarm closes it again
@@ -1944,9 +1907,7 @@ module spinette_mer_tb;
     logic [31:0] error_bits;
     load_case("multi_preamble");
     watchdog_ns = 6.0 * case_ns() + 2.0e6;
-    power_on();
-    load_code(512);
-    configure(block_offset, 32'h3);
+    start_case(32'h3);
 
     // Nominal arming: the case's records, with a malformed cell that reads as a TxID marker
     // sent between each later frame's ref_first and its TxID marker
@@ -2031,7 +1992,6 @@ module spinette_mer_tb;
   //--------------------------------------------------------------------------
   // code_load: load and read back with nothing armed, refuse code access while armed
   task automatic run_code_load();
-    logic [31:0] value;
     load_case("lock_20");
     watchdog_ns = 3.0 * case_ns() + 4.5e6;
     power_on();
@@ -2081,17 +2041,9 @@ module spinette_mer_tb;
     int          record;
     int          frame;
     int          pass;
-    bit          found;
-    load_case("plain");
-    load_variant("records_skip1.hex", found);
-    if (frames != 2 || expected_records != 2 || !found || variant_records != 1) begin
-      fail("abort needs the plain case with two frames and records_skip1.hex");
-      finish_run();
-    end
+    load_plain_case();
     watchdog_ns = 5.0 * case_ns() + 2.5e6;
-    power_on();
-    load_code(512);
-    configure(block_offset, 32'h3);
+    start_case(32'h3);
     arm();
     start_pass();
 
@@ -2200,11 +2152,7 @@ module spinette_mer_tb;
     // The next frame is measured
     for (int n = first_index[1]; n < first_index[1] + BLOCK_CELLS; n++)
       u_ref.cells[n][51:36] = 0;
-    play_synthetic_frame(1);
-    wait_records(record + 1, 40000.0, "abort after the overflow");
-    report_record(record);
-    check_record(record, 1, 1, "abort after the overflow", frame);
-    checked_records++;
+    measure_synthetic(1, 1, "abort after the overflow");
     read_check(ADDR_ERROR, 32'h0, "ERROR after the overflow");
 
     // Disarm while only the exciter block is captured: cancelled without an error bit
@@ -2247,8 +2195,6 @@ module spinette_mer_tb;
   //--------------------------------------------------------------------------
   // apb_errors: bridge error paths
   task automatic run_apb_errors();
-    logic [31:0] value;
-    int          refused;
     watchdog_ns = 1.0e6;
     power_on();
     apb_write(ADDR_BLOCK_OFFSET, 32'h123);
@@ -2322,24 +2268,7 @@ module spinette_mer_tb;
     else if (!u_apb.last_error && u_apb.last_rdata !== 32'h123)
       fail($sformatf("read across the core_clk restart returned 0x%08h (stale data?), expected 0x123",
                      u_apb.last_rdata));
-    refused = 0;
-    forever begin
-      u_apb.access(1'b0, ADDR_BLOCK_OFFSET, 32'h0);
-      if (u_apb.last_hung) begin
-        fail("read after the restart hung");
-        break;
-      end
-      if (!u_apb.last_error) begin
-        if (u_apb.last_rdata !== 32'h123)
-          fail($sformatf("read after the restart returned 0x%08h, expected 0x123", u_apb.last_rdata));
-        break;
-      end
-      refused++;
-      if (refused > 6) begin
-        fail("reads still refused long after core_clk restarted");
-        break;
-      end
-    end
+    read_retrying(ADDR_BLOCK_OFFSET, 32'h123, 6, "read after the restart");
     read_check(ADDR_ID, ID_VALUE, "ID after the restart");
 
     // Stop core_clk in the cycle that ends a read, while the core still holds its acknowledge
@@ -2369,40 +2298,11 @@ module spinette_mer_tb;
     if (u_apb.last_cycles > 8)
       fail($sformatf("second read behind a held acknowledge took %0d cycles, expected at once", u_apb.last_cycles));
     core_run = 1;
-    refused = 0;
-    forever begin
-      u_apb.access(1'b0, ADDR_BLOCK_OFFSET, 32'h0);
-      if (u_apb.last_hung) begin
-        fail("read after the second restart hung");
-        break;
-      end
-      if (!u_apb.last_error) begin
-        if (u_apb.last_rdata !== 32'h123)
-          fail($sformatf("read after the second restart returned 0x%08h, expected 0x123", u_apb.last_rdata));
-        break;
-      end
-      refused++;
-      if (refused > 6) begin
-        fail("reads still refused long after core_clk restarted");
-        break;
-      end
-    end
+    read_retrying(ADDR_BLOCK_OFFSET, 32'h123, 6, "read after the second restart");
 
     // Core reset swept over an ARM write: never repeated after the reset
     for (int step = 0; step < 30; step++) begin
-      fork
-        u_apb.access(1'b1, ADDR_CTRL, 32'h1);
-        begin
-          @(posedge apb_clk);
-          #(1.0 + real'(step) * core_period);
-          core_rst_n = 1'b0;
-          #(RESET_NS);
-          core_rst_n = 1'b1;
-        end
-      join
-      if (u_apb.last_hung)
-        fail($sformatf("ARM write with core reset at step %0d hung", step));
-      read_id_after_reset($sformatf("core reset at ARM write step %0d", step));
+      write_across_core_reset(ADDR_CTRL, 32'h1, step, $sformatf("core reset at ARM write step %0d", step));
       apb_cycles(20);
       read_check(ADDR_CTRL, 32'h0, $sformatf("CTRL after core reset at ARM write step %0d", step));
       read_check_mask(ADDR_STATUS, 32'h0, STATUS_ARMED, $sformatf("STATUS after core reset at step %0d", step));
@@ -2423,9 +2323,7 @@ module spinette_mer_tb;
       finish_run();
     end
     watchdog_ns = 3.0 * case_ns() + 2.0e6;
-    power_on();
-    load_code(512);
-    configure(block_offset, 32'h3);
+    start_case(32'h3);
     u_res.mode = 1;
     arm();
     start_pass();
