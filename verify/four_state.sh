@@ -34,7 +34,8 @@ mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("desi
 [ "${#rtl[@]}" -gt 0 ] || fail "no RTL files in design.json"
 echo "four_state: building $out/sim from ${#rtl[@]} RTL files and $bench"
 iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#0 -s four_state_tb -o "$out/sim" \
-  "${rtl[@]}" tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+  "${rtl[@]}" tb/models/sram_model.v \
+  tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v \
   "$bench" -l "$cells/primitives.v" -l "$cells/sky130_fd_sc_hd.v" > "$out/build.log" 2>&1 \
   || { grep -v "sorry: constant selects" "$out/build.log" | tail -20; fail "build failed, see $out/build.log"; }
 
