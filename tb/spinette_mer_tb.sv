@@ -500,6 +500,17 @@ module spinette_mer_tb;
     end
   endtask
 
+  // Arm on the plain case and wait for cell 1000 of frame 1's open block
+  task automatic open_plain_block(input real passes, input real extra_ns);
+    load_plain_case();
+    watchdog_ns = passes * case_ns() + extra_ns;
+    start_case(32'h3);
+    arm();
+    start_pass();
+    wait_cell(1, marker_index[0] + block_offset + 1000);
+    read_check_mask(ADDR_STATUS, STATUS_ARMED | STATUS_OPEN, STATUS_ARMED | STATUS_OPEN, "STATUS in frame 1");
+  endtask
+
   // Find each frame's TxID marker cell and ref_first cell
   function automatic void index_frames();
     int markers;
@@ -1379,15 +1390,9 @@ module spinette_mer_tb;
   task automatic run_reset_core();
     int          words;
     int          frame;
-    load_plain_case();
-    watchdog_ns = 4.0 * case_ns() + 2.0e6;
-    start_case(32'h3);
-    arm();
-    start_pass();
 
     // Reset during the open block of frame 1 with an APB read in flight
-    wait_cell(1, marker_index[0] + block_offset + 1000);
-    read_check_mask(ADDR_STATUS, STATUS_ARMED | STATUS_OPEN, STATUS_ARMED | STATUS_OPEN, "STATUS in frame 1");
+    open_plain_block(4.0, 2.0e6);
     note("core reset during the open block of frame 1 and an APB read");
     fork
       u_apb.access(1'b0, ADDR_STATUS, 32'h0);
@@ -1489,15 +1494,9 @@ module spinette_mer_tb;
     realtime assert_time;
     int      frame;
     int      record;
-    load_plain_case();
-    watchdog_ns = 3.0 * case_ns() + 2.5e6;
-    start_case(32'h3);
-    arm();
-    start_pass();
 
     // Reset of the cell port in the open block of frame 1, released just before a cell starts
-    wait_cell(1, marker_index[0] + block_offset + 1000);
-    read_check_mask(ADDR_STATUS, STATUS_ARMED | STATUS_OPEN, STATUS_ARMED | STATUS_OPEN, "STATUS in frame 1");
+    open_plain_block(3.0, 2.5e6);
     while (u_cells.beat != 3)
       #(1.0);
     release_time = $realtime + 0.25 * FWD_PERIOD + 1.0;
@@ -2041,15 +2040,9 @@ module spinette_mer_tb;
     int          record;
     int          frame;
     int          pass;
-    load_plain_case();
-    watchdog_ns = 5.0 * case_ns() + 2.5e6;
-    start_case(32'h3);
-    arm();
-    start_pass();
 
     // Disarm at cell 1000 of frame 1, re-arm at once
-    wait_cell(1, marker_index[0] + block_offset + 1000);
-    read_check_mask(ADDR_STATUS, STATUS_OPEN, STATUS_OPEN, "STATUS in frame 1");
+    open_plain_block(5.0, 2.5e6);
     disarm();
     read_check(ADDR_ERROR, ERROR_DISARM, "ERROR after disarming an open block");
     read_check_mask(ADDR_STATUS, 32'h0, STATUS_ARMED | STATUS_OPEN, "STATUS after disarming");
