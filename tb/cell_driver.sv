@@ -38,18 +38,12 @@ module cell_driver #(
     count = lines;
   endtask
 
-  // Drive the beat that the next rising edge captures
-  task automatic beat_rise(input logic [7:0] value, input logic mark, input int number);
-    @(negedge clk);
-    #(QUARTER_NS);
-    data = value;
-    frame = mark;
-    beat = number;
-  endtask
-
-  // Drive the beat that the next falling edge captures
-  task automatic beat_fall(input logic [7:0] value, input logic mark, input int number);
-    @(posedge clk);
+  // Drive a beat a quarter period after the opposite edge, so that the chosen edge captures it
+  task automatic drive_beat(input bit rising, input logic [7:0] value, input logic mark, input int number);
+    if (rising)
+      @(negedge clk);
+    else
+      @(posedge clk);
     #(QUARTER_NS);
     data = value;
     frame = mark;
@@ -57,8 +51,8 @@ module cell_driver #(
   endtask
 
   task automatic idle_cycle();
-    beat_rise(8'($urandom), 1'b0, 4);
-    beat_fall(8'($urandom), 1'b0, 4);
+    drive_beat(1'b1, 8'($urandom), 1'b0, 4);
+    drive_beat(1'b0, 8'($urandom), 1'b0, 4);
   endtask
 
   task automatic idle(input int cycles);
@@ -72,10 +66,10 @@ module cell_driver #(
       markers++;
       marker_time = $realtime;
     end
-    beat_rise(i_value[15:8], 1'b1, 0);
-    beat_fall(i_value[7:0], malformed, 1);
-    beat_rise(q_value[15:8], symbol, 2);
-    beat_fall(q_value[7:0], txid, 3);
+    drive_beat(1'b1, i_value[15:8], 1'b1, 0);
+    drive_beat(1'b0, i_value[7:0], malformed, 1);
+    drive_beat(1'b1, q_value[15:8], symbol, 2);
+    drive_beat(1'b0, q_value[7:0], txid, 3);
     sent++;
   endtask
 
