@@ -1,0 +1,91 @@
+Mutant survivors
+================
+
+Run release-2 passed the mutant bars with 27 of 30 mutants caught over all modules and 16 of 20 in control logic, but seven mutants survived. Each was read against the Spinette-MER specification and interface to find what a user could see at the ports. The outputs of every survivor were also compared cycle by cycle with those of the unmutated design over all twelve bench runs, using a local build of the mutant bench that printed every output change. With the new check in ``test=reset_fwd``, only mutants 20 and 103 change an output in any run, and mutant 103 only in ``test=abort``.
+
+The numbers are those of release-2's draw, which the runs below repeat because the RTL has not changed. A change to the RTL can renumber the draw, so each survivor is also named by its change. The arguments for the equivalent mutants are kept in this record, because the sign-off configuration has no place for them.
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 64
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 20
+     - ``u_cell_port.u_overflow_sync.first_q`` inverted (``sync_bits``, line 17)
+     - Caught by ``test=reset_fwd``. The overflow toggle then reads as changed when the FIFO read side leaves reset, so a false overflow event follows every cell-port reset by a few ``core_clk`` cycles. The new check resets the cell port while armed and offers ``ref_first`` in the first ``core_clk`` cycle after ``fwd_rst_n`` rises. In the specification a cell-port reset cancels only a capture that is running when the reset comes, so this block must be measured. The false event cancels it and the record never comes.
+   * - 8
+     - ``u_ref_capture.held_bank`` never reset (``ref_capture``, line 149)
+     - Equivalent. ``held_bank`` is loaded from ``data_bank`` on every edge of the capture clock, in the same edge that loads ``held_valid`` from ``data_valid``, and both of those are reset. The aligner takes ``read_data`` only while ``read_valid`` (``held_valid``) is set, so the value that ``held_bank`` holds after a reset is always replaced before it is read.
+   * - 27
+     - ``u_result_stream.buffer_reference_high[15]`` stuck at 0 (``result_stream``, line 268)
+     - Equivalent. The bit is bit 47 of a group reference sum (word ``11 + 4g``). A cell's reference power is at most 2 x 32,768\ :sup:`2` = 2\ :sup:`31`, so a 32-cell group sum is below 2\ :sup:`36` and bits 47 to 37 are always 0. The bench already checks every group sum against the exciter cells and every high word for zero extension.
+   * - 90
+     - ``capture_start`` inverted in the update of ``u_aligner.reading`` (``aligner``, line 166)
+     - Equivalent at the ports. ``reading`` is then set in every cycle without ``capture_start``, so it no longer falls on ``block_abort`` and rises before the first capture after a reset. The aligner goes on prefetching reference cells after an abort, but ``capture_start`` clears the read counter, the credit and the buffer pointers before the next block uses them, and the reference capture drops reads in flight at ``capture_start``. ``capture_start`` is taken only while waiting for ``ref_first`` and ``block_abort`` only while capturing or open, so the two never meet in one cycle. The mutant adds reference memory reads that no output uses.
+   * - 94
+     - ``u_txid_regen.access_read`` stuck at 1 (``txid_regen``, line 118)
+     - Equivalent. A ``CODE_DATA`` write then also loads the bank's read register at the macro pins. The register file answers a write with read data 0, the next ``CODE_DATA`` read loads the register again before its data is used, and a regenerator fetch loads it when the word lands. A code write is refused while armed, so the only fetched word that it could overwrite belongs to a block that the next ``block_start`` discards.
+   * - 108
+     - ``u_cell_port.u_read_reset_fwd_sync.first_q`` stuck at 1 (``reset_sync``, line 14)
+     - Equivalent in RTL simulation. The FIFO write side then leaves reset one ``fwd_clk`` edge earlier, behind one synchronizer stage instead of two, which only matters for metastability. After a cell-port reset the ``fwd_clk`` reset synchronizer releases on edge 2, the read side two ``core_clk`` edges later (under 2 ``fwd_clk`` periods), and the write side on edge 4 or 5 (3 or 4 with the mutant). The capture gate's enable synchronizer is reset with the ``fwd_clk`` domain, so the first gated edge is edge 5, at which every write-side register loads its reset value again, and assembly starts on edge 6 in both. After a core reset the measurement is disarmed and the capture gate stays closed until an APB write arms it.
+   * - 103
+     - ``(state_next != IDLE) | record_busy`` stuck at 1 in ``u_measure_ctrl.datapath_enable`` (``measure_ctrl``, line 177)
+     - Not caught, and not equivalent. The datapath gate then stays open. Its one visible effect is that when the measurement is disarmed during a loop update, the record starts one ``core_clk`` cycle earlier than in the unmutated design (record 6 of ``test=abort`` in the trace comparison, first word at 1,598.102 us instead of 1,598.114 us). The specification fixes no record cycle at the ports, so no check written from it can catch this. Idle power, which is the gate's purpose, is measured by ``verify/idle_power.py``.
+
+Mutant 103 also shows a fault in the RTL, which is left to the RTL owner. In the commit cycle after a disarm, ``state_next`` is ``IDLE``, the update is done and the result stream has not yet started, so ``datapath_enable`` falls for one cycle while a record is pending. The specification's section "Clocks and modes" keeps the gate enabled while a record is pending. The record is delayed by that cycle but is otherwise complete and correct, which is why the bench passes.
+
+Testbench clean-up
+------------------
+
+``duplicates --repo tb --most 40`` listed 12 pairs of places before the clean-up and 9 after. Inside ``spinette_mer_tb.sv`` it had found 42 runs of six or more repeated lines, and 16 remain, all alike in shape only. The repeated steps are now shared tasks:
+
+============================== =====================================================================
+Task                           Replaces
+============================== =====================================================================
+``make_frames``                the two frame generators, with and without TxID
+``measure_synthetic``          playing a synthetic frame and checking its record, in six places
+``load_plain_case``            loading the plain case and its one-record variant
+``start_case``                 power-up, code load and configuration
+``open_plain_block``           the start of the reset and abort runs up to frame 1's open block
+``read_retrying``              reading through refusals after a reset or a ``core_clk`` restart
+``pulse_core_reset``           the two core resets of ``reset_core`` and their handshake checks
+``write_across_core_reset``    the two sweeps of a core reset over an APB write
+``pulse_resets``               now also every cell-port reset of ``reset_fwd``
+``drive_beat``                 the rising and falling beat drivers of the cell port
+``sram_model``                 the logic of the two SRAM behavioural models
+============================== =====================================================================
+
+The main bench file is 109 lines shorter. The stimulus is unchanged: every run's output trace matches the one from before the change, apart from ``res_ready`` rising one cycle later after the second core reset of ``reset_core``, when no word is offered.
+
+What remains in the list is left on purpose. The four-state and latency benches repeat the top-level port list and instance of the main bench, because each is a separate top for Icarus. The two SRAM models still repeat their port lists, which carry the macros' names and widths. The drivers' stream memories and the per-test processes at the end of the bench are alike in shape only.
+
+Runs
+----
+
+The bench, coverage and mutant figures below come from ``signoff run signoff/spinette_mer.toml --only lock,design,bench,coverage -j 4`` and ``--only mutants -j 4`` on commit 5ab8844.
+
+=========================== ================================ ================================
+Figure                      release-2                        commit 5ab8844
+=========================== ================================ ================================
+Mutants, all modules        27 of 30 caught (90%)            28 of 30 caught (93.3%)
+Mutants, control logic      16 of 20 caught (80%)            16 of 20 caught (80%)
+Bench runs                  12 of 12 pass                    12 of 12 pass
+Line coverage               99.852% (1,345 of 1,347)         99.852% (1,345 of 1,347)
+Branch coverage             99.706% (678 of 680)             99.706% (678 of 680)
+=========================== ================================ ================================
+
+The mutants check at commit 5ab8844 reported:
+
+.. code-block:: text
+
+    PASS  mutants      2 of 2 items passed, 350 s
+    93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+    80 % (at least 70), 16 of 20 caught (1 others proved equivalent)
+    20,all,caught,test=reset_fwd,rtl/sync_bits.sv:17: u_cell_port.u_overflow_sync.first_q inverted
+
+The same two lines (``rtl/measure_ctrl.sv``, lines 89 and 90) and two branches (the else arms at ``rtl/aligner.sv``, line 140, and ``rtl/measure_ctrl.sv``, line 87) stay uncovered. ``verify/latency.sh`` (8 cycles) and ``verify/four_state.sh`` pass on the shared SRAM model at commit beb4c96, and their benches have not changed since. Gate-level simulation was not run. The design has not changed, and the only new stimulus is the end of ``test=reset_fwd``.
