@@ -30,3 +30,4 @@ foreach lane {cell_frame cell_data[7] cell_data[6] cell_data[5] cell_data[4] cel
   }
 }
 puts "cts_pre: $lane_nets cell-port lane nets kept from timing repair"
+source $::env(PROJECT_DIR)/flow/core_clock_tree.tcl
