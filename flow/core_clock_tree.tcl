@@ -5,19 +5,10 @@ set ::buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set ::um [$::block getDefUnits]
 
 # Leave core_clk to this script and the other clocks to the stock builder
-# Named roots stop the builder at their clock gates, so the gated nets are named too.
-set other_nets {}
-foreach port {fwd_clk apb_clk} {
-  set net [[$::block findBTerm $port] getNet]
-  lappend other_nets [$net getName]
-  foreach iterm [$net getITerms] {
-    if {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} {
-      lappend other_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
-    }
-  }
-}
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets $other_nets]
-puts "core_clock_tree: stock builder takes [join $other_nets {, }]"
+# Skipping the root keeps the builder's discovery of fwd_clk and apb_clk through their
+# clock gates, and so its latency balance of each whole clock, which naming the
+# builder's nets with -clk_nets loses.
+set_cts_config -skip_nets core_clk
 
 # Keep-outs around the macros
 set ::macro_boxes {}
@@ -133,15 +124,15 @@ proc location {iterm} {
 }
 
 # Buffer one group per point list at its centroid and return the buffers as points
-proc buffer_groups {label level groups {root ""}} {
+proc buffer_groups {label level groups {root ""} {reach 1.0}} {
   set points {}
   set index 0
   foreach group $groups {
     lassign [centroid $group] x y
     if {$root ne ""} {
       lassign [location $root] x0 y0
-      set x [expr {$x0 + ($x - $x0) * $::upper_reach}]
-      set y [expr {$y0 + ($y - $y0) * $::upper_reach}]
+      set x [expr {$x0 + ($x - $x0) * $reach}]
+      set y [expr {$y0 + ($y - $y0) * $reach}]
     }
     set buffer [add_buffer "core_tree_${label}_level${level}_$index" $x $y]
     drive "core_tree_${label}_level${level}_${index}_clk" [pin_of $buffer X] [lmap point $group {lindex $point 2}]
@@ -172,8 +163,8 @@ proc build_branch {label driver sinks} {
   set leaves [concat $leaves $macro_leaves]
 
   # Cluster the leaves, then those buffers
-  set middle [buffer_groups $label 3 [split_by_load $leaves $::buffer_load $::level_limit]]
-  set upper [buffer_groups $label 2 [split_by_load $middle $::buffer_load $::level_limit] $driver]
+  set middle [buffer_groups $label 3 [split_by_load $leaves $::buffer_load $::level_limit] $driver $::middle_reach]
+  set upper [buffer_groups $label 2 [split_by_load $middle $::buffer_load $::level_limit] $driver $::upper_reach]
 
   # Drive the upper buffers from spokes beside the root cell
   lassign [location $driver] x0 y0
@@ -198,6 +189,7 @@ set ::buffer_load 0.0075
 set ::wire_load 0.000215
 set ::leaf_limit 0.12
 set ::level_limit 0.20
+set ::middle_reach 0.65
 set ::upper_reach 0.5
 set ::balance_window 0.10
 
