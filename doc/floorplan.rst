@@ -100,5 +100,68 @@ The chains are stitched by location right after global placement, inside each cl
 Clock trees
 -----------
 
-Every clock gate sits on its clock's free-running root, so the tree has one level of gates. ``core_clk`` enters at the centre of the south edge, ``fwd_clk`` at the middle of the west edge beside the capture flops, and ``apb_clk`` beside the APB pins. The trees are built by the flow's tree builder, which at ss gives 6.14 ns of ``core_clk`` insertion against the 3.5 ns target (run record "Clock tree trials"). A planned trunk is the open step.
+Every clock gate sits on its clock's free-running root, so each tree has one level of gates. ``core_clk`` enters at the centre of the south edge, ``fwd_clk`` at the middle of the west edge beside the capture flops, and ``apb_clk`` beside the APB pins. The ``core_clk`` tree is built by ``flow/core_clock_tree.tcl`` before the flow's tree builder runs, and the builder is told to skip the ``core_clk`` root, so it still builds and balances ``fwd_clk`` and ``apb_clk`` as before. The builder's own ``core_clk`` tree reached 6.14 ns of insertion at ss (run record "Clock tree trials").
 
+Structure of the core tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The five root gates (the datapath, code, regenerator and two correlator gates) are placed side by side at the centre of gravity of all 6,636 ``core_clk`` sinks, at about (1,828, 1,098) um. A clkbuf_16 beside the pin drives the trunk to them, so the port's driver sees one buffer input. In place of a gate, the free-running branch starts at a clkbuf_16 beside the gates, so every branch starts at the same point and has the same number of stages.
+
+Below each gate there are four buffer levels, all clkbuf_16 before balancing:
+
+============ ================================================================== ================
+Level        Placement                                                          Load limit (pF)
+============ ================================================================== ================
+4, leaf      centroid of a cluster of flops, or beside one macro clock pin      0.12
+3, middle    0.65 of the way from the gate to the centroid of its leaves        0.20
+2, upper     halfway from the gate to the centroid of its middle buffers        0.20
+1, spoke     15 um from the gate, toward its upper buffers                      0.20
+============ ================================================================== ================
+
+Each level is clustered by location. A group of sinks or buffers is halved across its longer side until its estimated load is under the limit, where the wire is the half perimeter of the group's box grown by 0.4 sqrt(n) and taken at the met3 value of 0.215 fF/um. The SRAM clock pins (``clk0`` and ``clk1`` of every macro, 20 in all) get leaves of their own, because the two pins of a macro lie 480 to 650 um apart, and join the flop leaves at the middle level. No delay cells are used.
+
+The trunk net and the port net carry the non-default rule ``core_clock_trunk``, which sets met3 and met4 to 0.8 um width and 0.8 um spacing. Placement parasitics take every clock net at the met3 value, so the rule does not change the figures below.
+
+Derivation
+~~~~~~~~~~
+
+The delays are read from the ss Liberty tables. A clkbuf_16 takes about 0.2 ns plus 1.2 ns per pF of load, with an output slew of about 0.05 ns plus 1.4 ns per pF. The sdlclkp_4 gate is weaker and slower. It takes about 0.55 ns into 0.02 pF with a 0.5 ns input slew but 0.77 ns into 0.09 pF, so each gate drives only its spokes, which sit beside it. Wire resistance hardly matters. One millimetre of met3 adds 157 ohm and 0.215 pF, an RC delay of about 17 ps, so a stage's delay is set by the capacitance it drives.
+
+The trunk runs 1,336 um from (1,571, 19) um to the gates, which is 0.29 pF of wire plus six gate and buffer inputs, or 0.32 pF. One stage then takes about 0.59 ns, while two stages of half the wire take about 0.4 ns each, so the trunk is one clkbuf_16. Moving ``core_clk`` along the south edge to the x of the centre would save 257 um of trunk, about 0.07 ns, so the pin stays where it is.
+
+The datapath branch sets the insertion. Its 3,444 flops and 12 macro pins cover the whole band between the macro rows, and its farthest sink (``clk0`` of ``u_ref_mem[0]``) lies 2.93 mm from the gates. A clkbuf_16 that drives 0.20 pF reaches about 0.9 mm of met3, so the four levels below the gate must share that distance, which is why the upper and middle buffers are placed part way toward their loads rather than at their centroids.
+
+=========================== ========== ========== ========== ==========
+Stage on the worst path     Planned    Estimate   Load in    Delay in
+                            load (pF)  (ns)       clk3 (pF)  clk3 (ns)
+=========================== ========== ========== ========== ==========
+Port driver and pin net     0.01       0.05       0.01       0.05
+Trunk clkbuf_16             0.32       0.59       0.32       0.56
+Datapath gate, 3 spokes     0.04       0.60       0.03       0.62
+Spoke                       0.20       0.45       0.18       0.47
+Upper                       0.20       0.45       0.29       0.64
+Middle                      0.20       0.45       0.23       0.67
+Leaf of a macro pin         0.01       0.25       0.01       0.37
+Total                                  2.84                  3.38
+=========================== ========== ========== ========== ==========
+
+The upper and middle stages come out about 0.2 ns slower than planned. Their load estimate covers the box of the group but not the stretch from the buffer, which is placed toward the gate, to that box, and the slower edges they then pass on (0.3 to 0.45 ns) slow the next stage as well.
+
+The compact branches (the correlators, the regenerator and the free-running logic) arrive up to 1 ns earlier than the datapath. Placement cannot delay a subtree that sits next to the gates, so the script times the built tree with placement parasitics and takes the upper buffer of every early subtree one size down (clkbuf_16, 8, 4, then 2) while its leaves stay 0.1 ns or more ahead of the latest leaf. A step that makes a subtree later than the latest leaf is taken back. In run clk3 this left 12 clkbuf_8, 5 clkbuf_4 and 2 clkbuf_2 upper buffers.
+
+Built tree
+~~~~~~~~~~
+
+========================== ======= ======= ======= ======= ======= =======
+Branch                     Flops   Macro   Leaves  Middle  Upper   Spokes
+                                   pins
+========================== ======= ======= ======= ======= ======= =======
+Datapath gate              3,444   12      189     36      11      3
+Regenerator gate           1,536   0       68      8       2       1
+Correlator 0 gate          589     0       32      4       1       1
+Correlator 1 gate          589     0       33      5       1       1
+Code gate                  185     8       20      9       4       2
+Free-running               273     0       26      5       2       1
+========================== ======= ======= ======= ======= ======= =======
+
+The tree has 467 buffers. After the stock builder and detailed placement, its cells had moved by 2.7 um on average and 12.2 um at most from where the script put them. With placement parasitics (run record "Core clock tree"), ``core_clk`` insertion is 3.39 ns at ss and 1.35 ns at ff, and skew 0.46 ns at ss and 0.23 ns at ff. These figures are not yet measured on a routed tree.
