@@ -134,6 +134,18 @@ Each row is one flow run that decided something. WNS and TNS are setup slack at 
      - 0 (router), decks pass
      - 669,722
 
+   * - clk3, planned ``core_clk`` tree on release-2's placement
+     - e341283
+     - clock tree and its timing repair
+     - 45,878 without taps
+     - -0.024 (propagated)
+     - -0.039
+     - +2.280 (propagated)
+     - -0.072 (ss, cell-port lanes)
+     - ``-``
+     - ``-``
+     - 624,973
+
 RTL freeze
 ----------
 
@@ -159,3 +171,4 @@ Records
 * `Clock tree trials <clock-tree-trial.rst>`_
 * `First routed run and release-1 <first-route.rst>`_
 * `Release-2 <release-2.rst>`_
+* `Core clock tree <core-clock-tree.rst>`_
