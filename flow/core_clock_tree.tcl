@@ -245,7 +245,7 @@ foreach iterm [$root_net getITerms] {
   $iterm disconnect
 }
 [pin_of $trunk A] connect $root_net
-drive core_tree_trunk_clk [pin_of $trunk X] [concat [lmap gate $gates {pin_of $gate CLK}] [list [pin_of $free_root A]]]]
+drive core_tree_trunk_clk [pin_of $trunk X] [concat [lmap gate $gates {pin_of $gate CLK}] [list [pin_of $free_root A]]]
 lassign [location [pin_of $trunk X]] x y
 puts [format "core_clock_tree: trunk from (%.1f, %.1f) um, %.0f um to the centre" [expr {$x / double($::um)}] [expr {$y / double($::um)}] \
   [expr {(abs($centre_x - $x) + abs($centre_y - $y)) / double($::um)}]]
