@@ -10,7 +10,7 @@ set ::um [$::block getDefUnits]
 # builder's nets with -clk_nets loses.
 set_cts_config -skip_nets core_clk
 
-# Keep-outs around the macros
+# Collect the macro boxes
 set ::macro_boxes {}
 foreach inst [$::block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -123,7 +123,7 @@ proc location {iterm} {
   return [list $x $y $iterm]
 }
 
-# Buffer one group per point list at its centroid and return the buffers as points
+# Buffer each group at its centroid, or part way to it from the root, and return the buffers as points
 proc buffer_groups {label level groups {root ""} {reach 1.0}} {
   set points {}
   set index 0
@@ -144,8 +144,8 @@ proc buffer_groups {label level groups {root ""} {reach 1.0}} {
 }
 
 # Build four buffer levels between a root cell and its sinks
-# The macro clock pins get leaves of their own, so that a leaf never mixes the
-# macros' large pin load with flops, and join the flop leaves one level up.
+# Each macro clock pin gets a leaf of its own beside it, because the two clock pins
+# of a macro lie 480 to 650 um apart, and joins the flop leaves one level up.
 proc build_branch {label driver sinks} {
   set flops {}
   set macros {}
@@ -183,7 +183,7 @@ proc build_branch {label driver sinks} {
   puts "core_clock_tree: $label: [llength $flops] flops, [llength $macros] macro pins, [llength $leaves] leaves, [llength $middle] middle, [llength $upper] upper buffers, [llength $spokes] spokes"
 }
 
-# Loads in pF, wire as met3
+# Set the loads in pF, with wire at the met3 value, and the level placement
 set ::flop_load 0.0018
 set ::buffer_load 0.0075
 set ::wire_load 0.000215
@@ -286,6 +286,7 @@ proc leaves_below {inst} {
   return $leaves
 }
 
+# List the upper buffers with their leaves
 set subtrees {}
 foreach inst [$::block getInsts] {
   if {[string match core_tree_*_level2_* [$inst getName]]} {
@@ -346,4 +347,6 @@ for {set round 0} {$round < 12} {incr round} {
   }
   puts "core_clock_tree: [llength $resized] upper buffers one size down"
 }
+
+# Return core_clk to ideal, as the stage's constraints have it
 unset_propagated_clock [get_clocks core_clk]
