@@ -1,7 +1,7 @@
 Core clock tree
 ===============
 
-Runs clk1, clk2 and clk3 built the ``core_clk`` tree with ``flow/core_clock_tree.tcl`` on the placed database of run release-2 (``3_6_place_repair_timing.odb``), through ``make cts`` on four threads, each in its own flow variant. The stock builder still built ``fwd_clk`` and ``apb_clk``. Nothing was routed, so every figure here comes from placement parasitics, measured with ``verify/clock_tree.py`` on ``4_1_cts.odb``. The release-2 figures in the tables were measured the same way on its own ``4_1_cts.odb``, which is why they differ from its routed 6.04 ns and 0.94 ns.
+Runs clk1 to clk4 built the ``core_clk`` tree with ``flow/core_clock_tree.tcl`` on the placed database of run release-2 (``3_6_place_repair_timing.odb``), through ``make cts`` on four threads, each in its own flow variant. The stock builder still built ``fwd_clk`` and ``apb_clk``. Nothing was routed, so every figure here comes from placement parasitics, measured with ``verify/clock_tree.py`` on ``4_1_cts.odb``. The release-2 figures in the tables were measured the same way on its own ``4_1_cts.odb``, which is why they differ from its routed 6.04 ns and 0.94 ns.
 
 Cause
 -----
@@ -45,7 +45,7 @@ The script places the five root gates together at the sinks' centre of gravity, 
     [INFO CTS-0033] Balancing latency for clock fwd_clk
     [INFO CTS-0036]  inserted 9 delay buffers
 
-Run clk1 passed the other clocks to the builder with ``-clk_nets`` instead. The builder then stopped at the ``fwd_clk`` gates, built each gated net as a root of its own and no longer balanced them, so the ``fwd_clk`` capture flops came 0.89 ns ahead of the FIFO flops (0.23 ns in release-2). Run clk1 also placed the middle buffers at their leaves' centroids and missed insertion by 55 ps. Run clk2 moved the middle buffers 0.65 of the way from the gate, and run clk3 replaced ``-clk_nets`` with ``set_cts_config -skip_nets core_clk``, which gives ``fwd_clk`` back its release-2 tree. The ``core_clk`` tree of clk2 and clk3 is the same.
+Run clk1 passed the other clocks to the builder with ``-clk_nets`` instead. The builder then stopped at the ``fwd_clk`` gates, built each gated net as a root of its own and no longer balanced them, so the ``fwd_clk`` capture flops came 0.89 ns ahead of the FIFO flops (0.23 ns in release-2). Run clk1 also placed the middle buffers at their leaves' centroids and missed insertion by 55 ps. Run clk2 moved the middle buffers 0.65 of the way from the gate, and run clk3 replaced ``-clk_nets`` with ``set_cts_config -skip_nets core_clk``, which gives ``fwd_clk`` back its release-2 tree. The ``core_clk`` tree of clk2 and clk3 is the same, and run clk4 repeated clk3 with the committed script and gave the same figures and repair log.
 
 The placement of the middle and upper buffers was chosen in sessions that ran only the script and ``verify/clock_tree.py`` on the same placed database, without the stock builder or detailed placement:
 
