@@ -164,4 +164,4 @@ Code gate                  185     8       20      9       4       2
 Free-running               273     0       26      5       2       1
 ========================== ======= ======= ======= ======= ======= =======
 
-The tree has 467 buffers. After the stock builder and detailed placement, its cells had moved by 2.7 um on average and 12.2 um at most from where the script put them. With placement parasitics (run record "Core clock tree"), ``core_clk`` insertion is 3.39 ns at ss and 1.35 ns at ff, and skew 0.46 ns at ss and 0.23 ns at ff. These figures are not yet measured on a routed tree.
+The leaves include one for each macro clock pin. The tree has 467 buffers, counting the trunk buffer and the free-running root. After the stock builder and detailed placement, its cells had moved by 2.7 um on average and 12.2 um at most from where the script put them. With placement parasitics (run record "Core clock tree"), ``core_clk`` insertion is 3.39 ns at ss and 1.35 ns at ff, and skew 0.46 ns at ss and 0.23 ns at ff. These figures are not yet measured on a routed tree.
