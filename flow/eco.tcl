@@ -50,13 +50,41 @@ if {$misses == 0} {
 }
 
 # Repair on the extracted parasitics, then legalize and route the changed nets
+# The filler cells come out first, so that legalization has room beside each change.
+# The resizer cannot take extracted parasitics, so it sizes on placement estimates, and
+# the result is timed again on extracted wires below.
+remove_fillers
+set block [ord::get_db_block]
+set locations {}
+foreach inst [$block getInsts] {
+  dict set locations [$inst getName] [$inst getLocation]
+}
 global_route -start_incremental
+estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# Take the wires off every net at a new or moved cell, so that they are routed afresh
+set ripped {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      dict set ripped [$net getName] 1
+    }
+  }
+}
+puts "eco: [dict size $ripped] nets at new or moved cells to route again"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # Time the new wires

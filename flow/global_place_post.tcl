@@ -84,26 +84,27 @@ $region setRegionType EXCLUSIVE
 odb::dbBox_create $region $fence_left $fence_bottom $fence_right $fence_top
 set group [odb::dbGroup_create $region cell_port]
 
-# Move the members in, keeping their relative order
-set xs {}
-set ys {}
-foreach inst $members {
-  lassign [$inst getLocation] x y
-  lappend xs $x
-  lappend ys $y
-}
-set x_low [tcl::mathfunc::min {*}$xs]
-set x_span [expr {max([tcl::mathfunc::max {*}$xs] - $x_low, 1)}]
-set y_low [tcl::mathfunc::min {*}$ys]
-set y_span [expr {max([tcl::mathfunc::max {*}$ys] - $y_low, 1)}]
+# Move the members in, keeping their order in x and in y
+# Each member takes the place of its rank, so the members spread evenly over the fence and
+# detailed placement moves them little. Scaling the placer's spread instead crowded most
+# members into part of the fence, and detailed placement scattered them (the fwd_clk scan
+# chain grew from 4.6 mm at stitching to 43.1 mm, run dev3).
 set width [expr {$fence_right - $fence_left}]
 set height [expr {$fence_top - $fence_bottom}]
+set count [llength $members]
+set by_x [lsort -integer -index 1 [lmap inst $members {list $inst [lindex [$inst getLocation] 0]}]]
+set by_y [lsort -integer -index 1 [lmap inst $members {list $inst [lindex [$inst getLocation] 1]}]]
+set rank_x {}
+set rank_y {}
+for {set rank 0} {$rank < $count} {incr rank} {
+  dict set rank_x [lindex $by_x $rank 0] $rank
+  dict set rank_y [lindex $by_y $rank 0] $rank
+}
 foreach inst $members {
   $group addInst $inst
-  lassign [$inst getLocation] x y
   set master [$inst getMaster]
-  set new_x [expr {$fence_left + int(double($x - $x_low) / $x_span * ($width - [$master getWidth]))}]
-  set new_y [expr {$fence_bottom + int(double($y - $y_low) / $y_span * ($height - [$master getHeight]))}]
+  set new_x [expr {$fence_left + int((double([dict get $rank_x $inst]) + 0.5) / $count * ($width - [$master getWidth]))}]
+  set new_y [expr {$fence_bottom + int((double([dict get $rank_y $inst]) + 0.5) / $count * ($height - [$master getHeight]))}]
   $inst setLocation $new_x $new_y
 }
 puts [format "global_place_post: cell port fence (%.1f, %.1f) to (%.1f, %.1f) holds %d cells of %.0f um2" \

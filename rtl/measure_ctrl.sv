@@ -174,7 +174,7 @@ module measure_ctrl (
       code_enable <= 1'b0;
       capture_enable <= 1'b0;
     end else begin
-      datapath_enable <= (state_next != IDLE) | record_busy | loop_busy;
+      datapath_enable <= (state_next != IDLE) | commit | record_busy | loop_busy;
       code_enable <= (state_next != IDLE) | code_pending;
       capture_enable <= arm & (state_next != IDLE);
     end

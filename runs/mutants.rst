@@ -35,9 +35,9 @@ Survivors
      - Equivalent in RTL simulation. The FIFO write side then leaves reset one ``fwd_clk`` edge earlier, behind one synchronizer stage instead of two, which only matters for metastability. After a cell-port reset the ``fwd_clk`` reset synchronizer releases on edge 2, the read side two ``core_clk`` edges later (under 2 ``fwd_clk`` periods), and the write side on edge 4 or 5 (3 or 4 with the mutant). The capture gate's enable synchronizer is reset with the ``fwd_clk`` domain, so the first gated edge is edge 5, at which every write-side register loads its reset value again, and assembly starts on edge 6 in both. After a core reset the measurement is disarmed and the capture gate stays closed until an APB write arms it.
    * - 103
      - ``(state_next != IDLE) | record_busy`` stuck at 1 in ``u_measure_ctrl.datapath_enable`` (``measure_ctrl``, line 177)
-     - Not caught, and not equivalent. The datapath gate then stays open. Its one visible effect is that when the measurement is disarmed during a loop update, the record starts one ``core_clk`` cycle earlier than in the unmutated design (record 6 of ``test=abort`` in the trace comparison, first word at 1,598.102 us instead of 1,598.114 us). The specification fixes no record cycle at the ports, so no check written from it can catch this. Idle power, which is the gate's purpose, is measured by ``verify/idle_power.py``.
+     - Equivalent at the ports since the RTL fix below, and not caught. The datapath gate then stays open, which only raises idle power, the figure that ``verify/idle_power.py`` measures. Before the fix, the unmutated design closed the gate for one cycle after a disarm during a loop update, so the record started one ``core_clk`` cycle later than with the mutant (record 6 of ``test=abort`` in the trace comparison, first word at 1,598.114 us instead of 1,598.102 us).
 
-Mutant 103 also shows a fault in the RTL, which is left to the RTL owner. In the commit cycle after a disarm, ``state_next`` is ``IDLE``, the update is done and the result stream has not yet started, so ``datapath_enable`` falls for one cycle while a record is pending. The specification's section "Clocks and modes" keeps the gate enabled while a record is pending. The record is delayed by that cycle but is otherwise complete and correct, which is why the bench passes.
+Mutant 103 showed a fault in the RTL. In the commit cycle after a disarm, ``state_next`` is ``IDLE``, the update is done and the result stream has not yet started, so ``datapath_enable`` fell for one cycle while a record was pending, against the specification's section "Clocks and modes", which keeps the gate enabled while a record is pending. The record was delayed by that cycle but was otherwise complete and correct, which is why the bench passed. The enable now also holds in the commit cycle, and the record starts on the cycle after it, as the specification's section "Block timing" states.
 
 Testbench clean-up
 ------------------
