@@ -6,18 +6,18 @@ The block is a rectangle about 1.3 times as wide as it is tall. Ten SRAM macros 
 Outline
 -------
 
-The outline is sized from the synthesized netlist for 45% utilization, counting standard cells, taps and macros over the core. The figures in this section were computed from an earlier netlist of 50,518 cells, mapped without the kit's full adders. The frozen RTL (36,524 cells, run dev2) gives a die of 3,102.70 x 2,393.60 um and a core of 3,082.46 x 2,371.84 um by the same steps, at a measured starting utilization of 44.54%.
+The outline is sized from the synthesized netlist for 45% utilization, counting standard cells, taps and macros over the core. The figures below come from the frozen netlist of 36,566 cells (run release-3).
 
 ============================ ============================================ ==============
 Item                         Basis                                        Area (um2)
 ============================ ============================================ ==============
 Macros                       8 x 683.10 x 416.54 plus 2 x 479.78 x 397.50  2,657,733
-Standard cells               synthesized area, each flop at its scan twin  577,893
-Tie cells                    one per constant load and per scan flop       58,155
-Taps                         1.64% of the area outside the macros          79,524
+Standard cells               synthesized area, each flop at its scan twin  512,626
+Tie cells                    one per constant load, 3,802                  14,271
+Taps                         1.64% of the area outside the macros          75,380
 ============================ ============================================ ==============
 
-Tie cells are counted because the floorplan step gives every load of a constant its own tie cell. The outline step also counts one tie for each scan flop, which the flow no longer places since the chains are stitched after global placement, so the core is sized for about 27,000 um2 more than is placed. Taps stand one site (0.46 um) every 28 um along each row, because the rows are staggered at a tap distance of 14 um, so they cover 0.46 / 28 = 1.64% of the rows. The core area A then follows from 0.45 A = cells + ties + macros + 0.0164 (A - macros), which gives 7.50 mm2 and, at 1.3:1, a core of 3,122.02 x 2,401.76 um (snapped to the 0.46 um site and the 2.72 um row). The die adds a margin of 10.12 um on the west and east and 10.88 um on the south and north, for 3,142.26 x 2,423.52 um. After placement and repair the utilization is 45.65%.
+Tie cells are counted because the floorplan step gives every load of a constant its own tie cell. Scan flops need none, because the chains are stitched after global placement. Taps stand one site (0.46 um) every 28 um along each row, because the rows are staggered at a tap distance of 14 um, so they cover 0.46 / 28 = 1.64% of the rows. The core area A then follows from 0.45 A = cells + ties + macros + 0.0164 (A - macros), which gives 7.24 mm2 and, at 1.3:1, a core of 3,069.12 x 2,360.96 um (snapped to the 0.46 um site and the 2.72 um row). The die adds a margin of 10.12 um on the west and east and 10.88 um on the south and north, for 3,089.36 x 2,382.72 um (7,360,683 um2). The starting utilization is 44.99%. Placement repair then adds about 1.6% in buffers.
 
 Each macro row needs at least 60 um at both ends and between the macros, because every macro has control pins on its left or right edge. Both rows need 4 x 683.10 + 5 x 60 = 3,032.4 um, which is less than the width that 45% gives, so the row width does not bind at this netlist size. Had it bound, the core would be widened to it at the same area and the aspect ratio would follow. The flow stops when the planned utilization falls outside 44% to 46%.
 
@@ -40,9 +40,9 @@ The channels are derived as follows.
 
 * North: the reference row's top edge is placed about 60 um below the north core edge, which leaves a channel for the exciter registers and the reference write logic. The four macros share the remaining width equally, 77.9 um per channel on the present outline.
 * South: the code row's bottom edge is placed about 30 um above the south core edge. The pairs keep 60 um inside and 30 um at the two ends, where only the tied-off port 1 pins face out, and the centre gap takes the rest (209.3 um on the present outline, at least 120 um).
-* East: the group-table pair sits 80 um off the east core edge, centred in the band between the rows, with about 60 um of shared channel between the two macros. The result stream uses that channel and the strip beside the edge, where its pins are.
+* East: the group-table pair sits 80 um off the east core edge, centred in the band between the rows, with about 90 um of shared channel between the two macros. The channel holds both banks' read-data registers, their clock leaves and the result stream's write and read logic. At 60 um global routing overflowed on 18 edges at its west mouth and beside the lower bank's pins (run release-3), so it was widened. The result stream also uses the strip beside the east edge, where its pins are.
 
-A macro's top edge is placed 0.8 um above a multiple of 6.9 um, where SRAM pins of this kit have routed clean, so each channel comes out up to 6.9 um wider than its nominal figure (65.8 um north, 35.7 um south and 64.8 um between the group-table macros). Macro left edges lie on the site grid.
+A macro's top edge is placed 0.8 um above a multiple of 6.9 um, where SRAM pins of this kit have routed clean, so each channel comes out up to 6.9 um wider than its nominal figure (65.8 um north and 35.7 um south, for example). Macro left edges lie on the site grid.
 
 Keep-outs
 ---------
@@ -85,12 +85,12 @@ Signals route on met1 to met4 and the supply uses met4 and met5 only. The met5 s
 Checks
 ------
 
-``make check-floorplan`` reads the placed database and the flow settings. It fails when utilization lies outside 44% to 46%, a macro is missing, turned, moved out of the core or has a pin group facing the wrong way, a row channel is under 60 um, the soft blockages or the keep-outs are missing, a port is on the wrong edge or above met4, the routing layers differ from met1 to met4, a flop has no scan twin or, once the chains are stitched, a scan flop lies on no chain. ``make test-check-floorplan`` runs it on settings that allow signals on met5 and expects it to fail.
+``make check-floorplan`` reads the placed database, the floorplan database and the flow settings. It fails when the starting utilization lies outside 44% to 46%, a macro is missing, turned, moved out of the core or has a pin group facing the wrong way, a row channel is under 60 um, the soft blockages or the keep-outs are missing, a port is on the wrong edge or above met4, the routing layers differ from met1 to met4, a flop has no scan twin or, once the chains are stitched, a scan flop lies on no chain. ``make test-check-floorplan`` runs it on settings that allow signals on met5 and expects it to fail.
 
 Cell port fence
 ---------------
 
-After global placement the ``fwd_clk`` side of the cell port (its capture flops, assembly, write pointer and FIFO storage, and the logic that feeds them) is fenced in a square at the middle of the west edge, 30 um inside the core edge. The fence is sized for 45% density, about 220 by 218 um for 21,800 um2 of cells, and the members keep the order that the placer gave them. Each lane's rising-edge and falling-edge capture flops then sit in the row of the lane's pin at the fence's west edge, with their own clock gate in the ``fwd_clk`` pin's row. The read side of the FIFO stays beside the aligner, so only the qualified FIFO words cross the die. The fence is made after global placement because the placer diverged on a region given to it (run record "Cell port fence").
+After global placement the ``fwd_clk`` side of the cell port (its capture flops, assembly, write pointer and FIFO storage, and the logic that feeds them) is fenced in a square at the middle of the west edge, 30 um inside the core edge. The fence is sized for 45% density, about 220 by 218 um for 21,800 um2 of cells. Each member takes the place of its rank in x and in y among the members, so they keep the placer's order and spread evenly, and detailed placement moves them little. Each lane's rising-edge and falling-edge capture flops then sit in the row of the lane's pin at the fence's west edge, with their own clock gate in the ``fwd_clk`` pin's row. The read side of the FIFO stays beside the aligner, so only the qualified FIFO words cross the die. The fence is made after global placement because the placer diverged on a region given to it (run record "Cell port fence").
 
 Cell port window
 ----------------
@@ -107,7 +107,7 @@ The tree builder first balanced the capture gate against the FIFO's deeper branc
 Scan chains
 -----------
 
-The chains are stitched by location right after global placement, inside each clock domain: four ``core_clk`` chains of 1,654 flops in bands from west to east, the ``fwd_clk`` chain of 592 flops with one lockup latch, and the ``apb_clk`` chain of 102 flops. Each chain starts and ends at the south pins, and no chain ends on a synchronizer's first stage. The scan enable is buffered there by location as well, because the functional constraints hold it constant and the flow's repair leaves it alone.
+The chains are stitched by location right after global placement, inside each clock domain: four ``core_clk`` chains of 1,654 flops in bands from west to east, the ``fwd_clk`` chain of 592 flops with one lockup latch, and the ``apb_clk`` chain of 102 flops. Each chain starts and ends at the south pins, and no chain ends on a synchronizer's first stage. The SRAM read-data registers are moved beside their macro pins just before, so the chains see them there. ``scan_en`` and ``scan_mode`` are buffered by location in the same step, because the functional constraints hold them constant and the flow's repair leaves them alone. The placement repair then reads the constraints again, so that it sees the exceptions on the chain heads and tails that exist only once the chains do.
 
 Clock trees
 -----------

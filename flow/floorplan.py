@@ -26,7 +26,7 @@ CODE_END_GAP = 30.0
 CODE_PAIR_GAP = 60.0
 CODE_CENTRE_GAP = 120.0
 GROUP_EAST_GAP = 80.0
-GROUP_CHANNEL = 60.0
+GROUP_CHANNEL = 90.0
 
 # Macro tops sit 0.8 um above a multiple of 6.9 um, where their pins routed clean
 TOP_EDGE_GRID = 6.9

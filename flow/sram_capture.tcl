@@ -4,9 +4,10 @@
 # The read data settles late in the cycle and each dout pin may drive only 27.56 fF, so the
 # register that captures it sits at the pin and the route to the logic starts from its Q.
 # Global placement left them up to 300 um away (run release-2: 32.62 fF on a dout pin).
+# They stand 8 um off the edge, which leaves the macro's pin row free for access.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set offset [expr {int(4.0 * $dbu)}]
+set offset [expr {int(8.0 * $dbu)}]
 set moved 0
 set unbuffered 0
 foreach macro [$block getInsts] {
