@@ -146,6 +146,30 @@ Each row is one flow run that decided something. WNS and TNS are setup slack at 
      - ``-``
      - 624,973
 
+   * - dev3, lane clock, scan_mode tree, SRAM read registers, margins
+     - 570168b
+     - detailed routing, then the ECO stage's timing
+     - 54,777 placed, 6,823 of them diodes
+     - -0.002 (extracted)
+     - ``-``
+     - met (extracted)
+     - -0.011 (ff, 6 endpoints)
+     - 0 (global route)
+     - 0 (router)
+     - 701,654
+
+   * - release-3, ``make signoff`` from a clean checkout
+     - 9aa47f4
+     - global routing, stopped on congestion
+     - 36,566 synthesized
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 18 edges (group-table channel)
+     - ``-``
+     - ``-``
+
 RTL freeze
 ----------
 
@@ -173,4 +197,6 @@ Records
 * `Release-2 <release-2.rst>`_
 * `Hand-off view read-back <views-readback.rst>`_
 * `RTL comparison <rtl-comparison.rst>`_
+* `Mutant survivors <mutants.rst>`_
 * `Core clock tree <core-clock-tree.rst>`_
+* `Closure runs dev3 and release-3 <closure.rst>`_
