@@ -262,7 +262,7 @@ create_ndr -name core_clock_trunk -width {met3 0.8 met4 0.8} -spacing {met3 0.8 
 assign_ndr -ndr core_clock_trunk -net core_tree_trunk_clk
 assign_ndr -ndr core_clock_trunk -net core_clk
 
-# Time the leaves below each upper buffer
+# Time the leaves below each middle buffer
 proc leaf_arrivals {leaves} {
   set arrivals {}
   foreach leaf $leaves {
@@ -286,18 +286,20 @@ proc leaves_below {inst} {
   return $leaves
 }
 
-# List the upper buffers with their leaves
+# List the middle buffers with their leaves
 set subtrees {}
 foreach inst [$::block getInsts] {
-  if {[string match core_tree_*_level2_* [$inst getName]]} {
+  if {[string match core_tree_*_level3_* [$inst getName]]} {
     lappend subtrees [list $inst [leaves_below $inst]]
   }
 }
 
-# Slow the early subtrees by a smaller upper buffer
-# A subtree next to the root gates can't be delayed by placement, so its upper
+# Slow the early subtrees by a smaller middle buffer
+# A subtree next to the root gates can't be delayed by placement, so its middle
 # buffer is taken one size down while its leaves stay earlier than the latest leaf.
 # A step that overshoots is taken back and the buffer is left at that size.
+# Stepping the upper buffers instead left the free-running branch 0.6 ns early
+# with its upper buffer already at clkbuf_2.
 set_propagated_clock [get_clocks core_clk]
 set sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
 set settled {}
@@ -329,7 +331,7 @@ for {set round 0} {$round < 12} {incr round} {
   }
   set resized {}
   if {$undone > 0} {
-    puts "core_clock_tree: $undone upper buffers one size back up"
+    puts "core_clock_tree: $undone middle buffers one size back up"
     continue
   }
 
@@ -345,7 +347,7 @@ for {set round 0} {$round < 12} {incr round} {
   if {[llength $resized] == 0} {
     break
   }
-  puts "core_clock_tree: [llength $resized] upper buffers one size down"
+  puts "core_clock_tree: [llength $resized] middle buffers one size down"
 }
 
 # Return core_clk to ideal, as the stage's constraints have it
