@@ -117,7 +117,7 @@ Every clock gate sits on its clock's free-running root, so each tree has one lev
 Structure of the core tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The five root gates (the datapath, code, regenerator and two correlator gates) are placed side by side at the centre of gravity of all 6,636 ``core_clk`` sinks, at about (1,828, 1,098) um. A clkbuf_16 beside the pin drives the trunk to them, so the port's driver sees one buffer input. In place of a gate, the free-running branch starts at a clkbuf_16 beside the gates, so every branch starts at the same point and has the same number of stages.
+The five root gates (the datapath, code, regenerator and two correlator gates) are placed side by side at the centre of gravity of all 6,634 ``core_clk`` sinks, at about (1,810, 1,098) um. A clkbuf_16 beside the pin drives the trunk to them, so the port's driver sees one buffer input. In place of a gate, the free-running branch starts at a clkbuf_16 beside the gates, so every branch starts at the same point and has the same number of stages.
 
 Below each gate there are four buffer levels, all clkbuf_16 before balancing:
 
@@ -139,7 +139,7 @@ Derivation
 
 The delays are read from the ss Liberty tables. A clkbuf_16 takes about 0.2 ns plus 1.2 ns per pF of load, with an output slew of about 0.05 ns plus 1.4 ns per pF. The sdlclkp_4 gate is weaker and slower. It takes about 0.55 ns into 0.02 pF with a 0.5 ns input slew but 0.77 ns into 0.09 pF, so each gate drives only its spokes, which sit beside it. Wire resistance hardly matters. One millimetre of met3 adds 157 ohm and 0.215 pF, an RC delay of about 17 ps, so a stage's delay is set by the capacitance it drives.
 
-The trunk runs 1,336 um from (1,571, 19) um to the gates, which is 0.29 pF of wire plus six gate and buffer inputs, or 0.32 pF. One stage then takes about 0.59 ns, while two stages of half the wire take about 0.4 ns each, so the trunk is one clkbuf_16. Moving ``core_clk`` along the south edge to the x of the centre would save 257 um of trunk, about 0.07 ns, so the pin stays where it is.
+The trunk runs 1,331 um from (1,558, 19) um to the gates, which is 0.29 pF of wire plus six gate and buffer inputs, or 0.32 pF. One stage then takes about 0.59 ns, while two stages of half the wire take about 0.4 ns each, so the trunk is one clkbuf_16. Moving ``core_clk`` along the south edge to the x of the centre would save 252 um of trunk, about 0.07 ns, so the pin stays where it is.
 
 The datapath branch sets the insertion. Its 3,444 flops and 12 macro pins cover the whole band between the macro rows, and its farthest sink (``clk0`` of ``u_ref_mem[0]``) lies 2.93 mm from the gates. A clkbuf_16 that drives 0.20 pF reaches about 0.9 mm of met3, so the four levels below the gate must share that distance, which is why the upper and middle buffers are placed part way toward their loads rather than at their centroids.
 
@@ -159,7 +159,9 @@ Total                                  2.84                  3.38
 
 The upper and middle stages come out about 0.2 ns slower than planned. Their load estimate covers the box of the group but not the stretch from the buffer, which is placed toward the gate, to that box, and the slower edges they then pass on (0.3 to 0.45 ns) slow the next stage as well.
 
-The compact branches (the correlators, the regenerator and the free-running logic) arrive up to 1 ns earlier than the datapath. Placement cannot delay a subtree that sits next to the gates, so the script times the built tree with placement parasitics and takes the upper buffer of every early subtree one size down (clkbuf_16, 8, 4, then 2) while its leaves stay 0.1 ns or more ahead of the latest leaf. A step that makes a subtree later than the latest leaf is taken back. In run clk3 this left 12 clkbuf_8, 5 clkbuf_4 and 2 clkbuf_2 upper buffers.
+The compact branches (the correlators, the regenerator and the free-running logic) arrive up to 1 ns earlier than the datapath. Placement cannot delay a subtree that sits next to the gates, so the script times the built tree with placement parasitics and takes the middle buffer of every early subtree one size down (clkbuf_16, 8, 4, then 2) while its leaves stay 0.1 ns or more ahead of the latest leaf. A step that makes a subtree later than the latest leaf is taken back. In run t2 this left 42 clkbuf_8, 13 clkbuf_4 and 6 clkbuf_2 of the 71 middle buffers.
+
+The balance is done at the middle level because a middle buffer carries a few leaves from one part of the die, while an upper buffer carries a wide mix of early and late leaves. When the upper buffers were stepped, the free-running branch stayed 0.6 ns ahead of the latest leaf with its upper buffer already at clkbuf_2, and an upper buffer whose latest leaf was close to the target could not be stepped at all, however early its other leaves were. Balancing never changes the latest leaf, so the insertion is set by the datapath branch as built.
 
 Built tree
 ~~~~~~~~~~
@@ -168,12 +170,12 @@ Built tree
 Branch                     Flops   Macro   Leaves  Middle  Upper   Spokes
                                    pins
 ========================== ======= ======= ======= ======= ======= =======
-Datapath gate              3,444   12      189     36      11      3
-Regenerator gate           1,536   0       68      8       2       1
+Datapath gate              3,444   12      217     42      10      3
+Regenerator gate           1,534   0       71      8       2       1
 Correlator 0 gate          589     0       32      4       1       1
-Correlator 1 gate          589     0       33      5       1       1
-Code gate                  185     8       20      9       4       2
-Free-running               273     0       26      5       2       1
+Correlator 1 gate          589     0       33      4       1       1
+Code gate                  185     8       28      8       4       2
+Free-running               273     0       29      5       2       1
 ========================== ======= ======= ======= ======= ======= =======
 
-The leaves include one for each macro clock pin. The tree has 467 buffers, counting the trunk buffer and the free-running root. After the stock builder and detailed placement, its cells had moved by 2.7 um on average and 12.2 um at most from where the script put them. With placement parasitics (run record "Core clock tree"), ``core_clk`` insertion is 3.39 ns at ss and 1.35 ns at ff, and skew 0.46 ns at ss and 0.23 ns at ff. These figures are not yet measured on a routed tree.
+The leaves include one for each macro clock pin. The tree has 512 buffers in run t2, counting the trunk buffer and the free-running root. In run clk3, after the stock builder and detailed placement, the tree's cells had moved by 2.7 um on average and 12.2 um at most from where the script put them. With placement parasitics (run record "Core clock tree", run t2), ``core_clk`` insertion is 3.47 ns at ss and 1.38 ns at ff, and skew 0.45 ns at ss and 0.22 ns at ff. The insertion leaves only 35 ps of margin at ss, which routed wires can use up. These figures are not yet measured on a routed tree.

@@ -108,9 +108,77 @@ The worst sink of clk3 at ss, and the farthest macro pin:
 
 Detailed placement after the stock builder moved the tree's cells by 2.7 um on average and 12.2 um at most, and neither the builder's clock net repair nor the post-tree timing repair put a cell on the tree's nets.
 
+Margin for routing
+------------------
+
+Run release-4 measured 0.605 ns of ``core_clk`` skew at ss on placement parasitics, over its 0.6 ns limit, and 3.455 ns of insertion against 3.5 ns. Routed wires usually add a few percent, so the aim was 0.45 ns and 3.25 ns at ss on placement parasitics. Run t1 repeated release-4's clock tree stage (``make cts`` on four threads, from release-4's ``3_6_place_repair_timing.odb``) and gave the same figures. Run t2 did the same with the change below.
+
+The earliest sinks of t1 are free-running control registers, and the balancing had already taken their upper buffer to the smallest size:
+
+.. code-block:: text
+
+     delay  arrival  pin (standalone session s0, ss, from the falling edge)
+      0.49    6.56   core_tree_trunk/X (clkbuf_16, 0.32 pF)
+      0.44    7.00   core_tree_free_root/X (clkbuf_16, 0.01 pF)
+      0.30    7.29   core_tree_free_level1_0/X (clkbuf_16, 0.05 pF)
+      0.51    7.81   core_tree_free_level2_1/X (clkbuf_2, 0.06 pF)
+      0.56    8.37   core_tree_free_level3_2/X (clkbuf_16, 0.13 pF)
+      0.32    8.69   core_tree_free_level4_22/X (clkbuf_16, 0.02 pF)
+
+The upper buffers are a poor place to balance. An upper buffer carries leaves from a wide area, and it can't be stepped when any of its leaves is within 0.1 ns of the latest one, however early the rest are. The script now times and steps the middle buffers instead, with the same sizes, window and take-back rule. The latest sink is unchanged, in sC and in t2 a ``u_ref_capture`` register in the far north-west corner of the datapath branch:
+
+.. code-block:: text
+
+     delay  arrival  pin (session sC, ss, from the falling edge)
+      0.49    6.56   core_tree_trunk/X (clkbuf_16, 0.32 pF)
+      0.55    7.11   u_datapath_gate/u_cell/GCLK (sdlclkp_4, 0.03 pF)
+      0.41    7.52   core_tree_u_datapath_gate_level1_1/X (clkbuf_16, 0.17 pF)
+      0.54    8.06   core_tree_u_datapath_gate_level2_0/X (clkbuf_16, 0.25 pF)
+      0.60    8.66   core_tree_u_datapath_gate_level3_6/X (clkbuf_16, 0.28 pF)
+      0.45    9.11   core_tree_u_datapath_gate_level4_26/X (clkbuf_16, 0.05 pF)
+
+In sC the middle buffer ``level3_6`` sits at (750, 1727) um and drives a flop leaf at (296, 1874) um and a macro leaf at (64, 2262) um, so its net is about 1.2 mm long. Balancing never touches this path, so the insertion is the round-0 latest leaf, 3.452 ns in the script's log.
+
+Sessions that ran only the script and ``verify/clock_tree.py`` on release-4's placed database (s0 is the committed script of release-4) tried these changes:
+
+===== ================================================================= ============ ============ ============ ============
+Try   Change from s0                                                    ss skew      ss insertion ff skew      ff insertion
+===== ================================================================= ============ ============ ============ ============
+s0    none                                                              0.618        3.444        0.252        1.373
+sA    a second clkbuf_16 halfway along the trunk                        0.632        3.675        0.256        1.465
+sC    balance at the middle level                                       0.447        3.454        0.226        1.377
+sD    sC, level load limit 0.15 pF                                      0.560        3.514        0.267        1.401
+sH    sC, level load limit 0.12 pF                                      1.282        3.767        0.499        1.488
+sF    sC, middle buffers 0.8 of the way                                 0.535        3.533        0.235        1.405
+sI    sC, load estimate includes the buffer's own position              0.472        3.436        0.235        1.369
+sJ    sI, level load limit 0.25 pF                                      0.481        3.489        0.239        1.391
+sK    sI, level load limit 0.30 pF                                      0.643        3.710        0.298        1.477
+sM    sI, leaf load limit 0.16 pF                                       0.487        3.443        0.242        1.377
+sN    sI, leaf load limit 0.09 pF                                       0.539        3.501        0.225        1.384
+sO    sI, middle 0.75 and upper 0.4 of the way                          0.507        3.450        0.230        1.374
+sP    sC without the upper level                                        1.044        3.893        0.412        1.525
+sQ    sP, middle buffers halfway                                        0.690        3.663        0.298        1.443
+===== ================================================================= ============ ============ ============ ============
+
+All figures are in ns. The sessions skip the stock builder and detailed placement, so s0 differs from t1 by a few ps. Only sC was taken into the script. No try brought the insertion much below 3.44 ns. Each of the six stages on the latest path costs 0.4 to 0.6 ns, and a change that takes load off one stage either adds a stage or moves the load onto another.
+
+================================================ ============ ============
+Figure, placement parasitics                     t1           t2
+================================================ ============ ============
+``core_clk`` skew at ss                          0.605 ns     0.450 ns
+``core_clk`` insertion at ss                     3.455 ns     3.465 ns
+``core_clk`` skew at ff                          0.248 ns     0.220 ns
+``core_clk`` insertion at ff                     1.378 ns     1.382 ns
+Latest macro clock pin at ss                     3.393 ns     3.403 ns
+``fwd_clk`` insertion at the capture flops, ss   1.270 ns     1.270 ns
+Earliest ``core_clk`` sink at ss                 2.849 ns     3.015 ns
+================================================ ============ ============
+
 Open and unchecked
 ------------------
 
 After the post-tree repair one setup endpoint misses by 24 ps at ss (``u_aligner/buffer_count[2]`` to ``u_txid_regen/buffer_count[2]``, TNS -0.039 ns), where release-2 ended at +0.003 ns. Its launch and capture clocks part right after the datapath gate, so the path gets almost no common-path credit, and with derating the capture clock arrives 0.43 ns before the launch clock. The worst hold slack is the cell-port lane hold of release-2 and did not change.
 
 Not run: global and detailed routing, extraction and sign-off timing of the new tree, so the insertion and skew on routed wires, the effect of the trunk's non-default rule and the antenna state of the long clock nets are unknown. The SRAM views are typical only, so the macro clock pins' load, and with it the arrival at those pins, is the same estimate at every corner. The README's clock figures still come from run release-2.
+
+The aim of 3.25 ns of ``core_clk`` insertion at ss was not met. Run t2 is at 3.465 ns, 35 ps under the limit, so a routed tree may miss it. Runs t1 and t2 were not routed, and their post-tree timing repair was not compared with release-4's.
