@@ -158,6 +158,7 @@ sN    sI, leaf load limit 0.09 pF                                       0.539   
 sO    sI, middle 0.75 and upper 0.4 of the way                          0.507        3.450        0.230        1.374
 sP    sC without the upper level                                        1.044        3.893        0.412        1.525
 sQ    sP, middle buffers halfway                                        0.690        3.663        0.298        1.443
+sR    sC, macro leaves join at the upper level                          1.051        3.669        0.433        1.459
 ===== ================================================================= ============ ============ ============ ============
 
 All figures are in ns. The sessions skip the stock builder and detailed placement, so s0 differs from t1 by a few ps. Only sC was taken into the script. No try brought the insertion much below 3.44 ns. Each of the six stages on the latest path costs 0.4 to 0.6 ns, and a change that takes load off one stage either adds a stage or moves the load onto another.
