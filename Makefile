@@ -16,7 +16,7 @@ ORFS_ARGS := DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_
 ORFS := env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) $(ORFS_ARGS)
 
 PHONY_CI := ci bench model-check early picture
-.PHONY: $(PHONY_CI) all views synth floorplan place timing-place cts route eco finish flow signoff signoff-run own-checks $(OWN_CHECKS) views-handoff pin-order port-report check-floorplan test-check-floorplan clean-flow
+.PHONY: $(PHONY_CI) all views synth floorplan place timing-place cts route finish flow signoff signoff-run own-checks $(OWN_CHECKS) views-handoff pin-order port-report check-floorplan test-check-floorplan clean-flow
 
 all: place
 
@@ -65,17 +65,9 @@ cts:
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 	$(ORFS) do-cts
 
-# Global routing with antenna repair, detailed routing and filler cells
+# Global routing with antenna repair, detailed routing with the ECO, and filler cells
 route:
 	$(ORFS) do-route
-
-# Routed-database ECO: times the routed wires per corner and repairs only what misses
-# The repair reroutes in a new session, which stops on DRT-1010 in this OpenROAD (see the
-# run record "Release 1.0"), so a failed repair leaves the routed database as it was.
-eco:
-	cd $(FLOW_HOME) && env TMPDIR=/tmp $(MAKE) --no-print-directory $(ORFS_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-	  > $(WORK_HOME)/eco-$(FLOW_VARIANT).log 2>&1 || echo "eco: the repair did not finish, the routed database is unchanged"
-	grep '^eco:' $(WORK_HOME)/eco-$(FLOW_VARIANT).log
 
 # Metal fill, final database and reports, and the GDS
 finish:
@@ -87,7 +79,6 @@ flow:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory cts
 	$(MAKE) --no-print-directory route
-	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory finish
 
 # Hand-off views of the routed database, one session per corner and mode

@@ -1,7 +1,8 @@
 # Routed-database ECO
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+# This runs in the detailed-routing session, after its antenna repair. Detailed routing
+# of a database read back from disk stopped on DRT-1010 at the macro pins (run record
+# "Closure runs dev3 and release-3"), so the repair is routed by the session that made the wires.
 set ::clock_tree_built 1
 read_sdc $::env(SPINETTE_SDC)
 
@@ -46,14 +47,14 @@ dict for {key value} $before {
 }
 if {$misses == 0} {
   puts "eco: nothing to fix, the routed database is kept as it is"
-  exit
+  return
 }
 
 # Repair on the extracted parasitics, then legalize and route the changed nets
-# The filler cells come out first, so that legalization has room beside each change.
 # The resizer cannot take extracted parasitics, so it sizes on placement estimates, and
-# the result is timed again on extracted wires below.
-remove_fillers
+# the result is timed again on extracted wires below. With the flow's own margins it left
+# 5 of 6 hold misses at ff and 309 of 340 slew pins in place (run dev3eco), so it works
+# here with twice the margins.
 set block [ord::get_db_block]
 set locations {}
 foreach inst [$block getInsts] {
@@ -61,10 +62,11 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 estimate_parasitics -placement
-repair_design_helper
-repair_timing_helper
+repair_design -slew_margin 40 -cap_margin 40 -verbose
+repair_timing -setup_margin 0.05 -hold_margin 0.20 -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose
+global_connect
 
 # Take the wires off every net at a new or moved cell, so that they are routed afresh
 set ripped {}
@@ -83,13 +85,16 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $ripped] nets at new or moved cells to route again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+detailed_route {*}$::all_args
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route {*}$::all_args
+}
 
 # Time the new wires
 eco_extract
 set after [eco_violations]
 puts "eco: after [join [lmap {key value} $after {format "%s %d" $key $value}] {, }]"
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+foreach corner {slow fast} {
+  puts "eco: $corner worst setup [eco_worst $corner max] ns, worst hold [eco_worst $corner min] ns"
+}
