@@ -100,9 +100,20 @@ Each lane is valid from 2.0 ns before to 2.0 ns after every ``fwd_clk`` edge at 
 * setup slack = 1.457 + 0.95 C - 1.05 D - t_setup
 * hold slack = 1.95 + 0.95 D - 1.05 C - t_hold
 
-The two are equal when C - D = 0.247 + (t_setup - t_hold) / 2, about 0.7 ns at ss and 0.4 ns at ff for the capture flops, whose setup time includes the scan multiplexer, and their sum, about 3.3 ns, shrinks only by a tenth of C + D. The capture clock therefore has to be short, and the lanes need no delay of their own as long as the clock reaches the flops a few tenths of a nanosecond after the data.
+The two are equal when C - D = 0.247 + (t_setup - t_hold) / 2, about 0.7 ns at ss and 0.4 ns at ff for the capture flops, whose setup time includes the scan multiplexer, and their sum, about 3.3 ns, shrinks only by a tenth of C + D.
 
-The tree builder first balanced the capture gate against the FIFO's deeper branch with four single-fanout buffers, which put C at 2.28 ns at ss against D of 0.23 ns, so C - D was 2.05 ns and hold missed by 0.10 ns on seven lanes (run release-2). ``flow/capture_clock.tcl`` now drives the capture gate from the nearest branching net of the tree after the builder has run. The flops on the gate's leaf net then see C = 1.29 ns at ss and 0.49 ns at ff, with D = 0.70 and 0.29 ns, which leaves 1.18 to 1.27 ns of setup slack and 1.37 to 1.59 ns of hold slack at ss, 1.41 and 1.73 ns at ff, and a spread of 0.04 ns (run dev3, tree database, placement parasitics). The capture flops lead the FIFO's write side by about 0.9 ns, which post-tree repair covers with hold buffers on those internal paths.
+The capture clock cannot simply be made short. The capture flops are the port's registers, and sign-off holds their clock within the setup uncertainty (0.543 ns) of the mean arrival over the ``fwd_clk`` domain, which the tree puts at about 2.1 ns at ss. C therefore stays near 2.2 ns at ss, and each lane needs about 1.5 ns of data delay D to be centred. ``flow/lane_delay.tcl`` puts one ``sky130_fd_sc_hd__dlygate4sd3_1`` in front of each lane's two capture flops, beside them, after the tree is built.
+
+============================== ================ ================= ===================
+Attempt                        C at ss (ns)     Worst setup,      Port registers
+                                                hold at ss (ns)   against the mean
+============================== ================ ================= ===================
+No delay, builder's tree       2.28             2.30, -0.101      within (0.385 ns)
+Capture gate off the padding   1.20 to 1.30     1.18, 1.37        0.92 ns early (fail)
+One delay cell on each lane    2.12 to 2.26     1.23, 0.96        at the tree's place
+============================== ================ ================= ===================
+
+The first row is run release-2 (routed). The second drove the capture gate from the nearest branching net of the tree: the lanes had 1.18 ns of setup and 1.37 ns of hold slack at ss on run dev3's tree database, but sign-off of run release-4 found all 18 port registers 0.92 ns ahead of the domain's mean at ss. The third row is release-2's tree database with the delay cells (placement parasitics), which also gives 1.50 ns of setup and 1.52 ns of hold slack at ff and a spread of 0.244 ns at ss.
 
 Scan chains
 -----------

@@ -70,10 +70,14 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place_pre.tcl
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
 
 # The stock repair after the tree would time with the placement constraints, whose clocks
-# are still ideal, so post_cts.tcl repairs setup and hold itself once the capture clock is
-# shortened and the constraints are read with propagated clocks.
+# are still ideal, so post_cts.tcl repairs setup and hold itself once the lanes have their
+# delay cells and the constraints are read with propagated clocks.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+
+# One delay cell on every cell-port lane centres the data in the window at ss and ff with
+# the capture clock at its place in the fwd_clk tree (floorplan document, "Cell port window").
+export LANE_DELAY_CELL = sky130_fd_sc_hd__dlygate4sd3_1
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_pre.tcl

@@ -56,10 +56,52 @@ if {$misses == 0} {
 # 5 of 6 hold misses at ff and 309 of 340 slew pins in place (run dev3eco), so it works
 # here with twice the margins.
 set block [ord::get_db_block]
-set locations {}
+set cells {}
 foreach inst [$block getInsts] {
-  dict set locations [$inst getName] [$inst getLocation]
+  dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+
+# Find the drivers of the pins that the extracted wires push over the slew or load limit
+# Routed wires stay hidden from the placement estimates, as at the SRAM data pins of a
+# group-table bank (1.73 ns at din0[3], driven from 43 um away, run release-4), so each
+# such driver is taken to the next drive strength here.
+set report $::env(RESULTS_DIR)/5_eco_electrical.rpt
+report_check_types -max_slew -max_capacitance -violators -corner slow > $report
+set drivers {}
+set channel [open $report]
+while {[gets $channel line] >= 0} {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_cells -of_objects $driver]
+  }
+}
+close $channel
+set upsized 0
+dict for {name cell} $drivers {
+  set master [get_property $cell ref_name]
+  if {![regexp {^(.*_)(\d+)$} $master -> stem strength]} {
+    continue
+  }
+  foreach stronger {2 4 8 12 16} {
+    if {$stronger > $strength && [get_lib_cells -quiet */$stem$stronger] ne ""} {
+      replace_cell $cell [lindex [get_lib_cells */$stem$stronger] 0]
+      incr upsized
+      break
+    }
+  }
+}
+puts "eco: [dict size $drivers] drivers of slew or load misses, $upsized taken to a stronger drive"
+
 global_route -start_incremental
 estimate_parasitics -placement
 repair_design -slew_margin 40 -cap_margin 40 -verbose
@@ -68,11 +110,11 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-# Take the wires off every net at a new or moved cell, so that they are routed afresh
+# Take the wires off every net at a new, moved or resized cell, so that they are routed afresh
 set ripped {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]} {
+  if {[dict exists $cells $name] && [dict get $cells $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -83,7 +125,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "eco: [dict size $ripped] nets at new or moved cells to route again"
+puts "eco: [dict size $ripped] nets at new, moved or resized cells to route again"
 global_route -end_incremental
 detailed_route {*}$::all_args
 if {[check_antennas]} {

@@ -1,7 +1,7 @@
 # Timing repair after the clock tree
 
-# Shorten the capture clock of the cell port
-source $::env(PROJECT_DIR)/flow/capture_clock.tcl
+# Delay the cell port lanes
+source $::env(PROJECT_DIR)/flow/lane_delay.tcl
 
 # Read the constraints again so that port budgets follow the built tree.
 set ::clock_tree_built 1
