@@ -67,8 +67,10 @@ module cordic_rotate (
     first_angle <= {~angle[15], angle[14:0]};
   end
 
-  assign x_stage[1] = x_negative ? -START : START;
-  assign y_stage[1] = y_negative ? -START : START;
+  always_comb begin
+    x_stage[1] = x_negative ? -START : START;
+    y_stage[1] = y_negative ? -START : START;
+  end
 
   // Apply micro-rotations 1 to 13
   for (genvar rotation = 1; rotation < STAGES; rotation++) begin : g_rotation
