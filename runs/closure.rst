@@ -95,3 +95,23 @@ Global routing stopped with 18 overflowing edges:
   [ERROR GRT-0116] Global routing finished with congestion.
 
 All three congested regions lie in the 65 um channel between the two group-table banks, at its west mouth beside the banks' control and clock pins and beside the lower bank's data pins. That channel now also holds the 64 read registers and the planned tree's leaves at the macro clock pins. The channel was widened to 90 um and the read registers stand 8 um off the macro edge (commit 7741909), and the next ``make signoff`` started from a clean checkout of that commit.
+
+Run release-4
+-------------
+
+``make signoff`` from a clean checkout of 7741909, eight threads. Global routing finished without overflow, and the run reached the GDS, the whole sign-off and the own checks.
+
+::
+
+  SIGNOFF FAIL spinette_mer (not signed off): 22 passed; failed: grid, ir, slack, clocks, record; open: antenna, electrical
+
+Grid, IR and slack failed only on their open-items rows, which no longer had anything under them: setup at ss +0.126 ns, hold +0.064 ns, static IR drop 0.031% on VDD and 0.035% on VSS, every supply pin on its net. Record failed because ``runs/signoff.csv`` still held release-2's figures. DRC and LVS passed. What remained:
+
+* ``clocks``: all 18 capture flops 0.922 ns ahead of the ``fwd_clk`` domain's mean at ss against 0.543 ns. Taking the capture gate off the tree's padding had centred the lanes but moved the port registers away from the domain, so the lanes now get one delay cell each and the clock keeps its place (floorplan document, section "Cell port window"). Clock slew 256 ps at tt against 150 ps on 3 pins of one planned-tree leaf (``u_ref_capture/bank_held[2][28]``).
+* ``electrical``: 62 pins over 0.75 ns at ss, worst 1.73 ns at ``din0[3]`` of the lower group-table bank, driven by a ``sedfxtp_1`` 43 um away. The in-session ECO now takes the driver of every such pin one drive strength up (11 drivers on this database).
+* ``antenna``: one net, the read address ``addr1[5]`` of ``u_ref_mem[3]``, at a ratio of 11,219 against 8,338.
+* The four-state and latency simulations stopped in Icarus, which refuses a continuous assignment to one element of the CORDIC's stage arrays while flops drive the others. The first stage is now driven from an ``always_comb`` block (commit 988d4d0), with synthesis unchanged.
+
+The planned ``core_clk`` tree met insertion on the routed wires, 3.427 ns at ss against 3.5, but its skew grew from 0.605 ns on the tree database to 0.745 ns (0.298 ns at ff). The lanes spread by 0.179 ns at ss and 0.076 ns at ff, and every scan chain shifted through.
+
+Run release-5 (commit 8442cb6, the in-session ECO and the tree balanced at its middle buffers, record "Core clock tree") was stopped in detailed routing, because it still carried the shortened capture clock.
