@@ -170,6 +170,30 @@ Each row is one flow run that decided something. WNS and TNS are setup slack at 
      - ``-``
      - ``-``
 
+   * - release-4, ``make signoff`` from a clean checkout
+     - 7741909
+     - GDS, whole sign-off, own checks
+     - 53,869 placed, 7,036 of them diodes
+     - +0.126 (extracted)
+     - 0
+     - met (extracted)
+     - +0.064
+     - 0 (global route)
+     - 0 (router), decks pass
+     - 684,207
+
+   * - release-5, ``make signoff`` from a clean checkout
+     - 8442cb6
+     - detailed routing, stopped by hand
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 0 (global route)
+     - ``-``
+     - ``-``
+
 RTL freeze
 ----------
 
