@@ -197,18 +197,24 @@ Each row is one flow run that decided something. WNS and TNS are setup slack at 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 4371bf9. From there on an RTL change needs a reason from a report, a review or a failing test, and names it in its commit message. At the frozen RTL the testbench reaches 99.85% of lines (1,345 of 1,347) and 99.71% of branches (678 of 680), from the sign-off coverage check on commit 1600b83, and coverage is part of CI.
+The RTL is frozen at commit 4371bf9. From there on an RTL change needs a reason from a report, a review or a failing test, and names it in its commit message. Three such changes followed:
 
-At 45% starting utilization the frozen synthesized area (36,524 cells, 466,600 um2 before scan, 554,435 um2 counted at scan size with ties and about 76,448 um2 of taps, macros 2,657,733 um2) gives the outline of run dev2:
+* The CORDIC's first stage holds only the two signs, and the group table's high-word address drops its constant bit (record "RTL comparison"), because the sign-off register comparison found 156 registers that synthesis had merged or tied.
+* The datapath gate stays enabled in the commit cycle (record "Mutant survivors"), because surviving mutant 103 showed the gate closing for one cycle while a record was pending.
+* The CORDIC's first stage is driven from an ``always_comb`` block (commit 988d4d0), because Icarus refused the continuous assignment of the first change (run release-4).
+
+The testbench reaches 99.85% of lines and 99.71% of branches (sign-off coverage check), and coverage is part of CI.
+
+At 45% starting utilization the synthesized netlist (36,566 cells, 466,734 um2 before scan) gives the outline of runs release-3 to release-6:
 
 ====================== ============ ============ ===============
 Outline                Width (um)   Height (um)  Area (um2)
 ====================== ============ ============ ===============
-Die                    3,102.70     2,393.60     7,426,623
-Core                   3,082.46     2,371.84     7,311,102
+Die                    3,089.36     2,382.72     7,360,683
+Core                   3,069.12     2,360.96     7,246,149
 ====================== ============ ============ ===============
 
-The core's aspect ratio is 1.300 and its starting utilization 44.98%. The rows need 3,032.4 um of width, so the width is set by 45% and not by the macro rows.
+The core's aspect ratio is 1.300 and its starting utilization 44.92% as measured on the floorplan. The rows need 3,032.4 um of width, so the width is set by 45% and not by the macro rows.
 
 Records
 -------
