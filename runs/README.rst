@@ -194,6 +194,18 @@ Each row is one flow run that decided something. WNS and TNS are setup slack at 
      - ``-``
      - ``-``
 
+   * - release-6, ``make signoff`` from a clean checkout, release 1.0
+     - 988d4d0
+     - GDS with the ECO, whole sign-off, own checks, views
+     - 54,401 placed, 6,692 of them diodes
+     - +0.038 (extracted)
+     - 0
+     - met (extracted)
+     - +0.125
+     - 0 (global route)
+     - 1,104 (decks), router clean before the ECO's second pass
+     - 697,413
+
 RTL freeze
 ----------
 
@@ -230,3 +242,4 @@ Records
 * `Mutant survivors <mutants.rst>`_
 * `Core clock tree <core-clock-tree.rst>`_
 * `Closure runs dev3 and release-3 <closure.rst>`_
+* `Release 1.0 <release-1.0.rst>`_
