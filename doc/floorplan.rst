@@ -189,4 +189,4 @@ Code gate                  185     8       28      8       4       2
 Free-running               273     0       29      5       2       1
 ========================== ======= ======= ======= ======= ======= =======
 
-The leaves include one for each macro clock pin. The tree has 512 buffers in run t2, counting the trunk buffer and the free-running root. In run clk3, after the stock builder and detailed placement, the tree's cells had moved by 2.7 um on average and 12.2 um at most from where the script put them. With placement parasitics (run record "Core clock tree", run t2), ``core_clk`` insertion is 3.47 ns at ss and 1.38 ns at ff, and skew 0.45 ns at ss and 0.22 ns at ff. The insertion leaves only 35 ps of margin at ss, which routed wires can use up. These figures are not yet measured on a routed tree.
+The leaves include one for each macro clock pin. The tree has 512 buffers in run t2, counting the trunk buffer and the free-running root. In run clk3, after the stock builder and detailed placement, the tree's cells had moved by 2.7 um on average and 12.2 um at most from where the script put them. With placement parasitics (run record "Core clock tree", run t2), ``core_clk`` insertion is 3.47 ns at ss and 1.38 ns at ff, and skew 0.45 ns at ss and 0.22 ns at ff. The insertion leaves only 35 ps of margin at ss. On the routed wires of run release-6 the same tree reached 3.706 ns of insertion and 1.016 ns of skew at ss (1.363 and 0.388 ns at ff), with the reference capture's write-address registers latest, so the tree does not yet meet its targets once routed. Run release-4, with the tree balanced at its upper buffers and no ECO, reached 3.427 and 0.745 ns.
