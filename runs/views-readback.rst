@@ -147,6 +147,55 @@ The lane rows give the range over the nine lanes, and the report lists each lane
 
 The cause is that ``write_timing_model`` leaves out ``set_timing_derate``, although ``flow/views.tcl`` reads the derates before it writes the model. The differences follow the block's insertion, 0.28 to 0.42 ns on ``core_clk`` ports, 0.10 to 0.12 ns on the lanes and 0.11 to 0.17 ns on APB ports, because 5% of a path of 6 ns is 0.3 ns. The clock-tree paths in the model (``core_clk`` 4.01 to 4.90 ns at ss) likewise match the flat latencies without derates. The tool has no option to fold derates in, and a derate on the model's cell would scale its negative setup times the wrong way, so the views stay as they are. The Spinette-MER integration guide, section "Timing with the Liberty model", gives these differences as the margin to add, with flat timing of the netlist and its SPEF as the alternative for chip sign-off.
 
+Run release-6
+-------------
+
+``make views-readback`` was run again on the hand-off views of run release-6, which ``make views-handoff`` built from that run's routed database. It ran three sessions at a time on one thread each and passed in about 90 seconds, with the same warnings on filler and tap cells only.
+
+========================= =========================================== ===========================================
+View                      Release-2                                   Release-6
+========================= =========================================== ===========================================
+LEF outline               3,102.7 by 2,393.6 um                       3,089.36 by 2,382.72 um
+LEF supply                87 met5 shapes each for ``VDD``, ``VSS``,   258 met5 shapes for ``VDD`` and 261 for
+                          10.12 to 3,092.58 um in x                   ``VSS``, 0 to 3,089.36 um in x
+Netlist                   55,185 instances                            54,411 instances
+Supply netlist            611,557 instances, 36 supply pins on no net 600,010 instances, every supply pin on a net
+Scan chains               1,654 flops on each ``core_clk`` chain      1,653, 1,654, 1,653 and 1,654 flops
+SPEF, ss tt ff            4,955 drivers without a load                4,286 drivers without a load
+Written SDC, func, ss     setup -0.010 ns, hold -0.100 ns             setup +0.038 ns, hold +0.623 ns
+Written SDC, func, tt     ``-``                                       setup +0.962 ns, hold +0.257 ns
+Written SDC, func, ff     hold +0.029 ns                              setup +1.166 ns, hold +0.125 ns
+Written SDC, shift, ss    setup +4.218 ns, hold +0.322 ns             setup +4.493 ns, hold +0.623 ns
+Largest model difference  -0.421 ns (``res_ready`` setup)             -0.338 ns (``res_ready`` setup)
+========================= =========================================== ===========================================
+
+In release-6 each met5 strap is written as one rectangle across the die and a 1.60 um square at each end, so the shape counts stand for 86 ``VDD`` and 87 ``VSS`` straps. The straps now reach both die edges, and the chip grid can meet them there. The 181 signal pins, the six chains and the 336 boundary figures were found as in release-2, and the model again agrees with the flat netlist without derates within 0.002 ns.
+
+Boundary timing at ss, read-back of run release-6 (ns, worst over each group's ports):
+
+================================================ ======================= ================ ================ =================
+Ports                                            Figure                  Model            Flat             Model minus flat
+================================================ ======================= ================ ================ =================
+``ref_valid``, ``ref_first``, ``ref_data``       setup                   0.352            0.616            -0.264
+``ref_valid``, ``ref_first``, ``ref_data``       hold                    1.460            1.648            -0.226
+``res_ready``                                    setup                   2.349            2.687            -0.338
+``res_ready``                                    hold                    1.134            1.365            -0.231
+``ref_ready``                                    clock to output, max    4.843            5.085            -0.242
+``ref_ready``                                    clock to output, min    4.713            4.478            +0.235
+``res_valid``, ``res_last``, ``res_data``        clock to output, max    6.479            6.804            -0.325
+``res_valid``, ``res_last``, ``res_data``        clock to output, min    4.244            4.034            +0.298
+APB inputs                                       setup                   2.355            2.517            -0.162
+APB inputs                                       hold                    -0.081           -0.033           -0.122
+APB outputs                                      clock to output, max    2.279            2.393            -0.114
+APB outputs                                      clock to output, min    1.656            1.574            +0.113
+Lanes, rising-edge capture                       setup                   0.715 to 0.955   0.902 to 1.154   -0.199 to -0.187
+Lanes, rising-edge capture                       hold                    -0.529 to -0.236 -0.328 to -0.049 -0.201 to -0.187
+Lanes, falling-edge capture                      setup                   0.590 to 0.836   0.786 to 1.044   -0.208 to -0.196
+Lanes, falling-edge capture                      hold                    -0.180 to 0.113  0.029 to 0.308   -0.209 to -0.195
+================================================ ======================= ================ ================ =================
+
+The ``core_clk`` figures moved by 0.9 to 2.2 ns against release-2. The planned tree accounts for most of that, because its clock-tree path in the model is 2.48 to 3.45 ns at ss against 4.01 to 4.90 ns, and the rest was not traced to its paths. The lanes now carry one delay cell each, so their setup times are positive and their hold times small, where release-2 had the opposite. Their differences grew from about 0.11 ns to about 0.20 ns, because the missing derate now applies to the delay cell's path as well as to the clock.
+
 Failing inputs
 --------------
 
