@@ -1,14 +1,14 @@
 Spinette-MER integration guide
 ==============================
 
-Spinette-MER is delivered as one hard block, ``spinette_mer``, in sky130hd. It measures 3,102.70 by 2,393.60 um, holds ten SRAM macros, and runs on three asynchronous clocks (``core_clk`` at 82.944 MHz, ``fwd_clk`` at 55.296 MHz and ``apb_clk`` at 25 MHz). You place it as a macro, connect its supplies to the met5 straps across it, and drive its pins from the cell bus pads on the west, the exciter on the north, the result sink on the east and the control subsystem on the south. The behaviour at the ports and registers is given in the Spinette-MER interface, and the internal design in the Spinette-MER specification.
+Spinette-MER is delivered as one hard block, ``spinette_mer``, in sky130hd. It measures 3,089.36 by 2,382.72 um, holds ten SRAM macros, and runs on three asynchronous clocks (``core_clk`` at 82.944 MHz, ``fwd_clk`` at 55.296 MHz and ``apb_clk`` at 25 MHz). You place it as a macro, connect its supplies to the met5 straps across it, and drive its pins from the cell bus pads on the west, the exciter on the north, the result sink on the east and the control subsystem on the south. The behaviour at the ports and registers is given in the Spinette-MER interface, and the internal design in the Spinette-MER specification.
 
-The block is **not signed off**. Every figure in this guide comes from run release-2 (``make signoff`` from a clean checkout of commit e341283) or from the read-back of that run's hand-off views, and each table names its source. Section `What is not met`_ lists the misses that matter at the chip level.
+The block is **not signed off**. Every figure in this guide comes from run release-6 (``make signoff`` from a clean checkout of commit 988d4d0) or from the read-back of that run's hand-off views, and each table names its source. Section `What is not met`_ lists the misses that matter at the chip level.
 
 Instantiation
 -------------
 
-The top module is ``spinette_mer`` with one parameter, ``NUM_SUBBANDS``, the number of sub-band correlators. The RTL accepts 2, 4 or 8, and the default is 2. Every hand-off view is built at 2, so the hard block must be instantiated at that value. Another value needs its own run of the whole flow, and it grows the block (44,350 synthesized cells at 4 against 36,524 at 2).
+The top module is ``spinette_mer`` with one parameter, ``NUM_SUBBANDS``, the number of sub-band correlators. The RTL accepts 2, 4 or 8, and the default is 2. Every hand-off view is built at 2, so the hard block must be instantiated at that value. Another value needs its own run of the whole flow, and it grows the block (44,350 synthesized cells at 4 in run fa against 36,566 at 2 in run release-6).
 
 .. code-block:: systemverilog
 
@@ -51,23 +51,23 @@ The port list, the directions and the protocols are in the Spinette-MER interfac
 Pins
 ----
 
-Every pin lies on the die edge. The order below is that of the pin-order file of run release-2, where x and y are pin centres in um from the block's lower left corner.
+Every pin lies on the die edge. The order below is that of the pin-order file of run release-6, where x and y are pin centres in um from the block's lower left corner.
 
 ================================================= ====== ====== ===== ======================= ==============
 Interface                                         Edge   Layer  Pins  Span along the edge     Pitch (um)
 ================================================= ====== ====== ===== ======================= ==============
-Cell port                                         west   met3   11    y 1,178.10 to 1,215.50  3.40 to 4.08
-Exciter                                           north  met2   35    x 1,387.13 to 1,715.57  9.66
-Result stream                                     east   met3   35    y 1,006.74 to 1,350.82  9.52 to 10.20
-APB, ``irq``, scan, ``core_clk``, ``core_rst_n``  south  met2   100   x 1,483.27 to 1,619.89  1.38
+Cell port                                         west   met3   11    y 1,172.66 to 1,210.06  3.40 to 4.08
+Exciter                                           north  met2   35    x 1,380.69 to 1,709.13  9.66
+Result stream                                     east   met3   35    y 999.94 to 1,344.02    9.52 to 10.20
+APB, ``irq``, scan, ``core_clk``, ``core_rst_n``  south  met2   100   x 1,499.37 to 1,590.45  0.92
 ================================================= ====== ====== ===== ======================= ==============
 
 Along each edge the pins come in this order, from south to north on the west and east edges and from west to east on the north and south edges:
 
-* West: ``fwd_rst_n``, ``cell_data[7:4]``, ``fwd_clk`` (y = 1,197.14), ``cell_frame``, ``cell_data[3:0]``.
+* West: ``fwd_rst_n``, ``cell_data[7:4]``, ``fwd_clk`` (y = 1,191.70), ``cell_frame``, ``cell_data[3:0]``.
 * North: ``ref_valid``, ``ref_ready``, ``ref_first``, ``ref_data[31:0]``.
 * East: ``res_valid``, ``res_ready``, ``res_last``, ``res_data[31:0]``.
-* South: ``apb_rst_n``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_clk``, ``scan_en``, ``scan_mode``, ``scan_in[5:0]``, ``scan_out[5:0]``, ``core_clk`` (x = 1,570.21), ``core_rst_n``, ``apb_pready``, ``apb_pslverr``, ``irq``, ``apb_prdata[31:0]``.
+* South: ``apb_rst_n``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_clk``, ``scan_en``, ``scan_mode``, ``scan_in[5:0]``, ``scan_out[5:0]``, ``core_clk`` (x = 1,557.33), ``core_rst_n``, ``apb_pready``, ``apb_pslverr``, ``irq``, ``apb_prdata[31:0]``.
 
 The file ``spinette_mer.pins.csv`` gives every pin with its edge, its place in the order, its direction, its centre and its layer. ``make pin-order`` writes it from the routed database. The LEF's pins match it to 0.005 um in the read-back.
 
@@ -151,11 +151,11 @@ The block has one supply pair, ``VDD`` and ``VSS``, at the kit's 1.8 V core supp
 =========== ====== ============ ========= =========================== ================
 Pin         Layer  Straps       Width     Pitch of one net            Extent in x
 =========== ====== ============ ========= =========================== ================
-``VDD``     met5   87           1.60 um   27.20 um, first at y 37.28  10.12 to 3,092.58
-``VSS``     met5   87           1.60 um   27.20 um, first at y 23.68  10.12 to 3,092.58
+``VDD``     met5   86           1.60 um   27.20 um, first at y 38.08  0 to 3,089.36
+``VSS``     met5   87           1.60 um   27.20 um, first at y 24.48  0 to 3,089.36
 =========== ====== ============ ========= =========================== ================
 
-The LEF obstructs every layer from li1 to met5 over the whole outline, so nothing of the chip may route across the block. You join the chip's grid to the ends of the straps at the west and east sides of the block. Note that the straps stop 10.12 um inside the outline and the met5 obstruction covers that margin too, so a router that honours the LEF cannot reach them. Until the straps reach the block edge, the connection must be drawn onto the strap ends in the chip layout and checked by DRC and LVS on the merged layout. Below the straps the block has met4 straps at 27.14 um and met1 rails, and the macros' supply rings join the met5 straps.
+The straps run the full width of the die, and the LEF gives each a pin square of 1.60 um at both die edges (run release-6). You join the chip's grid to the strap ends at the west and east edges of the block. The LEF obstructs every layer from li1 to met5 over the whole outline, so nothing of the chip may route across the block. Below the straps the block has met4 straps at 27.14 um and met1 rails, and the macros' supply rings join the met5 straps.
 
 The block drew 85.41 mW at tt in the sign-off workload (65.71 mW of it in the macros), about 47 mA at 1.8 V, and 4.05 mW of standard-cell power when idle (run release-2). The specification's limit for static IR drop is 3% per rail, and the block's own share is the drop from its met5 pins to its cells with each macro taken at 5 mW. That share was 0.035% in run release-1. Run release-2 gives no IR figure, because nine lane buffers have supply pins on no net (section `What is not met`_). The drops of the two levels add, so the drop of the chip's grid at these pins and the block's own share must stay within the chip's budget together.
 
@@ -167,15 +167,15 @@ The block has six scan chains, each inside one clock domain. Chain ``n`` runs fr
 ======= ============ ================ ===============
 Chain   Clock pin    Scan flops       Lockup latches
 ======= ============ ================ ===============
-0       ``core_clk`` 1,654            0
+0       ``core_clk`` 1,653            0
 1       ``core_clk`` 1,654            0
-2       ``core_clk`` 1,654            0
+2       ``core_clk`` 1,653            0
 3       ``core_clk`` 1,654            0
 4       ``fwd_clk``  592              1
 5       ``apb_clk``  102              0
 ======= ============ ================ ===============
 
-All six chains shift through in the block's scan shift simulation (run release-2). Chain 4 holds both rising-edge and falling-edge flops of the cell port, and it passes from the rising-edge to the falling-edge flops through one low-transparent lockup latch (``scan_lockup_4``, a ``sky130_fd_sc_hd__dlxtn``) at position 519. No chain starts at a falling-edge flop. ``scan_en`` drives the test enable of every clock gate, and ``scan_mode`` bypasses the reset synchronizers, so the tester must hold every reset inactive for the whole shift. Shift-mode setup slack at ss is +4.22 ns (run release-2).
+All six chains shift through in the block's scan shift simulation (run release-2). Chain 4 holds both rising-edge and falling-edge flops of the cell port, and it passes from the rising-edge to the falling-edge flops through one low-transparent lockup latch (``scan_lockup_4``, a ``sky130_fd_sc_hd__dlxtn``) at position 536. No chain starts at a falling-edge flop. ``scan_en`` drives the test enable of every clock gate, and ``scan_mode`` bypasses the reset synchronizers. Each of the two pins drives one buffer input, and the block's own buffer trees carry them on (586 and 3 leaf buffers in run release-6). Because of the bypass, the tester must hold every reset inactive for the whole shift. Shift-mode setup slack at ss is +4.22 ns (run release-2).
 
 The scan order is the file ``spinette_mer.scan_chains.txt``. It begins with one header line for each chain (``chain``, number, clock, flops, lockup latches), followed by one line for each cell in shift order (chain, position, ``flop`` or ``lockup``, instance). The instance names escape the brackets with a backslash, while the netlist writes the same names as Verilog escaped identifiers.
 
