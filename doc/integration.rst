@@ -87,41 +87,41 @@ Clock        Source                    Period (ns)       Chip-level requirement
 
 The port budgets of the block's constraints count from the mean clock arrival at the block's own port registers, not from the clock pin. The chip's tree must therefore deliver ``core_clk`` and ``apb_clk`` to the block's clock pins early by the block's insertion, so that the block's port registers and the chip's registers on the other side of each interface see the same edge. The Liberty model carries the insertion from the clock pin as its clock-tree path, which you give your tree builder as the block's insertion. ``fwd_clk`` is not balanced by the chip's tree, because it arrives with its data from the demodulator.
 
-The table gives the insertion from the clock pin to the registers of each clock (rising edge, earliest to latest, in ns). The first column is the Liberty model's clock-tree path, which has no derate and no driver at the pin. The second is the flat netlist with its SPEF, the written functional SDC and its 5% derates, with the pin driven by a ``sky130_fd_sc_hd__buf_4``. Both come from the read-back of run release-2.
+The table gives the insertion from the clock pin to the registers of each clock (rising edge, earliest to latest, in ns). The first column is the Liberty model's clock-tree path, which has no derate and no driver at the pin. The second is the flat netlist with its SPEF, the written functional SDC and its 5% derates, with the pin driven by a ``sky130_fd_sc_hd__buf_4``. Both come from the read-back of run release-6.
 
 ============ ====== ======================== ========================
 Clock        Corner Liberty model            Flat, derated and driven
 ============ ====== ======================== ========================
-``core_clk`` ss     4.01 to 4.90             4.61 to 6.04
-``core_clk`` tt     2.21 to 2.76             2.52 to 3.36
-``core_clk`` ff     1.46 to 1.85             1.65 to 2.23
-``fwd_clk``  ss     1.90 to 2.15             1.93 to 2.40
-``fwd_clk``  tt     1.04 to 1.18             1.05 to 1.31
-``fwd_clk``  ff     0.69 to 0.78             0.70 to 0.87
-``apb_clk``  ss     0.64 to 0.66             0.79 to 0.90
-``apb_clk``  tt     0.37 to 0.38             0.45 to 0.51
+``core_clk`` ss     2.48 to 3.45             2.43 to 3.71
+``core_clk`` tt     1.37 to 1.93             1.34 to 2.07
+``core_clk`` ff     0.90 to 1.27             0.88 to 1.36
+``fwd_clk``  ss     1.84 to 2.04             1.88 to 2.29
+``fwd_clk``  tt     1.01 to 1.12             1.03 to 1.26
+``fwd_clk``  ff     0.68 to 0.75             0.69 to 0.84
+``apb_clk``  ss     0.63 to 0.66             0.80 to 0.91
+``apb_clk``  tt     0.36 to 0.38             0.45 to 0.52
 ``apb_clk``  ff     0.25 to 0.26             0.31 to 0.35
 ============ ====== ======================== ========================
 
-The ``core_clk`` insertion and skew miss their targets of 3.5 ns and 0.6 ns at ss (section `What is not met`_). The block's own clock-tree check gives 6.04 ns and a skew of 0.94 ns at ss in run release-2, the same as the flat figure above.
+The ``core_clk`` insertion and skew miss their targets of 3.5 ns and 0.6 ns at ss (section `What is not met`_). The block's own clock-tree check gives 3.706 ns of insertion and 1.016 ns of skew at ss in run release-6, and 1.363 ns and 0.388 ns at ff. The latest sink at ss is a ``u_ref_capture`` register at 3.706 ns, the same as the flat figure above, and the earliest are correlator registers at 2.690 ns.
 
 Cell port timing
 ----------------
 
-The cell port is a center-aligned DDR bus. At the block pins each of the nine lanes (``cell_data[7:0]``, ``cell_frame``) is valid from 2.0 ns before to 2.0 ns after every ``fwd_clk`` edge. The block's constraints express this window against the pin, on both edges, as an input delay of 2.0 ns minimum and 7.042 ns maximum. Your routes from the pads to the west pins must keep the lanes and ``fwd_clk`` matched so that the window still holds at the block pins, because the block has no margin to spare at ss.
+The cell port is a center-aligned DDR bus. At the block pins each of the nine lanes (``cell_data[7:0]``, ``cell_frame``) is valid from 2.0 ns before to 2.0 ns after every ``fwd_clk`` edge. The block's constraints express this window against the pin, on both edges, as an input delay of 2.0 ns minimum and 7.042 ns maximum. Your routes from the pads to the west pins must keep the lanes and ``fwd_clk`` matched so that the window still holds at the block pins, because the block keeps only 0.379 ns of setup margin on the lanes at ss. Inside the block each lane passes through one delay cell (``sky130_fd_sc_hd__dlygate4sd3_1``) in front of its two capture flops, and the capture flops take their clock from the ``fwd_clk`` tree like the rest of the domain.
 
-The Liberty model gives the window that the block needs at each lane. The figures below are the range over the nine lanes at ss, from the read-back of run release-2, with the flat netlist's figures including the 5% derate.
+The Liberty model gives the window that the block needs at each lane. The figures below are the range over the nine lanes at ss, from the read-back of run release-6, with the flat netlist's figures including the 5% derate.
 
 ================= ================ ================ =================
 Capture edge      Figure           Liberty model    Flat, derated
 ================= ================ ================ =================
-rising            setup (ns)       -1.089 to -1.008 -0.985 to -0.901
-rising            hold (ns)        1.489 to 1.597   1.595 to 1.699
-falling           setup (ns)       -1.205 to -1.122 -1.093 to -1.006
-falling           hold (ns)        1.830 to 1.936   1.944 to 2.046
+rising            setup (ns)       0.715 to 0.955   0.902 to 1.154
+rising            hold (ns)        -0.529 to -0.236 -0.328 to -0.049
+falling           setup (ns)       0.590 to 0.836   0.786 to 1.044
+falling           hold (ns)        -0.180 to 0.113  0.029 to 0.308
 ================= ================ ================ =================
 
-A negative setup time means that the data may arrive after the edge. The falling-edge capture needs up to 2.046 ns of hold at ss, which is more than the 2.0 ns that the bus gives, and it misses by up to 0.101 ns on seven lanes once uncertainty is added (section `What is not met`_). The lanes agree within 0.248 ns at ss and 0.086 ns at ff, against 0.4 ns, and ``fwd_clk`` reaches the capture flops 2.28 ns after the pin at ss, against 3.0 ns (run release-2, per-lane port report).
+A negative hold time means that the data may change before the edge. Every lane needs at most 1.154 ns of setup and 0.308 ns of hold at ss, inside the 2.0 ns that the bus gives on each side. The per-lane port report of run release-6, which times each lane against the constraints, gives a worst setup slack of 0.379 ns (``cell_data[6]``, rising edge) and a worst hold slack of 1.600 ns at ss, and 1.166 ns and 1.752 ns at ff. The lanes agree within 0.271 ns at ss and 0.102 ns at ff, against 0.4 ns, and ``fwd_clk`` reaches the capture flops 2.245 ns after the pin at ss, against 3.0 ns.
 
 Demodulator latency
 ~~~~~~~~~~~~~~~~~~~
@@ -175,7 +175,7 @@ Chain   Clock pin    Scan flops       Lockup latches
 5       ``apb_clk``  102              0
 ======= ============ ================ ===============
 
-All six chains shift through in the block's scan shift simulation (run release-2). Chain 4 holds both rising-edge and falling-edge flops of the cell port, and it passes from the rising-edge to the falling-edge flops through one low-transparent lockup latch (``scan_lockup_4``, a ``sky130_fd_sc_hd__dlxtn``) at position 536. No chain starts at a falling-edge flop. ``scan_en`` drives the test enable of every clock gate, and ``scan_mode`` bypasses the reset synchronizers. Each of the two pins drives one buffer input, and the block's own buffer trees carry them on (586 and 3 leaf buffers in run release-6). Because of the bypass, the tester must hold every reset inactive for the whole shift. Shift-mode setup slack at ss is +4.22 ns (run release-2).
+All six chains shift through in the block's scan shift simulation (run release-6), each at its full length and without a mismatch. Chain 4 holds both rising-edge and falling-edge flops of the cell port, and it passes from the rising-edge to the falling-edge flops through one low-transparent lockup latch (``scan_lockup_4``, a ``sky130_fd_sc_hd__dlxtn``) at position 536. No chain starts at a falling-edge flop. ``scan_en`` drives the test enable of every clock gate, and ``scan_mode`` bypasses the reset synchronizers. Each of the two pins drives one buffer input, and the block's own buffer trees carry them on (586 and 3 leaf buffers in run release-6). Because of the bypass, the tester must hold every reset inactive for the whole shift. Shift-mode setup slack at ss is +4.49 ns (run release-6).
 
 The scan order is the file ``spinette_mer.scan_chains.txt``. It begins with one header line for each chain (``chain``, number, clock, flops, lockup latches), followed by one line for each cell in shift order (chain, position, ``flop`` or ``lockup``, instance). The instance names escape the brackets with a backslash, while the netlist writes the same names as Verilog escaped identifiers.
 
@@ -217,12 +217,12 @@ File                                Step         Content
 
 The repository's constraints source the SDC procedures of the installed ``signoff`` command, which place each port budget against the mean clock arrival. You should use the written SDCs wherever that command is not installed, because they name the register clock pin of each budget (``-reference_pin``) and need nothing else. ``make pin-order`` writes the pin order alone.
 
-``make views-readback`` reads every view back with the tools that you would use. OpenROAD reads the LEF with the kit's technology LEF and checks it against the pin order, and it links both netlists against the cell and SRAM LEFs and checks the scan order against them. OpenSTA reads each corner's Liberty and SPEF and both written SDCs, and it compares the Liberty model's boundary timing at ss with flat timing of the netlist. The command fails on a read error, a missing view or an unparsed figure. Its report is ``build/verify/views_readback/views_readback.txt``, and the run record "Hand-off view read-back" gives its results on run release-2.
+``make views-readback`` reads every view back with the tools that you would use. OpenROAD reads the LEF with the kit's technology LEF and checks it against the pin order, and it links both netlists against the cell and SRAM LEFs and checks the scan order against them. OpenSTA reads each corner's Liberty and SPEF and both written SDCs, and it compares the Liberty model's boundary timing at ss with flat timing of the netlist. The command fails on a read error, a missing view or an unparsed figure. Its report is ``build/verify/views_readback/views_readback.txt``, and the run record "Hand-off view read-back" gives its results on runs release-2 and release-6.
 
 Timing with the Liberty model
 -----------------------------
 
-The Liberty model is written by OpenSTA's ``write_timing_model`` without the 5% derate, so it matches the flat netlist without derates within 0.002 ns and is optimistic against the derated flat timing. The table gives the worst case of each group at ss from the read-back of run release-2.
+The Liberty model is written by OpenSTA's ``write_timing_model`` without the 5% derate, so it matches the flat netlist without derates within 0.002 ns and is optimistic against the derated flat timing. The table gives the worst case of each group at ss from the read-back of run release-6.
 
 .. list-table::
    :header-rows: 1
@@ -234,56 +234,56 @@ The Liberty model is written by OpenSTA's ``write_timing_model`` without the 5% 
      - Model minus flat (ns)
    * - ``ref_valid``, ``ref_first``, ``ref_data``
      - setup
-     - -1.807
-     - -0.313
+     - 0.352
+     - -0.264
    * - ``ref_valid``, ``ref_first``, ``ref_data``
      - hold
-     - 3.407
-     - -0.307
+     - 1.460
+     - -0.226
    * - ``res_ready``
      - setup
-     - 0.422
-     - -0.421
+     - 2.349
+     - -0.338
    * - ``res_ready``
      - hold
-     - 2.839
-     - -0.280
+     - 1.134
+     - -0.231
    * - ``ref_ready``
      - clock to output, max
-     - 6.253
-     - -0.315
+     - 4.843
+     - -0.242
    * - ``ref_ready``
      - clock to output, min
-     - 6.160
-     - +0.306
+     - 4.713
+     - +0.235
    * - ``res_valid``, ``res_last``, ``res_data``
      - clock to output, max
-     - 7.366
-     - -0.368
+     - 6.479
+     - -0.325
    * - ``res_valid``, ``res_last``, ``res_data``
      - clock to output, min
-     - 5.736
-     - +0.342
+     - 4.244
+     - +0.298
    * - APB inputs
      - setup
-     - 2.410
-     - -0.167
+     - 2.355
+     - -0.162
    * - APB inputs
      - hold
-     - -0.080
-     - -0.106
+     - -0.081
+     - -0.122
    * - APB outputs
      - clock to output, max
-     - 2.259
+     - 2.279
      - -0.114
    * - APB outputs
      - clock to output, min
-     - 1.943
-     - +0.111
+     - 1.656
+     - +0.113
    * - ``cell_data``, ``cell_frame``
      - setup and hold, both edges
      - see `Cell port timing`_
-     - -0.116 to -0.102
+     - -0.209 to -0.187
 
 All figures are taken from the clock pin, so they include the block's insertion. When you time the chip with the model, you should add these differences as margin on the block's paths, or time the block's boundary flat from the netlist and its SPEF for sign-off.
 
