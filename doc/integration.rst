@@ -182,7 +182,7 @@ The scan order is the file ``spinette_mer.scan_chains.txt``. It begins with one 
 Metal fill
 ----------
 
-The block's GDS contains no metal fill, because the flow's fill did not reach the kit's fill layers (run record "First routed run and release-1"). Its DRC is clean without fill. Your chip's fill must therefore cover the block's area. Fill the merged layout, not a LEF view, because the LEF obstructs every layer over the block, and run the chip's density checks over the block's area too.
+The block's GDS contains no metal fill, because the flow's fill did not reach the kit's fill layers (run record "First routed run and release-1"). The block's own DRC does not check density, and in run release-6 it finds only the faults listed in section `What is not met`_. Your chip's fill must therefore cover the block's area. Fill the merged layout, not a LEF view, because the LEF obstructs every layer over the block, and run the chip's density checks over the block's area too.
 
 SRAM timing
 -----------
@@ -290,27 +290,25 @@ All figures are taken from the clock pin, so they include the block's insertion.
 What is not met
 ---------------
 
-These misses of run release-2 are open, and each stands in the block's open-items list with its figure. They are listed here for what they mean at the chip level.
+These misses of run release-6 are open, and each stands in the block's open-items list with its figure. They are listed here for what they mean at the chip level.
 
 =============================================== ===================== ===================================================
-Item                                            Limit                 Run release-2
+Item                                            Limit                 Run release-6
 =============================================== ===================== ===================================================
-Setup at ss with OCV                            slack 0               -0.012 ns on 1 of 18,104 endpoints, a register
-                                                                      path in the MER accumulator
-Hold at ss, cell-port lanes                     slack 0               -0.101 ns on 7 falling-edge lanes
-``core_clk`` insertion at ss                    3.5 ns                6.04 ns
-``core_clk`` skew at ss                         0.6 ns                0.94 ns
-Slew                                            0.75 ns               2.946 ns on the ``scan_mode`` selects of the reset
-                                                                      synchronizers
-Capacitance                                     Liberty limits        208.6 fF against 186.8 fF on one net, 32.62 fF
-                                                                      against 27.56 fF on SRAM read-data pins
-Antennas                                        clean                 1 net in the cell port, 6,352 against 6,104
-Supply connection                               every pin on its net  36 supply pins of nine lane buffers on no net,
-                                                                      also open in ``spinette_mer.power.v``
-Static IR drop                                  3% per rail           not computed, because of the open supply pins
-Equivalence of renamed registers                every register paired 156 of 7,288 unpaired
-Placed cells                                    about 37,000          55,175
-Liberty model derate                            5% OCV                none, up to 0.421 ns optimistic (read-back)
+DRC of the GDS                                  clean                 1,102 faults of the metal-3 minimum area (m3.6) and
+                                                                      2 of the metal-1 width (m1.1)
+Router's check                                  clean                 the same 1,102 metal-3 area faults and one metal-1
+                                                                      notch
+``core_clk`` insertion at ss                    3.5 ns                3.706 ns
+``core_clk`` skew at ss                         0.6 ns                1.016 ns
+Clock slew at tt                                150 ps                232 ps on 3 clock pins of one ``core_clk`` leaf
+                                                                      (``u_ref_capture/bank_held[2][28]``)
+Slew at ss                                      0.75 ns               1.008 ns on 20 pins, worst
+                                                                      ``u_measure_ctrl/wire4655/A``
+Antennas                                        clean                 2 nets, ``u_cell_port/rise_capture[8]`` on met3 at
+                                                                      519.68 against 400, and the ``addr0[6]`` net of
+                                                                      ``u_txid_regen/u_code_mem[1]`` at 8,377.87 against
+                                                                      5,929.64
 =============================================== ===================== ===================================================
 
-Until these are closed you should treat the hold of the cell-port lanes at ss as negative, balance ``core_clk`` against the block's real insertion rather than its target, and check the supply netlist's nine lane buffers before you run chip-level LVS.
+Until these are closed you should expect the block's DRC faults in the DRC of the merged chip layout, and balance ``core_clk`` against the block's measured insertion rather than its target.
