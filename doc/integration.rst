@@ -157,7 +157,7 @@ Pin         Layer  Straps       Width     Pitch of one net            Extent in 
 
 The straps run the full width of the die, and the LEF gives each a pin square of 1.60 um at both die edges (run release-6). You join the chip's grid to the strap ends at the west and east edges of the block. The LEF obstructs every layer from li1 to met5 over the whole outline, so nothing of the chip may route across the block. Below the straps the block has met4 straps at 27.14 um and met1 rails, and the macros' supply rings join the met5 straps.
 
-The block drew 85.41 mW at tt in the sign-off workload (65.71 mW of it in the macros), about 47 mA at 1.8 V, and 4.05 mW of standard-cell power when idle (run release-2). The specification's limit for static IR drop is 3% per rail, and the block's own share is the drop from its met5 pins to its cells with each macro taken at 5 mW. That share was 0.035% in run release-1. Run release-2 gives no IR figure, because nine lane buffers have supply pins on no net (section `What is not met`_). The drops of the two levels add, so the drop of the chip's grid at these pins and the block's own share must stay within the chip's budget together.
+The block drew 82.13 mW at tt in the sign-off workload (65.71 mW of it in the macros), about 46 mA at 1.8 V, and 3.16 mW of standard-cell power when idle (run release-6). The specification's limit for static IR drop is 3% per rail, and the block's own share is the drop from its met5 pins to its cells with each macro taken at 5 mW. That share is 0.035% (0.622 mV) in run release-6, the worse of the two rails, with every supply pin of the block on its net. The drops of the two levels add, so the drop of the chip's grid at these pins and the block's own share must stay within the chip's budget together.
 
 Scan
 ----
