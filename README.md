@@ -20,7 +20,7 @@ Release 1.0 is **not signed off**. Its figures come from run release-6, `make si
 | `core_clk` skew | 0.6 ns | **1.016 ns** at ss, 0.388 ns at ff (0.450 ns at ss on the tree database) | `verify/clock_tree.py` |
 | `core_clk` insertion | 3.5 ns | **3.706 ns** at ss, 1.363 ns at ff (3.465 ns at ss on the tree database) | `verify/clock_tree.py` |
 | Port registers and clock slew | 3% of period, 150 ps | port registers pass; **232 ps** at tt on 3 pins of one leaf | `signoff` clocks |
-| Idle power against full load | 15% | __IDLE__ | `verify/idle_power.py` |
+| Idle power against full load | 15% | 7.07% (3.16 against 44.64 mW at tt, standard cells) | `verify/idle_power.py` |
 | Latency FIFO to group accumulators | 14 cycles | 8 cycles | `verify/latency.sh` |
 | Static IR drop | 3% per rail | 0.031% on VDD, 0.035% on VSS | `signoff` ir |
 | Power at tt, workload | | 82.13 mW | `signoff` power |
@@ -29,7 +29,7 @@ Release 1.0 is **not signed off**. Its figures come from run release-6, `make si
 | LVS | clean | clean | `signoff` lvs |
 | Antennas | clean | **2 nets** | `signoff` antenna |
 | Placed cells | about 37,000 synthesized | 36,566 synthesized, 54,401 routed (breakdown in the specification, section "Size") | `signoff` size |
-| Utilization | 45% starting (44% to 46%) | __UTIL__ | `verify/utilization.py` |
+| Utilization | 45% starting (44% to 46%) | 44.92% at the floorplan, 46.63% placed, 47.34% routed, with taps | `verify/utilization.py` |
 | Outline | about 1.3:1 | die 3,089.36 x 2,382.72 um (7,360,683 um2, goal at most 7,426,700), core 3,069.12 x 2,360.96 um | floorplan, `signoff` goals |
 | Scan | chains shift through | 6 chains (1,653, 1,654, 1,653, 1,654, 592, 102) shift correctly | `verify/scan_shift.sh` |
 | Four-state simulation | no unknown control output | none | `verify/four_state.sh` |
