@@ -7,7 +7,11 @@ Release 1.0 is built by run release-6, ``make signoff`` from a clean checkout of
 
   SIGNOFF FAIL spinette_mer (not signed off): 20 passed; failed: grid, ir, slack, clocks, drc, routing, record; open: antenna, electrical
 
-Grid, IR and slack failed only because the open-items list of 988d4d0 still held rows for them, and record because ``runs/signoff.csv`` still held release-2's figures. The open-items list of the release commit gives the remaining misses, and ``runs/signoff.csv`` was written by ``signoff run --record`` on the same build at the release commit.
+Grid, IR and slack failed only because the open-items list of 988d4d0 still held rows for them, and record because ``runs/signoff.csv`` still held release-2's figures. ``signoff run --record`` was then run on the same build from a checkout of the release commit, whose open-items list gives the remaining misses. Between 988d4d0 and the release commit only documents, records and the open-items list changed. It wrote ``runs/signoff.csv`` and gave:
+
+::
+
+  SIGNOFF OPEN spinette_mer (not signed off): 23 passed; open: routing, antenna, drc, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 What changed since release-4
 ----------------------------
