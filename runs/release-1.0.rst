@@ -13,6 +13,14 @@ Grid, IR and slack failed only because the open-items list of 988d4d0 still held
 
   SIGNOFF OPEN spinette_mer (not signed off): 23 passed; open: routing, antenna, drc, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
+``signoff run signoff/spinette_mer.toml --release`` on the same build, from a checkout taken before ``runs/signoff.csv`` was renewed, applies the release bars, under which nothing may be open:
+
+::
+
+  SIGNOFF FAIL spinette_mer (not signed off): 23 passed; failed: routing, antenna, drc, clocks, electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+Record failed there only on the old ``runs/signoff.csv``. The other five are the open rows.
+
 What changed since release-4
 ----------------------------
 

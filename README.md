@@ -4,7 +4,7 @@ Spinette-MER is a TxID-aware MER measurement engine for an ATSC 3.0 exciter moni
 
 ![Routed layout of run release-6](runs/route_release6.png)
 
-Release 1.0 is **not signed off**. Its figures come from run release-6, `make signoff` from a clean checkout of commit 988d4d0: synthesis to a routed GDS with the routed-database ECO, `signoff run` in both modes, the own checks and the hand-off views. The verdict of that run was SIGNOFF FAIL, and with the open-items list of the release commit it is SIGNOFF OPEN (record "Release 1.0" in `runs/`). Setup, hold, IR drop, the supply grid, LVS, the cell-port window and the port registers' clock now meet their limits. Metal-3 minimum area (DRC), two antenna nets, 20 slew pins and the clock slew of one tree leaf are open, and so are the `core_clk` targets listed below.
+Release 1.0 is **not signed off**. Its figures come from run release-6, `make signoff` from a clean checkout of commit 988d4d0: synthesis to a routed GDS with the routed-database ECO, `signoff run` in both modes, the own checks and the hand-off views. The verdict of that run was SIGNOFF FAIL, and with the open-items list of the release commit it is SIGNOFF OPEN. Under the release bars (`signoff run --release`) it is SIGNOFF FAIL, because five rows are open (record "Release 1.0" in `runs/`). Later commits change only documents and records. Setup, hold, IR drop, the supply grid, LVS, the cell-port window and the port registers' clock now meet their limits. Metal-3 minimum area (DRC), two antenna nets, 20 slew pins and the clock slew of one tree leaf are open, and so are the `core_clk` targets listed below.
 
 ## Targets and results
 
