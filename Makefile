@@ -59,6 +59,13 @@ test-check-floorplan:
 	fi
 	@grep "MISS MAX_ROUTING_LAYER is met5" $(WORK_HOME)/test-check-floorplan.log
 	@echo "test-check-floorplan: PASS, the check rejected met5"
+	@# The placed database, given as the floorplan, brings the repair buffers into the starting utilization
+	@if $(OPENROAD) -exit -threads 1 -python flow/check_floorplan.py $(RESULTS)/3_place.odb flow/config.mk $(RESULTS)/3_place.odb \
+	  > $(WORK_HOME)/test-check-utilization.log 2>&1; then \
+	  cat $(WORK_HOME)/test-check-utilization.log; echo "test-check-floorplan: FAIL, the check accepted the placed cells as the start"; exit 1; \
+	fi
+	@grep "MISS starting utilization" $(WORK_HOME)/test-check-utilization.log
+	@echo "test-check-floorplan: PASS, the check rejected a starting utilization over the band"
 
 # Clock tree, from the placement after its timing repair
 cts:

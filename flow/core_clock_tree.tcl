@@ -88,7 +88,7 @@ proc split_by_location {points count} {
 # Halve a group of points until the estimated load of each group is under the limit
 # The wire is estimated from the bounding box, which also holds the driver when
 # one is given, as the box's half perimeter grown by 0.4 sqrt(n) for many pins.
-proc split_by_load {points pin_load limit {from ""}} {
+proc split_by_load {points pin_load limit {from ""} {span ""}} {
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
   if {$from ne ""} {
@@ -98,12 +98,13 @@ proc split_by_load {points pin_load limit {from ""}} {
   set perimeter [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set wire [expr {$perimeter / $::um * max(1.0, 0.4 * sqrt([llength $points]))}]
   set load [expr {[llength $points] * $pin_load + $wire * $::wire_load}]
-  if {[llength $points] <= 1 || $load <= $limit} {
+  set wide [expr {$span ne "" && $perimeter > $span * $::um}]
+  if {[llength $points] <= 1 || ($load <= $limit && !$wide)} {
     return [list $points]
   }
   set groups {}
   foreach half [split_by_location $points 2] {
-    lappend groups {*}[split_by_load $half $pin_load $limit $from]
+    lappend groups {*}[split_by_load $half $pin_load $limit $from $span]
   }
   return $groups
 }
@@ -158,7 +159,7 @@ proc build_branch {label driver sinks} {
   }
 
   # Cluster the sinks into leaves
-  set leaves [buffer_groups $label 4 [split_by_load $flops $::flop_load $::leaf_limit]]
+  set leaves [buffer_groups $label 4 [split_by_load $flops $::flop_load $::leaf_limit "" $::leaf_span]]
   set macro_leaves [buffer_groups ${label}_macro 4 [lmap point $macros {list $point}]]
   set leaves [concat $leaves $macro_leaves]
 
@@ -192,6 +193,13 @@ set ::level_limit 0.20
 set ::middle_reach 0.65
 set ::upper_reach 0.5
 set ::balance_window 0.10
+
+# Bound each leaf's box as well as its load, and each middle buffer's slew at ss
+# A leaf of three read registers along a macro edge was routed around the macro to
+# 0.16 pF and gave 232 ps of clock slew at tt (run release-6). The slew target keeps
+# the middle buffers clear of the repairs' 0.6 ns (0.75 ns less 20%).
+set ::leaf_span 200
+set ::slew_target 0.45
 
 # Find the root gates and the free-running sinks
 set root_net [[$::block findBTerm core_clk] getNet]
@@ -294,61 +302,137 @@ foreach inst [$::block getInsts] {
   }
 }
 
-# Slow the early subtrees by a smaller middle buffer
-# A subtree next to the root gates can't be delayed by placement, so its middle
-# buffer is taken one size down while its leaves stay earlier than the latest leaf.
-# A step that overshoots is taken back and the buffer is left at that size.
-# Stepping the upper buffers instead left the free-running branch 0.6 ns early
-# with its upper buffer already at clkbuf_2.
-set_propagated_clock [get_clocks core_clk]
-set sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
-set settled {}
-set resized {}
-for {set round 0} {$round < 12} {incr round} {
-  estimate_parasitics -placement
-  sta::find_timing_cmd 1
-  set timed {}
-  foreach subtree $subtrees {
-    lappend timed [concat [lindex $subtree 0] [leaf_arrivals [lindex $subtree 1]]]
-  }
-  if {$round == 0} {
-    set target [tcl::mathfunc::max {*}[lmap row $timed {lindex $row 2}]]
-  }
-  set earliest [tcl::mathfunc::min {*}[lmap row $timed {lindex $row 1}]]
-  set latest [tcl::mathfunc::max {*}[lmap row $timed {lindex $row 2}]]
-  puts [format "core_clock_tree: round %d, leaves from %.3f to %.3f ns" $round $earliest $latest]
-
-  # Take back the steps that overshot
-  set undone 0
-  foreach row $timed {
-    lassign $row buffer early late
-    if {[lsearch $resized $buffer] >= 0 && $late > $target} {
-      set size [lsearch $sizes [[$buffer getMaster] getName]]
-      $buffer swapMaster [[ord::get_db] findMaster [lindex $sizes $size-1]]
-      lappend settled $buffer
-      incr undone
-    }
-  }
-  set resized {}
-  if {$undone > 0} {
-    puts "core_clock_tree: $undone middle buffers one size back up"
-    continue
-  }
-
-  # Step the early ones down
-  foreach row $timed {
-    lassign $row buffer early late
-    set size [lsearch $sizes [[$buffer getMaster] getName]]
-    if {$late < $target - $::balance_window && $size < [llength $sizes] - 1 && [lsearch $settled $buffer] < 0} {
-      $buffer swapMaster [[ord::get_db] findMaster [lindex $sizes $size+1]]
-      lappend resized $buffer
-    }
-  }
-  if {[llength $resized] == 0} {
-    break
-  }
-  puts "core_clock_tree: [llength $resized] middle buffers one size down"
+# Balance the early subtrees
+# A subtree next to the root gates can't be delayed by placement. It first gets one or
+# two delay cells ahead of its middle buffer, stepped up while its leaves stay earlier than the
+# latest leaf, and its middle buffer is then taken down in size for the rest, as far as
+# the buffer's output slew stays under the tree's slew target. A step that overshoots is
+# taken back and the subtree is left there. Middle buffers taken below that slew target
+# were sized back up by the repair after global routing, which left their subtrees up to
+# 0.6 ns early (run release-6).
+set ::pads {
+  {}
+  {clkbuf_2}
+  {clkdlybuf4s18_2}
+  {clkdlybuf4s18_1}
+  {clkdlybuf4s25_1}
+  {clkbuf_2 clkdlybuf4s18_2}
+  {clkbuf_2 clkdlybuf4s18_1}
+  {clkdlybuf4s50_1}
+  {clkdlybuf4s18_2 clkdlybuf4s25_1}
+  {clkbuf_2 clkdlybuf4s50_1}
 }
+set ::sizes {clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2}
+set ::pad_step [dict create]
+
+# Put a chain of delay cells ahead of a middle buffer, in place of the one it has
+proc set_pad {buffer masters} {
+  set input [pin_of $buffer A]
+  set name [$buffer getName]
+  set first [$::block findInst ${name}_pad0]
+  set upstream [expr {$first eq "NULL" ? [$input getNet] : [[pin_of $first A] getNet]}]
+  $input disconnect
+  for {set index 0} {[set pad [$::block findInst ${name}_pad$index]] ne "NULL"} {incr index} {
+    set net [[pin_of $pad X] getNet]
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $net
+  }
+
+  lassign [location $input] x y
+  set net $upstream
+  set index 0
+  foreach master $masters {
+    set cell [[ord::get_db] findMaster sky130_fd_sc_hd__$master]
+    lassign [clear_of_macros [expr {$x - (1 + [llength $masters] - $index) * [$cell getWidth]}] $y] px py
+    set pad [odb::dbInst_create $::block $cell ${name}_pad$index]
+    $pad setLocation [expr {$px - [$cell getWidth] / 2}] [expr {$py - [$cell getHeight] / 2}]
+    $pad setPlacementStatus PLACED
+    [pin_of $pad A] connect $net
+    set net [odb::dbNet_create $::block ${name}_pad${index}_clk]
+    $net setSigType CLOCK
+    [pin_of $pad X] connect $net
+    incr index
+  }
+  $input connect $net
+}
+
+# Step a subtree one delay further, or back, and say whether the step was possible
+proc step_subtree {phase buffer direction} {
+  if {$phase eq "pad"} {
+    set name [$buffer getName]
+    set index [expr {([dict exists $::pad_step $name] ? [dict get $::pad_step $name] : 0) + $direction}]
+    if {$index < 0 || $index >= [llength $::pads]} {
+      return 0
+    }
+    set_pad $buffer [lindex $::pads $index]
+    dict set ::pad_step $name $index
+    return 1
+  }
+  set index [expr {[lsearch $::sizes [regsub {^sky130_fd_sc_hd__} [[$buffer getMaster] getName] ""]] + $direction}]
+  if {$index < 0 || $index >= [llength $::sizes]} {
+    return 0
+  }
+  $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__[lindex $::sizes $index]]
+  return 1
+}
+
+proc output_slew {buffer} {
+  return [expr {[get_property [get_pins [$buffer getName]/X] slew_max] * 1e9}]
+}
+
+set_propagated_clock [get_clocks core_clk]
+unset -nocomplain target
+foreach phase {pad size} {
+  set settled {}
+  set stepped {}
+  for {set round 0} {$round < 20} {incr round} {
+    estimate_parasitics -placement
+    sta::find_timing_cmd 1
+    set timed {}
+    foreach subtree $subtrees {
+      lappend timed [concat [lindex $subtree 0] [leaf_arrivals [lindex $subtree 1]]]
+    }
+    if {![info exists target]} {
+      set target [tcl::mathfunc::max {*}[lmap row $timed {lindex $row 2}]]
+    }
+    set earliest [tcl::mathfunc::min {*}[lmap row $timed {lindex $row 1}]]
+    set latest [tcl::mathfunc::max {*}[lmap row $timed {lindex $row 2}]]
+    puts [format "core_clock_tree: %s round %d, leaves from %.3f to %.3f ns" $phase $round $earliest $latest]
+
+    # Take back the steps that overshot, or that broke the slew target
+    set undone 0
+    foreach row $timed {
+      lassign $row buffer early late
+      if {[lsearch $stepped $buffer] < 0} {
+        continue
+      }
+      if {$late > $target || ($phase eq "size" && [output_slew $buffer] > $::slew_target)} {
+        step_subtree $phase $buffer -1
+        lappend settled $buffer
+        incr undone
+      }
+    }
+    set stepped {}
+    if {$undone > 0} {
+      puts "core_clock_tree: $undone $phase steps taken back"
+      continue
+    }
+
+    # Step the early ones
+    foreach row $timed {
+      lassign $row buffer early late
+      if {$late < $target - $::balance_window && [lsearch $settled $buffer] < 0 && [step_subtree $phase $buffer 1]} {
+        lappend stepped $buffer
+      }
+    }
+    if {[llength $stepped] == 0} {
+      break
+    }
+    puts "core_clock_tree: [llength $stepped] $phase steps"
+  }
+}
+set padded [llength [lsearch -all -not [dict values $::pad_step] 0]]
+puts "core_clock_tree: $padded of [llength $subtrees] middle buffers have delay cells ahead"
 
 # Return core_clk to ideal, as the stage's constraints have it
 unset_propagated_clock [get_clocks core_clk]

@@ -27,6 +27,7 @@ proc eco_violations {} {
   }
   dict set counts slew [sta::max_slew_violation_count]
   dict set counts capacitance [sta::max_capacitance_violation_count]
+  dict set counts antenna [check_antennas]
   return $counts
 }
 
@@ -35,12 +36,16 @@ proc eco_worst {corner side} {
   return [format %.3f [get_property [lindex $path 0] slack]]
 }
 
+proc eco_report {label counts} {
+  puts "eco: $label [join [lmap {key value} $counts {format "%s %d" $key $value}] {, }]"
+  foreach corner {slow fast} {
+    puts "eco: $corner worst setup [eco_worst $corner max] ns, worst hold [eco_worst $corner min] ns"
+  }
+}
+
 # Report what the routed database misses
 set before [eco_violations]
-puts "eco: before [join [lmap {key value} $before {format "%s %d" $key $value}] {, }]"
-foreach corner {slow fast} {
-  puts "eco: $corner worst setup [eco_worst $corner max] ns, worst hold [eco_worst $corner min] ns"
-}
+eco_report before $before
 set misses 0
 dict for {key value} $before {
   incr misses $value
@@ -50,93 +55,137 @@ if {$misses == 0} {
   return
 }
 
-# Repair on the extracted parasitics, then legalize and route the changed nets
-# The resizer cannot take extracted parasitics, so it sizes on placement estimates, and
-# the result is timed again on extracted wires below. With the flow's own margins it left
-# 5 of 6 hold misses at ff and 309 of 340 slew pins in place (run dev3eco), so it works
-# here with twice the margins.
+# Note every cell's place and master, to find what the repair changes
+global_route -start_incremental
 set block [ord::get_db_block]
 set cells {}
 foreach inst [$block getInsts] {
   dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Find the drivers of the pins that the extracted wires push over the slew or load limit
-# Routed wires stay hidden from the placement estimates, as at the SRAM data pins of a
-# group-table bank (1.73 ns at din0[3], driven from 43 um away, run release-4), so each
-# such driver is taken to the next drive strength here.
-set report $::env(RESULTS_DIR)/5_eco_electrical.rpt
-report_check_types -max_slew -max_capacitance -violators -corner slow > $report
-set drivers {}
-set channel [open $report]
-while {[gets $channel line] >= 0} {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-    continue
-  }
-  set pin [get_pins -quiet $pin_name]
-  if {$pin eq ""} {
-    continue
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} {
-    continue
-  }
-  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-    dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_cells -of_objects $driver]
-  }
-}
-close $channel
-set upsized 0
-dict for {name cell} $drivers {
+# Upsize the drivers of the pins over the slew or load limit on the extracted wires
+# The sizes are judged on the routed parasitics, which stay annotated while a cell is
+# swapped, so each round sees the last one's effect. A general repair on placement
+# estimates instead touched 940 cells and, with a 0.2 ns hold margin, added 610 hold
+# buffers; the 8,233 nets rerouted for them came back with 1,102 metal-3 area faults
+# (run release-6).
+proc stronger_master {cell} {
   set master [get_property $cell ref_name]
   if {![regexp {^(.*_)(\d+)$} $master -> stem strength]} {
-    continue
+    return ""
   }
-  foreach stronger {2 4 8 12 16} {
+  foreach stronger {2 4 6 8 12 16} {
     if {$stronger > $strength && [get_lib_cells -quiet */$stem$stronger] ne ""} {
-      replace_cell $cell [lindex [get_lib_cells */$stem$stronger] 0]
-      incr upsized
-      break
+      return [lindex [get_lib_cells */$stem$stronger] 0]
+    }
+  }
+  return ""
+}
+
+set report $::env(RESULTS_DIR)/5_eco_electrical.rpt
+set upsized {}
+for {set round 1} {$round <= 4} {incr round} {
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set drivers {}
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_cells -of_objects $driver]
+    }
+  }
+  close $channel
+  if {[dict size $drivers] == 0} {
+    break
+  }
+  set count 0
+  dict for {name cell} $drivers {
+    set master [stronger_master $cell]
+    if {$master ne ""} {
+      replace_cell $cell $master
+      dict set upsized $name 1
+      incr count
+    } else {
+      puts "eco: [get_property $cell ref_name] $name drives a miss and has no stronger size"
+    }
+  }
+  puts "eco: round $round, [dict size $drivers] drivers of slew or load misses, $count taken one size up"
+  if {$count == 0} {
+    break
+  }
+}
+
+# Repair setup and hold only where they miss, with the flow's hold margin
+set timing [eco_violations]
+set setup_misses [expr {[dict get $timing setup_slow] + [dict get $timing setup_fast]}]
+set hold_misses [expr {[dict get $timing hold_slow] + [dict get $timing hold_fast]}]
+if {$setup_misses + $hold_misses > 0} {
+  estimate_parasitics -placement
+  set sides {}
+  if {$setup_misses > 0} {
+    lappend sides -setup
+  }
+  if {$hold_misses > 0} {
+    lappend sides -hold
+  }
+  repair_timing {*}$sides -setup_margin 0 -hold_margin 0.05 -verbose
+}
+
+# Legalize the new and resized cells with every other cell held where it is
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [[$inst getMaster] getName] eq [lindex [dict get $cells $name] 1]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
     }
   }
 }
-puts "eco: [dict size $drivers] drivers of slew or load misses, $upsized taken to a stronger drive"
-
-global_route -start_incremental
-estimate_parasitics -placement
-repair_design -slew_margin 40 -cap_margin 40 -verbose
-repair_timing -setup_margin 0.05 -hold_margin 0.20 -repair_tns 100 -verbose
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
 
 # Take the wires off every net at a new, moved or resized cell, so that they are routed afresh
 set ripped {}
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells $name] && [dict get $cells $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
+  incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       dict set ripped [$net getName] 1
     }
   }
 }
-puts "eco: [dict size $ripped] nets at new, moved or resized cells to route again"
+puts "eco: $changed new, moved or resized cells, [dict size $ripped] nets to route again"
 global_route -end_incremental
 detailed_route {*}$::all_args
-if {[check_antennas]} {
+
+# Repair the antennas that the new wires break, as the flow's own loop does
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$::all_args
 }
 
 # Time the new wires
 eco_extract
-set after [eco_violations]
-puts "eco: after [join [lmap {key value} $after {format "%s %d" $key $value}] {, }]"
-foreach corner {slow fast} {
-  puts "eco: $corner worst setup [eco_worst $corner max] ns, worst hold [eco_worst $corner min] ns"
-}
+eco_report after [eco_violations]
