@@ -3,41 +3,13 @@
 set ::block [ord::get_db_block]
 set ::buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set ::um [$::block getDefUnits]
+source [file join [file dirname [info script]] core_clock_balance.tcl]
 
 # Leave core_clk to this script and the other clocks to the stock builder
 # Skipping the root keeps the builder's discovery of fwd_clk and apb_clk through their
 # clock gates, and so its latency balance of each whole clock, which naming the
 # builder's nets with -clk_nets loses.
 set_cts_config -skip_nets core_clk
-
-# Collect the macro boxes
-set ::macro_boxes {}
-foreach inst [$::block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-set ::core [$::block getCoreArea]
-
-# Move a point out of any macro and into the core
-proc clear_of_macros {x y} {
-  set margin [expr {8 * $::um}]
-  foreach box $::macro_boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x > $x0 - $margin && $x < $x1 + $margin && $y > $y0 - $margin && $y < $y1 + $margin} {
-      set moves [list \
-        [list [expr {$x - $x0 + $margin}] [expr {$x0 - $margin}] $y] \
-        [list [expr {$x1 + $margin - $x}] [expr {$x1 + $margin}] $y] \
-        [list [expr {$y - $y0 + $margin}] $x [expr {$y0 - $margin}]] \
-        [list [expr {$y1 + $margin - $y}] $x [expr {$y1 + $margin}]]]
-      lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
-    }
-  }
-  set x [expr {min(max($x, [$::core xMin] + $margin), [$::core xMax] - $margin)}]
-  set y [expr {min(max($y, [$::core yMin] + $margin), [$::core yMax] - $margin)}]
-  return [list [expr {round($x)}] [expr {round($y)}]]
-}
 
 # Place a clkbuf_16 centred on a point and return it
 proc add_buffer {name x y} {
@@ -63,10 +35,6 @@ proc drive {name driver loads} {
     $iterm connect $net
   }
   return $net
-}
-
-proc pin_of {inst name} {
-  return [$inst findITerm $name]
 }
 
 # Split points {x y item} into count groups by halving across the longer side
@@ -117,11 +85,6 @@ proc centroid {points} {
     set y [expr {$y + [lindex $point 1]}]
   }
   return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
-}
-
-proc location {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  return [list $x $y $iterm]
 }
 
 # Buffer each group at its centroid, or part way to it from the root, and return the buffers as points
@@ -192,14 +155,11 @@ set ::leaf_limit 0.12
 set ::level_limit 0.20
 set ::middle_reach 0.65
 set ::upper_reach 0.5
-set ::balance_window 0.10
 
-# Bound each leaf's box as well as its load, and each middle buffer's slew at ss
+# Bound each leaf's box as well as its load
 # A leaf of three read registers along a macro edge was routed around the macro to
-# 0.16 pF and gave 232 ps of clock slew at tt (run release-6). The slew target keeps
-# the middle buffers clear of the repairs' 0.6 ns (0.75 ns less 20%).
+# 0.16 pF and gave 232 ps of clock slew at tt (run release-6).
 set ::leaf_span 200
-set ::slew_target 0.45
 
 # Find the root gates and the free-running sinks
 set root_net [[$::block findBTerm core_clk] getNet]
@@ -270,169 +230,15 @@ create_ndr -name core_clock_trunk -width {met3 0.8 met4 0.8} -spacing {met3 0.8 
 assign_ndr -ndr core_clock_trunk -net core_tree_trunk_clk
 assign_ndr -ndr core_clock_trunk -net core_clk
 
-# Time the leaves below each middle buffer
-proc leaf_arrivals {leaves} {
-  set arrivals {}
-  foreach leaf $leaves {
-    set vertex [lindex [sta::Pin_vertices [sta::find_pin [$leaf getName]/X]] 0]
-    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
-    lappend arrivals [expr {[sta::Path_arrival $path] * 1e9}]
-  }
-  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-}
-
-proc leaves_below {inst} {
-  if {[string match *_level4_* [$inst getName]]} {
-    return [list $inst]
-  }
-  set leaves {}
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend leaves {*}[leaves_below [$iterm getInst]]
-    }
-  }
-  return $leaves
-}
-
-# List the middle buffers with their leaves
-set subtrees {}
-foreach inst [$::block getInsts] {
-  if {[string match core_tree_*_level3_* [$inst getName]]} {
-    lappend subtrees [list $inst [leaves_below $inst]]
-  }
-}
-
-# Balance the early subtrees
-# A subtree next to the root gates can't be delayed by placement. It first gets one or
-# two delay cells ahead of its middle buffer, stepped up while its leaves stay earlier than the
-# latest leaf, and its middle buffer is then taken down in size for the rest, as far as
-# the buffer's output slew stays under the tree's slew target. A step that overshoots is
-# taken back and the subtree is left there. Middle buffers taken below that slew target
-# were sized back up by the repair after global routing, which left their subtrees up to
-# 0.6 ns early (run release-6).
-set ::pads {
-  {}
-  {clkbuf_2}
-  {clkdlybuf4s18_2}
-  {clkdlybuf4s18_1}
-  {clkdlybuf4s25_1}
-  {clkbuf_2 clkdlybuf4s18_2}
-  {clkbuf_2 clkdlybuf4s18_1}
-  {clkdlybuf4s50_1}
-  {clkdlybuf4s18_2 clkdlybuf4s25_1}
-  {clkbuf_2 clkdlybuf4s50_1}
-}
-set ::sizes {clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2}
-set ::pad_step [dict create]
-
-# Put a chain of delay cells ahead of a middle buffer, in place of the one it has
-proc set_pad {buffer masters} {
-  set input [pin_of $buffer A]
-  set name [$buffer getName]
-  set first [$::block findInst ${name}_pad0]
-  set upstream [expr {$first eq "NULL" ? [$input getNet] : [[pin_of $first A] getNet]}]
-  $input disconnect
-  for {set index 0} {[set pad [$::block findInst ${name}_pad$index]] ne "NULL"} {incr index} {
-    set net [[pin_of $pad X] getNet]
-    odb::dbInst_destroy $pad
-    odb::dbNet_destroy $net
-  }
-
-  lassign [location $input] x y
-  set net $upstream
-  set index 0
-  foreach master $masters {
-    set cell [[ord::get_db] findMaster sky130_fd_sc_hd__$master]
-    lassign [clear_of_macros [expr {$x - (1 + [llength $masters] - $index) * [$cell getWidth]}] $y] px py
-    set pad [odb::dbInst_create $::block $cell ${name}_pad$index]
-    $pad setLocation [expr {$px - [$cell getWidth] / 2}] [expr {$py - [$cell getHeight] / 2}]
-    $pad setPlacementStatus PLACED
-    [pin_of $pad A] connect $net
-    set net [odb::dbNet_create $::block ${name}_pad${index}_clk]
-    $net setSigType CLOCK
-    [pin_of $pad X] connect $net
-    incr index
-  }
-  $input connect $net
-}
-
-# Step a subtree one delay further, or back, and say whether the step was possible
-proc step_subtree {phase buffer direction} {
-  if {$phase eq "pad"} {
-    set name [$buffer getName]
-    set index [expr {([dict exists $::pad_step $name] ? [dict get $::pad_step $name] : 0) + $direction}]
-    if {$index < 0 || $index >= [llength $::pads]} {
-      return 0
-    }
-    set_pad $buffer [lindex $::pads $index]
-    dict set ::pad_step $name $index
-    return 1
-  }
-  set index [expr {[lsearch $::sizes [regsub {^sky130_fd_sc_hd__} [[$buffer getMaster] getName] ""]] + $direction}]
-  if {$index < 0 || $index >= [llength $::sizes]} {
-    return 0
-  }
-  $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__[lindex $::sizes $index]]
-  return 1
-}
-
-proc output_slew {buffer} {
-  return [expr {[get_property [get_pins [$buffer getName]/X] slew_max] * 1e9}]
-}
-
+# Balance the early subtrees on placement parasitics
+# A subtree next to the root gates can't be delayed by placement. It first gets one
+# or two delay cells ahead of its middle buffer, and its middle buffer is then taken
+# down in size for the rest. Middle buffers sized past the repairs' slew limit were
+# sized back up after global routing, which left their subtrees up to 0.6 ns early
+# (run release-6), so sizing stops at the slew target.
 set_propagated_clock [get_clocks core_clk]
-unset -nocomplain target
-foreach phase {pad size} {
-  set settled {}
-  set stepped {}
-  for {set round 0} {$round < 20} {incr round} {
-    estimate_parasitics -placement
-    sta::find_timing_cmd 1
-    set timed {}
-    foreach subtree $subtrees {
-      lappend timed [concat [lindex $subtree 0] [leaf_arrivals [lindex $subtree 1]]]
-    }
-    if {![info exists target]} {
-      set target [tcl::mathfunc::max {*}[lmap row $timed {lindex $row 2}]]
-    }
-    set earliest [tcl::mathfunc::min {*}[lmap row $timed {lindex $row 1}]]
-    set latest [tcl::mathfunc::max {*}[lmap row $timed {lindex $row 2}]]
-    puts [format "core_clock_tree: %s round %d, leaves from %.3f to %.3f ns" $phase $round $earliest $latest]
-
-    # Take back the steps that overshot, or that broke the slew target
-    set undone 0
-    foreach row $timed {
-      lassign $row buffer early late
-      if {[lsearch $stepped $buffer] < 0} {
-        continue
-      }
-      if {$late > $target || ($phase eq "size" && [output_slew $buffer] > $::slew_target)} {
-        step_subtree $phase $buffer -1
-        lappend settled $buffer
-        incr undone
-      }
-    }
-    set stepped {}
-    if {$undone > 0} {
-      puts "core_clock_tree: $undone $phase steps taken back"
-      continue
-    }
-
-    # Step the early ones
-    foreach row $timed {
-      lassign $row buffer early late
-      if {$late < $target - $::balance_window && [lsearch $settled $buffer] < 0 && [step_subtree $phase $buffer 1]} {
-        lappend stepped $buffer
-      }
-    }
-    if {[llength $stepped] == 0} {
-      break
-    }
-    puts "core_clock_tree: [llength $stepped] $phase steps"
-  }
-}
-set padded [llength [lsearch -all -not [dict values $::pad_step] 0]]
-puts "core_clock_tree: $padded of [llength $subtrees] middle buffers have delay cells ahead"
+balance_subtrees pad placement
+balance_subtrees size placement
 
 # Return core_clk to ideal, as the stage's constraints have it
 unset_propagated_clock [get_clocks core_clk]

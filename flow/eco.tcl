@@ -7,16 +7,20 @@ set ::clock_tree_built 1
 read_sdc $::env(SPINETTE_SDC)
 
 # Time the routed wires, each corner with its own extraction rules as at sign-off
+# Extracting in this session dropped the router's 3,653 minimum-area patches, which
+# sign-off found as 1,139 metal-3 area faults (run release-7), so a copy of the
+# database is extracted in a session of its own.
 proc eco_extract {} {
-  foreach {corner rules} {slow max fast min} {
-    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
-    write_spef $::env(RESULTS_DIR)/5_eco.$corner.spef
-  }
+  set copy $::env(RESULTS_DIR)/5_eco_extract.odb
+  write_db $copy
+  set ::env(ECO_DB) $copy
+  exec $::env(OPENROAD_EXE) -no_splash -no_init -exit -threads $::env(NUM_CORES) \
+    $::env(PROJECT_DIR)/flow/eco_extract.tcl >& $::env(LOG_DIR)/5_eco_extract.log
+  file delete $copy
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_eco.$corner.spef
   }
 }
-define_process_corner -ext_model_index 0 X
 eco_extract
 
 proc eco_violations {} {
@@ -101,7 +105,8 @@ for {set round 1} {$round <= 4} {incr round} {
       continue
     }
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_cells -of_objects $driver]
+      set name [get_full_name [get_cells -of_objects $driver]]
+      dict set drivers $name [get_cells -of_objects $driver]
     }
   }
   close $channel
@@ -126,6 +131,8 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 
 # Repair setup and hold only where they miss, with the flow's hold margin
+# Buffering the nets whose drivers had no stronger size, on placement estimates,
+# left 91 setup misses down to -1.189 ns at ss (run dev4), so those nets are only reported.
 set timing [eco_violations]
 set setup_misses [expr {[dict get $timing setup_slow] + [dict get $timing setup_fast]}]
 set hold_misses [expr {[dict get $timing hold_slow] + [dict get $timing hold_fast]}]

@@ -1,5 +1,19 @@
 # After global routing
 
+# Rebalance the core_clk tree on the global routes
+# The tree is balanced at the clock-tree stage with every clock wire at the met3 value
+# and no detour round a macro, and the routed subtrees came out up to 0.43 ns earlier
+# or 0.41 ns later than balanced (run dev4). The global routes carry both effects.
+source $::env(PROJECT_DIR)/flow/core_clock_balance.tcl
+balance_subtrees pad global_routing
+
+# Repair timing again on the new clock arrivals
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing_helper
+detailed_placement
+global_route -end_incremental
+
 # Repair antennas with margin
 # The SRAM pins carry an assumed gate area only, so the ratio is repaired with 30% to spare.
 repair_antennas -iterations 5 -ratio_margin 30

@@ -329,11 +329,22 @@ for {set chain 0} {$chain < 6} {incr chain} {
     incr lockups
   }
 
-  # Connect the chain from scan_in
+  # Connect the chain from scan_in, through a buffer at the pin
+  # The flow buffered the ports before the chains existed, so this input has none. The
+  # buffer is kept from timing repair's buffer removal, which would join the pin to the
+  # chain's first flop again.
   set previous [$in_port getNet]
   foreach iterm [$previous getITerms] {
     error "scan_stitch: scan_in\[$chain\] already drives [[$iterm getInst] getName]"
   }
+  set core [$block getCoreArea]
+  set port_buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_2] "scan_in_buffer_$chain"]
+  $port_buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - 10000)}] [expr {min(max($y, [$core yMin]), [$core yMax] - 10000)}]
+  $port_buffer setPlacementStatus PLACED
+  $port_buffer setDoNotTouch 1
+  [$port_buffer findITerm A] connect $previous
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$port_buffer findITerm X] connect $previous
   set length 0
   set position 0
   set latch_names {}
