@@ -248,6 +248,7 @@ lappend members [dict get $flops fwd_clk] [dict get $flops apb_clk]
 set chain_file [file join $::env(RESULTS_DIR) scan_chains.txt]
 set chain_lines [list "# chain clock length lockups" "# chain index kind instance"]
 set cell_lines {}
+set ::scan_in_buffers {}
 set total_flops 0
 set total_lockups 0
 
@@ -330,9 +331,7 @@ for {set chain 0} {$chain < 6} {incr chain} {
   }
 
   # Connect the chain from scan_in, through a buffer at the pin
-  # The flow buffered the ports before the chains existed, so this input has none. The
-  # buffer is kept from timing repair's buffer removal, which would join the pin to the
-  # chain's first flop again.
+  # The flow buffered the ports before the chains existed, so this input has none.
   set previous [$in_port getNet]
   foreach iterm [$previous getITerms] {
     error "scan_stitch: scan_in\[$chain\] already drives [[$iterm getInst] getName]"
@@ -341,10 +340,10 @@ for {set chain 0} {$chain < 6} {incr chain} {
   set port_buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_2] "scan_in_buffer_$chain"]
   $port_buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - 10000)}] [expr {min(max($y, [$core yMin]), [$core yMax] - 10000)}]
   $port_buffer setPlacementStatus PLACED
-  $port_buffer setDoNotTouch 1
   [$port_buffer findITerm A] connect $previous
   set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
   [$port_buffer findITerm X] connect $previous
+  lappend ::scan_in_buffers $port_buffer
   set length 0
   set position 0
   set latch_names {}
@@ -528,6 +527,13 @@ foreach port_name {scan_en scan_mode} {
 
 # Power the new cells
 global_connect
+
+# Keep the scan input buffers from timing repair's buffer removal
+# Removal would join each pin to its chain's first flop again. The flag is set after
+# the supply pins are connected, because a later connection skips such cells.
+foreach buffer $::scan_in_buffers {
+  $buffer setDoNotTouch 1
+}
 
 # Write the chain order for the shift simulation
 set channel [open $chain_file w]

@@ -1,0 +1,87 @@
+Routed clock tree and ECO, runs dev4, release-7 and release-8
+=============================================================
+
+Release-6 left three routed failures whose causes were not yet known: the ``core_clk`` tree grew from 0.450 ns of skew and 3.465 ns of insertion in the tree database to 1.016 and 3.706 ns once routed, the ECO's rerouting came back with 1,102 metal-3 minimum-area faults, and 20 pins stayed over the slew limit. This record follows the diagnosis through runs dev4 and release-7 to the fixes that run release-8 carries.
+
+Run dev4 started from release-6's placement (commit 988d4d0, unchanged up to the tree stage) with commit 8efd2ae's tree and ECO, eight threads. Run release-7 was ``make signoff`` from a clean checkout of 8efd2ae and gave the same routed figures as dev4.
+
+Clock tree growth, first cause: repair sized the balancing back
+---------------------------------------------------------------
+
+The release-6 tree balanced early subtrees by taking their middle buffers down to clkbuf_4 and clkbuf_2. The tree database already held 22 clock nets over 0.6 ns of slew at ss, which is the repairs' target (0.75 ns less 20%). Global routing's ``repair_design`` therefore sized seven of them back up (five clkbuf_2 to clkbuf_4, two clkbuf_4 to clkbuf_8), and those subtrees arrived up to 0.595 ns earlier than balanced. The earliest sink of release-6 shows it:
+
+::
+
+  tree database  core_tree_u_track_loops_g_subband_1_u_correlator_u_gate_level3_0/X (clkbuf_4)  slew 0.932  delay 0.954  at 2.654
+  routed         core_tree_u_track_loops_g_subband_1_u_correlator_u_gate_level3_0/X (clkbuf_8)  slew 0.496  delay 0.614  at 2.210
+
+The latest sink (``u_ref_capture/bank_held[2][28]``) sat on a leaf of three read registers spread along a macro edge, whose net was routed round the macro to 0.160 pF against 0.096 pF estimated, which also gave the 232 ps of clock slew at tt that the clocks check failed.
+
+Fix in commit 8efd2ae: an early subtree now gets one or two delay cells ahead of its middle buffer (a ladder of ten steps from no cell to clkbuf_2 and clkdlybuf4s50_1, about 0.3 to 1.3 ns), and its middle buffer is sized down only while its output slew stays under 0.45 ns at ss. Leaves are also split until their box is under 200 um of half perimeter. In dev4, 70 of the 79 middle buffers got delay cells, global routing resized no clock cell, and the tree database gave 0.361 ns of skew and 3.469 ns of insertion at ss. The tt clock slew check passed in release-7 (worst 131.8 ps against 150).
+
+Clock tree growth, second cause: placement parasitics
+-----------------------------------------------------
+
+Routed, dev4 still reached 0.913 ns of skew and 3.772 ns of insertion at ss (``verify/clock_tree.py`` on the routed database; release-7 gave the same). No clock cell had changed master and no clock net had changed its loads, apart from antenna diodes. The sink arrivals had moved both ways, by a median of -0.154 ns, from -0.429 ns (``u_ref_capture/bank_held[0]``) to +0.407 ns (``u_mer_accum/error_din``):
+
+=============================================== ============ ============
+Middle-buffer net                               Estimate     Routed
+                                                (pF)         (pF)
+=============================================== ============ ============
+``core_tree_u_datapath_gate_level3_30_clk``     0.169        0.439
+``core_tree_u_datapath_gate_level3_6_clk``      0.280        0.173
+``core_tree_u_datapath_gate_level2_0_clk``      0.248        0.166
+=============================================== ============ ============
+
+The placement estimate takes every clock wire at the met3 value (0.215 fF/um) and on a straight path. Long clock nets were routed largely on met2 and met4 (0.136 and 0.148 fF/um), so they came out lighter and faster, while a middle buffer on the far side of a group-table macro from its leaves was routed round the macro at 2.6 times its estimate. Neither effect can be seen before global routing.
+
+Fix in commit 3e0b8ac: the balance was moved into ``flow/core_clock_balance.tcl`` and runs a second time after global routing on the global routes' parasitics. A subtree later than the latest subtree without delay cells steps down its ladder, an early one steps up, and each round's changes are legalized and routed again before the next timing. Timing is repaired once more after it.
+
+ECO: metal-3 area faults
+------------------------
+
+Release-6's ECO had run a general ``repair_design`` and ``repair_timing`` with a 0.2 ns hold margin on placement estimates. It touched 940 cells and added 610 hold buffers, and 8,233 nets were routed again. Commit 8efd2ae limited the ECO to upsizing the drivers of extracted slew and load misses, held every unchanged cell in place during legalization, and repeated the antenna repair. In dev4 the ECO changed 6 cells and routed 15 nets again, yet release-7 still failed with 1,139 m3.6 and 2 m1.1 faults on nets all over the die:
+
+::
+
+  rule/m3.6 fail 1139 of 'm3.6 : min. m3 area : 0.240um²' at (2561.05, 2307.58) in spinette_mer, ...
+
+A database that was clean at sign-off (release-4) was read, and its wires were counted before and after ``extract_parasitics``:
+
+::
+
+  before: 3653 rects of 2375748 opcodes
+  after: 0 rects of 1231431 opcodes
+
+The extraction rewrites every wire and drops the router's minimum-area patches, which are stored as rectangles in the wires. The ECO extracted in the routing session before and after its repair, so every release with the in-session ECO lost the patches. Fix in commit 3e0b8ac: the ECO writes a copy of the database and extracts it in a session of its own (``flow/eco_extract.tcl``).
+
+ECO: slew on long wires
+-----------------------
+
+With upsizing only, dev4's ECO went from 30 slew and 1 capacitance pins to 7 and 1. The rest sit on two nets driven by gates at their largest size (``u_aligner/_618_``, nor3b_4, 1.083 ns, and ``u_aligner/_892_``, a311oi_4, 0.97 ns) and on one SRAM read pin (``u_mer_accum/u_group_mem[1].u_bank/u_macro/dout0[30]``, 32.75 fF against 27.56 fF). A second dev4 routing pass buffered those three nets alone with ``rsz::repair_net_cmd`` at a 40% margin on placement estimates. It inserted seven buffers but left 3 slew pins and 1 capacitance pin, and 91 setup misses down to -1.189 ns at ss, so the ECO now only reports such nets.
+
+Scan input buffers
+------------------
+
+Release-7's sign-off failed ``port_buffers`` on ``scan_in[0]``, which drove the SCD pin of ``u_txid_regen/bank_data[1][0]`` directly. The flow buffers the ports at the start of global placement, before the chains are stitched, so no scan input ever had a port buffer, and in earlier runs a hold buffer stood in by chance. The stitch now puts a buf_2 at each ``scan_in`` pin, kept from buffer removal.
+
+Figures
+-------
+
+=================================== ============== ============== ==============
+Figure at ss unless named           release-6      release-7      release-8
+=================================== ============== ============== ==============
+core_clk skew, tree database        0.450 ns       0.361 ns       RELEASE8
+core_clk skew, routed               1.016 ns       0.913 ns       RELEASE8
+core_clk insertion, routed          3.706 ns       3.772 ns       RELEASE8
+Port-register skew, core_clk        passed         0.553 ns       RELEASE8
+Clock slew at tt, worst             232 ps         131.8 ps       RELEASE8
+Setup slack                         +0.038 ns      +0.213 ns      RELEASE8
+Hold slack, ff                      +0.125 ns      +0.095 ns      RELEASE8
+Slew / capacitance pins             20 / 0         7 / 1          RELEASE8
+Antenna nets                        2              0              RELEASE8
+DRC faults (decks)                  1,104          1,141          RELEASE8
+Cells, routed                       54,401         53,649         RELEASE8
+=================================== ============== ============== ==============
+
+Release-7's ``signoff`` verdict was SIGNOFF FAIL: antenna passed under its pending row, and routing, drc, clocks and electrical were open.
