@@ -8,7 +8,8 @@ source $::env(PROJECT_DIR)/flow/core_clock_balance.tcl
 balance_subtrees pad global_routing
 
 # Repair timing again on the new clock arrivals
-estimate_parasitics -global_routing
+# The balance's last round left the global-route parasitics up to date, and estimating
+# them again here stopped the flow on EST-0104 (run dev5).
 global_route -start_incremental
 repair_timing_helper
 detailed_placement
