@@ -88,9 +88,11 @@ proc stronger_master {cell} {
 
 set report $::env(RESULTS_DIR)/5_eco_electrical.rpt
 set upsized {}
+set strongest {}
 for {set round 1} {$round <= 4} {incr round} {
   report_check_types -max_slew -max_capacitance -violators > $report
   set drivers {}
+  set missed {}
   set channel [open $report]
   while {[gets $channel line] >= 0} {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
@@ -107,6 +109,7 @@ for {set round 1} {$round <= 4} {incr round} {
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
       set name [get_full_name [get_cells -of_objects $driver]]
       dict set drivers $name [get_cells -of_objects $driver]
+      dict set missed [get_full_name $net] [list $name $driver]
     }
   }
   close $channel
@@ -120,8 +123,9 @@ for {set round 1} {$round <= 4} {incr round} {
       replace_cell $cell $master
       dict set upsized $name 1
       incr count
-    } else {
+    } elseif {![dict exists $strongest $name]} {
       puts "eco: [get_property $cell ref_name] $name drives a miss and has no stronger size"
+      dict set strongest $name 1
     }
   }
   puts "eco: round $round, [dict size $drivers] drivers of slew or load misses, $count taken one size up"
@@ -130,9 +134,38 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 
+# Buffer the misses that no size of their driver fixes
+# A gate at its largest size, or a macro's read-data pin, keeps only the short net to a
+# buf_8 beside it, which drives the old net. General buffering instead, on placement
+# estimates, left 91 setup misses down to -1.189 ns at ss (run dev4).
+set buffers 0
+set db [ord::get_db]
+dict for {net_name driver} $missed {
+  lassign $driver name pin
+  if {![dict exists $strongest $name]} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  if {[$net isDoNotTouch]} {
+    puts "eco: $net_name is do-not-touch and is left as it is"
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_8] "eco_buffer_$buffers"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set input [odb::dbNet_create $block "eco_buffer_${buffers}_input"]
+  $iterm disconnect
+  $iterm connect $input
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $net
+  puts "eco: [[$inst getMaster] getName] $name/[[$iterm getMTerm] getName] now drives [$buffer getName]"
+  incr buffers
+}
+
 # Repair setup and hold only where they miss, with the flow's hold margin
-# Buffering the nets whose drivers had no stronger size, on placement estimates,
-# left 91 setup misses down to -1.189 ns at ss (run dev4), so those nets are only reported.
 set timing [eco_violations]
 set setup_misses [expr {[dict get $timing setup_slow] + [dict get $timing setup_fast]}]
 set hold_misses [expr {[dict get $timing hold_slow] + [dict get $timing hold_fast]}]

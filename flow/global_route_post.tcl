@@ -7,13 +7,11 @@
 source $::env(PROJECT_DIR)/flow/core_clock_balance.tcl
 balance_subtrees pad global_routing
 
-# Repair timing again on the new clock arrivals
-# The balance's last round left the global-route parasitics up to date, and estimating
-# them again here stopped the flow on EST-0104 (run dev5).
-global_route -start_incremental
-repair_timing_helper
-detailed_placement
-global_route -end_incremental
+# Leave timing repair to the ECO
+# Repair on the global-route parasitics after the balance stopped the flow on EST-0104,
+# whether the parasitics were estimated again or not and whether the incremental route was
+# open or not (run dev5). The flow's own repair has run before this step, on the tree as
+# built, and the ECO repairs what misses on the extracted wires after the balance.
 
 # Repair antennas with margin
 # The SRAM pins carry an assumed gate area only, so the ratio is repaired with 30% to spare.

@@ -248,7 +248,6 @@ lappend members [dict get $flops fwd_clk] [dict get $flops apb_clk]
 set chain_file [file join $::env(RESULTS_DIR) scan_chains.txt]
 set chain_lines [list "# chain clock length lockups" "# chain index kind instance"]
 set cell_lines {}
-set ::scan_in_buffers {}
 set total_flops 0
 set total_lockups 0
 
@@ -343,7 +342,6 @@ for {set chain 0} {$chain < 6} {incr chain} {
   [$port_buffer findITerm A] connect $previous
   set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
   [$port_buffer findITerm X] connect $previous
-  lappend ::scan_in_buffers $port_buffer
   set length 0
   set position 0
   set latch_names {}
@@ -528,12 +526,11 @@ foreach port_name {scan_en scan_mode} {
 # Power the new cells
 global_connect
 
-# Keep the scan input buffers from timing repair's buffer removal
-# Removal would join each pin to its chain's first flop again. The flag is set after
-# the supply pins are connected, because a later connection skips such cells.
-foreach buffer $::scan_in_buffers {
-  $buffer setDoNotTouch 1
-}
+# The scan input buffers are not protected
+# Setup from scan_in is a false path in function (the flow's constraints), so setup repair,
+# the only repair that removes buffers, never works on them. Hold repair must be free to
+# buffer the port's net: with the buffers set do-not-touch the port net had no load it
+# could move, and the clock-tree stage's hold repair stopped on RSZ-3009 (run release-8).
 
 # Write the chain order for the shift simulation
 set channel [open $chain_file w]
