@@ -47,32 +47,6 @@ proc eco_report {label counts} {
   }
 }
 
-# Report what the routed database misses
-set before [eco_violations]
-eco_report before $before
-set misses 0
-dict for {key value} $before {
-  incr misses $value
-}
-if {$misses == 0} {
-  puts "eco: nothing to fix, the routed database is kept as it is"
-  return
-}
-
-# Note every cell's place and master, to find what the repair changes
-global_route -start_incremental
-set block [ord::get_db_block]
-set cells {}
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-# Upsize the drivers of the pins over the slew or load limit on the extracted wires
-# The sizes are judged on the routed parasitics, which stay annotated while a cell is
-# swapped, so each round sees the last one's effect. A general repair on placement
-# estimates instead touched 940 cells and, with a 0.2 ns hold margin, added 610 hold
-# buffers; the 8,233 nets rerouted for them came back with 1,102 metal-3 area faults
-# (run release-6).
 proc stronger_master {cell} {
   set master [get_property $cell ref_name]
   if {![regexp {^(.*_)(\d+)$} $master -> stem strength]} {
@@ -86,146 +60,201 @@ proc stronger_master {cell} {
   return ""
 }
 
-set report $::env(RESULTS_DIR)/5_eco_electrical.rpt
-set upsized {}
-set strongest {}
-for {set round 1} {$round <= 4} {incr round} {
-  report_check_types -max_slew -max_capacitance -violators > $report
-  set drivers {}
-  set missed {}
-  set channel [open $report]
-  while {[gets $channel line] >= 0} {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-      continue
-    }
-    set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} {
-      continue
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
-      continue
-    }
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      set name [get_full_name [get_cells -of_objects $driver]]
-      dict set drivers $name [get_cells -of_objects $driver]
-      dict set missed [get_full_name $net] [list $name $driver]
-    }
-  }
-  close $channel
-  if {[dict size $drivers] == 0} {
-    break
-  }
-  set count 0
-  dict for {name cell} $drivers {
-    set master [stronger_master $cell]
-    if {$master ne ""} {
-      replace_cell $cell $master
-      dict set upsized $name 1
-      incr count
-    } elseif {![dict exists $strongest $name]} {
-      puts "eco: [get_property $cell ref_name] $name drives a miss and has no stronger size"
-      dict set strongest $name 1
-    }
-  }
-  puts "eco: round $round, [dict size $drivers] drivers of slew or load misses, $count taken one size up"
-  if {$count == 0} {
-    break
-  }
-}
-
-# Buffer the misses that no size of their driver fixes
-# A gate at its largest size, or a macro's read-data pin, keeps only the short net to a
-# buf_8 beside it, which drives the old net. General buffering instead, on placement
-# estimates, left 91 setup misses down to -1.189 ns at ss (run dev4).
-set buffers 0
+# Repair in passes
+# A repair's new wires can break a limit of their own, so the repair runs again on
+# what the extraction after it finds, at most twice in all.
+set block [ord::get_db_block]
 set db [ord::get_db]
-dict for {net_name driver} $missed {
-  lassign $driver name pin
-  if {![dict exists $strongest $name]} {
-    continue
+set buffers 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+  # Report what the routed database misses
+  set before [eco_violations]
+  eco_report "before pass $pass" $before
+  set misses 0
+  dict for {key value} $before {
+    incr misses $value
   }
-  set iterm [sta::sta_to_db_pin $pin]
-  set inst [$iterm getInst]
-  set net [$iterm getNet]
-  if {[$net isDoNotTouch]} {
-    puts "eco: $net_name is do-not-touch and is left as it is"
-    continue
+  if {$misses == 0} {
+    puts "eco: nothing to fix, the routed database is kept as it is"
+    break
   }
-  lassign [$iterm getAvgXY] found x y
-  set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_8] "eco_buffer_$buffers"]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set input [odb::dbNet_create $block "eco_buffer_${buffers}_input"]
-  $iterm disconnect
-  $iterm connect $input
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm X] connect $net
-  puts "eco: [[$inst getMaster] getName] $name/[[$iterm getMTerm] getName] now drives [$buffer getName]"
-  incr buffers
-}
 
-# Repair setup and hold only where they miss, with the flow's hold margin
-set timing [eco_violations]
-set setup_misses [expr {[dict get $timing setup_slow] + [dict get $timing setup_fast]}]
-set hold_misses [expr {[dict get $timing hold_slow] + [dict get $timing hold_fast]}]
-if {$setup_misses + $hold_misses > 0} {
-  estimate_parasitics -placement
-  set sides {}
-  if {$setup_misses > 0} {
-    lappend sides -setup
+  # Note every cell's place and master, to find what the repair changes
+  global_route -start_incremental
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
-  if {$hold_misses > 0} {
-    lappend sides -hold
-  }
-  repair_timing {*}$sides -setup_margin 0 -hold_margin 0.05 -verbose
-}
 
-# Legalize the new and resized cells with every other cell held where it is
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells $name] && [[$inst getMaster] getName] eq [lindex [dict get $cells $name] 1]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
+  # Upsize the drivers of the pins over the slew or load limit on the extracted wires
+  # The sizes are judged on the routed parasitics, which stay annotated while a cell is
+  # swapped, so each round sees the last one's effect. A general repair on placement
+  # estimates instead touched 940 cells and, with a 0.2 ns hold margin, added 610 hold
+  # buffers; the 8,233 nets rerouted for them came back with 1,102 metal-3 area faults
+  # (run release-6).
+  set report $::env(RESULTS_DIR)/5_eco_electrical.rpt
+  set upsized {}
+  set strongest {}
+  for {set round 1} {$round <= 4} {incr round} {
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set drivers {}
+    set missed {}
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+        continue
+      }
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq ""} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set name [get_full_name [get_cells -of_objects $driver]]
+        dict set drivers $name [get_cells -of_objects $driver]
+        dict set missed [get_full_name $net] [list $name $driver]
+      }
+    }
+    close $channel
+    if {[dict size $drivers] == 0} {
+      break
+    }
+    set count 0
+    dict for {name cell} $drivers {
+      set master [stronger_master $cell]
+      if {$master ne ""} {
+        replace_cell $cell $master
+        dict set upsized $name 1
+        incr count
+      } elseif {![dict exists $strongest $name]} {
+        puts "eco: [get_property $cell ref_name] $name drives a miss and has no stronger size"
+        dict set strongest $name 1
+      }
+    }
+    puts "eco: round $round, [dict size $drivers] drivers of slew or load misses, $count taken one size up"
+    if {$count == 0} {
+      break
     }
   }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
 
-# Take the wires off every net at a new, moved or resized cell, so that they are routed afresh
-set ripped {}
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells $name] && [dict get $cells $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
+  # Buffer the misses that no size of their driver fixes
+  # A gate at its largest size, or a macro's read-data pin, keeps only a short net to a
+  # buf_8 beside it. A buf_16 hands its farther loads to a second buf_16 beside it, or
+  # with one load gets a buf_16 halfway. General buffering instead, on placement
+  # estimates, left 91 setup misses down to -1.189 ns at ss (run dev4).
+  dict for {net_name driver} $missed {
+    lassign $driver name pin
+    if {![dict exists $strongest $name]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      dict set ripped [$net getName] 1
+    if {[$net isDoNotTouch] || [llength [$net getBTerms]] > 0} {
+      puts "eco: $net_name is do-not-touch or reaches a port and is left as it is"
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lassign [$load getAvgXY] found load_x load_y
+        lappend loads [list $load [expr {abs($load_x - $x) + abs($load_y - $y)}] $load_x $load_y]
+      }
+    }
+    set loads [lsort -real -index 1 $loads]
+    if {![regexp {__(clk)?buf_} [[$inst getMaster] getName]]} {
+      set master sky130_fd_sc_hd__buf_8
+      set moved $loads
+    } elseif {[llength $loads] > 1} {
+      set master sky130_fd_sc_hd__buf_16
+      set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+    } else {
+      set master sky130_fd_sc_hd__buf_16
+      set moved $loads
+      lassign [lindex $loads 0] load distance load_x load_y
+      set x [expr {($x + $load_x) / 2}]
+      set y [expr {($y + $load_y) / 2}]
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $master] "eco_buffer_$buffers"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "eco_buffer_${buffers}_output"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach load $moved {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $output
+    }
+    puts "eco: [[$inst getMaster] getName] $name hands [llength $moved] of [llength $loads] loads to [$buffer getName], $master"
+    incr buffers
+  }
+
+  # Repair setup and hold only where they miss, with the flow's hold margin
+  set timing [eco_violations]
+  set setup_misses [expr {[dict get $timing setup_slow] + [dict get $timing setup_fast]}]
+  set hold_misses [expr {[dict get $timing hold_slow] + [dict get $timing hold_fast]}]
+  if {$setup_misses + $hold_misses > 0} {
+    estimate_parasitics -placement
+    set sides {}
+    if {$setup_misses > 0} {
+      lappend sides -setup
+    }
+    if {$hold_misses > 0} {
+      lappend sides -hold
+    }
+    repair_timing {*}$sides -setup_margin 0 -hold_margin 0.05 -verbose
+  }
+
+  # Legalize the new and resized cells with every other cell held where it is
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [[$inst getMaster] getName] eq [lindex [dict get $cells $name] 1]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
     }
   }
-}
-puts "eco: $changed new, moved or resized cells, [dict size $ripped] nets to route again"
-global_route -end_incremental
-detailed_route {*}$::all_args
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
 
-# Repair the antennas that the new wires break, as the flow's own loop does
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  repair_antennas
+  # Take the wires off every net at a new, moved or resized cell, so that they are routed afresh
+  set ripped {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        dict set ripped [$net getName] 1
+      }
+    }
+  }
+  puts "eco: $changed new, moved or resized cells, [dict size $ripped] nets to route again"
+  global_route -end_incremental
   detailed_route {*}$::all_args
-}
 
-# Time the new wires
-eco_extract
-eco_report after [eco_violations]
+  # Repair the antennas that the new wires break, as the flow's own loop does
+  for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$::all_args
+  }
+
+  # Time the new wires
+  eco_extract
+  eco_report "after pass $pass" [eco_violations]
+}
