@@ -141,7 +141,7 @@ Level        Placement                                                          
 1, spoke     15 um from the gate, toward its upper buffers                      0.20
 ============ ================================================================== ================
 
-Each level is clustered by location. A group of sinks or buffers is halved across its longer side until its estimated load is under the limit, where the wire is the half perimeter of the group's box grown by 0.4 sqrt(n) and taken at the met3 value of 0.215 fF/um. The SRAM clock pins (``clk0`` and ``clk1`` of every macro, 20 in all) get leaves of their own, because the two pins of a macro lie 480 to 650 um apart, and join the flop leaves at the middle level. No delay cells are used.
+Each level is clustered by location. A group of sinks or buffers is halved across its longer side until its estimated load is under the limit, where the wire is the half perimeter of the group's box grown by 0.4 sqrt(n) and taken at the met3 value of 0.215 fF/um. The SRAM clock pins (``clk0`` and ``clk1`` of every macro, 20 in all) get leaves of their own, because the two pins of a macro lie 480 to 650 um apart, and join the flop leaves at the middle level. A leaf is also split until its box is under 200 um of half perimeter, because a leaf of three read registers along a macro edge was routed round the macro and broke the clock slew limit at tt.
 
 The trunk net and the port net carry the non-default rule ``core_clock_trunk``, which sets met3 and met4 to 0.8 um width and 0.8 um spacing. Placement parasitics take every clock net at the met3 value, so the rule does not change the figures below.
 
@@ -170,9 +170,28 @@ Total                                  2.84                  3.38
 
 The upper and middle stages come out about 0.2 ns slower than planned. Their load estimate covers the box of the group but not the stretch from the buffer, which is placed toward the gate, to that box, and the slower edges they then pass on (0.3 to 0.45 ns) slow the next stage as well.
 
-The compact branches (the correlators, the regenerator and the free-running logic) arrive up to 1 ns earlier than the datapath. Placement cannot delay a subtree that sits next to the gates, so the script times the built tree with placement parasitics and takes the middle buffer of every early subtree one size down (clkbuf_16, 8, 4, then 2) while its leaves stay 0.1 ns or more ahead of the latest leaf. A step that makes a subtree later than the latest leaf is taken back. In run t2 this left 42 clkbuf_8, 13 clkbuf_4 and 6 clkbuf_2 of the 71 middle buffers.
+The compact branches (the correlators, the regenerator and the free-running logic) arrive up to 1 ns earlier than the datapath. Placement cannot delay a subtree that sits next to the gates, so ``flow/core_clock_balance.tcl`` times the built tree and gives every early subtree one or two delay cells ahead of its middle buffer. The cells come from a ladder of ten steps, in order of delay at ss with a small load:
 
-The balance is done at the middle level because a middle buffer carries a few leaves from one part of the die, while an upper buffer carries a wide mix of early and late leaves. When the upper buffers were stepped, the free-running branch stayed 0.6 ns ahead of the latest leaf with its upper buffer already at clkbuf_2, and an upper buffer whose latest leaf was close to the target could not be stepped at all, however early its other leaves were. Balancing never changes the latest leaf, so the insertion is set by the datapath branch as built.
+============================== ============
+Cells ahead of the middle      Delay (ns)
+============================== ============
+none                           0
+clkbuf_2                       0.31
+clkdlybuf4s18_2                0.46
+clkdlybuf4s18_1                0.52
+clkdlybuf4s25_1                0.64
+clkbuf_2, clkdlybuf4s18_2      0.77
+clkbuf_2, clkdlybuf4s18_1      0.83
+clkdlybuf4s50_1                0.97
+clkdlybuf4s18_2, clkdlybuf4s25_1  1.10
+clkbuf_2, clkdlybuf4s50_1      1.28
+============================== ============
+
+A subtree that is more than 0.1 ns earlier than the latest subtree without delay cells steps up one rung a round, a step that makes it later than that subtree is taken back, and the subtree stays there. The middle buffer is then taken one size down for the rest, but only while its output slew stays under 0.45 ns at ss. Middle buffers sized further than that broke the repairs' slew target of 0.6 ns, and global routing's repair sized them back up, which left their subtrees up to 0.6 ns early once routed (run record "Routed clock tree and ECO").
+
+The balance runs twice. At the tree stage it uses placement parasitics, which take every clock wire at the met3 value on a straight path. After global routing it runs again on the global routes, which show the lighter met2 and met4 wires of long nets and the detours round macros. There a subtree later than the target also steps down its ladder, and each round's changes are legalized and routed again before the next timing. Timing is not repaired again after this pass, because the placer's repair stopped there on an inconsistent parasitics state (EST-0104), so the routed-database ECO repairs any miss that the new arrivals cause.
+
+The balance is done at the middle level because a middle buffer carries a few leaves from one part of the die, while an upper buffer carries a wide mix of early and late leaves. Balancing never delays the latest subtree, so the insertion is set by the datapath branch as built.
 
 Built tree
 ~~~~~~~~~~
@@ -189,4 +208,4 @@ Code gate                  185     8       28      8       4       2
 Free-running               273     0       29      5       2       1
 ========================== ======= ======= ======= ======= ======= =======
 
-The leaves include one for each macro clock pin. The tree has 512 buffers in run t2, counting the trunk buffer and the free-running root. In run clk3, after the stock builder and detailed placement, the tree's cells had moved by 2.7 um on average and 12.2 um at most from where the script put them. With placement parasitics (run record "Core clock tree", run t2), ``core_clk`` insertion is 3.47 ns at ss and 1.38 ns at ff, and skew 0.45 ns at ss and 0.22 ns at ff. The insertion leaves only 35 ps of margin at ss. On the routed wires of run release-6 the same tree reached 3.706 ns of insertion and 1.016 ns of skew at ss (1.363 and 0.388 ns at ff), with the reference capture's write-address registers latest, so the tree does not yet meet its targets once routed. Run release-4, with the tree balanced at its upper buffers and no ECO, reached 3.427 and 0.745 ns.
+The leaves include one for each macro clock pin. The tree has 512 buffers in run t2, counting the trunk buffer and the free-running root. In run clk3, after the stock builder and detailed placement, the tree's cells had moved by 2.7 um on average and 12.2 um at most from where the script put them. With placement parasitics (run record "Core clock tree", run t2), ``core_clk`` insertion is 3.47 ns at ss and 1.38 ns at ff, and skew 0.45 ns at ss and 0.22 ns at ff. The insertion leaves only 35 ps of margin at ss. On the routed and extracted wires of run dev5, after both balance passes and the ECO, the tree measured 3.358 ns of insertion and 0.497 ns of skew at ss (1.235 and 0.182 ns at ff), within both targets. Balanced at the tree stage only, it had reached 3.706 and 1.016 ns once routed (run release-6).

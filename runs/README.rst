@@ -206,6 +206,42 @@ Each row is one flow run that decided something. WNS and TNS are setup slack at 
      - 1,104 (decks), router clean before the ECO's second pass
      - 697,413
 
+   * - dev4, tree with delay cells and an ECO that only upsizes, from release-6's placement
+     - 988d4d0 (flow of 8efd2ae)
+     - detailed routing with the ECO
+     - 53,649 routed
+     - +0.213 (ECO's extraction)
+     - 0
+     - met
+     - +0.095
+     - 0 (global route)
+     - 0 (router), decks not run
+     - ``-``
+
+   * - release-7, ``make signoff`` from a clean checkout
+     - 8efd2ae
+     - GDS, whole sign-off, own checks, views
+     - 53,649 placed
+     - +0.213 (extracted)
+     - 0
+     - met (extracted)
+     - +0.095
+     - 0 (global route)
+     - 1,141 (decks), minimum-area patches lost to the ECO's extraction
+     - 686,321
+
+   * - dev5, tree balanced again on the global routes, from dev4's placement
+     - 988d4d0 (flow of 3e0b8ac to 9e29ebb)
+     - detailed routing with the ECO
+     - 53,731 routed, without taps and fillers
+     - +0.154 (ECO's extraction)
+     - 0
+     - met
+     - +0.031
+     - 0 (global route)
+     - 0 (router), decks not run
+     - ``-``
+
 RTL freeze
 ----------
 
@@ -243,3 +279,4 @@ Records
 * `Core clock tree <core-clock-tree.rst>`_
 * `Closure runs dev3 and release-3 <closure.rst>`_
 * `Release 1.0 <release-1.0.rst>`_
+* `Routed clock tree and ECO <routed-tree.rst>`_

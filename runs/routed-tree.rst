@@ -1,7 +1,7 @@
-Routed clock tree and ECO, runs dev4, release-7 and release-8
-=============================================================
+Routed clock tree and ECO, runs dev4, release-7, dev5 and release-8
+====================================================================
 
-Release-6 left three routed failures whose causes were not yet known: the ``core_clk`` tree grew from 0.450 ns of skew and 3.465 ns of insertion in the tree database to 1.016 and 3.706 ns once routed, the ECO's rerouting came back with 1,102 metal-3 minimum-area faults, and 20 pins stayed over the slew limit. This record follows the diagnosis through runs dev4 and release-7 to the fixes that run release-8 carries.
+Release-6 left three routed failures whose causes were not yet known: the ``core_clk`` tree grew from 0.450 ns of skew and 3.465 ns of insertion in the tree database to 1.016 and 3.706 ns once routed, the ECO's rerouting came back with 1,102 metal-3 minimum-area faults, and 20 pins stayed over the slew limit. This record follows the diagnosis through runs dev4, release-7 and dev5 to the fixes that run release-8 carries.
 
 Run dev4 started from release-6's placement (commit 988d4d0, unchanged up to the tree stage) with commit 8efd2ae's tree and ECO, eight threads. Run release-7 was ``make signoff`` from a clean checkout of 8efd2ae and gave the same routed figures as dev4.
 
@@ -35,7 +35,16 @@ Middle-buffer net                               Estimate     Routed
 
 The placement estimate takes every clock wire at the met3 value (0.215 fF/um) and on a straight path. Long clock nets were routed largely on met2 and met4 (0.136 and 0.148 fF/um), so they came out lighter and faster, while a middle buffer on the far side of a group-table macro from its leaves was routed round the macro at 2.6 times its estimate. Neither effect can be seen before global routing.
 
-Fix in commit 3e0b8ac: the balance was moved into ``flow/core_clock_balance.tcl`` and runs a second time after global routing on the global routes' parasitics. A subtree later than the latest subtree without delay cells steps down its ladder, an early one steps up, and each round's changes are legalized and routed again before the next timing. Timing is repaired once more after it.
+Fix in commit 3e0b8ac: the balance was moved into ``flow/core_clock_balance.tcl`` and runs a second time after global routing on the global routes' parasitics. A subtree later than the latest subtree without delay cells steps down its ladder, an early one steps up, and each round's changes are legalized and routed again before the next timing.
+
+Run dev5 built the tree again from dev4's placement with the flow of commit 3e0b8ac and routed it globally with commits 3fcfc96 and 9e29ebb, eight threads. The balance converged in five rounds and stepped 64 of the 79 middle buffers:
+
+::
+
+  core_clock_balance: pad on global_routing, round 0, leaves from 2.912 to 3.403 ns, target 3.226 ns
+  core_clock_balance: pad on global_routing, round 4, leaves from 2.907 to 3.307 ns, target 3.226 ns
+
+A timing repair after the balance stopped the flow twice on ``[ERROR EST-0104] inconsistent parasitics state``, with and without estimating the parasitics again, and a third time with the incremental route opened only after the repair, the order that the flow itself uses. Commit 9e29ebb leaves that repair out. The flow's own repair runs before the balance, and the ECO repairs what misses after it on extracted wires.
 
 ECO: metal-3 area faults
 ------------------------
@@ -58,12 +67,44 @@ The extraction rewrites every wire and drops the router's minimum-area patches, 
 ECO: slew on long wires
 -----------------------
 
-With upsizing only, dev4's ECO went from 30 slew and 1 capacitance pins to 7 and 1. The rest sit on two nets driven by gates at their largest size (``u_aligner/_618_``, nor3b_4, 1.083 ns, and ``u_aligner/_892_``, a311oi_4, 0.97 ns) and on one SRAM read pin (``u_mer_accum/u_group_mem[1].u_bank/u_macro/dout0[30]``, 32.75 fF against 27.56 fF). A second dev4 routing pass buffered those three nets alone with ``rsz::repair_net_cmd`` at a 40% margin on placement estimates. It inserted seven buffers but left 3 slew pins and 1 capacitance pin, and 91 setup misses down to -1.189 ns at ss, so the ECO now only reports such nets.
+With upsizing only, dev4's ECO went from 30 slew and 1 capacitance pins to 7 and 1. The rest sit on two nets driven by gates at their largest size (``u_aligner/_618_``, nor3b_4, 1.083 ns, and ``u_aligner/_892_``, a311oi_4, 0.97 ns) and on one SRAM read pin (``u_mer_accum/u_group_mem[1].u_bank/u_macro/dout0[30]``, 32.75 fF against 27.56 fF). A second dev4 routing pass buffered those three nets alone with ``rsz::repair_net_cmd`` at a 40% margin on placement estimates. It inserted seven buffers but left 3 slew pins and 1 capacitance pin, and 91 setup misses down to -1.189 ns at ss.
+
+The SRAM pin's net shows why a larger driver cannot help there. Its capture register stands 8 um from the pin, as placed, but global routing's repair put a buf_4 14 um to the side, and the router then took the net from the pin 33 um up into the register rows and back down to that buffer, about 130 um in all, round the other read-data nets. Commit 9e29ebb gives the ECO a step of its own for a miss whose driver has no stronger size: the driver keeps only a short net to a new buf_8 beside it, which drives the old net, and nothing else is buffered.
 
 Scan input buffers
 ------------------
 
-Release-7's sign-off failed ``port_buffers`` on ``scan_in[0]``, which drove the SCD pin of ``u_txid_regen/bank_data[1][0]`` directly. The flow buffers the ports at the start of global placement, before the chains are stitched, so no scan input ever had a port buffer, and in earlier runs a hold buffer stood in by chance. The stitch now puts a buf_2 at each ``scan_in`` pin, kept from buffer removal.
+Release-7's sign-off failed ``port_buffers`` on ``scan_in[0]``, which drove the SCD pin of ``u_txid_regen/bank_data[1][0]`` directly. The flow buffers the ports at the start of global placement, before the chains are stitched, so no scan input ever had a port buffer, and in earlier runs a hold buffer stood in by chance. The stitch now puts a buf_2 at each ``scan_in`` pin. The first start of release-8 set those buffers do-not-touch and stopped in the tree stage's hold repair:
+
+::
+
+  [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+  [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'scan_in[1]'.
+
+Hold repair could not buffer the port net, whose only load was protected. The buffers are now left unprotected, because setup from ``scan_in`` is a false path in function and setup repair, the only repair that removes buffers, never works on them.
+
+Run dev5, routed
+----------------
+
+Dev5 was routed in detail with commit 9e29ebb, seven threads, and measured on the ECO's extracted wires with ``verify/clock_tree.py``:
+
+::
+
+  ss  core_clk skew over 6634 sinks (20 macro pins)       0.497 ns  (limit 0.6)
+  ss  core_clk insertion                                  3.358 ns  (limit 3.5)
+  ff  core_clk skew over 6634 sinks (20 macro pins)       0.182 ns  (limit 0.6)
+  ff  core_clk insertion                                  1.235 ns  (limit 3.5)
+
+The routed database kept 3,512 patch rectangles in its wires after the ECO, where release-7's had none. The ECO's log:
+
+::
+
+  eco: before setup_slow 0, hold_slow 0, setup_fast 0, hold_fast 0, slew 61, capacitance 0, antenna 1
+  eco: after setup_slow 0, hold_slow 0, setup_fast 0, hold_fast 0, slew 3, capacitance 0, antenna 0
+  eco: slow worst setup 0.154 ns, worst hold 0.356 ns
+  eco: fast worst setup 1.200 ns, worst hold 0.031 ns
+
+Six drivers with no stronger size (two of them buf_16) got a buf_8 beside them. The three pins left over 0.75 ns at ss are on one net, ``u_ref_capture/net6359``, which a buf_16 wire buffer drives with 0.32 pF into a branch 450 um north and one 680 um west (0.93 ns at ``u_ref_capture/wire6358/A``). Its driver was not among the ECO's misses before the repair, so the ECO's own rerouting or antenna repair brought the net over the limit, and nothing timed it again. A buf_8 beside a buf_16 cannot help such a net. Commit d8d9da6 therefore gives a buf_16 driver a second buf_16 beside it for its farther half of the loads, or one halfway to a single load, and runs the ECO a second time on what the extraction after the first pass finds.
 
 Figures
 -------
