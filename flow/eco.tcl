@@ -193,6 +193,48 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     incr buffers
   }
 
+  # Upsize the slowest cell of each setup miss on the extracted wires
+  # The tree's balance after global routing delays the free-running launch of the
+  # root gates' enables with no repair after it, and release-8 missed by 0.006 ns at
+  # the regenerator's gate, a miss that the repair on placement estimates does not see.
+  for {set round 1} {$round <= 6} {incr round} {
+    set ends {}
+    foreach corner {slow fast} {
+      lappend ends {*}[find_timing_paths -corner $corner -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1]
+    }
+    if {[llength $ends] == 0} {
+      break
+    }
+    set count 0
+    set taken {}
+    foreach end $ends {
+      set slowest ""
+      set longest 0
+      set previous ""
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {[get_property $pin direction] eq "output" && $previous ne ""} {
+          set cell [get_cells -of_objects $pin]
+          if {![regexp {__(s?e?df|s?dl)} [get_property $cell ref_name]] && [stronger_master $cell] ne "" && $arrival - $previous > $longest} {
+            set longest [expr {$arrival - $previous}]
+            set slowest $cell
+          }
+        }
+        set previous $arrival
+      }
+      if {$slowest ne "" && ![dict exists $taken [get_full_name $slowest]]} {
+        replace_cell $slowest [stronger_master $slowest]
+        dict set taken [get_full_name $slowest] 1
+        incr count
+      }
+    }
+    puts "eco: setup round $round, [llength $ends] endpoints miss, $count cells taken one size up"
+    if {$count == 0} {
+      break
+    }
+  }
+
   # Repair setup and hold only where they miss, with the flow's hold margin
   set timing [eco_violations]
   set setup_misses [expr {[dict get $timing setup_slow] + [dict get $timing setup_fast]}]
