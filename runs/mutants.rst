@@ -3,7 +3,7 @@ Mutant survivors
 
 Run release-2 passed the mutant bars with 27 of 30 mutants caught over all modules and 16 of 20 in control logic, but seven mutants survived. Each was read against the Spinette-MER specification and interface to find what a user could see at the ports. The outputs of every survivor were also compared cycle by cycle with those of the unmutated design over all twelve bench runs, using a local build of the mutant bench that printed every output change. With the new check in ``test=reset_fwd``, only mutants 20 and 103 change an output in any run, and mutant 103 only in ``test=abort``.
 
-The numbers are those of release-2's draw, which the runs below repeat because the RTL has not changed. A change to the RTL can renumber the draw, so each survivor is also named by its change. The arguments for the equivalent mutants are kept in this record, because the sign-off configuration has no place for them.
+The numbers are those of release-2's draw, which the runs below repeat because the RTL has not changed. A change to the RTL can renumber the draw, so each survivor is also named by its change. Since the RTL change that followed mutant 103, runs release-6, release-7 and release-8 list the reset-synchronizer change of mutant 108 as survivor 107, with the same text, and list the other four survivors under their old numbers. The arguments for the equivalent mutants are kept in this record, because the sign-off configuration has no place for them.
 
 Survivors
 ---------
