@@ -198,38 +198,37 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   # root gates' enables with no repair after it, and release-8 missed by 0.006 ns at
   # the regenerator's gate, a miss that the repair on placement estimates does not see.
   for {set round 1} {$round <= 6} {incr round} {
-    set ends {}
+    # Choose the cells corner by corner before the first swap, because a new search
+    # or a swap leaves the paths found before it stale
+    set chosen {}
     foreach corner {slow fast} {
-      lappend ends {*}[find_timing_paths -corner $corner -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1]
-    }
-    if {[llength $ends] == 0} {
-      break
+      foreach end [find_timing_paths -corner $corner -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+        set slowest ""
+        set longest 0
+        set previous ""
+        foreach point [get_property $end points] {
+          set pin [get_property $point pin]
+          set arrival [get_property $point arrival]
+          if {[get_property $pin direction] eq "output" && $previous ne ""} {
+            set cell [get_cells -of_objects $pin]
+            if {![regexp {__(s?e?df|s?dl)} [get_property $cell ref_name]] && [stronger_master $cell] ne "" && $arrival - $previous > $longest} {
+              set longest [expr {$arrival - $previous}]
+              set slowest $cell
+            }
+          }
+          set previous $arrival
+        }
+        if {$slowest ne ""} {
+          dict set chosen [get_full_name $slowest] $slowest
+        }
+      }
     }
     set count 0
-    set taken {}
-    foreach end $ends {
-      set slowest ""
-      set longest 0
-      set previous ""
-      foreach point [get_property $end points] {
-        set pin [get_property $point pin]
-        set arrival [get_property $point arrival]
-        if {[get_property $pin direction] eq "output" && $previous ne ""} {
-          set cell [get_cells -of_objects $pin]
-          if {![regexp {__(s?e?df|s?dl)} [get_property $cell ref_name]] && [stronger_master $cell] ne "" && $arrival - $previous > $longest} {
-            set longest [expr {$arrival - $previous}]
-            set slowest $cell
-          }
-        }
-        set previous $arrival
-      }
-      if {$slowest ne "" && ![dict exists $taken [get_full_name $slowest]]} {
-        replace_cell $slowest [stronger_master $slowest]
-        dict set taken [get_full_name $slowest] 1
-        incr count
-      }
+    dict for {name cell} $chosen {
+      replace_cell $cell [stronger_master $cell]
+      incr count
     }
-    puts "eco: setup round $round, [llength $ends] endpoints miss, $count cells taken one size up"
+    puts "eco: setup round $round, $count cells on setup misses taken one size up"
     if {$count == 0} {
       break
     }
