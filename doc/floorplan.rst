@@ -172,20 +172,20 @@ The upper and middle stages come out about 0.2 ns slower than planned. Their loa
 
 The compact branches (the correlators, the regenerator and the free-running logic) arrive up to 1 ns earlier than the datapath. Placement cannot delay a subtree that sits next to the gates, so ``flow/core_clock_balance.tcl`` times the built tree and gives every early subtree one or two delay cells ahead of its middle buffer. The cells come from a ladder of ten steps, in order of delay at ss with a small load:
 
-============================== ============
-Cells ahead of the middle      Delay (ns)
-============================== ============
-none                           0
-clkbuf_2                       0.31
-clkdlybuf4s18_2                0.46
-clkdlybuf4s18_1                0.52
-clkdlybuf4s25_1                0.64
-clkbuf_2, clkdlybuf4s18_2      0.77
-clkbuf_2, clkdlybuf4s18_1      0.83
-clkdlybuf4s50_1                0.97
-clkdlybuf4s18_2, clkdlybuf4s25_1  1.10
-clkbuf_2, clkdlybuf4s50_1      1.28
-============================== ============
+================================== ============
+Cells ahead of the middle          Delay (ns)
+================================== ============
+none                               0
+clkbuf_2                           0.31
+clkdlybuf4s18_2                    0.46
+clkdlybuf4s18_1                    0.52
+clkdlybuf4s25_1                    0.64
+clkbuf_2, clkdlybuf4s18_2          0.77
+clkbuf_2, clkdlybuf4s18_1          0.83
+clkdlybuf4s50_1                    0.97
+clkdlybuf4s18_2, clkdlybuf4s25_1   1.10
+clkbuf_2, clkdlybuf4s50_1          1.28
+================================== ============
 
 A subtree that is more than 0.1 ns earlier than the latest subtree without delay cells steps up one rung a round, a step that makes it later than that subtree is taken back, and the subtree stays there. The middle buffer is then taken one size down for the rest, but only while its output slew stays under 0.45 ns at ss. Middle buffers sized further than that broke the repairs' slew target of 0.6 ns, and global routing's repair sized them back up, which left their subtrees up to 0.6 ns early once routed (run record "Routed clock tree and ECO").
 
@@ -208,4 +208,4 @@ Code gate                  185     8       28      8       4       2
 Free-running               273     0       29      5       2       1
 ========================== ======= ======= ======= ======= ======= =======
 
-The leaves include one for each macro clock pin. The tree has 512 buffers in run t2, counting the trunk buffer and the free-running root. In run clk3, after the stock builder and detailed placement, the tree's cells had moved by 2.7 um on average and 12.2 um at most from where the script put them. With placement parasitics (run record "Core clock tree", run t2), ``core_clk`` insertion is 3.47 ns at ss and 1.38 ns at ff, and skew 0.45 ns at ss and 0.22 ns at ff. The insertion leaves only 35 ps of margin at ss. On the routed and extracted wires of run dev5, after both balance passes and the ECO, the tree measured 3.358 ns of insertion and 0.497 ns of skew at ss (1.235 and 0.182 ns at ff), within both targets. Balanced at the tree stage only, it had reached 3.706 and 1.016 ns once routed (run release-6).
+The leaves include one for each macro clock pin. The tree has 512 buffers in run t2, counting the trunk buffer and the free-running root. In run clk3, after the stock builder and detailed placement, the tree's cells had moved by 2.7 um on average and 12.2 um at most from where the script put them. With placement parasitics (run record "Core clock tree", run t2), ``core_clk`` insertion is 3.47 ns at ss and 1.38 ns at ff, and skew 0.45 ns at ss and 0.22 ns at ff. The insertion leaves only 35 ps of margin at ss. On the routed and extracted wires of run release-9, after both balance passes and the ECO, the tree measured 3.361 ns of insertion and 0.485 ns of skew at ss (1.234 and 0.176 ns at ff), within both targets, and run dev5 gave 3.358 and 0.497 ns. Balanced at the tree stage only, it had reached 3.706 and 1.016 ns once routed (run release-6).

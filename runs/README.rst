@@ -242,6 +242,66 @@ Each row is one flow run that decided something. WNS and TNS are setup slack at 
      - 0 (router), decks not run
      - ``-``
 
+   * - release-8, ``make signoff`` from a clean checkout
+     - 9e29ebb
+     - GDS, whole sign-off, own checks, views
+     - 53,656 placed
+     - -0.006 (extracted), 1 endpoint
+     - -0.006
+     - met (extracted)
+     - +0.037
+     - 0 (global route)
+     - 0 (decks and router)
+     - 686,070
+
+   * - release-9, ``make signoff`` from a clean checkout, then ``signoff run --record`` (SIGNOFF OPEN)
+     - d8d9da6
+     - GDS, whole sign-off, own checks, views
+     - 53,656 placed
+     - -0.006 (extracted), 1 endpoint
+     - -0.006
+     - met (extracted)
+     - +0.037
+     - 0 (global route)
+     - 0 (decks and router)
+     - 686,146
+
+   * - release-10, ``make signoff`` from a clean checkout, stopped in detailed routing
+     - 1db0dd6
+     - detailed routing, segmentation fault in the ECO's setup step
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 0 (global route)
+     - ``-``
+     - ``-``
+
+   * - release-10 resumed from its global routes
+     - a472706
+     - routed with the ECO, stopped at the final report on PSM-0069
+     - ``-``
+     - +0.007 (ECO's extraction)
+     - 0
+     - met
+     - +0.037
+     - 0 (global route)
+     - ``-``
+     - ``-``
+
+   * - release-10c, release-10 resumed again with the don't-use list in the ECO
+     - a472706 and ``set_dont_use`` in the ECO
+     - GDS with the ECO, sign-off not run
+     - ``-``
+     - +0.006 (ECO's extraction)
+     - ``-``
+     - met
+     - +0.037
+     - 0 (global route)
+     - ``-``
+     - ``-``
+
 RTL freeze
 ----------
 

@@ -1,7 +1,7 @@
-Routed clock tree and ECO, runs dev4, release-7, dev5 and release-8
-====================================================================
+Routed clock tree and ECO, runs dev4, release-7, dev5 and release-8 to release-10
+=================================================================================
 
-Release-6 left three routed failures whose causes were not yet known: the ``core_clk`` tree grew from 0.450 ns of skew and 3.465 ns of insertion in the tree database to 1.016 and 3.706 ns once routed, the ECO's rerouting came back with 1,102 metal-3 minimum-area faults, and 20 pins stayed over the slew limit. This record follows the diagnosis through runs dev4, release-7 and dev5 to the fixes that run release-8 carries.
+Release-6 left three routed failures whose causes were not yet known: the ``core_clk`` tree grew from 0.450 ns of skew and 3.465 ns of insertion in the tree database to 1.016 and 3.706 ns once routed, the ECO's rerouting came back with 1,102 metal-3 minimum-area faults, and 20 pins stayed over the slew limit. This record follows the diagnosis through runs dev4, release-7 and dev5 to the fixes that runs release-8 to release-10 carry.
 
 Run dev4 started from release-6's placement (commit 988d4d0, unchanged up to the tree stage) with commit 8efd2ae's tree and ECO, eight threads. Run release-7 was ``make signoff`` from a clean checkout of 8efd2ae and gave the same routed figures as dev4.
 
@@ -106,23 +106,94 @@ The routed database kept 3,512 patch rectangles in its wires after the ECO, wher
 
 Six drivers with no stronger size (two of them buf_16) got a buf_8 beside them. The three pins left over 0.75 ns at ss are on one net, ``u_ref_capture/net6359``, which a buf_16 wire buffer drives with 0.32 pF into a branch 450 um north and one 680 um west (0.93 ns at ``u_ref_capture/wire6358/A``). Its driver was not among the ECO's misses before the repair, so the ECO's own rerouting or antenna repair brought the net over the limit, and nothing timed it again. A buf_8 beside a buf_16 cannot help such a net. Commit d8d9da6 therefore gives a buf_16 driver a second buf_16 beside it for its farther half of the loads, or one halfway to a single load, and runs the ECO a second time on what the extraction after the first pass finds.
 
+Runs release-8 and release-9
+----------------------------
+
+Release-8 was ``make signoff`` from a clean checkout of commit 9e29ebb, eight threads. The global-route balance took seven rounds and left the leaves from 2.984 to 3.317 ns at ss on global-route parasitics. Sign-off passed drc, routing, antenna and clocks, whose pending rows it now reports as empty, and every own check passed, ``verify/clock_tree.py`` with 0.483 ns of skew and 3.359 ns of insertion at ss. Two classes failed:
+
+::
+
+  fail setup/func/ss_100C_1v60: -0.006125 ns (at least 0), u_ctrl_regs/arm$_DFFE_PN0P_/Q to u_txid_regen/u_pipeline_gate/u_cell/GATE; 1 of 18100 endpoints miss
+  fail slew/func/ss_100C_1v60: 9 pins over; worst scan_mode_buffer_1_2/A 0.9583 ns (at most 0.75), u_ref_capture/wire6364/A 0.9448 ns (at most 0.75)
+
+The setup miss is the enable of the regenerator's root gate. It is launched from the free-running branch at 3.06 ns and captured at the gate beside the trunk at 0.58 ns, and its path crosses the die through 24 cells. The ECO saw it at +0.004 ns before its changes and -0.003 ns after them. The balance had given the launching free-running subtree two delay cells (0.70 ns), and no timing repair follows its second pass on the global routes. The repair in the ECO works on placement estimates, on which the path meets. Commit 1db0dd6 adds an ECO step that upsizes the slowest cell of each setup miss on the extracted wires, where the swap keeps the wires' parasitics. On release-8's routed database, in a timing session of its own, one upsizing brought the path to +0.04 ns.
+
+The slew pins were the nets whose buf_16 drivers the ECO of commit 9e29ebb had given a buf_8 beside them, and a net that no pass timed again. Release-9, a clean ``make signoff`` of commit d8d9da6, ran the same flow up to the ECO, and its two passes with load splitting left one slew pin after the first pass and none after the second, on the ECO's extraction. The setup miss of release-8 stayed, because release-9 has no setup step:
+
+::
+
+  eco: after pass 1 setup_slow 1, hold_slow 0, setup_fast 0, hold_fast 0, slew 1, capacitance 0, antenna 0
+  eco: sky130_fd_sc_hd__buf_16 eco_buffer_7 hands 1 of 2 loads to eco_buffer_8, sky130_fd_sc_hd__buf_16
+  eco: after pass 2 setup_slow 1, hold_slow 0, setup_fast 0, hold_fast 0, slew 0, capacitance 0, antenna 0
+  eco: slow worst setup -0.003 ns, worst hold 0.372 ns
+
+Release-10 was ``make signoff`` from a clean checkout of commit 1db0dd6, which carries both ECO steps. Its detailed-routing session stopped in the ECO's first pass:
+
+::
+
+  3# sta::PathExpanded::expand(sta::Path const*, bool) in /usr/local/bin/openroad.bin
+  5# sta::Properties::getProperty(sta::PathEnd*, std::basic_string_view<char, std::char_traits<char> >) in /usr/local/bin/openroad.bin
+  Command terminated by signal 11
+
+The setup step had found the misses of both corners in two searches and then read and swapped along them in turn, so it read paths that the second search or an earlier swap had left stale. The standalone trial on release-8 had one corner and one miss. Commit a472706 reads each corner's paths straight after its search and makes every swap after the reading. Release-10 was then resumed from its global-route database with commit a472706, which differs from 1db0dd6 in ``flow/eco.tcl`` and the open-items list only, to route, finish and sign off the same database.
+
+The resumed ECO closed every class on its own extraction:
+
+::
+
+  eco: before pass 1 setup_slow 0, hold_slow 0, setup_fast 0, hold_fast 0, slew 65, capacitance 0, antenna 1
+  eco: after pass 1 setup_slow 1, hold_slow 0, setup_fast 0, hold_fast 0, slew 1, capacitance 0, antenna 0
+  eco: slow worst setup -0.042 ns, worst hold 0.371 ns
+  eco: after pass 2 setup_slow 0, hold_slow 0, setup_fast 0, hold_fast 0, slew 0, capacitance 0, antenna 0
+  eco: slow worst setup 0.007 ns, worst hold 0.371 ns
+  eco: fast worst setup 1.176 ns, worst hold 0.037 ns
+
+The first pass made setup worse. Its setup step ran after the new buffers had been placed but before they were routed, so their nets had no parasitics. It used all six rounds, 14 swaps in all, and setup came out at -0.042 ns once the changes were routed. Which of the swaps or new wires caused that was not traced. The second pass timed routed wires and needed two swaps. Sizing for setup only in the second pass, or only on routed wires, would avoid the detour but was not tried.
+
+The flow then stopped at the final report, before the GDS:
+
+::
+
+  [WARNING PSM-0039] Unconnected instance rebuffer9186/VPWR at location (1831.717um, 1591.505um).
+  [ERROR PSM-0069] Check connectivity failed on VDD.
+
+``rebuffer9186`` is one of the two buffers that the ECO's repair on placement estimates added in the first pass, after the setup step, and its master is ``sky130_fd_sc_hd__probec_p_8``. The probe cells carry metal on every layer and are on the platform's don't-use list, which every placement, tree and global-route script of the flow reads, but the detailed-routing session in which the ECO runs does not. The repair in release-9's ECO could have picked the same cell and did not. Commit b69c170 takes the setup step back out, so the flow is again release-9's and release-9's figures stand for it. The 0.006 ns setup miss stays open with three attempts recorded: the flow's repair before the balance, the ECO's repair on placement estimates, and the setup step of release-10.
+
+Run release-10c resumed release-10 from its global routes once more, with the setup step and ``set_dont_use $::env(DONT_USE_CELLS)`` at the start of the ECO, a change that stays off the main line until a whole run has passed. Its ECO closed every class on its own extraction and the flow reached the GDS with both supplies connected:
+
+::
+
+  eco: after pass 1 setup_slow 1, hold_slow 0, setup_fast 0, hold_fast 0, slew 1, capacitance 0, antenna 0
+  eco: slow worst setup -0.015 ns, worst hold 0.371 ns
+  eco: after pass 2 setup_slow 0, hold_slow 0, setup_fast 0, hold_fast 0, slew 0, capacitance 0, antenna 0
+  eco: slow worst setup 0.006 ns, worst hold 0.371 ns
+  [INFO PSM-0040] All shapes on net VDD are connected.
+  [INFO PSM-0040] All shapes on net VSS are connected.
+
+The sign-off command and the own checks were not run on release-10c before the end of the session, so the setup step and the don't-use list are the next change to take through ``make signoff``.
+
 Figures
 -------
 
-=================================== ============== ============== ==============
-Figure at ss unless named           release-6      release-7      release-8
-=================================== ============== ============== ==============
-core_clk skew, tree database        0.450 ns       0.361 ns       RELEASE8
-core_clk skew, routed               1.016 ns       0.913 ns       RELEASE8
-core_clk insertion, routed          3.706 ns       3.772 ns       RELEASE8
-Port-register skew, core_clk        passed         0.553 ns       RELEASE8
-Clock slew at tt, worst             232 ps         131.8 ps       RELEASE8
-Setup slack                         +0.038 ns      +0.213 ns      RELEASE8
-Hold slack, ff                      +0.125 ns      +0.095 ns      RELEASE8
-Slew / capacitance pins             20 / 0         7 / 1          RELEASE8
-Antenna nets                        2              0              RELEASE8
-DRC faults (decks)                  1,104          1,141          RELEASE8
-Cells, routed                       54,401         53,649         RELEASE8
-=================================== ============== ============== ==============
+=================================== ============ ============ ============ ============
+Figure at ss unless named           release-6    release-7    release-8    release-9
+=================================== ============ ============ ============ ============
+core_clk skew, routed               1.016 ns     0.913 ns     0.483 ns     0.485 ns
+core_clk insertion, routed          3.706 ns     3.772 ns     3.359 ns     3.361 ns
+Port-register skew, core_clk        passed       0.553 ns     0.219 ns     0.219 ns
+Clock slew at tt, worst             232 ps       131.8 ps     131.3 ps     131.3 ps
+Setup slack                         +0.038 ns    +0.213 ns    -0.006 ns    -0.006 ns
+Hold slack, ff                      +0.125 ns    +0.095 ns    +0.037 ns    +0.037 ns
+Slew / capacitance pins             20 / 0       7 / 1        9 / 0        0 / 0
+Antenna nets                        2            0            0            0
+DRC faults (decks)                  1,104        1,141        0            0
+Cells, placed                       54,401       53,649       53,656       53,656
+=================================== ============ ============ ============ ============
 
-Release-7's ``signoff`` verdict was SIGNOFF FAIL: antenna passed under its pending row, and routing, drc, clocks and electrical were open.
+``signoff run --record`` on release-9's build, from a checkout of commit b69c170 with the one open row, wrote ``runs/signoff.csv`` and gave:
+
+::
+
+  SIGNOFF OPEN spinette_mer (not signed off): 27 passed; open: slack; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The verdicts were SIGNOFF FAIL in release-7 (antenna passed under its open row, and routing, drc, clocks and electrical were open), and SIGNOFF FAIL in release-8 and release-9, where setup failed and every other failure was an open row with nothing left under it, or the record.

@@ -2,35 +2,35 @@
 
 Spinette-MER is a TxID-aware MER measurement engine for an ATSC 3.0 exciter monitor ASIC. It compares the cells that the feedback demodulator returns with the cells that the exciter sent, regenerates the site's TxID code at its measured level, phase and delay, removes it, and reports the error and reference power of each 2,048-cell block and of each 32-cell group. It is one flat sky130hd block, `spinette_mer`, clocked at 82.944 MHz, with ten SRAM macros.
 
-![Routed layout of run release-6](runs/route_release6.png)
+![Routed layout of run release-9](runs/route_release9.png)
 
-Release 1.0 is **not signed off**. Its figures come from run release-6, `make signoff` from a clean checkout of commit 988d4d0: synthesis to a routed GDS with the routed-database ECO, `signoff run` in both modes, the own checks and the hand-off views. The verdict of that run was SIGNOFF FAIL, and with the open-items list of the release commit it is SIGNOFF OPEN. Under the release bars (`signoff run --release`) it is SIGNOFF FAIL, because five rows are open (record "Release 1.0" in `runs/`). Later commits change only documents and records. Setup, hold, IR drop, the supply grid, LVS, the cell-port window and the port registers' clock now meet their limits. Metal-3 minimum area (DRC), two antenna nets, 20 slew pins and the clock slew of one tree leaf are open, and so are the `core_clk` targets listed below.
+Spinette-MER is **not signed off**. Its figures come from run release-9, `make signoff` from a clean checkout of commit d8d9da6: synthesis to a routed GDS with the routed-database ECO, `signoff run` in both modes, the own checks and the hand-off views. The flow of the current commit is that of d8d9da6, since later commits change only documents, records and the open-items list, and an ECO step tried in between was taken out again. The verdict of release-9 was SIGNOFF FAIL, on one setup endpoint that misses by 0.006 ns at ss and on open rows that no longer had anything under them. `signoff run --record` on the same build, from a checkout with the current open-items list, gave SIGNOFF OPEN, with 27 checks passing and slack open (record "Routed clock tree and ECO" in `runs/`). Every own check passes, the `core_clk` tree included.
 
 ## Targets and results
 
-| Target | Limit | Measured (run release-6) | Source |
+| Target | Limit | Measured (run release-9) | Source |
 |---|---|---|---|
 | Throughput | 1 cell per `core_clk` cycle | 1.0 | `signoff` bench, `test=workload` |
 | Lock time | 2 TxID frames, -20 to -45 dB | 2 frames | `signoff` goals, lock runs, model lock check |
-| Setup at ss with OCV | slack >= 0 | +0.038 ns; shift +4.89 ns | `signoff` slack |
-| Hold at ss and ff | slack >= 0 | +0.623 ns at ss, +0.125 ns at ff | `signoff` slack |
-| Cell port window, both corners | every lane inside | all nine inside at both corners: worst setup 0.379 ns and hold 1.600 ns at ss, 1.166 and 1.752 ns at ff | `verify/port_lanes.py` |
-| Cell port spread | 0.4 ns | 0.271 ns at ss, 0.102 ns at ff | `verify/port_lanes.py` |
-| `fwd_clk` insertion to capture flops | 3.0 ns | 2.245 ns at ss, 0.850 ns at ff | `verify/clock_tree.py` |
-| `core_clk` skew | 0.6 ns | **1.016 ns** at ss, 0.388 ns at ff (0.450 ns at ss on the tree database) | `verify/clock_tree.py` |
-| `core_clk` insertion | 3.5 ns | **3.706 ns** at ss, 1.363 ns at ff (3.465 ns at ss on the tree database) | `verify/clock_tree.py` |
-| Port registers and clock slew | 3% of period, 150 ps | port registers pass; **232 ps** at tt on 3 pins of one leaf | `signoff` clocks |
-| Idle power against full load | 15% | 7.07% (3.16 against 44.64 mW at tt, standard cells) | `verify/idle_power.py` |
+| Setup at ss with OCV | slack >= 0 | **-0.006 ns** on 1 of 18,100 endpoints (root-gate enable of the regenerator); shift +4.52 ns | `signoff` slack |
+| Hold at ss and ff | slack >= 0 | +0.371 ns at ss, +0.037 ns at ff | `signoff` slack |
+| Cell port window, both corners | every lane inside | all nine inside at both corners: worst setup 0.394 ns and hold 1.644 ns at ss, 1.176 and 1.766 ns at ff | `verify/port_lanes.py` |
+| Cell port spread | 0.4 ns | 0.203 ns at ss, 0.073 ns at ff | `verify/port_lanes.py` |
+| `fwd_clk` insertion to capture flops | 3.0 ns | 2.249 ns at ss, 0.851 ns at ff | `verify/clock_tree.py` |
+| `core_clk` skew | 0.6 ns | 0.485 ns at ss, 0.176 ns at ff | `verify/clock_tree.py` |
+| `core_clk` insertion | 3.5 ns | 3.361 ns at ss, 1.234 ns at ff | `verify/clock_tree.py` |
+| Port registers and clock slew | 3% of period, 150 ps | port-register skew 0.219 ns; clock slew 131.3 ps at tt | `signoff` clocks |
+| Idle power against full load | 15% | 7.84% (3.64 against 46.44 mW at tt, standard cells) | `verify/idle_power.py` |
 | Latency FIFO to group accumulators | 14 cycles | 8 cycles | `verify/latency.sh` |
 | Static IR drop | 3% per rail | 0.031% on VDD, 0.035% on VSS | `signoff` ir |
-| Power at tt, workload | | 82.13 mW | `signoff` power |
-| Slew and capacitance | Liberty and 0.75 ns | **20 pins** over 0.75 ns at ss, worst 1.008 ns; capacitance within | `signoff` electrical |
-| DRC | clean | **1,102** metal-3 minimum-area and 2 metal-1 width faults | `signoff` drc, routing |
+| Power at tt, workload | | 83.06 mW | `signoff` power |
+| Slew and capacitance | Liberty and 0.75 ns | within: no pin over 0.75 ns or its capacitance limit | `signoff` electrical |
+| DRC | clean | clean (decks and router) | `signoff` drc, routing |
 | LVS | clean | clean | `signoff` lvs |
-| Antennas | clean | **2 nets** | `signoff` antenna |
-| Placed cells | about 37,000 synthesized | 36,566 synthesized, 54,401 routed (breakdown in the specification, section "Size") | `signoff` size |
-| Utilization | 45% starting (44% to 46%) | 44.92% at the floorplan, 46.63% placed, 47.34% routed, with taps | `verify/utilization.py` |
-| Outline | about 1.3:1 | die 3,089.36 x 2,382.72 um (7,360,683 um2, goal at most 7,426,700), core 3,069.12 x 2,360.96 um | floorplan, `signoff` goals |
+| Antennas | clean | clean | `signoff` antenna |
+| Placed cells | about 37,000 synthesized | 36,566 synthesized, 53,656 placed (breakdown in the specification, section "Size") | `signoff` size |
+| Utilization | 45% starting (44% to 46%) | 44.92% at the floorplan, 46.63% placed, 47.18% routed, with taps | `verify/utilization.py` |
+| Outline | about 1.3:1 | die 3,089.36 x 2,382.72 um (7,361,080 um2, goal at most 7,426,700), core 3,069.12 x 2,360.96 um | floorplan, `signoff` goals |
 | Scan | chains shift through | 6 chains (1,653, 1,654, 1,653, 1,654, 592, 102) shift correctly | `verify/scan_shift.sh` |
 | Four-state simulation | no unknown control output | none | `verify/four_state.sh` |
 
@@ -38,13 +38,11 @@ Bold figures miss their limit. Paths that touch an SRAM rest on its typical-only
 
 ## What is closed and open
 
-Closed: specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`), integration guide (`doc/integration.rst`), bit-exact reference model and its cases, full RTL at `NUM_SUBBANDS` = 2, the self-checking testbench (twelve runs, 99.85% of lines and 99.71% of branches), the mutant bars (28 of 30 caught), gate-level simulation, equivalence and the register comparison, crossings, constraints for `func` and `shift`, setup and hold at every corner in both modes, IR drop and the supply grid, LVS, and the flow from synthesis to GDS with the cell port fenced at its pins, a planned `core_clk` tree, one delay cell per cell-port lane, six stitched scan chains, antenna repair, a routed-database ECO and filler cells.
+Closed: specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`), integration guide (`doc/integration.rst`), bit-exact reference model and its cases, full RTL at `NUM_SUBBANDS` = 2, the self-checking testbench (twelve runs, 99.85% of lines and 99.71% of branches), the mutant bars (28 of 30 caught, survivors argued in `runs/mutants.rst`), gate-level simulation, equivalence and the register comparison, crossings, constraints for `func` and `shift`, hold at every corner and setup in shift, IR drop and the supply grid, LVS, DRC, routing, antennas, slew and capacitance, the sign-off clock checks, the planned `core_clk` tree within its skew and insertion targets on routed wires, the cell-port window, and the flow from synthesis to GDS with the cell port fenced at its pins, one delay cell per cell-port lane, six stitched scan chains, antenna repair, a two-pass routed-database ECO and filler cells.
 
-Open, each in `signoff/pending` with its figure and the attempts made:
+Open, in `signoff/pending` with its figure and three attempts:
 
-- DRC and routing: 1,102 metal-3 minimum-area faults, most likely left by the ECO's second routing pass, since run release-4 without it was clean.
-- Two antenna nets, 20 slew pins over 0.75 ns at ss, and 232 ps of clock slew at tt on one leaf of the `core_clk` tree.
-- The `core_clk` tree: on the tree database it met skew and insertion at ss (0.450 and 3.465 ns), but on the routed wires of run release-6 it reached 1.016 and 3.706 ns (0.745 and 3.427 ns in run release-4, before the ECO). Why the routed tree grew after the tree stage is not yet diagnosed.
+- Setup at ss misses by 0.006 ns on one endpoint, the enable of the regenerator's root clock gate. It is launched from the free-running branch, whose subtree carries 0.70 ns of the tree balance's delay cells, no timing repair follows the balance on the global routes, and the ECO's repair on placement estimates does not see the miss. An ECO step that upsizes along the miss on extracted wires met it (+0.007 ns) in run release-10, but that run stopped at the final report on a probe cell that the ECO's repair had placed, with its supply pin off the grid. The ECO's session does not read the flow's don't-use list, a weakness that the current flow keeps, and the step is not in the flow. Run release-10c, with both, reached the GDS with +0.006 ns of setup on the ECO's extraction and both supplies connected, but the sign-off command was not run on it.
 
 ## Build and test
 
