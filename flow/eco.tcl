@@ -6,6 +6,11 @@
 set ::clock_tree_built 1
 read_sdc $::env(SPINETTE_SDC)
 
+# Keep the flow's unused cells out of the repair
+# This session does not read the don't-use list, and release-10's repair placed a probe
+# cell (probec_p_8), whose supply shapes on met5 left its VPWR off the grid (PSM-0069).
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Time the routed wires, each corner with its own extraction rules as at sign-off
 # Extracting in this session dropped the router's 3,653 minimum-area patches, which
 # sign-off found as 1,139 metal-3 area faults (run release-7), so a copy of the
@@ -191,6 +196,47 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     }
     puts "eco: [[$inst getMaster] getName] $name hands [llength $moved] of [llength $loads] loads to [$buffer getName], $master"
     incr buffers
+  }
+
+  # Upsize the slowest cell of each setup miss on the extracted wires
+  # The tree's balance after global routing delays the free-running launch of the
+  # root gates' enables with no repair after it, and release-8 missed by 0.006 ns at
+  # the regenerator's gate, a miss that the repair on placement estimates does not see.
+  for {set round 1} {$round <= 6} {incr round} {
+    # Choose the cells corner by corner before the first swap, because a new search
+    # or a swap leaves the paths found before it stale
+    set chosen {}
+    foreach corner {slow fast} {
+      foreach end [find_timing_paths -corner $corner -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+        set slowest ""
+        set longest 0
+        set previous ""
+        foreach point [get_property $end points] {
+          set pin [get_property $point pin]
+          set arrival [get_property $point arrival]
+          if {[get_property $pin direction] eq "output" && $previous ne ""} {
+            set cell [get_cells -of_objects $pin]
+            if {![regexp {__(s?e?df|s?dl)} [get_property $cell ref_name]] && [stronger_master $cell] ne "" && $arrival - $previous > $longest} {
+              set longest [expr {$arrival - $previous}]
+              set slowest $cell
+            }
+          }
+          set previous $arrival
+        }
+        if {$slowest ne ""} {
+          dict set chosen [get_full_name $slowest] $slowest
+        }
+      }
+    }
+    set count 0
+    dict for {name cell} $chosen {
+      replace_cell $cell [stronger_master $cell]
+      incr count
+    }
+    puts "eco: setup round $round, $count cells on setup misses taken one size up"
+    if {$count == 0} {
+      break
+    }
   }
 
   # Repair setup and hold only where they miss, with the flow's hold margin
