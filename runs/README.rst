@@ -290,17 +290,17 @@ Each row is one flow run that decided something. WNS and TNS are setup slack at 
      - ``-``
      - ``-``
 
-   * - release-10c, release-10 resumed again with the don't-use list in the ECO
-     - a472706 and ``set_dont_use`` in the ECO
-     - GDS with the ECO, sign-off not run
-     - ``-``
-     - +0.006 (ECO's extraction)
-     - ``-``
-     - met
-     - +0.037
+   * - release-10c, release-10 resumed again with the don't-use list in the ECO, then ``signoff run`` (SIGNOFF FAIL on the record only) and ``signoff run --record``
+     - flow of 22a1bc3
+     - GDS with the ECO, whole sign-off, own checks, views
+     - 53,657 placed
+     - +0.002 (extracted)
+     - 0
+     - met (extracted)
+     - +0.036
      - 0 (global route)
-     - ``-``
-     - ``-``
+     - 0 (decks and router)
+     - 686,231
 
 RTL freeze
 ----------

@@ -170,25 +170,42 @@ Run release-10c resumed release-10 from its global routes once more, with the se
   [INFO PSM-0040] All shapes on net VDD are connected.
   [INFO PSM-0040] All shapes on net VSS are connected.
 
-The sign-off command and the own checks were not run on release-10c before the end of the session, so the setup step and the don't-use list are the next change to take through ``make signoff``.
+Commit 22a1bc3 puts both on the main line and empties the open-items list. Its flow is release-10c's: ``flow/eco.tcl`` is the same file, and every stage up to global routing is that of release-10. ``make -k signoff-run own-checks views-handoff`` on release-10c's build, from a checkout of the branch commit that carried the same flow, gave:
+
+::
+
+  PASS  slack        45 of 45 items passed, 480 s
+  PASS  drc          3 of 3 items passed, 1794 s
+  FAIL  record       21 of 22 items passed, 0 s
+          fail excepted_endpoints: 2315, recorded as 2327 (within 0.02)
+  figures: ... setup_slack_ns=0.002387 hold_slack_ns=0.036217 ...
+  SIGNOFF FAIL spinette_mer (not signed off): 28 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, faults
+
+The record failed only because ``runs/signoff.csv`` still held release-9's figures, whose ECO had added a different set of cells. Setup at ss is met by 2 ps on the same endpoint, the regenerator's root-gate enable: the ECO's extraction read +0.006 ns and the sign-off command 3.6 ps less, as release-9's ECO read -0.003 ns where sign-off read -0.006 ns. Every own check passed: scan shift through all six chains, four-state simulation, latency 8 cycles, cell-port lanes (spread 0.203 ns at ss and 0.073 ns at ff), clock trees (``core_clk`` skew 0.487 ns and insertion 3.361 ns at ss, 0.177 and 1.234 ns at ff), idle power 7.83%, utilization, and every hand-off view. ``signoff run --record`` on the same build wrote ``runs/signoff.csv`` from release-10c and gave:
+
+::
+
+  SIGNOFF PASS spinette_mer: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The margin is thin, and the ECO's path to it has a detour: its first pass sizes for setup before the new buffers of that pass are routed, and reads -0.015 ns afterwards, so that only the second pass meets setup. Both stay listed as weaknesses. A clean ``make signoff`` of the commit that carries this record is what decides sign-off.
 
 Figures
 -------
 
-=================================== ============ ============ ============ ============
-Figure at ss unless named           release-6    release-7    release-8    release-9
-=================================== ============ ============ ============ ============
-core_clk skew, routed               1.016 ns     0.913 ns     0.483 ns     0.485 ns
-core_clk insertion, routed          3.706 ns     3.772 ns     3.359 ns     3.361 ns
-Port-register skew, core_clk        passed       0.553 ns     0.219 ns     0.219 ns
-Clock slew at tt, worst             232 ps       131.8 ps     131.3 ps     131.3 ps
-Setup slack                         +0.038 ns    +0.213 ns    -0.006 ns    -0.006 ns
-Hold slack, ff                      +0.125 ns    +0.095 ns    +0.037 ns    +0.037 ns
-Slew / capacitance pins             20 / 0       7 / 1        9 / 0        0 / 0
-Antenna nets                        2            0            0            0
-DRC faults (decks)                  1,104        1,141        0            0
-Cells, placed                       54,401       53,649       53,656       53,656
-=================================== ============ ============ ============ ============
+=================================== ============ ============ ============ ============ ============
+Figure at ss unless named           release-6    release-7    release-8    release-9    release-10c
+=================================== ============ ============ ============ ============ ============
+core_clk skew, routed               1.016 ns     0.913 ns     0.483 ns     0.485 ns     0.487 ns
+core_clk insertion, routed          3.706 ns     3.772 ns     3.359 ns     3.361 ns     3.361 ns
+Port-register skew, core_clk        passed       0.553 ns     0.219 ns     0.219 ns     0.221 ns
+Clock slew at tt, worst             232 ps       131.8 ps     131.3 ps     131.3 ps     131.3 ps
+Setup slack                         +0.038 ns    +0.213 ns    -0.006 ns    -0.006 ns    +0.002 ns
+Hold slack, ff                      +0.125 ns    +0.095 ns    +0.037 ns    +0.037 ns    +0.036 ns
+Slew / capacitance pins             20 / 0       7 / 1        9 / 0        0 / 0        0 / 0
+Antenna nets                        2            0            0            0            0
+DRC faults (decks)                  1,104        1,141        0            0            0
+Cells, placed                       54,401       53,649       53,656       53,656       53,657
+=================================== ============ ============ ============ ============ ============
 
 ``signoff run --record`` on release-9's build, from a checkout of commit b69c170 with the one open row, wrote ``runs/signoff.csv`` and gave:
 

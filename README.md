@@ -2,25 +2,25 @@
 
 Spinette-MER is a TxID-aware MER measurement engine for an ATSC 3.0 exciter monitor ASIC. It compares the cells that the feedback demodulator returns with the cells that the exciter sent, regenerates the site's TxID code at its measured level, phase and delay, removes it, and reports the error and reference power of each 2,048-cell block and of each 32-cell group. It is one flat sky130hd block, `spinette_mer`, clocked at 82.944 MHz, with ten SRAM macros.
 
-![Routed layout of run release-9](runs/route_release9.png)
+![Routed layout of run release-9, whose flow differs from release-10c only in the ECO](runs/route_release9.png)
 
-Spinette-MER is **not signed off**. Its figures come from run release-9, `make signoff` from a clean checkout of commit d8d9da6: synthesis to a routed GDS with the routed-database ECO, `signoff run` in both modes, the own checks and the hand-off views. The flow of the current commit is that of d8d9da6, since later commits change only documents, records and the open-items list, and an ECO step tried in between was taken out again. The verdict of release-9 was SIGNOFF FAIL, on one setup endpoint that misses by 0.006 ns at ss and on open rows that no longer had anything under them. `signoff run --record` on the same build, from a checkout with the current open-items list, gave SIGNOFF OPEN, with 27 checks passing and slack open (record "Routed clock tree and ECO" in `runs/`). Every own check passes, the `core_clk` tree included.
+Spinette-MER's figures come from run release-10c: the flow of commit 22a1bc3 from synthesis to a routed GDS with the routed-database ECO, resumed from the global routes of run release-10 (`make signoff` from a clean checkout of commit 1db0dd6, whose stages up to global routing are those of 22a1bc3), then `signoff run` in both modes, the own checks and the hand-off views. Its sign-off verdict was SIGNOFF FAIL on the record check alone, since the record then held release-9's figures; every other check passed, with 28 passing, and `signoff/pending` is empty. `signoff run --record` on the same build wrote `runs/signoff.csv` and gave SIGNOFF PASS, with 28 checks passing. Every own check passes. A clean `make signoff` of the commit that carries this record has not yet been run, so the block is **not yet signed off** by a run from a clean checkout (record "Routed clock tree and ECO" in `runs/`).
 
 ## Targets and results
 
-| Target | Limit | Measured (run release-9) | Source |
+| Target | Limit | Measured (run release-10c) | Source |
 |---|---|---|---|
 | Throughput | 1 cell per `core_clk` cycle | 1.0 | `signoff` bench, `test=workload` |
 | Lock time | 2 TxID frames, -20 to -45 dB | 2 frames | `signoff` goals, lock runs, model lock check |
-| Setup at ss with OCV | slack >= 0 | **-0.006 ns** on 1 of 18,100 endpoints (root-gate enable of the regenerator); shift +4.52 ns | `signoff` slack |
-| Hold at ss and ff | slack >= 0 | +0.371 ns at ss, +0.037 ns at ff | `signoff` slack |
+| Setup at ss with OCV | slack >= 0 | +0.002 ns (root-gate enable of the regenerator); shift +4.52 ns | `signoff` slack |
+| Hold at ss and ff | slack >= 0 | +0.370 ns at ss, +0.036 ns at ff | `signoff` slack |
 | Cell port window, both corners | every lane inside | all nine inside at both corners: worst setup 0.394 ns and hold 1.644 ns at ss, 1.176 and 1.766 ns at ff | `verify/port_lanes.py` |
 | Cell port spread | 0.4 ns | 0.203 ns at ss, 0.073 ns at ff | `verify/port_lanes.py` |
 | `fwd_clk` insertion to capture flops | 3.0 ns | 2.249 ns at ss, 0.851 ns at ff | `verify/clock_tree.py` |
-| `core_clk` skew | 0.6 ns | 0.485 ns at ss, 0.176 ns at ff | `verify/clock_tree.py` |
+| `core_clk` skew | 0.6 ns | 0.487 ns at ss, 0.177 ns at ff | `verify/clock_tree.py` |
 | `core_clk` insertion | 3.5 ns | 3.361 ns at ss, 1.234 ns at ff | `verify/clock_tree.py` |
-| Port registers and clock slew | 3% of period, 150 ps | port-register skew 0.219 ns; clock slew 131.3 ps at tt | `signoff` clocks |
-| Idle power against full load | 15% | 7.84% (3.64 against 46.44 mW at tt, standard cells) | `verify/idle_power.py` |
+| Port registers and clock slew | 3% of period, 150 ps | port-register skew 0.221 ns; clock slew 131.3 ps at tt | `signoff` clocks |
+| Idle power against full load | 15% | 7.83% (3.64 against 46.45 mW at tt, standard cells) | `verify/idle_power.py` |
 | Latency FIFO to group accumulators | 14 cycles | 8 cycles | `verify/latency.sh` |
 | Static IR drop | 3% per rail | 0.031% on VDD, 0.035% on VSS | `signoff` ir |
 | Power at tt, workload | | 83.06 mW | `signoff` power |
@@ -28,7 +28,7 @@ Spinette-MER is **not signed off**. Its figures come from run release-9, `make s
 | DRC | clean | clean (decks and router) | `signoff` drc, routing |
 | LVS | clean | clean | `signoff` lvs |
 | Antennas | clean | clean | `signoff` antenna |
-| Placed cells | about 37,000 synthesized | 36,566 synthesized, 53,656 placed (breakdown in the specification, section "Size") | `signoff` size |
+| Placed cells | about 37,000 synthesized | 36,566 synthesized, 53,657 placed (breakdown in the specification, section "Size") | `signoff` size |
 | Utilization | 45% starting (44% to 46%) | 44.92% at the floorplan, 46.63% placed, 47.18% routed, with taps | `verify/utilization.py` |
 | Outline | about 1.3:1 | die 3,089.36 x 2,382.72 um (7,361,080 um2, goal at most 7,426,700), core 3,069.12 x 2,360.96 um | floorplan, `signoff` goals |
 | Scan | chains shift through | 6 chains (1,653, 1,654, 1,653, 1,654, 592, 102) shift correctly | `verify/scan_shift.sh` |
@@ -38,11 +38,15 @@ Bold figures miss their limit. Paths that touch an SRAM rest on its typical-only
 
 ## What is closed and open
 
-Closed: specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`), integration guide (`doc/integration.rst`), bit-exact reference model and its cases, full RTL at `NUM_SUBBANDS` = 2, the self-checking testbench (twelve runs, 99.85% of lines and 99.71% of branches), the mutant bars (28 of 30 caught, survivors argued in `runs/mutants.rst`), gate-level simulation, equivalence and the register comparison, crossings, constraints for `func` and `shift`, hold at every corner and setup in shift, IR drop and the supply grid, LVS, DRC, routing, antennas, slew and capacitance, the sign-off clock checks, the planned `core_clk` tree within its skew and insertion targets on routed wires, the cell-port window, and the flow from synthesis to GDS with the cell port fenced at its pins, one delay cell per cell-port lane, six stitched scan chains, antenna repair, a two-pass routed-database ECO and filler cells.
+Closed: specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`), integration guide (`doc/integration.rst`), bit-exact reference model and its cases, full RTL at `NUM_SUBBANDS` = 2, the self-checking testbench (twelve runs, 99.85% of lines and 99.71% of branches), the mutant bars (28 of 30 caught, survivors argued in `runs/mutants.rst`), gate-level simulation, equivalence and the register comparison, crossings, constraints for `func` and `shift`, hold at every corner, setup at every corner in both modes, IR drop and the supply grid, LVS, DRC, routing, antennas, slew and capacitance, the sign-off clock checks, the planned `core_clk` tree within its skew and insertion targets on routed wires, the cell-port window, and the flow from synthesis to GDS with the cell port fenced at its pins, one delay cell per cell-port lane, six stitched scan chains, antenna repair, a two-pass routed-database ECO and filler cells.
 
-Open, in `signoff/pending` with its figure and three attempts:
+Open: nothing is in `signoff/pending`. Setup at ss, the last open row, was met by the ECO's setup step on extracted wires with the flow's don't-use list read (+0.002 ns at sign-off in run release-10c, from -0.006 ns in release-9). Still to do: a clean `make signoff` of the current commit, which is what signs the block off.
 
-- Setup at ss misses by 0.006 ns on one endpoint, the enable of the regenerator's root clock gate. It is launched from the free-running branch, whose subtree carries 0.70 ns of the tree balance's delay cells, no timing repair follows the balance on the global routes, and the ECO's repair on placement estimates does not see the miss. An ECO step that upsizes along the miss on extracted wires met it (+0.007 ns) in run release-10, but that run stopped at the final report on a probe cell that the ECO's repair had placed, with its supply pin off the grid. The ECO's session does not read the flow's don't-use list, a weakness that the current flow keeps, and the step is not in the flow. Run release-10c, with both, reached the GDS with +0.006 ns of setup on the ECO's extraction and both supplies connected, but the sign-off command was not run on it.
+Weaknesses that stay, each listed in the record "Routed clock tree and ECO":
+
+- The setup margin is 2 ps at ss, on the enable of the regenerator's root clock gate, whose launch carries 0.70 ns of the tree balance's delay cells with no timing repair after the balance on the global routes.
+- The ECO's first pass sizes for setup before its new buffers are routed, and setup reads -0.015 ns after that pass; the second pass, on routed wires, brings it back.
+- Paths that touch an SRAM rest on its typical-only timing view.
 
 ## Build and test
 
