@@ -208,4 +208,4 @@ Code gate                  185     8       28      8       4       2
 Free-running               273     0       29      5       2       1
 ========================== ======= ======= ======= ======= ======= =======
 
-The leaves include one for each macro clock pin. The tree has 512 buffers in run t2, counting the trunk buffer and the free-running root. In run clk3, after the stock builder and detailed placement, the tree's cells had moved by 2.7 um on average and 12.2 um at most from where the script put them. With placement parasitics (run record "Core clock tree", run t2), ``core_clk`` insertion is 3.47 ns at ss and 1.38 ns at ff, and skew 0.45 ns at ss and 0.22 ns at ff. The insertion leaves only 35 ps of margin at ss. On the routed and extracted wires of run release-9, after both balance passes and the ECO, the tree measured 3.361 ns of insertion and 0.485 ns of skew at ss (1.234 and 0.176 ns at ff), within both targets, and run dev5 gave 3.358 and 0.497 ns. Balanced at the tree stage only, it had reached 3.706 and 1.016 ns once routed (run release-6).
+The leaves include one for each macro clock pin. The tree has 512 buffers in run t2, counting the trunk buffer and the free-running root. In run clk3, after the stock builder and detailed placement, the tree's cells had moved by 2.7 um on average and 12.2 um at most from where the script put them. With placement parasitics (run record "Core clock tree", run t2), ``core_clk`` insertion is 3.47 ns at ss and 1.38 ns at ff, and skew 0.45 ns at ss and 0.22 ns at ff. The insertion leaves only 35 ps of margin at ss. On the routed and extracted wires of run release-12, after both balance passes and the ECO, the tree measured 3.361 ns of insertion and 0.487 ns of skew at ss (1.234 and 0.177 ns at ff), within both targets, against 3.361 and 0.485 ns in run release-9, and run dev5 gave 3.358 and 0.497 ns. Balanced at the tree stage only, it had reached 3.706 and 1.016 ns once routed (run release-6).

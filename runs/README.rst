@@ -302,6 +302,30 @@ Each row is one flow run that decided something. WNS and TNS are setup slack at 
      - 0 (decks and router)
      - 686,231
 
+   * - release-11, ``make signoff`` from a clean checkout (SIGNOFF PASS)
+     - 22a1bc3
+     - GDS with the ECO, whole sign-off, own checks, views
+     - 53,657 placed
+     - +0.002 (extracted)
+     - 0
+     - met (extracted)
+     - +0.036
+     - 0 (global route)
+     - 0 (decks and router)
+     - 686,231
+
+   * - release-12, ``make signoff`` from a clean checkout (SIGNOFF PASS)
+     - 58e2df5
+     - GDS with the ECO, whole sign-off, own checks, views
+     - 53,657 placed
+     - +0.002 (extracted)
+     - 0
+     - met (extracted)
+     - +0.036
+     - 0 (global route)
+     - 0 (decks and router)
+     - 686,231
+
 RTL freeze
 ----------
 

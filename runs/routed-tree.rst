@@ -1,7 +1,7 @@
-Routed clock tree and ECO, runs dev4, release-7, dev5 and release-8 to release-10
-=================================================================================
+Routed clock tree and ECO, runs dev4, release-7, dev5 and release-8 to release-12
+==================================================================================
 
-Release-6 left three routed failures whose causes were not yet known: the ``core_clk`` tree grew from 0.450 ns of skew and 3.465 ns of insertion in the tree database to 1.016 and 3.706 ns once routed, the ECO's rerouting came back with 1,102 metal-3 minimum-area faults, and 20 pins stayed over the slew limit. This record follows the diagnosis through runs dev4, release-7 and dev5 to the fixes that runs release-8 to release-10 carry.
+Release-6 left three routed failures whose causes were not yet known: the ``core_clk`` tree grew from 0.450 ns of skew and 3.465 ns of insertion in the tree database to 1.016 and 3.706 ns once routed, the ECO's rerouting came back with 1,102 metal-3 minimum-area faults, and 20 pins stayed over the slew limit. This record follows the diagnosis through runs dev4, release-7 and dev5 to the fixes that runs release-8 to release-12 carry.
 
 Run dev4 started from release-6's placement (commit 988d4d0, unchanged up to the tree stage) with commit 8efd2ae's tree and ECO, eight threads. Run release-7 was ``make signoff`` from a clean checkout of 8efd2ae and gave the same routed figures as dev4.
 
@@ -187,7 +187,22 @@ The record failed only because ``runs/signoff.csv`` still held release-9's figur
 
   SIGNOFF PASS spinette_mer: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The margin is thin, and the ECO's path to it has a detour: its first pass sizes for setup before the new buffers of that pass are routed, and reads -0.015 ns afterwards, so that only the second pass meets setup. Both stay listed as weaknesses. A clean ``make signoff`` of the commit that carries this record is what decides sign-off.
+The margin is thin, and the ECO's path to it has a detour: its first pass sizes for setup before the new buffers of that pass are routed, and reads -0.015 ns afterwards, so that only the second pass meets setup. Both stay listed as weaknesses.
+
+Run release-11 was ``make signoff`` from a clean checkout of commit 22a1bc3, on eight threads, and run release-12 the same from commit 58e2df5, which adds only this record, the README and the new ``runs/signoff.csv``. Both repeated release-10c's ECO line for line and ended:
+
+::
+
+  eco: after pass 2 setup_slow 0, hold_slow 0, setup_fast 0, hold_fast 0, slew 0, capacitance 0, antenna 0
+  eco: slow worst setup 0.006 ns, worst hold 0.371 ns
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS spinette_mer: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every figure of the table below is the same in release-11 and release-12 as in release-10c, and every own check and hand-off view passed in both. Release-11's record check compared with release-9's record and passed within its tolerances. ``signoff run --record`` on release-12's build gave SIGNOFF PASS (28 passed, record not applicable) and wrote a ``runs/signoff.csv`` equal byte for byte to the committed one, so the record is release-12's.
+
+The routed layout of release-12, drawn by ``make picture PICTURE_STAGE=6_final``, is the same file byte for byte as release-9's at this scale, since the macros and the outline did not move; it replaces it in ``runs/``.
+
+.. image:: route_release12.png
 
 Figures
 -------

@@ -2,13 +2,13 @@
 
 Spinette-MER is a TxID-aware MER measurement engine for an ATSC 3.0 exciter monitor ASIC. It compares the cells that the feedback demodulator returns with the cells that the exciter sent, regenerates the site's TxID code at its measured level, phase and delay, removes it, and reports the error and reference power of each 2,048-cell block and of each 32-cell group. It is one flat sky130hd block, `spinette_mer`, clocked at 82.944 MHz, with ten SRAM macros.
 
-![Routed layout of run release-9, whose flow differs from release-10c only in the ECO](runs/route_release9.png)
+![Routed layout of run release-12](runs/route_release12.png)
 
-Spinette-MER's figures come from run release-10c: the flow of commit 22a1bc3 from synthesis to a routed GDS with the routed-database ECO, resumed from the global routes of run release-10 (`make signoff` from a clean checkout of commit 1db0dd6, whose stages up to global routing are those of 22a1bc3), then `signoff run` in both modes, the own checks and the hand-off views. Its sign-off verdict was SIGNOFF FAIL on the record check alone, since the record then held release-9's figures; every other check passed, with 28 passing, and `signoff/pending` is empty. `signoff run --record` on the same build wrote `runs/signoff.csv` and gave SIGNOFF PASS, with 28 checks passing. Every own check passes. A clean `make signoff` of the commit that carries this record has not yet been run, so the block is **not yet signed off** by a run from a clean checkout (record "Routed clock tree and ECO" in `runs/`).
+Spinette-MER is **signed off**: run release-12, `make signoff` from a clean checkout of commit 58e2df5, went from synthesis to a routed GDS with the routed-database ECO, then through `signoff run` in both modes, the own checks and the hand-off views, and gave SIGNOFF PASS with 29 checks passing, every own check passing and `signoff/pending` empty. The figures below are release-12's, and `signoff run --record` on its build wrote a `runs/signoff.csv` equal to the committed one. Later commits change only this README and the run records. Run release-11, the same from commit 22a1bc3, which has the same flow and an older record, gave the same verdict and the same figures, as did the sign-off of run release-10c (record "Routed clock tree and ECO" in `runs/`).
 
 ## Targets and results
 
-| Target | Limit | Measured (run release-10c) | Source |
+| Target | Limit | Measured (run release-12) | Source |
 |---|---|---|---|
 | Throughput | 1 cell per `core_clk` cycle | 1.0 | `signoff` bench, `test=workload` |
 | Lock time | 2 TxID frames, -20 to -45 dB | 2 frames | `signoff` goals, lock runs, model lock check |
@@ -38,9 +38,9 @@ Bold figures miss their limit. Paths that touch an SRAM rest on its typical-only
 
 ## What is closed and open
 
-Closed: specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`), integration guide (`doc/integration.rst`), bit-exact reference model and its cases, full RTL at `NUM_SUBBANDS` = 2, the self-checking testbench (twelve runs, 99.85% of lines and 99.71% of branches), the mutant bars (28 of 30 caught, survivors argued in `runs/mutants.rst`), gate-level simulation, equivalence and the register comparison, crossings, constraints for `func` and `shift`, hold at every corner, setup at every corner in both modes, IR drop and the supply grid, LVS, DRC, routing, antennas, slew and capacitance, the sign-off clock checks, the planned `core_clk` tree within its skew and insertion targets on routed wires, the cell-port window, and the flow from synthesis to GDS with the cell port fenced at its pins, one delay cell per cell-port lane, six stitched scan chains, antenna repair, a two-pass routed-database ECO and filler cells.
+Closed: sign-off (SIGNOFF PASS, run release-12), specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`), integration guide (`doc/integration.rst`), bit-exact reference model and its cases, full RTL at `NUM_SUBBANDS` = 2, the self-checking testbench (twelve runs, 99.85% of lines and 99.71% of branches), the mutant bars (28 of 30 caught, survivors argued in `runs/mutants.rst`), gate-level simulation, equivalence and the register comparison, crossings, constraints for `func` and `shift`, hold at every corner, setup at every corner in both modes, IR drop and the supply grid, LVS, DRC, routing, antennas, slew and capacitance, the sign-off clock checks, the planned `core_clk` tree within its skew and insertion targets on routed wires, the cell-port window, and the flow from synthesis to GDS with the cell port fenced at its pins, one delay cell per cell-port lane, six stitched scan chains, antenna repair, a two-pass routed-database ECO and filler cells.
 
-Open: nothing is in `signoff/pending`. Setup at ss, the last open row, was met by the ECO's setup step on extracted wires with the flow's don't-use list read (+0.002 ns at sign-off in run release-10c, from -0.006 ns in release-9). Still to do: a clean `make signoff` of the current commit, which is what signs the block off.
+Open: nothing is in `signoff/pending`. Setup at ss, the last open row, was met by the ECO's setup step on extracted wires with the flow's don't-use list read (+0.002 ns at sign-off in runs release-10c, release-11 and release-12, from -0.006 ns in release-9).
 
 Weaknesses that stay, each listed in the record "Routed clock tree and ECO":
 
