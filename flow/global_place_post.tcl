@@ -1,10 +1,13 @@
 # After global placement
 
 # Fence the cell port beside its pins
-# The FIFO's fwd_clk side stays beside the west pins, so its clock tree and the capture
-# lanes stay short, and only the qualified reads cross the die to the read side. The global placer diverges
-# on a region here (GPL-0305), so the fence is made now: the cell port's cells are moved
-# into it in the order the placer gave them, and detailed placement keeps every other cell out.
+# The whole cell port, FIFO read side included, stays beside the west pins, so the fwd_clk
+# tree and the capture lanes stay short and only the 34-bit head word crosses the die. With
+# the read side left to the placer, its 16-to-1 multiplexers sat beside the aligner and the
+# 544 entry bits crossed the die instead, through 2,061 wire buffers and with 3,589 antenna
+# diodes (run release-12). The global placer diverges on a region here (GPL-0305), so the
+# fence is made now: the cell port's cells are moved into it in the order the placer gave
+# them, and detailed placement keeps every other cell out.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -13,8 +16,8 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set fence_inset 30.0
 set fence_density 0.45
 
-# Members: the fwd_clk side of the cell port, found from the clock pins, and the
-# logic in the cell port that feeds it. The read side stays near the aligner.
+# Members: every register of the cell port, on either clock, and the logic in the cell
+# port that feeds one
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -24,21 +27,13 @@ proc driver_of {net} {
   return "NULL"
 }
 
-set fwd_nets [list [[$block findBTerm fwd_clk] getNet]]
-foreach inst [$block getInsts] {
-  if {[string match *sdlclkp* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] in $fwd_nets} {
-    lappend fwd_nets [[$inst findITerm GCLK] getNet]
-  }
-}
-
 set members {}
 set queue {}
 foreach inst [$block getInsts] {
   if {![string match u_cell_port/* [$inst getName]]} {
     continue
   }
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin ne "NULL" && [$clock_pin getNet] in $fwd_nets} {
+  if {[$inst findITerm CLK] ne "NULL"} {
     dict set members $inst 1
     lappend queue $inst
   }
@@ -68,7 +63,7 @@ foreach inst $members {
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 if {[llength $members] == 0} {
-  error "global_place_post: no cell port cells on fwd_clk"
+  error "global_place_post: no cell port registers"
 }
 
 # Size a square fence at the middle of the west edge
