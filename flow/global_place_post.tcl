@@ -1,13 +1,14 @@
 # After global placement
 
 # Fence the cell port beside its pins
-# The whole cell port, FIFO read side included, stays beside the west pins, so the fwd_clk
-# tree and the capture lanes stay short and only the 34-bit head word crosses the die. With
-# the read side left to the placer, its 16-to-1 multiplexers sat beside the aligner and the
-# 544 entry bits crossed the die instead, through 2,061 wire buffers and with 3,589 antenna
-# diodes (run release-12). The global placer diverges on a region here (GPL-0305), so the
-# fence is made now: the cell port's cells are moved into it in the order the placer gave
-# them, and detailed placement keeps every other cell out.
+# The cell port stays beside the west pins, so the fwd_clk tree and the capture lanes stay
+# short. The FIFO's read multiplexers and read pointer stay with the entries, so only the
+# 34-bit selected word crosses the die to the head register beside the aligner. With the
+# multiplexers left to the placer, they sat beside the aligner and the 544 entry bits
+# crossed the die instead, through 2,061 wire buffers and with 3,589 antenna diodes (run
+# release-12). The global placer diverges on a region here (GPL-0305), so the fence is
+# made now: the cell port's cells are moved into it in the order the placer gave them,
+# and detailed placement keeps every other cell out.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -16,8 +17,9 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set fence_inset 30.0
 set fence_density 0.45
 
-# Members: every register of the cell port, on either clock, and the logic in the cell
-# port that feeds one
+# Members: every register of the cell port and the logic in the cell port that feeds
+# one, apart from the registers that drive the port's outputs. The head word and its
+# flags feed the aligner's control in the same cycle, so they stay beside it (run fifo1).
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -27,16 +29,34 @@ proc driver_of {net} {
   return "NULL"
 }
 
+proc drives_outside {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {![string match u_cell_port/* [[$load getInst] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set members {}
+set outputs {}
 set queue {}
 foreach inst [$block getInsts] {
-  if {![string match u_cell_port/* [$inst getName]]} {
+  if {![string match u_cell_port/* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} {
     continue
   }
-  if {[$inst findITerm CLK] ne "NULL"} {
+  if {[drives_outside $inst]} {
+    lappend outputs $inst
+  } else {
     dict set members $inst 1
-    lappend queue $inst
   }
+  lappend queue $inst
 }
 while {[llength $queue] > 0} {
   set queue [lassign $queue inst]
@@ -102,9 +122,9 @@ foreach inst $members {
   set new_y [expr {$fence_bottom + int((double([dict get $rank_y $inst]) + 0.5) / $count * ($height - [$master getHeight]))}]
   $inst setLocation $new_x $new_y
 }
-puts [format "global_place_post: cell port fence (%.1f, %.1f) to (%.1f, %.1f) holds %d cells of %.0f um2" \
+puts [format "global_place_post: cell port fence (%.1f, %.1f) to (%.1f, %.1f) holds %d cells of %.0f um2, %d output registers outside" \
   [expr {double($fence_left) / $dbu}] [expr {double($fence_bottom) / $dbu}] \
-  [expr {double($fence_right) / $dbu}] [expr {double($fence_top) / $dbu}] [llength $members] $area]
+  [expr {double($fence_right) / $dbu}] [expr {double($fence_top) / $dbu}] [llength $members] $area [llength $outputs]]
 
 # Capture registers at the SRAM pins, before the chains are ordered by location
 source $::env(PROJECT_DIR)/flow/sram_capture.tcl
