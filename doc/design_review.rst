@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan, and a second reading of the plan added four more cases (DR-14 to DR-17). Each row gives the failing case, its severity, the fix that the specification now carries, and the testbench run or flow run that covers it. Bench runs are named as ``signoff`` reports them (``test=NAME``), and every one of them passed in run release-6 (commit 988d4d0). A run that is listed but still fails is in ``tb/pending``.
+The plan was reviewed before design work by readers who had only the requirements and the plan, and a second reading of the plan added four more cases (DR-14 to DR-17). Each row gives the failing case, its severity, the fix that the specification now carries, and the testbench run or flow run that covers it. Bench runs are named as ``signoff`` reports them (``test=NAME``), and every one of them passed in run release-14 (commit 3d3e63b). A run that is listed but still fails is in ``tb/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -41,27 +41,27 @@ The plan was reviewed before design work by readers who had only the requirement
      - In shift mode a falling-edge flop at a chain head captures a 20 ns input delay after a long route, at half the period.
      - serious
      - ``scan_in`` never meets a falling-edge flop first, and every rising-to-falling step in a chain has a ``sky130_fd_sc_hd__dlxtn`` lockup latch.
-     - Shift-mode timing (setup +4.89 ns and hold +0.125 ns at the worst corner, run release-6) and the scan shift simulation through all six chains (passes, run release-6)
+     - Shift-mode timing (setup +5.35 ns and hold +0.089 ns at the worst corner, run release-14) and the scan shift simulation through all six chains (passes, run release-14)
    * - DR-7
      - At 95 um spacing the reference row leaves the outer macros' side pins 1.3 um from the core edge, and the code row with its centre gap does not fit.
      - serious
      - Channels of at least 60 um at the row ends and between macros, the code row turned R180 and MX so port 0 faces inward, and the outline taken as the larger of 45% utilization and what the rows need.
-     - The floorplan check in CI (passes on every run, with 44.92% starting utilization in run release-6) and the placed utilization
+     - The floorplan check in CI (passes on every run, with 44.92% starting utilization in run release-14) and the placed utilization
    * - DR-8
      - Turned by 90 degrees, the group-table macros' met4 ring sides run parallel to the met5 straps and stay unconnected.
      - serious
      - No macro is turned by 90 degrees. The group-table pair is R0 over MX.
-     - The unconnected-supply check after the floorplan, and the grid and IR-drop checks (every supply pin on its net, 0.031% on VDD and 0.035% on VSS, run release-6)
+     - The unconnected-supply check after the floorplan, and the grid and IR-drop checks (every supply pin on its net, 0.031% on VDD and 0.035% on VSS, run release-14)
    * - DR-9
      - A ripple carry takes 0.69 to 0.81 ns a bit at ss, so a 16-bit subtract already misses the period and a 34-bit sum takes about 25 ns.
      - serious
      - Every add or subtract wider than 12 bits in one stage is a parallel-prefix adder in the RTL.
-     - Sign-off setup at ss with extracted parasitics, OCV and uncertainty: +0.038 ns (run release-6)
+     - Sign-off setup at ss with extracted parasitics, OCV and uncertainty: +0.203 ns (run release-14)
    * - DR-10
      - Capture flops allowed 0.3 ns from the mean clock arrival can differ by 0.6 ns between two lanes, beyond the 0.4 ns spread, and the window left out OCV.
      - serious
      - All 18 capture flops on one leaf clock net beside the pins, native falling-edge flops, capture clocks within 0.15 ns and data paths within 0.2 ns, and the window derived with OCV.
-     - The per-lane port report at ss and ff: every lane inside its window, worst setup 0.379 ns and hold 1.600 ns at ss, spread 0.271 ns at ss and 0.102 ns at ff, capture clocks within 0.144 ns, and the port registers' clock within the sign-off skew check (run release-6)
+     - The per-lane port report at ss and ff: every lane inside its window, worst setup 0.606 ns and hold 1.464 ns at ss, spread 0.147 ns at ss and 0.049 ns at ff, capture clocks within 0.156 ns, and the port registers' clock within the sign-off skew check (run release-14)
    * - DR-11
      - The first block correlates at delay 0, and a true delay of 8 samples shrinks each sub-band sum to 0.64, so the first level estimate is up to 36% low and lock at the second block fails.
      - moderate

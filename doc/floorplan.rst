@@ -90,7 +90,7 @@ Checks
 Cell port fence
 ---------------
 
-After global placement the ``fwd_clk`` side of the cell port (its capture flops, assembly, write pointer and FIFO storage, and the logic that feeds them) is fenced in a square at the middle of the west edge, 30 um inside the core edge. The fence is sized for 45% density, about 220 by 218 um for 21,800 um2 of cells. Each member takes the place of its rank in x and in y among the members, so they keep the placer's order and spread evenly, and detailed placement moves them little. Each lane's rising-edge and falling-edge capture flops then sit in the row of the lane's pin at the fence's west edge, with their own clock gate in the ``fwd_clk`` pin's row. The read side of the FIFO stays beside the aligner, so only the qualified FIFO words cross the die. The fence is made after global placement because the placer diverged on a region given to it (run record "Cell port fence").
+After global placement the cell port is fenced in a square at the middle of the west edge, 30 um inside the core edge. The fence holds every register of the cell port (capture flops, assembly, write pointer, FIFO storage, read pointer and the synchronizers) and the logic in the cell port that feeds one, which includes the FIFO's read multiplexers. Only the 34 registers that drive the port's outputs, the head word and its valid flag, stay outside, beside the aligner, because the aligner's control uses them in the same cycle. The selected word is therefore the only wide bus that crosses the die. With the multiplexers left beside the aligner, the 544 entry bits crossed the die instead, with 2,061 wire buffers and 3,589 antenna diodes (record "Cell port read side"). The fence is sized for 45% density, about 246 by 245 um for 27,300 um2 of cells. Each member takes the place of its rank in x and in y among the members, so they keep the placer's order and spread evenly, and detailed placement moves them little. Each lane's rising-edge and falling-edge capture flops then sit in the row of the lane's pin at the fence's west edge, with their own clock gate in the ``fwd_clk`` pin's row. The fence is made after global placement because the placer diverged on a region given to it (run record "Cell port fence").
 
 Cell port window
 ----------------
@@ -208,4 +208,4 @@ Code gate                  185     8       28      8       4       2
 Free-running               273     0       29      5       2       1
 ========================== ======= ======= ======= ======= ======= =======
 
-The leaves include one for each macro clock pin. The tree has 512 buffers in run t2, counting the trunk buffer and the free-running root. In run clk3, after the stock builder and detailed placement, the tree's cells had moved by 2.7 um on average and 12.2 um at most from where the script put them. With placement parasitics (run record "Core clock tree", run t2), ``core_clk`` insertion is 3.47 ns at ss and 1.38 ns at ff, and skew 0.45 ns at ss and 0.22 ns at ff. The insertion leaves only 35 ps of margin at ss. On the routed and extracted wires of run release-12, after both balance passes and the ECO, the tree measured 3.361 ns of insertion and 0.487 ns of skew at ss (1.234 and 0.177 ns at ff), within both targets, against 3.361 and 0.485 ns in run release-9, and run dev5 gave 3.358 and 0.497 ns. Balanced at the tree stage only, it had reached 3.706 and 1.016 ns once routed (run release-6).
+The leaves include one for each macro clock pin. The tree has 512 buffers in run t2, counting the trunk buffer and the free-running root. In run clk3, after the stock builder and detailed placement, the tree's cells had moved by 2.7 um on average and 12.2 um at most from where the script put them. With placement parasitics (run record "Core clock tree", run t2), ``core_clk`` insertion is 3.47 ns at ss and 1.38 ns at ff, and skew 0.45 ns at ss and 0.22 ns at ff. The insertion leaves only 35 ps of margin at ss. On the routed and extracted wires of run release-14, after both balance passes and the ECO, the tree measured 3.361 ns of insertion and 0.592 ns of skew at ss (1.244 and 0.220 ns at ff), within both targets but only 8 ps inside the skew target. Run release-12, whose FIFO read multiplexers sat outside the cell port's fence, gave 3.361 and 0.487 ns, run release-9 3.361 and 0.485 ns, and run dev5 3.358 and 0.497 ns. Balanced at the tree stage only, it had reached 3.706 and 1.016 ns once routed (run release-6).

@@ -3,12 +3,12 @@ Spinette-MER integration guide
 
 Spinette-MER is delivered as one hard block, ``spinette_mer``, in sky130hd. It measures 3,089.36 by 2,382.72 um, holds ten SRAM macros, and runs on three asynchronous clocks (``core_clk`` at 82.944 MHz, ``fwd_clk`` at 55.296 MHz and ``apb_clk`` at 25 MHz). You place it as a macro, connect its supplies to the met5 straps across it, and drive its pins from the cell bus pads on the west, the exciter on the north, the result sink on the east and the control subsystem on the south. The behaviour at the ports and registers is given in the Spinette-MER interface, and the internal design in the Spinette-MER specification.
 
-The block is **not signed off**. Every figure in this guide comes from run release-6 (``make signoff`` from a clean checkout of commit 988d4d0) or from the read-back of that run's hand-off views, and each table names its source. Section `What is not met`_ lists the misses that matter at the chip level.
+The block is signed off. Every figure in this guide comes from run release-14 (``make signoff`` from a clean checkout of commit 3d3e63b) or from the read-back of that run's hand-off views, and each table names its source. Section `Known limits`_ lists the margins and models that you should allow for at the chip level.
 
 Instantiation
 -------------
 
-The top module is ``spinette_mer`` with one parameter, ``NUM_SUBBANDS``, the number of sub-band correlators. The RTL accepts 2, 4 or 8, and the default is 2. Every hand-off view is built at 2, so the hard block must be instantiated at that value. Another value needs its own run of the whole flow, and it grows the block (44,350 synthesized cells at 4 in run fa against 36,566 at 2 in run release-6).
+The top module is ``spinette_mer`` with one parameter, ``NUM_SUBBANDS``, the number of sub-band correlators. The RTL accepts 2, 4 or 8, and the default is 2. Every hand-off view is built at 2, so the hard block must be instantiated at that value. Another value needs its own run of the whole flow, and it grows the block (44,350 synthesized cells at 4 in run fa against 36,566 at 2 in run release-14).
 
 .. code-block:: systemverilog
 
@@ -51,7 +51,7 @@ The port list, the directions and the protocols are in the Spinette-MER interfac
 Pins
 ----
 
-Every pin lies on the die edge. The order below is that of the pin-order file of run release-6, where x and y are pin centres in um from the block's lower left corner.
+Every pin lies on the die edge. The order below is that of the pin-order file of run release-14, where x and y are pin centres in um from the block's lower left corner.
 
 ================================================= ====== ====== ===== ======================= ==============
 Interface                                         Edge   Layer  Pins  Span along the edge     Pitch (um)
@@ -87,41 +87,41 @@ Clock        Source                    Period (ns)       Chip-level requirement
 
 The port budgets of the block's constraints count from the mean clock arrival at the block's own port registers, not from the clock pin. The chip's tree must therefore deliver ``core_clk`` and ``apb_clk`` to the block's clock pins early by the block's insertion, so that the block's port registers and the chip's registers on the other side of each interface see the same edge. The Liberty model carries the insertion from the clock pin as its clock-tree path, which you give your tree builder as the block's insertion. ``fwd_clk`` is not balanced by the chip's tree, because it arrives with its data from the demodulator.
 
-The table gives the insertion from the clock pin to the registers of each clock (rising edge, earliest to latest, in ns). The first column is the Liberty model's clock-tree path, which has no derate and no driver at the pin. The second is the flat netlist with its SPEF, the written functional SDC and its 5% derates, with the pin driven by a ``sky130_fd_sc_hd__buf_4``. Both come from the read-back of run release-6.
+The table gives the insertion from the clock pin to the registers of each clock (rising edge, earliest to latest, in ns). The first column is the Liberty model's clock-tree path, which has no derate and no driver at the pin. The second is the flat netlist with its SPEF, the written functional SDC and its 5% derates, with the pin driven by a ``sky130_fd_sc_hd__buf_4``. Both come from the read-back of run release-14.
 
 ============ ====== ======================== ========================
 Clock        Corner Liberty model            Flat, derated and driven
 ============ ====== ======================== ========================
-``core_clk`` ss     2.48 to 3.45             2.43 to 3.71
-``core_clk`` tt     1.37 to 1.93             1.34 to 2.07
-``core_clk`` ff     0.90 to 1.27             0.88 to 1.36
-``fwd_clk``  ss     1.84 to 2.04             1.88 to 2.29
-``fwd_clk``  tt     1.01 to 1.12             1.03 to 1.26
-``fwd_clk``  ff     0.68 to 0.75             0.69 to 0.84
-``apb_clk``  ss     0.63 to 0.66             0.80 to 0.91
-``apb_clk``  tt     0.36 to 0.38             0.45 to 0.52
-``apb_clk``  ff     0.25 to 0.26             0.31 to 0.35
+``core_clk`` ss     2.56 to 3.12             2.51 to 3.36
+``core_clk`` tt     1.42 to 1.74             1.39 to 1.87
+``core_clk`` ff     0.95 to 1.16             0.93 to 1.24
+``fwd_clk``  ss     1.82 to 2.07             1.86 to 2.32
+``fwd_clk``  tt     1.00 to 1.14             1.02 to 1.27
+``fwd_clk``  ff     0.67 to 0.76             0.68 to 0.85
+``apb_clk``  ss     0.62 to 0.65             0.77 to 0.88
+``apb_clk``  tt     0.36 to 0.38             0.43 to 0.50
+``apb_clk``  ff     0.25 to 0.26             0.30 to 0.34
 ============ ====== ======================== ========================
 
-The ``core_clk`` insertion and skew miss their targets of 3.5 ns and 0.6 ns at ss (section `What is not met`_). The block's own clock-tree check gives 3.706 ns of insertion and 1.016 ns of skew at ss in run release-6, and 1.363 ns and 0.388 ns at ff. The latest sink at ss is a ``u_ref_capture`` register at 3.706 ns, the same as the flat figure above, and the earliest are correlator registers at 2.690 ns.
+The block's own clock-tree check gives 3.361 ns of ``core_clk`` insertion and 0.592 ns of skew at ss in run release-14, against 3.5 ns and 0.6 ns, and 1.244 ns and 0.220 ns at ff. It counts the 6,634 flops and macro clock pins. The latest sinks at ss are regenerator registers (``u_txid_regen/bank_data``) at 3.361 ns, and the earliest are the read registers of the first reference bank at 2.769 ns.
 
 Cell port timing
 ----------------
 
-The cell port is a center-aligned DDR bus. At the block pins each of the nine lanes (``cell_data[7:0]``, ``cell_frame``) is valid from 2.0 ns before to 2.0 ns after every ``fwd_clk`` edge. The block's constraints express this window against the pin, on both edges, as an input delay of 2.0 ns minimum and 7.042 ns maximum. Your routes from the pads to the west pins must keep the lanes and ``fwd_clk`` matched so that the window still holds at the block pins, because the block keeps only 0.379 ns of setup margin on the lanes at ss. Inside the block each lane passes through one delay cell (``sky130_fd_sc_hd__dlygate4sd3_1``) in front of its two capture flops, and the capture flops take their clock from the ``fwd_clk`` tree like the rest of the domain.
+The cell port is a center-aligned DDR bus. At the block pins each of the nine lanes (``cell_data[7:0]``, ``cell_frame``) is valid from 2.0 ns before to 2.0 ns after every ``fwd_clk`` edge. The block's constraints express this window against the pin, on both edges, as an input delay of 2.0 ns minimum and 7.042 ns maximum. Your routes from the pads to the west pins must keep the lanes and ``fwd_clk`` matched so that the window still holds at the block pins, because the block keeps 0.606 ns of setup margin on the lanes at ss. Inside the block each lane passes through one delay cell (``sky130_fd_sc_hd__dlygate4sd3_1``) in front of its two capture flops, and the capture flops take their clock from the ``fwd_clk`` tree like the rest of the domain.
 
-The Liberty model gives the window that the block needs at each lane. The figures below are the range over the nine lanes at ss, from the read-back of run release-6, with the flat netlist's figures including the 5% derate.
+The Liberty model gives the window that the block needs at each lane. The figures below are the range over the nine lanes at ss, from the read-back of run release-14, with the flat netlist's figures including the 5% derate.
 
 ================= ================ ================ =================
 Capture edge      Figure           Liberty model    Flat, derated
 ================= ================ ================ =================
-rising            setup (ns)       0.715 to 0.955   0.902 to 1.154
-rising            hold (ns)        -0.529 to -0.236 -0.328 to -0.049
-falling           setup (ns)       0.590 to 0.836   0.786 to 1.044
-falling           hold (ns)        -0.180 to 0.113  0.029 to 0.308
+rising            setup (ns)       0.594 to 0.730   0.774 to 0.916
+rising            hold (ns)        -0.265 to -0.095 -0.080 to 0.084
+falling           setup (ns)       0.461 to 0.606   0.650 to 0.801
+falling           hold (ns)        0.089 to 0.263   0.283 to 0.450
 ================= ================ ================ =================
 
-A negative hold time means that the data may change before the edge. Every lane needs at most 1.154 ns of setup and 0.308 ns of hold at ss, inside the 2.0 ns that the bus gives on each side. The per-lane port report of run release-6, which times each lane against the constraints, gives a worst setup slack of 0.379 ns (``cell_data[6]``, rising edge) and a worst hold slack of 1.600 ns at ss, and 1.166 ns and 1.752 ns at ff. The lanes agree within 0.271 ns at ss and 0.102 ns at ff, against 0.4 ns, and ``fwd_clk`` reaches the capture flops 2.245 ns after the pin at ss, against 3.0 ns.
+A negative hold time means that the data may change before the edge. Every lane needs at most 0.916 ns of setup and 0.450 ns of hold at ss, inside the 2.0 ns that the bus gives on each side. The per-lane port report of run release-14, which times each lane against the constraints, gives a worst setup slack of 0.606 ns (``cell_data[5]``, rising edge) and a worst hold slack of 1.464 ns at ss, and 1.272 ns and 1.706 ns at ff. The lanes agree within 0.147 ns at ss and 0.049 ns at ff, against 0.4 ns, and ``fwd_clk`` reaches the capture flops 2.227 ns after the pin at ss, against 3.0 ns.
 
 Demodulator latency
 ~~~~~~~~~~~~~~~~~~~
@@ -155,9 +155,9 @@ Pin         Layer  Straps       Width     Pitch of one net            Extent in 
 ``VSS``     met5   87           1.60 um   27.20 um, first at y 24.48  0 to 3,089.36
 =========== ====== ============ ========= =========================== ================
 
-The straps run the full width of the die, and the LEF gives each a pin square of 1.60 um at both die edges (run release-6). You join the chip's grid to the strap ends at the west and east edges of the block. The LEF obstructs every layer from li1 to met5 over the whole outline, so nothing of the chip may route across the block. Below the straps the block has met4 straps at 27.14 um and met1 rails, and the macros' supply rings join the met5 straps.
+The straps run the full width of the die, and the LEF gives each a pin square of 1.60 um at both die edges (run release-14). You join the chip's grid to the strap ends at the west and east edges of the block. The LEF obstructs every layer from li1 to met5 over the whole outline, so nothing of the chip may route across the block. Below the straps the block has met4 straps at 27.14 um and met1 rails, and the macros' supply rings join the met5 straps.
 
-The block drew 82.13 mW at tt in the sign-off workload (65.71 mW of it in the macros), about 46 mA at 1.8 V, and 3.16 mW of standard-cell power when idle (run release-6). The specification's limit for static IR drop is 3% per rail, and the block's own share is the drop from its met5 pins to its cells with each macro taken at 5 mW. That share is 0.035% (0.622 mV) in run release-6, the worse of the two rails, with every supply pin of the block on its net. The drops of the two levels add, so the drop of the chip's grid at these pins and the block's own share must stay within the chip's budget together.
+The block drew 83.48 mW at tt in the sign-off workload (65.71 mW of it in the macros), about 46 mA at 1.8 V, and 3.84 mW of standard-cell power when idle (run release-14). The specification's limit for static IR drop is 3% per rail, and the block's own share is the drop from its met5 pins to its cells with each macro taken at 5 mW. That share is 0.035% (0.622 mV) in run release-14, the worse of the two rails, with every supply pin of the block on its net. The drops of the two levels add, so the drop of the chip's grid at these pins and the block's own share must stay within the chip's budget together.
 
 Scan
 ----
@@ -175,14 +175,14 @@ Chain   Clock pin    Scan flops       Lockup latches
 5       ``apb_clk``  102              0
 ======= ============ ================ ===============
 
-All six chains shift through in the block's scan shift simulation (run release-6), each at its full length and without a mismatch. Chain 4 holds both rising-edge and falling-edge flops of the cell port, and it passes from the rising-edge to the falling-edge flops through one low-transparent lockup latch (``scan_lockup_4``, a ``sky130_fd_sc_hd__dlxtn``) at position 536. No chain starts at a falling-edge flop. ``scan_en`` drives the test enable of every clock gate, and ``scan_mode`` bypasses the reset synchronizers. Each of the two pins drives one buffer input, and the block's own buffer trees carry them on (586 and 3 leaf buffers in run release-6). Because of the bypass, the tester must hold every reset inactive for the whole shift. Shift-mode setup slack at ss is +4.49 ns (run release-6).
+All six chains shift through in the block's scan shift simulation (run release-14), each at its full length and without a mismatch. Chain 4 holds both rising-edge and falling-edge flops of the cell port, and it passes from the rising-edge to the falling-edge flops through one low-transparent lockup latch (``scan_lockup_4``, a ``sky130_fd_sc_hd__dlxtn``) at position 532. No chain starts at a falling-edge flop. ``scan_en`` drives the test enable of every clock gate, and ``scan_mode`` bypasses the reset synchronizers. Each of the two pins drives one buffer input, and the block's own buffer trees carry them on (596 and 3 leaf buffers in run release-14). Because of the bypass, the tester must hold every reset inactive for the whole shift. Shift-mode setup slack at ss is +5.35 ns (run release-14).
 
 The scan order is the file ``spinette_mer.scan_chains.txt``. It begins with one header line for each chain (``chain``, number, clock, flops, lockup latches), followed by one line for each cell in shift order (chain, position, ``flop`` or ``lockup``, instance). The instance names escape the brackets with a backslash, while the netlist writes the same names as Verilog escaped identifiers.
 
 Metal fill
 ----------
 
-The block's GDS contains no metal fill, because the flow's fill did not reach the kit's fill layers (run record "First routed run and release-1"). The block's own DRC does not check density, and in run release-6 it finds only the faults listed in section `What is not met`_. Your chip's fill must therefore cover the block's area. Fill the merged layout, not a LEF view, because the LEF obstructs every layer over the block, and run the chip's density checks over the block's area too.
+The block's GDS contains no metal fill, because the flow's fill did not reach the kit's fill layers (run record "First routed run and release-1"). The block's own DRC does not check density, and in run release-14 it finds no fault. Your chip's fill must therefore cover the block's area. Fill the merged layout, not a LEF view, because the LEF obstructs every layer over the block, and run the chip's density checks over the block's area too.
 
 SRAM timing
 -----------
@@ -217,12 +217,12 @@ File                                Step         Content
 
 The repository's constraints source the SDC procedures of the installed ``signoff`` command, which place each port budget against the mean clock arrival. You should use the written SDCs wherever that command is not installed, because they name the register clock pin of each budget (``-reference_pin``) and need nothing else. ``make pin-order`` writes the pin order alone.
 
-``make views-readback`` reads every view back with the tools that you would use. OpenROAD reads the LEF with the kit's technology LEF and checks it against the pin order, and it links both netlists against the cell and SRAM LEFs and checks the scan order against them. OpenSTA reads each corner's Liberty and SPEF and both written SDCs, and it compares the Liberty model's boundary timing at ss with flat timing of the netlist. The command fails on a read error, a missing view or an unparsed figure. Its report is ``build/verify/views_readback/views_readback.txt``, and the run record "Hand-off view read-back" gives its results on runs release-2 and release-6.
+``make views-readback`` reads every view back with the tools that you would use. OpenROAD reads the LEF with the kit's technology LEF and checks it against the pin order, and it links both netlists against the cell and SRAM LEFs and checks the scan order against them. OpenSTA reads each corner's Liberty and SPEF and both written SDCs, and it compares the Liberty model's boundary timing at ss with flat timing of the netlist. The command fails on a read error, a missing view or an unparsed figure. Its report is ``build/verify/views_readback/views_readback.txt``, and the run record "Hand-off view read-back" gives its results on runs release-2 and release-6. The tables of this guide come from its run on release-14.
 
 Timing with the Liberty model
 -----------------------------
 
-The Liberty model is written by OpenSTA's ``write_timing_model`` without the 5% derate, so it matches the flat netlist without derates within 0.002 ns and is optimistic against the derated flat timing. The table gives the worst case of each group at ss from the read-back of run release-6.
+The Liberty model is written by OpenSTA's ``write_timing_model`` without the 5% derate, so it matches the flat netlist without derates within 0.004 ns and is optimistic against the derated flat timing. The table gives the worst case of each group at ss from the read-back of run release-14.
 
 .. list-table::
    :header-rows: 1
@@ -234,81 +234,65 @@ The Liberty model is written by OpenSTA's ``write_timing_model`` without the 5% 
      - Model minus flat (ns)
    * - ``ref_valid``, ``ref_first``, ``ref_data``
      - setup
-     - 0.352
-     - -0.264
+     - -0.401
+     - -0.222
    * - ``ref_valid``, ``ref_first``, ``ref_data``
      - hold
-     - 1.460
+     - 2.116
+     - -0.218
+   * - ``res_ready``
+     - setup
+     - 1.957
+     - -0.351
+   * - ``res_ready``
+     - hold
+     - 1.276
      - -0.226
-   * - ``res_ready``
-     - setup
-     - 2.349
-     - -0.338
-   * - ``res_ready``
-     - hold
-     - 1.134
-     - -0.231
    * - ``ref_ready``
      - clock to output, max
-     - 4.843
-     - -0.242
+     - 5.000
+     - -0.251
    * - ``ref_ready``
      - clock to output, min
-     - 4.713
-     - +0.235
+     - 4.864
+     - +0.243
    * - ``res_valid``, ``res_last``, ``res_data``
      - clock to output, max
-     - 6.479
-     - -0.325
+     - 6.447
+     - -0.323
    * - ``res_valid``, ``res_last``, ``res_data``
      - clock to output, min
-     - 4.244
-     - +0.298
+     - 3.949
+     - +0.294
    * - APB inputs
      - setup
-     - 2.355
-     - -0.162
+     - 2.369
+     - -0.154
    * - APB inputs
      - hold
-     - -0.081
-     - -0.122
+     - -0.094
+     - -0.094
    * - APB outputs
      - clock to output, max
-     - 2.279
-     - -0.114
+     - 2.385
+     - -0.119
    * - APB outputs
      - clock to output, min
-     - 1.656
-     - +0.113
+     - 1.702
+     - +0.116
    * - ``cell_data``, ``cell_frame``
      - setup and hold, both edges
      - see `Cell port timing`_
-     - -0.209 to -0.187
+     - -0.195 to -0.179
 
 All figures are taken from the clock pin, so they include the block's insertion. When you time the chip with the model, you should add these differences as margin on the block's paths, or time the block's boundary flat from the netlist and its SPEF for sign-off.
 
-What is not met
----------------
+Known limits
+------------
 
-These misses of run release-6 are open, and each stands in the block's open-items list with its figure. They are listed here for what they mean at the chip level.
+Nothing is open in the block's sign-off. These margins and models are the ones to allow for at the chip level:
 
-=============================================== ===================== ===================================================
-Item                                            Limit                 Run release-6
-=============================================== ===================== ===================================================
-DRC of the GDS                                  clean                 1,102 faults of the metal-3 minimum area (m3.6) and
-                                                                      2 of the metal-1 width (m1.1)
-Router's check                                  clean                 the same 1,102 metal-3 area faults and one metal-1
-                                                                      notch
-``core_clk`` insertion at ss                    3.5 ns                3.706 ns
-``core_clk`` skew at ss                         0.6 ns                1.016 ns
-Clock slew at tt                                150 ps                232 ps on 3 clock pins of one ``core_clk`` leaf
-                                                                      (``u_ref_capture/bank_held[2][28]``)
-Slew at ss                                      0.75 ns               1.008 ns on 20 pins, worst
-                                                                      ``u_measure_ctrl/wire4655/A``
-Antennas                                        clean                 2 nets, ``u_cell_port/rise_capture[8]`` on met3 at
-                                                                      519.68 against 400, and the ``addr0[6]`` net of
-                                                                      ``u_txid_regen/u_code_mem[1]`` at 8,377.87 against
-                                                                      5,929.64
-=============================================== ===================== ===================================================
-
-Until these are closed you should expect the block's DRC faults in the DRC of the merged chip layout, and balance ``core_clk`` against the block's measured insertion rather than its target.
+* The ``core_clk`` skew at ss is 0.592 ns, 8 ps inside its 0.6 ns target. You should balance the chip's tree against the block's insertion in the Liberty model rather than against the target.
+* Hold at ff is +0.089 ns at the worst register, inside the 0.10 ns margin that the flow repairs to.
+* The SRAM paths and the Liberty model are estimates, for the reasons in sections `SRAM timing`_ and `Timing with the Liberty model`_.
+* The GDS has no metal fill (section `Metal fill`_).

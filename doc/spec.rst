@@ -329,18 +329,20 @@ Read data appears after the falling clock edge, so every macro output is capture
 Size
 ----
 
-Synthesis gives 36,566 cells at ``NUM_SUBBANDS`` = 2, the lowest accepted value, which is the requirements' figure of about 37,000. The routed block holds about 54,000 cells, and the planned placed size is corrected to that figure. Neither padding nor a cut in function would close the difference, which comes from the physical steps below (run release-6, routed database).
+Synthesis gives 36,566 cells at ``NUM_SUBBANDS`` = 2, the lowest accepted value, which is the requirements' figure of about 37,000. The routed block holds about 48,000 cells, and the planned placed size is corrected to that figure. Neither padding nor a cut in function would close the difference, which comes from the physical steps below (run release-14, routed database).
 
 =============================================================== =========
 Cells                                                           Count
 =============================================================== =========
-Synthesized cells, with a tie cell for each constant load       39,247
-Repair buffers for slew, capacitance and long wires             5,490
-Hold buffers                                                    719
-Clock tree buffers                                              1,469
-``scan_en`` and ``scan_mode`` trees and the lockup latch        784
-Antenna diodes                                                  6,692
-Routed block, without taps, fillers and decaps                  54,401
+Synthesized cells, with a tie cell for each constant load       39,794
+Repair buffers for slew, capacitance and long wires             3,310
+Input and output buffers                                        153
+Hold buffers                                                    113
+Lane delay cells                                                9
+Clock tree buffers                                              838
+``scan_en`` and ``scan_mode`` trees and the lockup latch        781
+Antenna diodes                                                  2,890
+Routed block, without taps, fillers and decaps                  47,888
 =============================================================== =========
 
-The diodes come mostly from nets longer than 500 um, such as the FIFO words that run from the cell port beside the west pins to the read side beside the aligner (run record "Closure runs dev3 and release-3").
+Most of the diodes sit on the reference and code bank nets, which run 0.5 to 1.5 mm from the datapath to the outer macros of the north and south rows. Before the FIFO's read multiplexers joined the cell port's fence, the FIFO entries crossed the die as well, and the block held 53,657 cells with 6,681 diodes (run record "Cell port read side").

@@ -326,6 +326,66 @@ Each row is one flow run that decided something. WNS and TNS are setup slack at 
      - 0 (decks and router)
      - 686,231
 
+   * - fifo1, the whole cell port fenced, from release-12's floorplan
+     - 58e2df5 (flow of 5ca8a7d)
+     - global routing
+     - 47,052 at global route
+     - -0.20 (global route)
+     - -0.38
+     - ``-``
+     - ``-``
+     - 0 (global route)
+     - ``-``
+     - ``-``
+
+   * - fifo2, fifo1 with setup repaired 0.25 ns in hand
+     - 58e2df5 (flow of 5ca8a7d and a setup margin)
+     - global routing, stopped on congestion (GRT-0232)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - GRT-0232
+     - ``-``
+     - ``-``
+
+   * - release-13, ``make signoff`` from a clean checkout
+     - 5ca8a7d
+     - detailed routing, stopped by hand
+     - ``-``
+     - -0.20 (global route)
+     - -0.38
+     - ``-``
+     - ``-``
+     - 0 (global route)
+     - ``-``
+     - ``-``
+
+   * - fifo3, head register kept beside the aligner, from release-12's floorplan
+     - 58e2df5 (flow of 3d3e63b)
+     - detailed routing with the ECO
+     - 47,888 routed
+     - +0.202 (ECO's extraction)
+     - 0
+     - met (ECO's extraction)
+     - +0.089
+     - 0 (global route)
+     - 0 (router), decks not run
+     - ``-``
+
+   * - release-14, ``make signoff`` from a clean checkout, then ``signoff run --record`` (SIGNOFF PASS)
+     - 3d3e63b
+     - GDS with the ECO, whole sign-off, own checks, views
+     - 47,888 placed
+     - +0.203 (extracted)
+     - 0
+     - met (extracted)
+     - +0.089
+     - 0 (global route)
+     - 0 (decks and router)
+     - 626,254
+
 RTL freeze
 ----------
 
@@ -364,3 +424,4 @@ Records
 * `Closure runs dev3 and release-3 <closure.rst>`_
 * `Release 1.0 <release-1.0.rst>`_
 * `Routed clock tree and ECO <routed-tree.rst>`_
+* `Cell port read side <cell-port-read-side.rst>`_
