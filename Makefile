@@ -59,10 +59,12 @@ test-check-floorplan:
 	fi
 	@grep "MISS MAX_ROUTING_LAYER is met5" $(WORK_HOME)/test-check-floorplan.log
 	@echo "test-check-floorplan: PASS, the check rejected met5"
-	@# The placed database, given as the floorplan, brings the repair buffers into the starting utilization
-	@if $(OPENROAD) -exit -threads 1 -python flow/check_floorplan.py $(RESULTS)/3_place.odb flow/config.mk $(RESULTS)/3_place.odb \
+	@# A floorplan with 2% of the core in extra buffers must miss the band
+	FLOORPLAN_IN=$(RESULTS)/2_floorplan.odb FLOORPLAN_OUT=$(WORK_HOME)/overfull_floorplan.odb \
+	  $(OPENROAD) -exit -no_splash -no_init -threads 1 tests/cases/overfull_floorplan.tcl | grep '^overfull_floorplan:'
+	@if $(OPENROAD) -exit -threads 1 -python flow/check_floorplan.py $(RESULTS)/3_place.odb flow/config.mk $(WORK_HOME)/overfull_floorplan.odb \
 	  > $(WORK_HOME)/test-check-utilization.log 2>&1; then \
-	  cat $(WORK_HOME)/test-check-utilization.log; echo "test-check-floorplan: FAIL, the check accepted the placed cells as the start"; exit 1; \
+	  cat $(WORK_HOME)/test-check-utilization.log; echo "test-check-floorplan: FAIL, the check accepted an overfull floorplan"; exit 1; \
 	fi
 	@grep "MISS starting utilization" $(WORK_HOME)/test-check-utilization.log
 	@echo "test-check-floorplan: PASS, the check rejected a starting utilization over the band"
