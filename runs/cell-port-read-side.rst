@@ -34,12 +34,12 @@ The cell port's diodes sit on the FIFO entry bits. The fence at the west edge he
   cell_port insts 3116 wire buffers 2061 area 50743.7 um2
   fence 40.0 1079.8 259.9 1297.4 um
 
-The cell port alone held 2,061 wire buffers of 50,744 um2, 7.4% of the standard-cell area. The antenna repair after global routing found 1,154 nets over the ratio (with its 30% margin), inserted jumpers on 383 of them, and inserted 6,549 diodes in five passes.
+The cell port alone held 2,061 wire buffers of 50,744 um2, 7.4% of the standard-cell area. The antenna repair after global routing found 1,154 nets over the ratio (with its 30% margin), inserted jumpers on 383 of them in its first pass, and inserted 6,549 diodes in five passes.
 
 Runs
 ----
 
-Every run below started from release-12's synthesis and floorplan, which no change touched, and ran to global routing on eight threads.
+Runs fifo1 to fifo3 started from release-12's synthesis and floorplan, which no change touched, and ran on eight threads.
 
 Run fifo1 (commit 5ca8a7d) fenced every register of the cell port and the logic feeding it, so that only the head word crossed the die. Placement repair inserted 3,225 buffers against release-12's 5,215, global routing used 13.3% of the resources against 18.3%, and the antenna repair inserted 3,165 diodes. Setup, however, ended at -0.20 ns after the global-route repair:
 
