@@ -85,7 +85,7 @@ Signals route on met1 to met4 and the supply uses met4 and met5 only. The met5 s
 Checks
 ------
 
-``make check-floorplan`` reads the placed database, the floorplan database and the flow settings. It fails when the starting utilization lies outside 44% to 46%, a macro is missing, turned, moved out of the core or has a pin group facing the wrong way, a row channel is under 60 um, the soft blockages or the keep-outs are missing, a port is on the wrong edge or above met4, the routing layers differ from met1 to met4, a flop has no scan twin or, once the chains are stitched, a scan flop lies on no chain. ``make test-check-floorplan`` runs it on settings that allow signals on met5 and expects it to fail.
+``make check-floorplan`` reads the placed database, the floorplan database and the flow settings. It fails when the starting utilization lies outside 44% to 46%, a macro is missing, turned, moved out of the core or has a pin group facing the wrong way, a row channel is under 60 um, the soft blockages or the keep-outs are missing, a port is on the wrong edge or above met4, the routing layers differ from met1 to met4, a flop has no scan twin or, once the chains are stitched, a scan flop lies on no chain. ``make test-check-floorplan`` runs it on settings that allow signals on met5, and on a floorplan with 2% of the core added in buffers, and expects it to fail both times.
 
 Cell port fence
 ---------------

@@ -386,6 +386,18 @@ Each row is one flow run that decided something. WNS and TNS are setup slack at 
      - 0 (decks and router)
      - 626,254
 
+   * - release-15, ``make signoff`` from a clean checkout (SIGNOFF PASS)
+     - 05f3cf4
+     - GDS with the ECO, whole sign-off, own checks, views
+     - 47,888 placed
+     - +0.203 (extracted)
+     - 0
+     - met (extracted)
+     - +0.089
+     - 0 (global route)
+     - 0 (decks and router)
+     - 626,254
+
 RTL freeze
 ----------
 

@@ -128,3 +128,15 @@ DRC faults (decks and router)       0                    0
 The ``core_clk`` skew grew by 0.105 ns to 8 ps under its limit. The latest sink is unchanged, and the earliest, the read registers of the first reference bank, arrives 0.104 ns earlier than release-12's earliest sink. The tree's scripts did not change, so the difference comes from the new placement and its routed wires. Power rose by 0.42 mW at tt although 5,769 fewer cells were placed, which was not traced further either.
 
 The standard cells' idle power rose from 7.83% to 8.14% of full load (3.84 against 47.19 mW at tt, ``verify/idle_power.py``), and the routed utilization with taps fell from 47.18% to 46.36%.
+
+Release-15
+----------
+
+Release-15 was ``make signoff`` from a clean checkout of 05f3cf4, which adds release-14's record and documents to 3d3e63b, eight threads. It gave the same ECO lines and figures as release-14, every own check and hand-off view passed, and the record check passed against the committed ``runs/signoff.csv``:
+
+::
+
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS spinette_mer: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every figure of its report equals release-14's, apart from the time of the RTL simulation.

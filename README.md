@@ -4,11 +4,11 @@ Spinette-MER is a TxID-aware MER measurement engine for an ATSC 3.0 exciter moni
 
 ![Routed layout of run release-14](runs/route_release14.png)
 
-Spinette-MER is **signed off**: run release-14, `make signoff` from a clean checkout of commit 3d3e63b, went from synthesis to a routed GDS with the routed-database ECO, then through `signoff run` in both modes, the own checks and the hand-off views. Every check passed apart from the record, which compared the run with the previous release's `runs/signoff.csv`. `signoff run --record` on release-14's build then wrote the `runs/signoff.csv` in this tree and gave SIGNOFF PASS. The figures below are release-14's. Release-14 moved the FIFO's read multiplexers into the cell port's fence (record "Cell port read side"), which took the placed count from 53,657 to 47,888 cells and the setup margin at ss from 0.002 ns to 0.203 ns against release-12, the previous sign-off.
+Spinette-MER is **signed off**: run release-14, `make signoff` from a clean checkout of commit 3d3e63b, went from synthesis to a routed GDS with the routed-database ECO, then through `signoff run` in both modes, the own checks and the hand-off views. Every check passed apart from the record, which compared the run with the previous release's `runs/signoff.csv`. `signoff run --record` on release-14's build then wrote the `runs/signoff.csv` in this tree and gave SIGNOFF PASS. Run release-15, `make signoff` from a clean checkout of commit 05f3cf4, which holds that record, gave SIGNOFF PASS with 29 checks passing, the record included, and five not applicable, with every own check and hand-off view passing, and the same figures. Later commits change only the floorplan check's own test (commit 5e4331e), the documents and the run records. The figures below are release-14's and release-15's. Release-14 moved the FIFO's read multiplexers into the cell port's fence (record "Cell port read side"), which took the placed count from 53,657 to 47,888 cells and the setup margin at ss from 0.002 ns to 0.203 ns against release-12, the previous sign-off.
 
 ## Targets and results
 
-| Target | Limit | Measured (run release-14) | Source |
+| Target | Limit | Measured (runs release-14 and release-15) | Source |
 |---|---|---|---|
 | Throughput | 1 cell per `core_clk` cycle | 1.0 | `signoff` bench, `test=workload` |
 | Lock time | 2 TxID frames, -20 to -45 dB | 2 frames | `signoff` goals, lock runs, model lock check |
@@ -38,7 +38,7 @@ Bold figures miss their limit. Paths that touch an SRAM rest on its typical-only
 
 ## What is closed and open
 
-Closed: sign-off (SIGNOFF PASS, run release-14), specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`), integration guide (`doc/integration.rst`), bit-exact reference model and its cases, full RTL at `NUM_SUBBANDS` = 2, the self-checking testbench (twelve runs, 99.85% of lines and 99.71% of branches), the mutant bars (28 of 30 caught, survivors argued in `runs/mutants.rst`), gate-level simulation, equivalence and the register comparison, crossings, constraints for `func` and `shift`, hold at every corner, setup at every corner in both modes, IR drop and the supply grid, LVS, DRC, routing, antennas, slew and capacitance, the sign-off clock checks, the planned `core_clk` tree within its skew and insertion targets on routed wires, the cell-port window, and the flow from synthesis to GDS with the cell port and its FIFO read multiplexers fenced at its pins, one delay cell per cell-port lane, six stitched scan chains, antenna repair, a two-pass routed-database ECO and filler cells.
+Closed: sign-off (SIGNOFF PASS, runs release-14 and release-15), specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`), integration guide (`doc/integration.rst`), bit-exact reference model and its cases, full RTL at `NUM_SUBBANDS` = 2, the self-checking testbench (twelve runs, 99.85% of lines and 99.71% of branches), the mutant bars (28 of 30 caught, survivors argued in `runs/mutants.rst`), gate-level simulation, equivalence and the register comparison, crossings, constraints for `func` and `shift`, hold at every corner, setup at every corner in both modes, IR drop and the supply grid, LVS, DRC, routing, antennas, slew and capacitance, the sign-off clock checks, the planned `core_clk` tree within its skew and insertion targets on routed wires, the cell-port window, and the flow from synthesis to GDS with the cell port and its FIFO read multiplexers fenced at its pins, one delay cell per cell-port lane, six stitched scan chains, antenna repair, a two-pass routed-database ECO and filler cells.
 
 Open: nothing is in `signoff/pending`.
 
