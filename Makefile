@@ -16,7 +16,7 @@ ORFS_ARGS := DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_
 ORFS := env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) $(ORFS_ARGS)
 
 PHONY_CI := ci bench model-check early picture
-.PHONY: $(PHONY_CI) all views synth floorplan place timing-place cts route finish flow signoff signoff-run own-checks $(OWN_CHECKS) views-handoff pin-order port-report check-floorplan test-check-floorplan clean-flow
+.PHONY: $(PHONY_CI) all views synth floorplan place timing-place cts route finish flow signoff signoff-run own-checks $(OWN_CHECKS) supply-sources views-handoff pin-order port-report check-floorplan test-check-floorplan clean-flow
 
 all: place
 
@@ -140,6 +140,14 @@ check-utilization:
 own-checks:
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 
+# Feed points of the supply at the met5 strap ends, against the committed ones
+supply-sources:
+	SUPPLY_DB=$(RESULTS)/6_final.odb SUPPLY_OUT=$(WORK_HOME)/supply_sources.toml \
+	  $(OPENROAD) -exit -no_splash -no_init -threads 1 flow/supply_sources.tcl | grep '^supply_sources:'
+	@diff signoff/spinette_mer.supply.toml $(WORK_HOME)/supply_sources.toml > $(WORK_HOME)/supply_sources.diff \
+	  || { head -20 $(WORK_HOME)/supply_sources.diff; echo "supply-sources: FAIL, the committed feed points are not the routed database's"; exit 1; }
+	@echo "supply-sources: PASS, the committed feed points are the routed database's"
+
 # Whole sign-off: every stage from a clean build, the sign-off command in both modes, and the own checks
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
@@ -150,7 +158,7 @@ signoff-run:
 signoff:
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory flow
-	$(MAKE) --no-print-directory -k signoff-run own-checks views-handoff
+	$(MAKE) --no-print-directory -k supply-sources signoff-run own-checks views-handoff
 
 clean-flow:
 	rm -rf $(WORK_HOME)/results/sky130hd/spinette_mer/$(FLOW_VARIANT) $(WORK_HOME)/logs/sky130hd/spinette_mer/$(FLOW_VARIANT) \
@@ -168,13 +176,12 @@ model-check:
 early:
 	signoff run signoff/spinette_mer.toml --early $(RESULTS)/3_6_place_repair_timing.odb -j 4 --out build/signoff/early
 
-# Layout picture of a stage (PICTURE_STAGE=6_final for the routed block)
-PICTURE_STAGE ?= 3_6_place_repair_timing
+# Layout picture of a stage, without fillers, taps and the supply grid
+PICTURE_STAGE ?= 6_final
 picture:
-	echo "read_db $(RESULTS)/$(PICTURE_STAGE).odb" > $(WORK_HOME)/picture.tcl
-	echo "write_def $(WORK_HOME)/picture.def" >> $(WORK_HOME)/picture.tcl
-	$(OPENROAD) -exit -no_splash $(WORK_HOME)/picture.tcl
-	FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/layout_picture.py -rd def=$(WORK_HOME)/picture.def -rd png=$(WORK_HOME)/$(PICTURE_STAGE).png
+	PICTURE_DB=$(RESULTS)/$(PICTURE_STAGE).odb PICTURE_SHAPES=$(WORK_HOME)/picture_shapes.txt \
+	  $(OPENROAD) -exit -no_splash -no_init -threads 1 flow/layout_shapes.tcl | grep '^layout_shapes:'
+	klayout -zz -r flow/layout_picture.py -rd shapes=$(WORK_HOME)/picture_shapes.txt -rd png=$(WORK_HOME)/$(PICTURE_STAGE).png
 
 # Continuous integration: bench, model, flow through placement, early sign-off, floorplan checks
 ci: bench model-check place timing-place early test-check-floorplan

@@ -82,6 +82,25 @@ met5      horizontal  1.60         27.20
 
 Signals route on met1 to met4 and the supply uses met4 and met5 only. The met5 straps are the block's supply pins.
 
+Static IR drop
+~~~~~~~~~~~~~~
+
+The block's LEF obstructs met5 over the whole outline, so the chip's grid can join the block only at the ends of its met5 straps, on the west and east edges. Each strap is therefore a line of 3,089.36 um fed from both ends. The sign-off check is given exactly these feed points. ``flow/supply_sources.tcl`` finds the met5 straps that span the die in the routed database and writes their two ends to ``signoff/spinette_mer.supply.toml``, 172 points for ``VDD`` and 174 for ``VSS``. ``make signoff`` writes the file again from its own database and fails when it differs from the committed one (``make supply-sources``).
+
+The drop can be estimated by hand, and the macros set it. The check takes each macro at its Liberty power plus the specification's 5 mW, which is 6.95 mW for a code bank and 6.47 mW for a reference bank in the sign-off workload, or 3.9 and 3.6 mA at 1.8 V. A macro's supply ring takes this current from the 15 straps of each net that cross its 416.5 um height, at the ring's west and east sides, so each strap carries about 0.25 mA for each macro that it crosses. A strap of met5 (0.0285 ohm per square) 1.60 um wide has r = 17.8 mohm per um, or 55.0 ohm from end to end. On a line of length L fed at both ends, a current I drawn at a distance a from one end lowers the point x <= a by I r x (L - a) / L. Summed over the eight ring sides of the code row, this gives 6.8 mV, or 0.38% of 1.8 V, near the middle of the die, and the reference row gives 6.6 mV. The standard cells add little here. They draw 17.8 mW in all, or 0.115 mA for each strap spread evenly, and I R / 8 = 0.8 mV at the middle of a strap of the band between the rows.
+
+This estimate is an upper bound, because it treats each strap alone. The met4 straps in the channels between the macros and at the row ends tie the straps of a macro row to the lightly loaded straps of the band, and the macro's own ring and grid spread its current along the strap. The check gives about half the estimate:
+
+========= ============================= ========================================== ===================
+Rail      Drop at the strap-end feed    Worst point                                Feed over all of
+                                                                                   every strap
+========= ============================= ========================================== ===================
+``VDD``   0.213% (3.82 mV)              ``u_ref_mem[2]``, x 1,919.8 um             0.031% (0.55 mV)
+``VSS``   0.215% (3.88 mV)              ``u_code_mem[2]``, x 1,964.4 um            0.035% (0.62 mV)
+========= ============================= ========================================== ===================
+
+The figures come from the ``ir`` check on the routed database of run release-15 (run record "Release 1.1"). The last column is the earlier feed, in which the check took every strap as a pin along its whole length, which no chip grid gives. The specification allows 3% on each rail for the chip and the block together, so 2.78% (about 50 mV) is left for the chip's grid up to the strap ends.
+
 Checks
 ------
 

@@ -1,4 +1,5 @@
-include = "signoff/spinette_mer.limits.toml"
+# Locked limits, and the feed points of the supply that make supply-sources finds
+include = ["signoff/spinette_mer.limits.toml", "signoff/spinette_mer.supply.toml"]
 design = "design.json"
 
 # About 45,000 placed cells: the tools get three times their usual time
