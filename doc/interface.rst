@@ -265,11 +265,11 @@ Addresses are byte addresses, and bits 1:0 of ``apb_paddr`` are ignored. Bits th
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
-     - [0] record, [1] error
+     - [0] record, [1] error, [2] lock (release 1.2 on)
    * - 0x014
      - ``IRQ_STATUS``
      - W1C
-     - sticky, [0] record sent, [1] error bit set
+     - sticky, [0] record sent, [1] error bit set, [2] both loops locked (release 1.2 on)
    * - 0x018
      - ``BLOCK_OFFSET``
      - RW
@@ -324,6 +324,8 @@ The core answers with ``apb_pslverr`` and changes nothing in these cases:
 Writes to read-only registers have no effect and return no error. ``CODE_ADDR`` can be written at any time. ``DELAY``, ``LEVEL`` and ``PHASE`` show the loop state, which changes only in the last cycles of a loop update, and the record of that block carries the same values. ``ERR_LO`` to ``REF_HI`` and ``RECORDS`` change in the cycle in which the last word of a record is transferred. To read a consistent set, read ``RECORDS`` before and after the totals and read again if it changed.
 
 A W1C write clears the bits written as 1. ``ERROR`` bits are set by the events of section `Aborts and skipped blocks`_, and ``IRQ_STATUS[1]`` is set whenever any ``ERROR`` bit is set by an event, even if that bit was already set. ``IRQ_STATUS[0]`` is set in the cycle in which the last word of a record is transferred.
+
+``IRQ_STATUS[2]`` and ``IRQ_ENABLE[2]`` exist from release 1.2, and in release 1.1 both read 0 and ignore writes. ``IRQ_STATUS[2]`` is set at the ``core_clk`` edge at which the two lock flags (``STATUS[2]`` and ``STATUS[3]``) become set together, that is by the loop update that completes the pair. A read of ``STATUS`` that sees both flags set therefore also sees ``IRQ_STATUS[2]`` set, unless the host has cleared it. The flags stay set until the next arming, so the bit is set at most once per arming, and an arming alone never sets it. It is cleared only by a W1C write of 1 and by a core reset, like bits 0 and 1.
 
 Interrupt
 ~~~~~~~~~
@@ -384,6 +386,12 @@ The table gives the outcome wherever two requests can meet on one register, memo
      - ``apb_pslverr``, the register keeps its value. An offset written after a disarm applies from the next arming, even while the last block's update and record finish.
    * - W1C write and an event on the same bit in one cycle (``ERROR``, ``IRQ_STATUS``)
      - The bit stays set. Bits written 0 are never cleared.
+   * - W1C write of 1 to ``IRQ_STATUS[2]`` in the cycle of the loop update that completes the pair (release 1.2 on)
+     - The bit stays set, as for every event bit.
+   * - ``ARM`` written 0 and then 1 while a loop update runs (release 1.2 on)
+     - The update finishes first. If it completes the pair, it sets both flags and ``IRQ_STATUS[2]``. The new arming then clears the flags but not ``IRQ_STATUS[2]``, and the new arming's own lock sets the bit again.
+   * - ``ARM`` written 0 after lock (release 1.2 on)
+     - The flags stay set and ``IRQ_STATUS[2]`` is not set again. The flags are cleared only at the next arming.
    * - Read of a status register in the cycle of an event
      - The read returns the value before the event, and the next read sees it.
    * - ``ARM`` written 0 in mid-block
