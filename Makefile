@@ -193,3 +193,17 @@ READBACK_THREADS ?= 3
 
 views-readback: views
 	$(PYTHON) verify/views_readback.py $(HANDOFF) $(READBACK) --threads $(READBACK_THREADS) --platform $(FLOW_HOME)/platforms/sky130hd
+
+# Lock interrupt ECO of release 1.2, on release 1.1's routed database
+# The ECO has its own results folder, and reads the floorplan outline of the database it starts from.
+LOCK_IRQ_BASE := $(WORK_HOME)/results/sky130hd/spinette_mer/base
+LOCK_IRQ_RESULTS := $(WORK_HOME)/results/sky130hd/spinette_mer/lock_irq
+LOCK_IRQ_ORFS := env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+  FLOW_VARIANT=lock_irq NUM_CORES=4 OUTLINE_FILE=$(WORK_HOME)/outline-base.mk
+.PHONY: eco-lock-irq
+
+eco-lock-irq:
+	mkdir -p $(LOCK_IRQ_RESULTS)
+	cp $(LOCK_IRQ_BASE)/6_1_fill.sdc $(LOCK_IRQ_RESULTS)/6_1_fill.sdc
+	ECO_BASE_RESULTS=$(LOCK_IRQ_BASE) $(LOCK_IRQ_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/lock_irq/eco.tcl RUN_LOG_NAME_STEM=6_eco_lock_irq
+	$(LOCK_IRQ_ORFS) do-6_report do-gds

@@ -1,0 +1,582 @@
+# Lock interrupt ECO
+
+proc say {message} {
+  puts "eco_lock_irq: $message"
+  flush stdout
+}
+
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "eco_lock_irq: no net $name"
+  }
+  return $net
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "eco_lock_irq: net [$net getName] has no driving cell"
+}
+
+proc loads {net} {
+  set result {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend result $iterm
+    }
+  }
+  return $result
+}
+
+proc master_of {iterm} {
+  return [[[$iterm getInst] getMaster] getName]
+}
+
+proc expect_master {iterm pattern} {
+  if {![regexp $pattern [master_of $iterm]]} {
+    error "eco_lock_irq: [[$iterm getInst] getName] is a [master_of $iterm], not the expected $pattern"
+  }
+  return [$iterm getInst]
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "eco_lock_irq: [$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+
+# Walk back through repair buffers to the net of the logic that feeds them
+proc source_net {net} {
+  while {[regexp {__(clk)?buf_} [master_of [driver $net]]]} {
+    set net [pin_net [[driver $net] getInst] A]
+  }
+  return $net
+}
+
+# Every net of a buffer tree, from its root
+proc buffer_tree {net} {
+  set nets [list $net]
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [loads $current] {
+      if {[regexp {__(clk)?buf_} [master_of $iterm]]} {
+        set output [pin_net [$iterm getInst] X]
+        lappend nets $output
+        lappend pending $output
+      }
+    }
+  }
+  return $nets
+}
+
+# Connect a pin and note the nets whose pins change
+proc attach {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set ::touched [$old getName] $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  dict set ::touched [$net getName] $net
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  dict set ::touched $name $net
+  return $net
+}
+
+proc new_cell {master name} {
+  set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sky130_fd_sc_hd__$master] $name]
+  if {$cell eq "NULL"} {
+    error "eco_lock_irq: cannot create $name ($master)"
+  }
+  lappend ::added $cell
+  return $cell
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Read release 1.1's routed database
+set eco_dir [file dirname [file normalize [info script]]]
+set base_results $::env(ECO_BASE_RESULTS)
+read_db $base_results/6_final.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::touched [dict create]
+set ::added {}
+say "read $base_results/6_final.odb, [llength [$block getInsts]] cells"
+
+# Note every cell's place, to count what moves
+set start_places [dict create]
+foreach inst [$block getInsts] {
+  dict set start_places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+}
+
+# Find the registers of the change
+foreach {key name} {
+  status0 {u_ctrl_regs/irq_status\[0\]}
+  status1 {u_ctrl_regs/irq_status\[1\]}
+  enable0 {u_ctrl_regs/irq_enable\[0\]}
+  enable1 {u_ctrl_regs/irq_enable\[1\]}
+  level {u_ctrl_regs/irq_level}
+  read2 {access_rdata\[2\]}
+  delay_lock delay_lock
+  level_lock level_lock
+} {
+  set q_net($key) [find_net $name]
+  set flop($key) [expect_master [driver $q_net($key)] {__sdfrtp_}]
+}
+say "lock flags [$flop(delay_lock) getName] and [$flop(level_lock) getName]"
+
+# Find the IRQ_STATUS write strobe beside bit 0's clear
+# The clear is a nand3 of one write data bit and two address terms, and the data
+# input is the one that comes from the access_wdata[0] tree.
+set status0_next [expect_master [driver [pin_net $flop(status0) D]] {__a21o_}]
+set status0_clear [expect_master [driver [pin_net $status0_next A2]] {__nand3_}]
+set wdata0_nets [buffer_tree [find_net {access_wdata\[0\]}]]
+set status_strobe {}
+foreach pin {A B C} {
+  set net [pin_net $status0_clear $pin]
+  if {$net ni $wdata0_nets} {
+    lappend status_strobe $net
+  }
+}
+if {[llength $status_strobe] != 2} {
+  error "eco_lock_irq: the IRQ_STATUS clear of bit 0 has [llength $status_strobe] address terms, expected 2"
+}
+
+# Find the IRQ_ENABLE write strobe, the select of bit 0's next-state mux
+set enable0_next [expect_master [driver [pin_net $flop(enable0) D]] {__mux2_}]
+set enable_strobe [pin_net $enable0_next S]
+
+# Find the read decode of IRQ_ENABLE and IRQ_STATUS at bit 1
+# Bit 1 reads through a mux4 on address bits 1:0 that a nand2 takes with the
+# page of words 4 to 7.
+set read1_mux ""
+foreach iterm [loads $q_net(enable1)] {
+  if {[regexp {__mux4_} [master_of $iterm]] && [pin_net [$iterm getInst] A1] eq $q_net(status1)} {
+    set read1_mux [$iterm getInst]
+  }
+}
+if {$read1_mux eq ""} {
+  error "eco_lock_irq: no read mux of IRQ_ENABLE[1] and IRQ_STATUS[1]"
+}
+set address0 [pin_net $read1_mux S0]
+set address1 [pin_net $read1_mux S1]
+set read1_loads [loads [pin_net $read1_mux X]]
+if {[llength $read1_loads] != 1} {
+  error "eco_lock_irq: the bit 1 read mux drives [llength $read1_loads] pins, expected 1"
+}
+set read1_page [expect_master [lindex $read1_loads 0] {__nand2_}]
+set page_pin [expr {[[[lindex $read1_loads 0] getMTerm] getName] eq "A" ? "B" : "A"}]
+set page [pin_net $read1_page $page_pin]
+
+# Find where the read value of bit 2 enters access_rdata[2]
+# The o21ba's other terms already qualify its A2 input with the read request and the
+# upper address bits, so only address bits 4:0 are decoded for the new term.
+set read2_next [expect_master [driver [pin_net $flop(read2) D]] {__o21ba_}]
+set read2_value [source_net [pin_net $read2_next A2]]
+set read2_value_loads [loads $read2_value]
+if {[llength $read2_value_loads] != 1} {
+  error "eco_lock_irq: [$read2_value getName] has [llength $read2_value_loads] loads, expected 1"
+}
+
+# Find where the interrupt level leaves its logic for the buffers to irq_level
+set level_value [source_net [pin_net $flop(level) D]]
+expect_master [driver $level_value] {__a22o_}
+set level_value_loads [loads $level_value]
+if {[llength $level_value_loads] != 1} {
+  error "eco_lock_irq: [$level_value getName] has [llength $level_value_loads] loads, expected 1"
+}
+
+# Place the change at the interrupt registers
+set sum_x 0
+set sum_y 0
+foreach key {status0 status1 enable0 enable1} {
+  lassign [centre $flop($key)] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set target [list [expr {$sum_x / 4}] [expr {$sum_y / 4}]]
+say "interrupt registers at ([expr {[lindex $target 0] / double($dbu)}], [expr {[lindex $target 1] / double($dbu)}]) um"
+
+# Take write data bit 2 from the copy of its tree with a load nearest the registers
+set wdata2 ""
+set best -1
+foreach net [buffer_tree [find_net {access_wdata\[2\]}]] {
+  foreach iterm [loads $net] {
+    set gap [distance [centre [$iterm getInst]] $target]
+    if {$best < 0 || $gap < $best} {
+      set best $gap
+      set wdata2 $net
+    }
+  }
+}
+say "write data bit 2 from [$wdata2 getName], a load [expr {$best / $dbu}] um away"
+
+# Take the nearest leaf of the free-running core_clk branch
+# A leaf qualifies when it drives register clock pins only and its buffers lead to the
+# core_clk port without passing a clock gate.
+proc free_running {net port_net} {
+  for {set hops 0} {$hops < 16} {incr hops} {
+    if {$net eq $port_net} {
+      return 1
+    }
+    set source [driver $net]
+    if {![regexp {__(clk)?buf_|__clkdlybuf|__dlygate} [master_of $source]]} {
+      return 0
+    }
+    set net [pin_net [$source getInst] A]
+  }
+  return 0
+}
+
+set core_port_net [[$block findBTerm core_clk] getNet]
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set source ""
+  set sinks 0
+  set registers 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set source $iterm
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {__s?e?df} [master_of $iterm]]} {
+      incr sinks
+    } else {
+      set registers 0
+    }
+  }
+  if {$source eq "" || !$registers || $sinks == 0 || ![regexp {__clkbuf_} [master_of $source]]} {
+    continue
+  }
+  lappend leaves [list [distance [centre [$source getInst]] $target] $net $sinks]
+}
+set leaf ""
+foreach candidate [lsort -integer -index 0 $leaves] {
+  lassign $candidate gap net sinks
+  if {[free_running [pin_net [[driver $net] getInst] A] $core_port_net]} {
+    set leaf $net
+    break
+  }
+}
+if {$leaf eq ""} {
+  error "eco_lock_irq: no free-running core_clk leaf"
+}
+say "clock from [$leaf getName], [expr {$gap / $dbu}] um away, $sinks sinks"
+
+# Open an incremental global route before the first edit
+# The router notes every net whose pins change from here on, and routes only those
+# at the end. Layers and adjustments are the flow's.
+source $::env(PROJECT_DIR)/flow/global_route_pre.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+
+# Take reset and scan enable from the IRQ_STATUS[0] register
+set reset [pin_net $flop(status0) RESET_B]
+set scan_enable [pin_net $flop(status0) SCE]
+
+# Add the two registers, of the same kind as bits 0 and 1
+set register_master [string map {sky130_fd_sc_hd__ ""} [[$flop(status0) getMaster] getName]]
+set status2 [new_cell $register_master {u_ctrl_regs/irq_status\[2\]$_DFF_PN0_}]
+set enable2 [new_cell $register_master {u_ctrl_regs/irq_enable\[2\]$_DFF_PN0_}]
+set status2_q [new_net {u_ctrl_regs/irq_status\[2\]}]
+set enable2_q [new_net {u_ctrl_regs/irq_enable\[2\]}]
+set status2_next [new_net {u_ctrl_regs/irq_status_next\[2\]}]
+set enable2_next [new_net {u_ctrl_regs/irq_enable_next\[2\]}]
+foreach {register q next} [list $status2 $status2_q $status2_next $enable2 $enable2_q $enable2_next] {
+  attach $register Q $q
+  attach $register D $next
+  attach $register CLK $leaf
+  attach $register RESET_B $reset
+  attach $register SCE $scan_enable
+}
+
+# Set the lock bit when both flags become set together
+set delay_next [pin_net $flop(delay_lock) D]
+set level_next [pin_net $flop(level_lock) D]
+set locked_n [new_net u_ctrl_regs/lock_irq_locked_n]
+set cell [new_cell nand2_1 u_ctrl_regs/lock_irq_locked]
+attach $cell A $q_net(delay_lock)
+attach $cell B $q_net(level_lock)
+attach $cell Y $locked_n
+
+# Clear the lock bit on a write of 1 to IRQ_STATUS[2]
+set clear_n [new_net u_ctrl_regs/lock_irq_clear_n]
+set cell [new_cell nand3_1 u_ctrl_regs/lock_irq_clear]
+attach $cell A $wdata2
+attach $cell B [lindex $status_strobe 0]
+attach $cell C [lindex $status_strobe 1]
+attach $cell Y $clear_n
+
+# Hold the lock bit unless cleared, and let a set win
+set cell [new_cell a32o_1 u_ctrl_regs/lock_irq_status_next]
+attach $cell A1 $delay_next
+attach $cell A2 $level_next
+attach $cell A3 $locked_n
+attach $cell B1 $status2_q
+attach $cell B2 $clear_n
+attach $cell X $status2_next
+
+# Load the enable bit on a write to IRQ_ENABLE
+set cell [new_cell mux2_1 u_ctrl_regs/lock_irq_enable_next]
+attach $cell A0 $enable2_q
+attach $cell A1 $wdata2
+attach $cell S $enable_strobe
+attach $cell X $enable2_next
+
+# Join the lock interrupt to the level ahead of its buffers
+set level_buffer [lindex $level_value_loads 0]
+set level_joined [new_net u_ctrl_regs/lock_irq_level_joined]
+set cell [new_cell a21o_4 u_ctrl_regs/lock_irq_level]
+attach $cell A1 $status2_next
+attach $cell A2 $enable2_next
+attach $cell B1 $level_value
+attach $cell X $level_joined
+attach [$level_buffer getInst] [[$level_buffer getMTerm] getName] $level_joined
+
+# Read bit 2 of words 4 and 5
+set read_select [new_net u_ctrl_regs/lock_irq_read_word]
+set cell [new_cell mux2_1 u_ctrl_regs/lock_irq_read_select]
+attach $cell A0 $enable2_q
+attach $cell A1 $status2_q
+attach $cell S $address0
+attach $cell X $read_select
+
+set read_bit [new_net u_ctrl_regs/lock_irq_read_term]
+set cell [new_cell and3b_1 u_ctrl_regs/lock_irq_read_bit]
+attach $cell A_N $address1
+attach $cell B $page
+attach $cell C $read_select
+attach $cell X $read_bit
+
+set read2_buffer [lindex $read2_value_loads 0]
+set read2_joined [new_net u_ctrl_regs/lock_irq_read_joined]
+set cell [new_cell or2_4 u_ctrl_regs/lock_irq_read_value]
+attach $cell A $read2_value
+attach $cell B $read_bit
+attach $cell X $read2_joined
+attach [$read2_buffer getInst] [[$read2_buffer getMTerm] getName] $read2_joined
+say "[llength $::added] cells added"
+
+# Break the scan chain at the link nearest the new registers
+# A link is a scan flop and the flop whose output feeds its scan input. The new pair
+# goes where it adds the least wire.
+set link ""
+set best -1
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [lsearch -exact $::added $inst] >= 0} {
+    continue
+  }
+  set here [centre $inst]
+  if {[distance $here $target] > 100 * $dbu} {
+    continue
+  }
+  set scan_in [pin_net $inst SCD]
+  set previous [[driver $scan_in] getInst]
+  if {[[$previous getMaster] findMTerm SCD] eq "NULL"} {
+    continue
+  }
+  set there [centre $previous]
+  set cost [expr {[distance $there $target] + [distance $target $here] - [distance $there $here]}]
+  if {$best < 0 || $cost < $best} {
+    set best $cost
+    set link [list $previous $inst $scan_in]
+  }
+}
+if {$link eq ""} {
+  error "eco_lock_irq: no scan link near the interrupt registers"
+}
+lassign $link previous next scan_in
+attach $status2 SCD $scan_in
+attach $enable2 SCD $status2_q
+attach $next SCD $enable2_q
+say "scan chain broken between [$previous getName] and [$next getName], [expr {$best / $dbu}] um added"
+
+# Write the chain order with the pair ahead of the flop after the break
+set chain_lines {}
+set channel [open $base_results/scan_chains.txt]
+while {[gets $channel line] >= 0} {
+  lappend chain_lines $line
+}
+close $channel
+set chain ""
+foreach line $chain_lines {
+  set fields [split $line " "]
+  if {[llength $fields] == 4 && [lindex $fields 2] eq "flop" && [lindex $fields 3] eq [$next getName]} {
+    lassign $fields chain position
+  }
+}
+if {$chain eq ""} {
+  error "eco_lock_irq: [$next getName] is not in $base_results/scan_chains.txt"
+}
+set output {}
+foreach line $chain_lines {
+  if {[regexp {^chain (\d+) (\S+) (\d+) (\d+)$} $line -> number clock length lockups] && $number == $chain} {
+    set line "chain $number $clock [expr {$length + 2}] $lockups"
+  } elseif {[regexp {^(\d+) (\d+) (\S+) (\S+)$} $line -> number index kind name] && $number == $chain && $index >= $position} {
+    if {$index == $position} {
+      lappend output "$chain $position flop [$status2 getName]" "$chain [expr {$position + 1}] flop [$enable2 getName]"
+    }
+    set line "$chain [expr {$index + 2}] $kind $name"
+  }
+  lappend output $line
+}
+set channel [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $channel [join $output "\n"]
+close $channel
+say "chain $chain takes the pair at positions $position and [expr {$position + 1}]"
+
+# Clear the fillers around the interrupt registers
+# Only the fillers nearest the change are taken out, until they free four times the
+# area of the new cells, so the rest of the fill stays as it is.
+set needed 0
+foreach cell $::added {
+  set needed [expr {$needed + double([[$cell getMaster] getWidth]) * [[$cell getMaster] getHeight]}]
+}
+lassign $target target_x target_y
+set nearby {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    set box [$inst getBBox]
+    set reach [expr {max(abs([$box xMin] - $target_x), abs([$box xMax] - $target_x), abs([$box yMin] - $target_y), abs([$box yMax] - $target_y))}]
+    if {$reach <= 200 * $dbu} {
+      lappend nearby [list $reach [expr {double([$box getDX]) * [$box getDY]}] $inst]
+    }
+  }
+}
+set fillers {}
+set free 0
+set half 0
+foreach filler [lsort -integer -index 0 $nearby] {
+  lassign $filler reach area inst
+  if {$free >= 4 * $needed && $reach > $half} {
+    break
+  }
+  set half $reach
+  lappend fillers $inst
+  set free [expr {$free + $area}]
+}
+foreach inst $fillers {
+  dict unset start_places [$inst getName]
+  odb::dbInst_destroy $inst
+}
+say [format "%d fillers removed within %.1f um of the registers, %.0f um2 free for %.0f um2 of cells" \
+  [llength $fillers] [expr {$half / double($dbu)}] [expr {$free / $dbu / $dbu}] [expr {$needed / $dbu / $dbu}]]
+
+# Legalize the new cells with every other cell held where it is
+foreach cell $::added {
+  $cell setLocation $target_x $target_y
+  $cell setPlacementStatus PLACED
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::added $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# Check the placement without the tie cells' padding
+# The routed start already breaks that padding at one tie cell of the regenerator's
+# step adder, and the check would stop there.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+check_placement -verbose
+foreach cell $::added {
+  lassign [$cell getLocation] x y
+  say [format "%s %s at (%.2f, %.2f) um" [$cell getName] [[$cell getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Count the cells that were added, moved or removed, against the start
+set moved 0
+set removed 0
+dict for {name place} $start_places {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    incr removed
+  } elseif {[list [$inst getLocation] [$inst getOrient]] ne $place} {
+    incr moved
+    say "moved: $name"
+  }
+}
+say "[llength $::added] cells added, $moved cells moved, $removed removed, [llength $fillers] fillers removed"
+if {$moved + $removed > 0} {
+  error "eco_lock_irq: $moved cells of the start moved and $removed were removed"
+}
+
+# Take the wires off every net whose pins changed, and route them globally
+dict for {name net} $::touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+say "[dict size $::touched] nets to route again: [join [dict keys $::touched] {, }]"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+
+# Route in detail in a session of its own, and free the net of any pin without access
+# Even with no edit, a detailed route of the read-back database stops on DRT-1231 at the
+# reset pin of a correlator register far from the change. A second route in the same
+# session started from the first one's partial wires and kept 42 shorts at its worker
+# edges, so each attempt reads the placed database afresh, and the net of such a pin
+# loses its wires in this session before the next attempt.
+set ::env(ECO_PLACED) $::env(RESULTS_DIR)/6_eco_place.odb
+for {set attempt 1} {$attempt <= 6} {incr attempt} {
+  write_db $::env(ECO_PLACED)
+  set log $::env(LOG_DIR)/6_eco_route_$attempt.log
+  say "detailed route, attempt $attempt, log $log"
+  set failed [catch {exec $::env(OPENROAD_EXE) -exit -no_splash -no_init -threads $::env(NUM_CORES) $eco_dir/route.tcl >& $log}]
+  set pin_name ""
+  set channel [open $log]
+  while {[gets $channel line] >= 0} {
+    if {[string match "eco_lock_irq:*" $line]} {
+      puts $line
+    }
+    regexp {Pin (\S+) does not have access point} $line -> pin_name
+  }
+  close $channel
+  if {!$failed} {
+    break
+  }
+  if {$pin_name eq ""} {
+    error "eco_lock_irq: detailed route failed, see $log"
+  }
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco_lock_irq: the router names $pin_name, which is not in the database"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set ::touched [$net getName] $net
+  say "no access point at $pin_name, so [$net getName] is routed again"
+}
+if {$failed} {
+  error "eco_lock_irq: detailed route failed $attempt times"
+}
+file delete $::env(ECO_PLACED)
+say "[dict size $::touched] nets routed again in all"
