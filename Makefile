@@ -193,3 +193,32 @@ READBACK_THREADS ?= 3
 
 views-readback: views
 	$(PYTHON) verify/views_readback.py $(HANDOFF) $(READBACK) --threads $(READBACK_THREADS) --platform $(FLOW_HOME)/platforms/sky130hd
+
+# ECO lock_irq: the frozen RTL and bench, copied and patched under build/eco
+ECO := lock_irq
+ECO_COPY := build/eco/$(ECO)
+ECO_PATCHES := $(wildcard eco/$(ECO)/rtl.patch eco/$(ECO)/tb.patch)
+ECO_PATCHES += $(filter-out $(ECO_PATCHES),$(sort $(wildcard eco/$(ECO)/*.patch)))
+ECO_TESTS := $(if $(wildcard eco/$(ECO)/tb.patch),--test lock_irq)
+.PHONY: eco-copy eco-synth eco-bench
+
+eco-copy:
+	rm -rf $(ECO_COPY)
+	mkdir -p $(ECO_COPY)/tests
+	cp -r rtl tb $(ECO_COPY)/
+	cp -r tests/cases $(ECO_COPY)/tests/
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco-copy: applying $$patch"; \
+	  patch -d $(ECO_COPY) -p1 --batch --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	$(PYTHON) eco/copy_design.py design.json $(ECO_COPY) $(ECO_TESTS)
+
+# Synthesis of the patched RTL, with the base flow's settings
+eco-synth: eco-copy
+	$(MAKE) --no-print-directory synth FLOW_VARIANT=$(ECO) VERILOG_FILES="$$(LC_ALL=C ls $(CURDIR)/$(ECO_COPY)/rtl/*.sv | tr '\n' ' ')"
+
+# Every bench test on the patched copy, run from the copy's root
+eco-bench: eco-copy
+	$(ECO_COPY)/tb/run.sh all | tee $(ECO_COPY)/bench.log
+	@awk '/ s$$/ { runs++ } / s$$/ && !/BENCH PASS/ { failed++ } \
+	  END { printf "eco-bench: %d of %d tests pass\n", runs - failed, runs; exit (failed > 0 || runs == 0) }' $(ECO_COPY)/bench.log
