@@ -11,41 +11,22 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Hold the routed clock roots and trunks as special wires
-# Read back from disk, the router routed every net with a non-default rule again, the
-# core_clk trunk and the cell port's fwd_clk delay nets among them, and left 68 faults on
-# them. With the rule taken off for the route it kept their paths but wrote them back at
-# the default width. A copy of each such wire as special wires makes the net an obstacle
-# that the router leaves alone, and its own wire stays as it is.
+# Take the non-default rules off the routed clock roots and trunks for the route
+# Read back from disk, the router routed every net with such a rule again, the core_clk
+# trunk and the cell port's fwd_clk delay nets among them, and left 68 faults on them.
+# Without the rule it keeps their paths, but writes them back at the default width, so
+# each net gets its rule and its own wire back from the placed database after the route.
+# Held as special nets instead, they stopped the router on DRT-0218 at their guides and,
+# without the guides, crashed it while it wrote its access points.
 set held {}
-set path_iterator [odb::new_dbWirePathItr]
-set path [odb::new_dbWirePath]
-set path_shape [odb::new_dbWirePathShape]
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
-    continue
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+    lappend held $net $rule
+    $net setNonDefaultRule NULL
   }
-  set swire [odb::dbSWire_create $net ROUTED]
-  $path_iterator begin [$net getWire]
-  while {[$path_iterator getNextPath $path]} {
-    while {[$path_iterator getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[$shape isVia]} {
-        set point [odb::dbWirePathShape_point_get $path_shape]
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-      }
-    }
-  }
-  $net setSpecial
-  lappend held $net
 }
-say "[llength $held] clock nets with a non-default rule held as special wires"
+say "[expr {[llength $held] / 2}] clock nets keep their wires without their non-default rule for the route"
 
 # Route the nets without wires
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/6_eco_maze.log -verbose 1]
@@ -84,11 +65,18 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_route {*}$route_args
 }
 
-# Release the held clock nets
-foreach net $held {
-  odb::dbNet_destroySWires $net
-  $net clearSpecial
+# Give the clock nets their rules and their own wires back
+set placed [odb::dbDatabase_create]
+odb::read_db $placed $::env(ECO_PLACED)
+set placed_block [[$placed getChip] getBlock]
+foreach {net rule} $held {
+  $net setNonDefaultRule $rule
+  odb::dbWire_destroy [$net getWire]
+  set wire [odb::dbWire_create $net]
+  $wire append [[$placed_block findNet [$net getName]] getWire]
 }
+odb::dbDatabase_destroy $placed
+say "[expr {[llength $held] / 2}] clock nets have their own wires again"
 
 # Count the router's remaining violations
 set drc_count 0
