@@ -346,3 +346,88 @@ Routed block, without taps, fillers and decaps                  47,888
 =============================================================== =========
 
 Most of the diodes sit on the reference and code bank nets, which run 0.5 to 1.5 mm from the datapath to the outer macros of the north and south rows. Before the FIFO's read multiplexers joined the cell port's fence, the FIFO entries crossed the die as well, and the block held 53,657 cells with 6,681 diodes (run record "Cell port read side").
+
+Lock interrupt ECO
+------------------
+
+Release 1.2 adds the lock interrupt, ``IRQ_STATUS[2]`` and ``IRQ_ENABLE[2]`` (Spinette-MER interface, section "Registers"), as a functional ECO on the routed database of release 1.1. ``make eco-lock-irq`` reads ``base/6_final.odb``, adds two registers and eight gates beside the register file, routes only the nets whose pins change and writes its own flow variant, ``lock_irq``, with ``6_1_fill.odb``, the flow's final database and report, and the GDS. ``make signoff`` still builds release 1.1 unchanged. The script is ``eco/lock_irq/eco.tcl``.
+
+Logic
+~~~~~
+
+The new registers follow the register file of the release's RTL patch:
+
+* ``irq_status_next[2] = lock_set | (irq_status[2] & ~(IRQ_STATUS write & access_wdata[2]))``
+* ``irq_enable_next[2] = IRQ_ENABLE write ? access_wdata[2] : irq_enable[2]``
+* ``irq_level`` takes ``irq_status_next[2] & irq_enable_next[2]`` as a third term.
+* Bit 2 of ``access_rdata`` takes ``irq_enable[2]`` on a read of word 4 and ``irq_status[2]`` on a read of word 5.
+
+``lock_set`` is the RTL's flag for the loop update that completes the lock pair. In the database it is formed from the lock registers' own inputs and outputs, ``D(delay_lock) & D(level_lock) & ~(delay_lock & level_lock)``, because both flags are written in the same update and arming clears both. The lock registers sit behind the datapath clock gate while the new registers are on the free-running branch. The gate's enable includes the loop engine's busy flag, so it is open in every update, and outside an update each flag's input equals its output, which keeps ``lock_set`` low.
+
+The write strobes, the address decode and the data bit are taken from the logic that serves bits 0 and 1, so the patch decodes nothing again. The read term needs only address bits 4:0, because the gate that feeds ``access_rdata[2]`` already qualifies that input with the read request and the upper address bits. The script finds every tapped net from the named registers (the flops of ``irq_status[0]``, ``irq_enable[0]`` and ``[1]``, ``access_rdata[2]``, ``irq_level`` and the two lock flags) and stops if the structure around them is not the one below. The net names in the table are those of release 1.1's database.
+
+=============================================== ========================================================== ===========================================
+Net tapped                                      Role                                                       New load
+=============================================== ========================================================== ===========================================
+``u_track_loops/u_engine/_0317_``, ``_0318_``   input of the ``delay_lock`` and ``level_lock`` registers   ``lock_irq_status_next`` A1, A2
+``delay_lock``, ``level_lock``                  lock flags                                                 ``lock_irq_locked`` A, B
+``net7119``                                     ``access_wdata[2]``, copy of its buffer tree               ``lock_irq_clear`` A, ``lock_irq_enable_next`` A1
+``u_ctrl_regs/_0074_``, ``_0078_``              address terms of the ``IRQ_STATUS`` write (bit 0's clear)  ``lock_irq_clear`` B, C
+``u_ctrl_regs/_0075_``                          ``IRQ_ENABLE`` write (select of bit 0's next state)        ``lock_irq_enable_next`` S
+``u_ctrl_regs/_0065_``, ``_0076_``              address bits 0 and 1 (selects of bit 1's read mux)         ``lock_irq_read_select`` S, ``lock_irq_read_bit`` A_N
+``u_ctrl_regs/net5351``                         words 4 to 7 (page of bit 1's read)                        ``lock_irq_read_bit`` B
+``u_ctrl_regs/_0507_``                          bit 2 of the read value, ahead of its buffers              ``lock_irq_read_value`` A, in place of the buffer
+``u_ctrl_regs/_0000_``                          interrupt level, ahead of its buffers to ``irq_level``     ``lock_irq_level`` B1, in place of the buffer
+``net5213``                                     core reset of ``IRQ_STATUS[0]``                            ``RESET_B`` of both registers
+``scan_en_0_306``                               ``scan_en`` leaf of ``IRQ_STATUS[0]``                      ``SCE`` of both registers
+``core_tree_free_level4_40_clk``                free-running ``core_clk`` leaf                             ``CLK`` of both registers
+``u_ctrl_regs/irq_status[1]``                   chain 3, link to ``irq_enable[0]``                         ``SCD`` of ``irq_status[2]``
+=============================================== ========================================================== ===========================================
+
+Every new cell is in ``u_ctrl_regs``. The registers are scan flops of the same kind as bits 0 and 1, with the asynchronous core reset.
+
+======================================= ======================== =============================================================
+Cell                                    Type                     Function
+======================================= ======================== =============================================================
+``irq_status[2]$_DFF_PN0_``             ``sdfrtp_1``             ``IRQ_STATUS[2]``
+``irq_enable[2]$_DFF_PN0_``             ``sdfrtp_1``             ``IRQ_ENABLE[2]``
+``lock_irq_locked``                     ``nand2_1``              ``~(delay_lock & level_lock)``
+``lock_irq_clear``                      ``nand3_1``              low on a write of 1 to ``IRQ_STATUS[2]``
+``lock_irq_status_next``                ``a32o_1``               ``irq_status_next[2]``, a set wins over the clear
+``lock_irq_enable_next``                ``mux2_1``               ``irq_enable_next[2]``
+``lock_irq_level``                      ``a21o_4``               joins bit 2 to the interrupt level, drives its buffers
+``lock_irq_read_select``                ``mux2_1``               ``irq_enable[2]`` or ``irq_status[2]`` by address bit 0
+``lock_irq_read_bit``                   ``and3b_1``              the selected bit on a read of word 4 or 5
+``lock_irq_read_value``                 ``or2_4``                joins it to bit 2 of the read value, drives its buffers
+======================================= ======================== =============================================================
+
+Placement, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cells start at the centre of the four interrupt registers of bits 0 and 1, at about (2,210, 829) um. The script removes the fillers nearest that point until they free four times the area of the new cells (99 fillers within 19 um, 553 um2 for 136 um2 of cells), holds every other cell with the status ``LOCKED`` through ``detailed_placement``, and sets them ``PLACED`` again afterwards. The new cells land within 15 um of the start point, and no cell of release 1.1 moves.
+
+Both registers hang on the nearest leaf of the free-running ``core_clk`` branch, ``core_tree_free_level4_40_clk``, which already clocks ``irq_enable[0]``, ``irq_enable[1]``, ``irq_status[0]`` and ``access_rdata[8]``. Release 1.1 has 0.590 ns of ``core_clk`` skew at ss against the limit of 0.6 ns, so the leaves within 45 um were measured on the sign-off parasitics before the choice (OpenSTA, one corner a session, latest arrival at each sink after the clock edge at the port).
+
+=================================== ============= ======= ==================== ==================== ===============
+Leaf                                Distance (um) Sinks   Latency at ss (ns)   Latency at ff (ns)   Slew at ss (ns)
+=================================== ============= ======= ==================== ==================== ===============
+``core_tree_free_level4_40_clk``    17            4       3.158                1.181                0.063
+``core_tree_free_level4_43_clk``    25            4       3.155                1.179                0.061
+``core_tree_free_level4_38_clk``    32            1       3.137                1.171                0.047
+``core_tree_free_level4_39_clk``    37            2       3.145                1.175                0.053
+``core_tree_free_level4_37_clk``    43            1       3.134                1.170                0.046
+=================================== ============= ======= ==================== ==================== ===============
+
+The distance is from the leaf buffer to ``irq_status[0]``. The ``core_clk`` sinks spread from 2.773 to 3.364 ns at ss (1.026 to 1.245 ns at ff), so every candidate lies in the middle of the spread, and two more register clock pins move a leaf by a few picoseconds. The nearest leaf therefore keeps the new registers' wires short without changing the clock's skew or insertion.
+
+On the ECO's routed wires, extracted in OpenROAD with the kit's OpenRCX rules, the leaf has six sinks and arrives at 3.171 ns at ss (1.186 ns at ff) with 0.074 ns of slew, 16 ps later than on release 1.1's wires extracted the same way. The ``core_clk`` skew stays at 0.592 ns and the insertion at 3.361 ns at ss.
+
+The pair joins scan chain 3 between ``irq_status[1]`` and ``irq_enable[0]``, the link that adds the least wire, as positions 34 and 35 (``irq_status[2]`` first). Chain 3 grows from 1,654 to 1,656 flops, and the script writes the variant's ``scan_chains.txt`` with the new order, so the scan shift simulation runs through every chain of the ECO's database.
+
+Routing
+~~~~~~~
+
+The script opens ``global_route -start_incremental`` before its first edit, with the flow's layers and adjustments, takes the wires off every net whose pins change and closes the incremental route, which routes only those nets. It then writes the placed database and runs ``detailed_route`` with the flow's options in a session of its own (``eco/lock_irq/route.tcl``), followed by the flow's antenna check and repair, the fillers and ``global_connect``. Two traps of a routed database read back from disk are handled there:
+
+* The router routes every net with a non-default rule again, the ``core_clk`` trunk and the cell port's ``fwd_clk`` nets among them. Without the rule it keeps their paths but writes them back at the default width, so the routing session takes the rule off those 21 nets for the route, and afterwards gives each its rule and its own wire back from the placed database.
+* Even with no edit, the route stops on DRT-1231 at the reset pin of a correlator register (``sum_im[0]`` of the first sub-band). The script then takes the wires off that pin's net as well and starts a fresh routing session, because a second route in the same session keeps the first one's partial wires as shorts.
