@@ -350,7 +350,7 @@ Most of the diodes sit on the reference and code bank nets, which run 0.5 to 1.5
 Lock interrupt ECO
 ------------------
 
-Release 1.2 adds the lock interrupt, ``IRQ_STATUS[2]`` and ``IRQ_ENABLE[2]`` (Spinette-MER interface, section "Registers"), as a functional ECO on the routed database of release 1.1. ``make eco-lock-irq`` reads ``base/6_final.odb``, adds two registers and eight gates beside the register file, routes only the nets whose pins change and writes its own flow variant, ``lock_irq``, with ``6_1_fill.odb``, the flow's final database and report, and the GDS. ``make signoff`` still builds release 1.1 unchanged. The script is ``eco/lock_irq/eco.tcl``.
+Release 1.2 adds the lock interrupt, ``IRQ_STATUS[2]`` and ``IRQ_ENABLE[2]`` (Spinette-MER interface, section "Registers"), as a functional ECO on the routed database of release 1.1. ``make eco-lock-irq`` reads ``base/6_final.odb``, adds two registers and nine gates beside the register file and the lock flags, routes only the nets whose pins change and writes its own flow variant, ``lock_irq``, with ``6_1_fill.odb``, the flow's final database and report, and the GDS. ``make signoff`` still builds release 1.1 unchanged. The script is ``eco/lock_irq/eco.tcl``.
 
 Logic
 ~~~~~
@@ -362,14 +362,14 @@ The new registers follow the register file of the release's RTL patch:
 * ``irq_level`` takes ``irq_status_next[2] & irq_enable_next[2]`` as a third term.
 * Bit 2 of ``access_rdata`` takes ``irq_enable[2]`` on a read of word 4 and ``irq_status[2]`` on a read of word 5.
 
-``lock_set`` is the RTL's flag for the loop update that completes the lock pair. In the database it is formed from the lock registers' own inputs and outputs, ``D(delay_lock) & D(level_lock) & ~(delay_lock & level_lock)``, because both flags are written in the same update and arming clears both. The lock registers sit behind the datapath clock gate while the new registers are on the free-running branch. The gate's enable includes the loop engine's busy flag, so it is open in every update, and outside an update each flag's input equals its output, which keeps ``lock_set`` low.
+``lock_set`` is the RTL's flag for the loop update that completes the lock pair, and the new net carries that name. In the database it is formed from the lock registers' own inputs and outputs, ``D(delay_lock) & D(level_lock) & ~(delay_lock & level_lock)``, because both flags are written in the same update and arming clears both. The lock registers sit behind the datapath clock gate while the new registers are on the free-running branch. The gate's enable includes the loop engine's busy flag, so it is open in every update, and outside an update each flag's input equals its output, which keeps ``lock_set`` low.
 
 The write strobes, the address decode and the data bit are taken from the logic that serves bits 0 and 1, so the patch decodes nothing again. The read term needs only address bits 4:0, because the gate that feeds ``access_rdata[2]`` already qualifies that input with the read request and the upper address bits. The script finds every tapped net from the named registers (the flops of ``irq_status[0]``, ``irq_enable[0]`` and ``[1]``, ``access_rdata[2]``, ``irq_level`` and the two lock flags) and stops if the structure around them is not the one below. The net names in the table are those of release 1.1's database.
 
 =============================================== ========================================================== ===========================================
 Net tapped                                      Role                                                       New load
 =============================================== ========================================================== ===========================================
-``u_track_loops/u_engine/_0317_``, ``_0318_``   input of the ``delay_lock`` and ``level_lock`` registers   ``lock_irq_status_next`` A1, A2
+``u_track_loops/u_engine/_0317_``, ``_0318_``   input of the ``delay_lock`` and ``level_lock`` registers   ``lock_irq_set`` A, B                        
 ``delay_lock``, ``level_lock``                  lock flags                                                 ``lock_irq_locked`` A, B
 ``net7119``                                     ``access_wdata[2]``, copy of its buffer tree               ``lock_irq_clear`` A, ``lock_irq_enable_next`` A1
 ``u_ctrl_regs/_0074_``, ``_0078_``              address terms of the ``IRQ_STATUS`` write (bit 0's clear)  ``lock_irq_clear`` B, C
@@ -384,7 +384,7 @@ Net tapped                                      Role                            
 ``u_ctrl_regs/irq_status[1]``                   chain 3, link to ``irq_enable[0]``                         ``SCD`` of ``irq_status[2]``
 =============================================== ========================================================== ===========================================
 
-Every new cell is in ``u_ctrl_regs``. The registers are scan flops of the same kind as bits 0 and 1, with the asynchronous core reset.
+Every new cell is named in ``u_ctrl_regs``. The registers are scan flops of the same kind as bits 0 and 1, with the asynchronous core reset.
 
 ======================================= ======================== =============================================================
 Cell                                    Type                     Function
@@ -392,8 +392,9 @@ Cell                                    Type                     Function
 ``irq_status[2]$_DFF_PN0_``             ``sdfrtp_1``             ``IRQ_STATUS[2]``
 ``irq_enable[2]$_DFF_PN0_``             ``sdfrtp_1``             ``IRQ_ENABLE[2]``
 ``lock_irq_locked``                     ``nand2_1``              ``~(delay_lock & level_lock)``
+``lock_irq_set``                        ``and3_2``               ``lock_set``, driven to the interrupt registers
 ``lock_irq_clear``                      ``nand3_1``              low on a write of 1 to ``IRQ_STATUS[2]``
-``lock_irq_status_next``                ``a32o_1``               ``irq_status_next[2]``, a set wins over the clear
+``lock_irq_status_next``                ``a21o_1``               ``irq_status_next[2]``, a set wins over the clear
 ``lock_irq_enable_next``                ``mux2_1``               ``irq_enable_next[2]``
 ``lock_irq_level``                      ``a21o_4``               joins bit 2 to the interrupt level, drives its buffers
 ``lock_irq_read_select``                ``mux2_1``               ``irq_enable[2]`` or ``irq_status[2]`` by address bit 0
@@ -404,7 +405,7 @@ Cell                                    Type                     Function
 Placement, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The cells start at the centre of the four interrupt registers of bits 0 and 1, at about (2,210, 829) um. The script removes the fillers nearest that point until they free four times the area of the new cells (99 fillers within 19 um, 553 um2 for 136 um2 of cells), holds every other cell with the status ``LOCKED`` through ``detailed_placement``, and sets them ``PLACED`` again afterwards. The new cells land within 15 um of the start point, and no cell of release 1.1 moves.
+Nine cells start at the centre of the four interrupt registers of bits 0 and 1, at about (2,210, 829) um. The lock detection (``lock_irq_locked`` and ``lock_irq_set``) starts between the two lock registers, at about (2,105, 860) um, because the inputs of those registers come from ``a21oi_1`` gates. With the set logic placed at the interrupt registers, those taps ran 120 um and reached 1.37 ns of slew at ss against the limit of 0.75 ns. Only ``lock_set`` crosses the 110 um between the groups, from a gate of size 2. A trial that crossed with the clear and the next state instead overloaded the weak address terms of the ``IRQ_STATUS`` write (0.78 ns). For each group the script removes the nearest fillers until they free four times the area of its cells, except fillers under a clock wire on met1 or met2, holds every other cell with the status ``LOCKED`` through ``detailed_placement``, and sets them ``PLACED`` again afterwards. No cell of release 1.1 moves. The fillers under clock wires stay because a trial placed the lock detection under the code gate's met1 wire, and the router's detour round it made ``core_clk`` 3 ps later at its latest sink.
 
 Both registers hang on the nearest leaf of the free-running ``core_clk`` branch, ``core_tree_free_level4_40_clk``, which already clocks ``irq_enable[0]``, ``irq_enable[1]``, ``irq_status[0]`` and ``access_rdata[8]``. Release 1.1 has 0.590 ns of ``core_clk`` skew at ss against the limit of 0.6 ns, so the leaves within 45 um were measured on the sign-off parasitics before the choice (OpenSTA, one corner a session, latest arrival at each sink after the clock edge at the port).
 
@@ -420,7 +421,7 @@ Leaf                                Distance (um) Sinks   Latency at ss (ns)   L
 
 The distance is from the leaf buffer to ``irq_status[0]``. The ``core_clk`` sinks spread from 2.773 to 3.364 ns at ss (1.026 to 1.245 ns at ff), so every candidate lies in the middle of the spread, and two more register clock pins move a leaf by a few picoseconds. The nearest leaf therefore keeps the new registers' wires short without changing the clock's skew or insertion.
 
-On the ECO's routed wires, extracted in OpenROAD with the kit's OpenRCX rules, the leaf has six sinks and arrives at 3.171 ns at ss (1.186 ns at ff) with 0.074 ns of slew, 16 ps later than on release 1.1's wires extracted the same way. The ``core_clk`` skew stays at 0.592 ns and the insertion at 3.361 ns at ss.
+On the ECO's routed wires, extracted in OpenROAD with the kit's OpenRCX rules, the leaf has six sinks and arrives at 3.169 ns at ss (1.185 ns at ff) with 0.074 ns of slew, 14 ps later than on release 1.1's wires extracted the same way. The ``core_clk`` skew stays at 0.592 ns and the insertion at 3.361 ns at ss.
 
 The pair joins scan chain 3 between ``irq_status[1]`` and ``irq_enable[0]``, the link that adds the least wire, as positions 34 and 35 (``irq_status[2]`` first). Chain 3 grows from 1,654 to 1,656 flops, and the script writes the variant's ``scan_chains.txt`` with the new order, so the scan shift simulation runs through every chain of the ECO's database.
 

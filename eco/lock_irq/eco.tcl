@@ -94,12 +94,13 @@ proc new_net {name} {
   return $net
 }
 
-proc new_cell {master name} {
+proc new_cell {master name group} {
   set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sky130_fd_sc_hd__$master] $name]
   if {$cell eq "NULL"} {
     error "eco_lock_irq: cannot create $name ($master)"
   }
   lappend ::added $cell
+  dict lappend ::groups $group $cell
   return $cell
 }
 
@@ -120,12 +121,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::touched [dict create]
 set ::added {}
+set ::groups [dict create]
 say "read $base_results/6_final.odb, [llength [$block getInsts]] cells"
 
 # Note every cell's place, to count what moves
-set start_places [dict create]
+set ::start_places [dict create]
 foreach inst [$block getInsts] {
-  dict set start_places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+  dict set ::start_places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
 }
 
 # Find the registers of the change
@@ -216,6 +218,15 @@ foreach key {status0 status1 enable0 enable1} {
 set target [list [expr {$sum_x / 4}] [expr {$sum_y / 4}]]
 say "interrupt registers at ([expr {[lindex $target 0] / double($dbu)}], [expr {[lindex $target 1] / double($dbu)}]) um"
 
+# Place the lock detection at the lock flags
+# Their inputs come from a21oi_1 gates, which reached 1.37 ns of slew at ss when the
+# taps ran 120 um to the interrupt registers, against the limit of 0.75 ns. Only the
+# lock flag, from a gate of size 2, crosses to the registers.
+lassign [centre $flop(delay_lock)] delay_x delay_y
+lassign [centre $flop(level_lock)] level_x level_y
+set lock_target [list [expr {($delay_x + $level_x) / 2}] [expr {($delay_y + $level_y) / 2}]]
+say "lock flags at ([expr {[lindex $lock_target 0] / double($dbu)}], [expr {[lindex $lock_target 1] / double($dbu)}]) um"
+
 # Take write data bit 2 from the copy of its tree with a load nearest the registers
 set wdata2 ""
 set best -1
@@ -297,8 +308,8 @@ set scan_enable [pin_net $flop(status0) SCE]
 
 # Add the two registers, of the same kind as bits 0 and 1
 set register_master [string map {sky130_fd_sc_hd__ ""} [[$flop(status0) getMaster] getName]]
-set status2 [new_cell $register_master {u_ctrl_regs/irq_status\[2\]$_DFF_PN0_}]
-set enable2 [new_cell $register_master {u_ctrl_regs/irq_enable\[2\]$_DFF_PN0_}]
+set status2 [new_cell $register_master {u_ctrl_regs/irq_status\[2\]$_DFF_PN0_} $target]
+set enable2 [new_cell $register_master {u_ctrl_regs/irq_enable\[2\]$_DFF_PN0_} $target]
 set status2_q [new_net {u_ctrl_regs/irq_status\[2\]}]
 set enable2_q [new_net {u_ctrl_regs/irq_enable\[2\]}]
 set status2_next [new_net {u_ctrl_regs/irq_status_next\[2\]}]
@@ -311,34 +322,40 @@ foreach {register q next} [list $status2 $status2_q $status2_next $enable2 $enab
   attach $register SCE $scan_enable
 }
 
-# Set the lock bit when both flags become set together
+# Detect the update that completes the lock pair, beside the lock flags
+# It drives lock_set, the RTL's name for the flag, to the interrupt registers.
 set delay_next [pin_net $flop(delay_lock) D]
 set level_next [pin_net $flop(level_lock) D]
 set locked_n [new_net u_ctrl_regs/lock_irq_locked_n]
-set cell [new_cell nand2_1 u_ctrl_regs/lock_irq_locked]
+set cell [new_cell nand2_1 u_ctrl_regs/lock_irq_locked $lock_target]
 attach $cell A $q_net(delay_lock)
 attach $cell B $q_net(level_lock)
 attach $cell Y $locked_n
 
+set lock_set [new_net lock_set]
+set cell [new_cell and3_2 u_ctrl_regs/lock_irq_set $lock_target]
+attach $cell A $delay_next
+attach $cell B $level_next
+attach $cell C $locked_n
+attach $cell X $lock_set
+
 # Clear the lock bit on a write of 1 to IRQ_STATUS[2]
 set clear_n [new_net u_ctrl_regs/lock_irq_clear_n]
-set cell [new_cell nand3_1 u_ctrl_regs/lock_irq_clear]
+set cell [new_cell nand3_1 u_ctrl_regs/lock_irq_clear $target]
 attach $cell A $wdata2
 attach $cell B [lindex $status_strobe 0]
 attach $cell C [lindex $status_strobe 1]
 attach $cell Y $clear_n
 
 # Hold the lock bit unless cleared, and let a set win
-set cell [new_cell a32o_1 u_ctrl_regs/lock_irq_status_next]
-attach $cell A1 $delay_next
-attach $cell A2 $level_next
-attach $cell A3 $locked_n
-attach $cell B1 $status2_q
-attach $cell B2 $clear_n
+set cell [new_cell a21o_1 u_ctrl_regs/lock_irq_status_next $target]
+attach $cell A1 $status2_q
+attach $cell A2 $clear_n
+attach $cell B1 $lock_set
 attach $cell X $status2_next
 
 # Load the enable bit on a write to IRQ_ENABLE
-set cell [new_cell mux2_1 u_ctrl_regs/lock_irq_enable_next]
+set cell [new_cell mux2_1 u_ctrl_regs/lock_irq_enable_next $target]
 attach $cell A0 $enable2_q
 attach $cell A1 $wdata2
 attach $cell S $enable_strobe
@@ -347,7 +364,7 @@ attach $cell X $enable2_next
 # Join the lock interrupt to the level ahead of its buffers
 set level_buffer [lindex $level_value_loads 0]
 set level_joined [new_net u_ctrl_regs/lock_irq_level_joined]
-set cell [new_cell a21o_4 u_ctrl_regs/lock_irq_level]
+set cell [new_cell a21o_4 u_ctrl_regs/lock_irq_level $target]
 attach $cell A1 $status2_next
 attach $cell A2 $enable2_next
 attach $cell B1 $level_value
@@ -356,14 +373,14 @@ attach [$level_buffer getInst] [[$level_buffer getMTerm] getName] $level_joined
 
 # Read bit 2 of words 4 and 5
 set read_select [new_net u_ctrl_regs/lock_irq_read_word]
-set cell [new_cell mux2_1 u_ctrl_regs/lock_irq_read_select]
+set cell [new_cell mux2_1 u_ctrl_regs/lock_irq_read_select $target]
 attach $cell A0 $enable2_q
 attach $cell A1 $status2_q
 attach $cell S $address0
 attach $cell X $read_select
 
 set read_bit [new_net u_ctrl_regs/lock_irq_read_term]
-set cell [new_cell and3b_1 u_ctrl_regs/lock_irq_read_bit]
+set cell [new_cell and3b_1 u_ctrl_regs/lock_irq_read_bit $target]
 attach $cell A_N $address1
 attach $cell B $page
 attach $cell C $read_select
@@ -371,7 +388,7 @@ attach $cell X $read_bit
 
 set read2_buffer [lindex $read2_value_loads 0]
 set read2_joined [new_net u_ctrl_regs/lock_irq_read_joined]
-set cell [new_cell or2_4 u_ctrl_regs/lock_irq_read_value]
+set cell [new_cell or2_4 u_ctrl_regs/lock_irq_read_value $target]
 attach $cell A $read2_value
 attach $cell B $read_bit
 attach $cell X $read2_joined
@@ -446,47 +463,99 @@ puts $channel [join $output "\n"]
 close $channel
 say "chain $chain takes the pair at positions $position and [expr {$position + 1}]"
 
-# Clear the fillers around the interrupt registers
-# Only the fillers nearest the change are taken out, until they free four times the
-# area of the new cells, so the rest of the fill stays as it is.
-set needed 0
-foreach cell $::added {
-  set needed [expr {$needed + double([[$cell getMaster] getWidth]) * [[$cell getMaster] getHeight]}]
+# Clear the fillers around each group of new cells
+# Only the fillers nearest the group are taken out, until they free four times the
+# area of its cells, so the rest of the fill stays as it is. Fillers under a clock wire
+# on met1 or met2 stay too: a run that placed the lock detection under the code gate's
+# met1 trunk had the router detour that trunk, which made core_clk 3 ps later.
+proc clock_boxes {group_target reach} {
+  lassign $group_target x y
+  set boxes {}
+  set path_iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    $path_iterator begin [$net getWire]
+    while {[$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ni {met1 met2}} {
+          continue
+        }
+        if {[$shape xMax] < $x - $reach || [$shape xMin] > $x + $reach || [$shape yMax] < $y - $reach || [$shape yMin] > $y + $reach} {
+          continue
+        }
+        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $boxes
 }
-lassign $target target_x target_y
-set nearby {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+
+proc clear_fillers {group_target cells} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign $group_target x y
+  set needed 0
+  foreach cell $cells {
+    set needed [expr {$needed + double([[$cell getMaster] getWidth]) * [[$cell getMaster] getHeight]}]
+  }
+  set clocks [clock_boxes $group_target [expr {200 * $dbu}]]
+  set nearby {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      continue
+    }
     set box [$inst getBBox]
-    set reach [expr {max(abs([$box xMin] - $target_x), abs([$box xMax] - $target_x), abs([$box yMin] - $target_y), abs([$box yMax] - $target_y))}]
-    if {$reach <= 200 * $dbu} {
+    set reach [expr {max(abs([$box xMin] - $x), abs([$box xMax] - $x), abs([$box yMin] - $y), abs([$box yMax] - $y))}]
+    if {$reach > 200 * $dbu} {
+      continue
+    }
+    set under_clock 0
+    foreach clock $clocks {
+      lassign $clock x1 y1 x2 y2
+      if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+        set under_clock 1
+        break
+      }
+    }
+    if {!$under_clock} {
       lappend nearby [list $reach [expr {double([$box getDX]) * [$box getDY]}] $inst]
     }
   }
-}
-set fillers {}
-set free 0
-set half 0
-foreach filler [lsort -integer -index 0 $nearby] {
-  lassign $filler reach area inst
-  if {$free >= 4 * $needed && $reach > $half} {
-    break
+  set free 0
+  set half 0
+  set count 0
+  foreach filler [lsort -integer -index 0 $nearby] {
+    lassign $filler reach area inst
+    if {$free >= 4 * $needed && $reach > $half} {
+      break
+    }
+    set half $reach
+    set free [expr {$free + $area}]
+    dict unset ::start_places [$inst getName]
+    odb::dbInst_destroy $inst
+    incr count
   }
-  set half $reach
-  lappend fillers $inst
-  set free [expr {$free + $area}]
+  say [format "%d fillers removed within %.1f um of (%.2f, %.2f) um, %.0f um2 free for %.0f um2 of cells" \
+    $count [expr {$half / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$free / $dbu / $dbu}] [expr {$needed / $dbu / $dbu}]]
+  return $count
 }
-foreach inst $fillers {
-  dict unset start_places [$inst getName]
-  odb::dbInst_destroy $inst
+
+set fillers 0
+dict for {group_target cells} $::groups {
+  incr fillers [clear_fillers $group_target $cells]
 }
-say [format "%d fillers removed within %.1f um of the registers, %.0f um2 free for %.0f um2 of cells" \
-  [llength $fillers] [expr {$half / double($dbu)}] [expr {$free / $dbu / $dbu}] [expr {$needed / $dbu / $dbu}]]
 
 # Legalize the new cells with every other cell held where it is
-foreach cell $::added {
-  $cell setLocation $target_x $target_y
-  $cell setPlacementStatus PLACED
+dict for {group_target cells} $::groups {
+  foreach cell $cells {
+    $cell setLocation {*}$group_target
+    $cell setPlacementStatus PLACED
+  }
 }
 set held {}
 foreach inst [$block getInsts] {
@@ -513,7 +582,7 @@ foreach cell $::added {
 # Count the cells that were added, moved or removed, against the start
 set moved 0
 set removed 0
-dict for {name place} $start_places {
+dict for {name place} $::start_places {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     incr removed
@@ -522,7 +591,7 @@ dict for {name place} $start_places {
     say "moved: $name"
   }
 }
-say "[llength $::added] cells added, $moved cells moved, $removed removed, [llength $fillers] fillers removed"
+say "[llength $::added] cells added, $moved cells moved, $removed removed, $fillers fillers removed"
 if {$moved + $removed > 0} {
   error "eco_lock_irq: $moved cells of the start moved and $removed were removed"
 }
