@@ -466,8 +466,8 @@ say "chain $chain takes the pair at positions $position and [expr {$position + 1
 # Clear the fillers around each group of new cells
 # Only the fillers nearest the group are taken out, until they free four times the
 # area of its cells, so the rest of the fill stays as it is. Fillers under a clock wire
-# on met1 or met2 stay too: a run that placed the lock detection under the code gate's
-# met1 trunk had the router detour that trunk, which made core_clk 3 ps later.
+# on met1 or met2 stay as well, because a run that placed the lock detection under a
+# met1 wire of the code gate's branch had the router detour it, 3 ps later at ss.
 proc clock_boxes {group_target reach} {
   lassign $group_target x y
   set boxes {}
