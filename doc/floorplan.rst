@@ -99,7 +99,7 @@ Rail      Drop at the strap-end feed    Worst point                             
 ``VSS``   0.215% (3.88 mV)              ``u_code_mem[2]``, x 1,964.4 um            0.035% (0.62 mV)
 ========= ============================= ========================================== ===================
 
-The figures come from the ``ir`` check on the routed database of run release-15 (run record "Release 1.1"). The last column is the earlier feed, in which the check took every strap as a pin along its whole length, which no chip grid gives. The specification allows 3% on each rail for the chip and the block together, so 2.78% (about 50 mV) is left for the chip's grid up to the strap ends.
+The figures come from the ``ir`` check of run release-16, which signed off release 1.1 (run record "Release 1.1"). The last column is the earlier feed, in which the check took every strap as a pin along its whole length, which no chip grid gives. The specification allows 3% on each rail for the chip and the block together, so 2.78% (about 50 mV) is left for the chip's grid up to the strap ends.
 
 Checks
 ------

@@ -3,12 +3,12 @@ Spinette-MER integration guide
 
 Spinette-MER is delivered as one hard block, ``spinette_mer``, in sky130hd. It measures 3,089.36 by 2,382.72 um, holds ten SRAM macros, and runs on three asynchronous clocks (``core_clk`` at 82.944 MHz, ``fwd_clk`` at 55.296 MHz and ``apb_clk`` at 25 MHz). You place it as a macro, connect its supplies to the met5 straps across it, and drive its pins from the cell bus pads on the west, the exciter on the north, the result sink on the east and the control subsystem on the south. The behaviour at the ports and registers is given in the Spinette-MER interface, and the internal design in the Spinette-MER specification.
 
-The block is signed off. Every figure in this guide comes from run release-14 (``make signoff`` from a clean checkout of commit 3d3e63b) or from the read-back of that run's hand-off views, and each table names its source. Section `Known limits`_ lists the margins and models that you should allow for at the chip level.
+The block is signed off, and this guide describes release 1.1. Every figure in it comes from run release-16 (``make signoff`` from a clean checkout of commit 70a12f0, the release commit) or from the read-back of that run's hand-off views, and each table names its source. Section `Known limits`_ lists the margins and models that you should allow for at the chip level.
 
 Instantiation
 -------------
 
-The top module is ``spinette_mer`` with one parameter, ``NUM_SUBBANDS``, the number of sub-band correlators. The RTL accepts 2, 4 or 8, and the default is 2. Every hand-off view is built at 2, so the hard block must be instantiated at that value. Another value needs its own run of the whole flow, and it grows the block (44,350 synthesized cells at 4 in run fa against 36,566 at 2 in run release-14).
+The top module is ``spinette_mer`` with one parameter, ``NUM_SUBBANDS``, the number of sub-band correlators. The RTL accepts 2, 4 or 8, and the default is 2. Every hand-off view is built at 2, so the hard block must be instantiated at that value. Another value needs its own run of the whole flow, and it grows the block (44,350 synthesized cells at 4 in run fa against 36,566 at 2 in run release-16).
 
 .. code-block:: systemverilog
 
@@ -51,7 +51,7 @@ The port list, the directions and the protocols are in the Spinette-MER interfac
 Pins
 ----
 
-Every pin lies on the die edge. The order below is that of the pin-order file of run release-14, where x and y are pin centres in um from the block's lower left corner.
+Every pin lies on the die edge. The order below is that of the pin-order file of run release-16, where x and y are pin centres in um from the block's lower left corner.
 
 ================================================= ====== ====== ===== ======================= ==============
 Interface                                         Edge   Layer  Pins  Span along the edge     Pitch (um)
@@ -87,7 +87,7 @@ Clock        Source                    Period (ns)       Chip-level requirement
 
 The port budgets of the block's constraints count from the mean clock arrival at the block's own port registers, not from the clock pin. The chip's tree must therefore deliver ``core_clk`` and ``apb_clk`` to the block's clock pins early by the block's insertion, so that the block's port registers and the chip's registers on the other side of each interface see the same edge. The Liberty model carries the insertion from the clock pin as its clock-tree path, which you give your tree builder as the block's insertion. ``fwd_clk`` is not balanced by the chip's tree, because it arrives with its data from the demodulator.
 
-The table gives the insertion from the clock pin to the registers of each clock (rising edge, earliest to latest, in ns). The first column is the Liberty model's clock-tree path, which has no derate and no driver at the pin. The second is the flat netlist with its SPEF, the written functional SDC and its 5% derates, with the pin driven by a ``sky130_fd_sc_hd__buf_4``. Both come from the read-back of run release-14.
+The table gives the insertion from the clock pin to the registers of each clock (rising edge, earliest to latest, in ns). The first column is the Liberty model's clock-tree path, which has no derate and no driver at the pin. The second is the flat netlist with its SPEF, the written functional SDC and its 5% derates, with the pin driven by a ``sky130_fd_sc_hd__buf_4``. Both come from the read-back of run release-16.
 
 ============ ====== ======================== ========================
 Clock        Corner Liberty model            Flat, derated and driven
@@ -103,14 +103,14 @@ Clock        Corner Liberty model            Flat, derated and driven
 ``apb_clk``  ff     0.25 to 0.26             0.30 to 0.34
 ============ ====== ======================== ========================
 
-The block's own clock-tree check gives 3.361 ns of ``core_clk`` insertion and 0.592 ns of skew at ss in run release-14, against 3.5 ns and 0.6 ns, and 1.244 ns and 0.220 ns at ff. It counts the 6,634 flops and macro clock pins. The latest sinks at ss are regenerator registers (``u_txid_regen/bank_data``) at 3.361 ns, and the earliest are the read registers of the first reference bank at 2.769 ns.
+The block's own clock-tree check gives 3.361 ns of ``core_clk`` insertion and 0.592 ns of skew at ss in run release-16, against 3.5 ns and 0.6 ns, and 1.244 ns and 0.220 ns at ff. It counts the 6,634 flops and macro clock pins. The latest sinks at ss are regenerator registers (``u_txid_regen/bank_data``) at 3.361 ns, and the earliest are the read registers of the first reference bank at 2.769 ns.
 
 Cell port timing
 ----------------
 
 The cell port is a center-aligned DDR bus. At the block pins each of the nine lanes (``cell_data[7:0]``, ``cell_frame``) is valid from 2.0 ns before to 2.0 ns after every ``fwd_clk`` edge. The block's constraints express this window against the pin, on both edges, as an input delay of 2.0 ns minimum and 7.042 ns maximum. Your routes from the pads to the west pins must keep the lanes and ``fwd_clk`` matched so that the window still holds at the block pins, because the block keeps 0.606 ns of setup margin on the lanes at ss. Inside the block each lane passes through one delay cell (``sky130_fd_sc_hd__dlygate4sd3_1``) in front of its two capture flops, and the capture flops take their clock from the ``fwd_clk`` tree like the rest of the domain.
 
-The Liberty model gives the window that the block needs at each lane. The figures below are the range over the nine lanes at ss, from the read-back of run release-14, with the flat netlist's figures including the 5% derate.
+The Liberty model gives the window that the block needs at each lane. The figures below are the range over the nine lanes at ss, from the read-back of run release-16, with the flat netlist's figures including the 5% derate.
 
 ================= ================ ================ =================
 Capture edge      Figure           Liberty model    Flat, derated
@@ -121,7 +121,7 @@ falling           setup (ns)       0.461 to 0.606   0.650 to 0.801
 falling           hold (ns)        0.089 to 0.263   0.283 to 0.450
 ================= ================ ================ =================
 
-A negative hold time means that the data may change before the edge. Every lane needs at most 0.916 ns of setup and 0.450 ns of hold at ss, inside the 2.0 ns that the bus gives on each side. The per-lane port report of run release-14, which times each lane against the constraints, gives a worst setup slack of 0.606 ns (``cell_data[5]``, rising edge) and a worst hold slack of 1.464 ns at ss, and 1.272 ns and 1.706 ns at ff. The lanes agree within 0.147 ns at ss and 0.049 ns at ff, against 0.4 ns, and ``fwd_clk`` reaches the capture flops 2.227 ns after the pin at ss, against 3.0 ns.
+A negative hold time means that the data may change before the edge. Every lane needs at most 0.916 ns of setup and 0.450 ns of hold at ss, inside the 2.0 ns that the bus gives on each side. The per-lane port report of run release-16, which times each lane against the constraints, gives a worst setup slack of 0.606 ns (``cell_data[5]``, rising edge) and a worst hold slack of 1.464 ns at ss, and 1.272 ns and 1.706 ns at ff. The lanes agree within 0.147 ns at ss and 0.049 ns at ff, against 0.4 ns, and ``fwd_clk`` reaches the capture flops 2.227 ns after the pin at ss, against 3.0 ns.
 
 Demodulator latency
 ~~~~~~~~~~~~~~~~~~~
@@ -155,9 +155,9 @@ Pin         Layer  Straps       Width     Pitch of one net            Extent in 
 ``VSS``     met5   87           1.60 um   27.20 um, first at y 24.48  0 to 3,089.36
 =========== ====== ============ ========= =========================== ================
 
-The straps run the full width of the die, and the LEF gives each a pin square of 1.60 um at both die edges (run release-14). You join the chip's grid to the strap ends at the west and east edges of the block. The LEF obstructs every layer from li1 to met5 over the whole outline, so nothing of the chip may route across the block. Below the straps the block has met4 straps at 27.14 um and met1 rails, and the macros' supply rings join the met5 straps.
+The straps run the full width of the die, and the LEF gives each a pin square of 1.60 um at both die edges (run release-16). You join the chip's grid to the strap ends at the west and east edges of the block. The LEF obstructs every layer from li1 to met5 over the whole outline, so nothing of the chip may route across the block. Below the straps the block has met4 straps at 27.14 um and met1 rails, and the macros' supply rings join the met5 straps.
 
-The block drew 83.48 mW at tt in the sign-off workload (65.71 mW of it in the macros), about 46 mA at 1.8 V, and 3.84 mW of standard-cell power when idle (run release-14). The specification's limit for static IR drop is 3% per rail, and the block's own share is the drop from its met5 pins to its cells with each macro taken at 5 mW. That share is 0.035% (0.622 mV) in run release-14, the worse of the two rails, with every supply pin of the block on its net. The drops of the two levels add, so the drop of the chip's grid at these pins and the block's own share must stay within the chip's budget together.
+The block drew 83.48 mW at tt in the sign-off workload (65.71 mW of it in the macros), about 46 mA at 1.8 V, and 3.84 mW of standard-cell power when idle (run release-16). The specification's limit for static IR drop is 3% per rail, for the chip's grid and the block together, since their drops add. The block's own share is the drop from the strap ends to its cells, with each macro taken at its Liberty power plus 5 mW and the supply fed only at the 172 ``VDD`` and 174 ``VSS`` strap ends on the west and east edges. That share is 0.213% (3.82 mV) on ``VDD`` and 0.215% (3.88 mV) on ``VSS`` in run release-16, with every supply pin of the block on its net. The chip's grid therefore has 2.78% of the supply, about 50 mV, from its own source to the strap ends. The figure holds only for a grid that joins every strap at both ends. The derivation is in the Spinette-MER floorplan, section "Static IR drop".
 
 Scan
 ----
@@ -175,14 +175,14 @@ Chain   Clock pin    Scan flops       Lockup latches
 5       ``apb_clk``  102              0
 ======= ============ ================ ===============
 
-All six chains shift through in the block's scan shift simulation (run release-14), each at its full length and without a mismatch. Chain 4 holds both rising-edge and falling-edge flops of the cell port, and it passes from the rising-edge to the falling-edge flops through one low-transparent lockup latch (``scan_lockup_4``, a ``sky130_fd_sc_hd__dlxtn``) at position 532. No chain starts at a falling-edge flop. ``scan_en`` drives the test enable of every clock gate, and ``scan_mode`` bypasses the reset synchronizers. Each of the two pins drives one buffer input, and the block's own buffer trees carry them on (596 and 3 leaf buffers in run release-14). Because of the bypass, the tester must hold every reset inactive for the whole shift. Shift-mode setup slack at ss is +5.35 ns (run release-14).
+All six chains shift through in the block's scan shift simulation (run release-16), each at its full length and without a mismatch. Chain 4 holds both rising-edge and falling-edge flops of the cell port, and it passes from the rising-edge to the falling-edge flops through one low-transparent lockup latch (``scan_lockup_4``, a ``sky130_fd_sc_hd__dlxtn``) at position 532. No chain starts at a falling-edge flop. ``scan_en`` drives the test enable of every clock gate, and ``scan_mode`` bypasses the reset synchronizers. Each of the two pins drives one buffer input, and the block's own buffer trees carry them on (596 and 3 leaf buffers in run release-16). Because of the bypass, the tester must hold every reset inactive for the whole shift. Shift-mode setup slack at ss is +5.35 ns (run release-16).
 
 The scan order is the file ``spinette_mer.scan_chains.txt``. It begins with one header line for each chain (``chain``, number, clock, flops, lockup latches), followed by one line for each cell in shift order (chain, position, ``flop`` or ``lockup``, instance). The instance names escape the brackets with a backslash, while the netlist writes the same names as Verilog escaped identifiers.
 
 Metal fill
 ----------
 
-The block's GDS contains no metal fill, because the flow's fill did not reach the kit's fill layers (run record "First routed run and release-1"). The block's own DRC does not check density, and in run release-14 it finds no fault. Your chip's fill must therefore cover the block's area. Fill the merged layout, not a LEF view, because the LEF obstructs every layer over the block, and run the chip's density checks over the block's area too.
+The block's GDS contains no metal fill, because the flow's fill did not reach the kit's fill layers (run record "First routed run and release-1"). The block's own DRC does not check density, and in run release-16 it finds no fault. Your chip's fill must therefore cover the block's area. Fill the merged layout, not a LEF view, because the LEF obstructs every layer over the block, and run the chip's density checks over the block's area too.
 
 SRAM timing
 -----------
@@ -217,12 +217,12 @@ File                                Step         Content
 
 The repository's constraints source the SDC procedures of the installed ``signoff`` command, which place each port budget against the mean clock arrival. You should use the written SDCs wherever that command is not installed, because they name the register clock pin of each budget (``-reference_pin``) and need nothing else. ``make pin-order`` writes the pin order alone.
 
-``make views-readback`` reads every view back with the tools that you would use. OpenROAD reads the LEF with the kit's technology LEF and checks it against the pin order, and it links both netlists against the cell and SRAM LEFs and checks the scan order against them. OpenSTA reads each corner's Liberty and SPEF and both written SDCs, and it compares the Liberty model's boundary timing at ss with flat timing of the netlist. The command fails on a read error, a missing view or an unparsed figure. Its report is ``build/verify/views_readback/views_readback.txt``, and the run record "Hand-off view read-back" gives its results on runs release-2 and release-6. The tables of this guide come from its run on release-14.
+``make views-readback`` reads every view back with the tools that you would use. OpenROAD reads the LEF with the kit's technology LEF and checks it against the pin order, and it links both netlists against the cell and SRAM LEFs and checks the scan order against them. OpenSTA reads each corner's Liberty and SPEF and both written SDCs, and it compares the Liberty model's boundary timing at ss with flat timing of the netlist. The command fails on a read error, a missing view or an unparsed figure. Its report is ``build/verify/views_readback/views_readback.txt``, and the run record "Hand-off view read-back" gives its results on runs release-2 and release-6. The tables of this guide come from its run on release-16.
 
 Timing with the Liberty model
 -----------------------------
 
-The Liberty model is written by OpenSTA's ``write_timing_model`` without the 5% derate, so it matches the flat netlist without derates within 0.004 ns and is optimistic against the derated flat timing. The table gives the worst case of each group at ss from the read-back of run release-14.
+The Liberty model is written by OpenSTA's ``write_timing_model`` without the 5% derate, so it matches the flat netlist without derates within 0.004 ns and is optimistic against the derated flat timing. The table gives the worst case of each group at ss from the read-back of run release-16.
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +292,10 @@ Known limits
 
 Nothing is open in the block's sign-off. These margins and models are the ones to allow for at the chip level:
 
-* The ``core_clk`` skew at ss is 0.592 ns, 8 ps inside its 0.6 ns target. You should balance the chip's tree against the block's insertion in the Liberty model rather than against the target.
+* The ``core_clk`` skew at ss is 0.592 ns, 8 ps inside its 0.6 ns target. The tree is balanced on global-route estimates, and nothing balances it again on the routed wires. You should balance the chip's tree against the block's insertion in the Liberty model rather than against the target.
 * Hold at ff is +0.089 ns at the worst register, inside the 0.10 ns margin that the flow repairs to.
-* The SRAM paths and the Liberty model are estimates, for the reasons in sections `SRAM timing`_ and `Timing with the Liberty model`_.
+* The Liberty model is written without the 5% derate, so it is optimistic by the differences in section `Timing with the Liberty model`_.
+* The SRAM paths rest on the macros' typical-only timing view (section `SRAM timing`_).
+* 2,890 antenna diodes protect the long nets, most of them on the reference and code bank nets to the outer macros of the north and south rows.
+* The sign-off comparison of the netlist with the RTL rests 333 of its 22,926 compare points on random simulation rather than proof.
 * The GDS has no metal fill (section `Metal fill`_).

@@ -398,6 +398,30 @@ Each row is one flow run that decided something. WNS and TNS are setup slack at 
      - 0 (decks and router)
      - 626,254
 
+   * - ir-strap-ends, ``signoff run --only power,ir`` on release-15's build, supply fed at the met5 strap ends (SIGNOFF PARTIAL, both pass)
+     - 70a12f0
+     - sign-off of power and IR drop only: 0.213% on VDD, 0.215% on VSS
+     - 47,888 placed
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 626,254
+
+   * - release-16, release 1.1: ``make signoff`` from a clean checkout, then ``signoff run --release`` (SIGNOFF PASS, both)
+     - 70a12f0
+     - GDS with the ECO, whole sign-off, own checks, views, release bars
+     - 47,888 placed
+     - +0.203 (extracted)
+     - 0
+     - met (extracted)
+     - +0.089
+     - 0 (global route)
+     - 0 (decks and router)
+     - 626,254
+
 RTL freeze
 ----------
 
@@ -437,3 +461,4 @@ Records
 * `Release 1.0 <release-1.0.rst>`_
 * `Routed clock tree and ECO <routed-tree.rst>`_
 * `Cell port read side <cell-port-read-side.rst>`_
+* `Release 1.1 <release-1.1.rst>`_

@@ -2,13 +2,29 @@
 
 Spinette-MER is a TxID-aware MER measurement engine for an ATSC 3.0 exciter monitor ASIC. It compares the cells that the feedback demodulator returns with the cells that the exciter sent, regenerates the site's TxID code at its measured level, phase and delay, removes it, and reports the error and reference power of each 2,048-cell block and of each 32-cell group. It is one flat sky130hd block, `spinette_mer`, clocked at 82.944 MHz, with ten SRAM macros.
 
-![Routed layout of run release-14](runs/route_release14.png)
+![Routed layout of release 1.1](runs/layout_release-1.1.png)
 
-Spinette-MER is **signed off**: run release-14, `make signoff` from a clean checkout of commit 3d3e63b, went from synthesis to a routed GDS with the routed-database ECO, then through `signoff run` in both modes, the own checks and the hand-off views. Every check passed apart from the record, which compared the run with the previous release's `runs/signoff.csv`. `signoff run --record` on release-14's build then wrote the `runs/signoff.csv` in this tree and gave SIGNOFF PASS. Run release-15, `make signoff` from a clean checkout of commit 05f3cf4, which holds that record, gave SIGNOFF PASS with 29 checks passing, the record included, and five not applicable, with every own check and hand-off view passing, and the same figures. Later commits change only the floorplan check's own test (commit 5e4331e), the documents and the run records. The figures below are release-14's and release-15's. Release-14 moved the FIFO's read multiplexers into the cell port's fence (record "Cell port read side"), which took the placed count from 53,657 to 47,888 cells and the setup margin at ss from 0.002 ns to 0.203 ns against release-12, the previous sign-off.
+The picture shows the routed block of release 1.1 without fillers, taps and the supply grid (`make picture`). The ten macros are grey, with the soft blockages over their channels in beige. The cell port (red) sits in its fence on the west edge. The logic is coloured by unit: the TxID regenerator in blue, the tracking loops in green, the MER accumulator in purple, the result stream in pink, the aligner in orange, the reference capture in brown and the register file, APB bridge and measurement control in cyan. Repair and scan buffers are grey, antenna diodes olive, and the clock buffers and the clock wires above the leaves black, with the `core_clk` trunk rising from the south-centre pins.
+
+## Release 1.1
+
+Release 1.1 is commit 70a12f0, **signed off** by run release-16: `make signoff` from a clean checkout of that commit with an empty `build/`, on eight threads, went from synthesis to a routed GDS with the routed-database ECO and then through `signoff run` in both modes, the own checks and the hand-off views. It ended with
+
+```
+SIGNOFF PASS spinette_mer: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+```
+
+The lock check had nothing to compare there, because that checkout had no copy of the locked limits to compare with. `signoff run signoff/spinette_mer.toml --release` on the same build, from a second checkout of the same commit that has that copy, applied the release bars and ended with
+
+```
+SIGNOFF PASS spinette_mer: 30 passed; not applicable: frozen, rebuilt, levels, faults
+```
+
+Every own check passed, and `make views-readback` read every hand-off view back (record "Release 1.1" in `runs/`). Against release 1.0 (run release-6, not signed off), release 1.1 closes the `core_clk` targets, the DRC, antenna, slew and clock-slew misses, and feeds the IR-drop check at the strap ends that the chip's grid reaches. Later commits change only the documents and the run records.
 
 ## Targets and results
 
-| Target | Limit | Measured (runs release-14 and release-15) | Source |
+| Target | Limit | Measured (run release-16) | Source |
 |---|---|---|---|
 | Throughput | 1 cell per `core_clk` cycle | 1.0 | `signoff` bench, `test=workload` |
 | Lock time | 2 TxID frames, -20 to -45 dB | 2 frames | `signoff` goals, lock runs, model lock check |
@@ -22,7 +38,7 @@ Spinette-MER is **signed off**: run release-14, `make signoff` from a clean chec
 | Port registers and clock slew | 3% of period, 150 ps | port-register skew 0.248 ns; clock slew 135.1 ps at tt | `signoff` clocks |
 | Idle power against full load | 15% | 8.14% (3.84 against 47.19 mW at tt, standard cells) | `verify/idle_power.py` |
 | Latency FIFO to group accumulators | 14 cycles | 8 cycles | `verify/latency.sh` |
-| Static IR drop | 3% per rail | 0.031% on VDD, 0.035% on VSS | `signoff` ir |
+| Static IR drop | 3% per rail | 0.213% on VDD, 0.215% on VSS, fed at the 346 met5 strap ends on the west and east edges | `signoff` ir |
 | Power at tt, workload | | 83.48 mW | `signoff` power |
 | Slew and capacitance | Liberty and 0.75 ns | within: no pin over 0.75 ns or its capacitance limit | `signoff` electrical |
 | DRC | clean | clean (decks and router) | `signoff` drc, routing |
@@ -38,29 +54,35 @@ Bold figures miss their limit. Paths that touch an SRAM rest on its typical-only
 
 ## What is closed and open
 
-Closed: sign-off (SIGNOFF PASS, runs release-14 and release-15), specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`), integration guide (`doc/integration.rst`), bit-exact reference model and its cases, full RTL at `NUM_SUBBANDS` = 2, the self-checking testbench (twelve runs, 99.85% of lines and 99.71% of branches), the mutant bars (28 of 30 caught, survivors argued in `runs/mutants.rst`), gate-level simulation, equivalence and the register comparison, crossings, constraints for `func` and `shift`, hold at every corner, setup at every corner in both modes, IR drop and the supply grid, LVS, DRC, routing, antennas, slew and capacitance, the sign-off clock checks, the planned `core_clk` tree within its skew and insertion targets on routed wires, the cell-port window, and the flow from synthesis to GDS with the cell port and its FIFO read multiplexers fenced at its pins, one delay cell per cell-port lane, six stitched scan chains, antenna repair, a two-pass routed-database ECO and filler cells.
+Closed: release 1.1 (SIGNOFF PASS from `make signoff` and from `signoff run --release`, run release-16; earlier sign-offs runs release-14 and release-15), specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`), integration guide (`doc/integration.rst`), bit-exact reference model and its cases, full RTL at `NUM_SUBBANDS` = 2, the self-checking testbench (twelve runs, 99.85% of lines and 99.71% of branches), the mutant bars (28 of 30 caught, survivors argued in `runs/mutants.rst`), gate-level simulation, equivalence and the register comparison, crossings, constraints for `func` and `shift`, hold at every corner, setup at every corner in both modes, IR drop with the supply fed at the strap ends and the supply grid, LVS, DRC, routing, antennas, slew and capacitance, the sign-off clock checks, the planned `core_clk` tree within its skew and insertion targets on routed wires, the cell-port window, and the flow from synthesis to GDS with the cell port and its FIFO read multiplexers fenced at its pins, one delay cell per cell-port lane, six stitched scan chains, antenna repair, a two-pass routed-database ECO and filler cells.
 
 Open: nothing is in `signoff/pending`.
 
 Weaknesses that stay:
 
-- The `core_clk` skew at ss is 0.592 ns against 0.6 ns. The tree is balanced on the global routes, and on the routed wires the read registers of the first reference bank came out earliest, at 2.769 ns, where release-12's earliest sink was at 2.873 ns. The latest sink is at 3.361 ns in both runs.
+- The `core_clk` skew at ss is 0.592 ns against 0.6 ns. The tree is balanced on the global routes, and nothing balances it again on the routed wires, where the read registers of the first reference bank came out earliest, at 2.769 ns. The latest sink is at 3.361 ns.
 - Hold at ff is +0.089 ns, inside the flow's 0.10 ns repair margin but above the limit.
-- The tree's balance on the global routes runs after the last timing repair before routing, and it left -0.10 ns at global routing in release-14. The routed wires gave +0.198 ns before the ECO, so the ECO's setup step had nothing to do in this run.
+- The tree's balance on the global routes runs after the last timing repair before routing, and it left -0.10 ns at global routing. The routed wires gave +0.198 ns before the ECO, so the ECO's setup step had nothing to do.
+- The hand-off Liberty model is written without the 5% derate, so it is optimistic by up to 0.351 ns against flat timing at ss (setup of `res_ready`, read-back of run release-16).
 - 2,890 antenna diodes remain, most of them on the reference and code bank nets that run 0.5 to 1.5 mm to the outer macros of the north and south rows. Neither a repeater nor a jumper on those nets was tried.
-- Paths that touch an SRAM rest on its typical-only timing view.
+- The `rtl` check rests 333 of its 22,926 compare points on 20,000 random cycles rather than on proof.
+- Paths that touch an SRAM rest on its typical-only timing view, and power and IR drop on its Liberty power plus 5 mW.
+- The GDS has no metal fill, and density is not checked.
+
+Release 1.0 (commit e33c215, run release-6) went out as SIGNOFF OPEN. Its record is "Release 1.0" in `runs/`.
 
 ## Build and test
 
 ```
 bash .ci/run          # CI: bench, coverage and mutants, model self-test, flow through placement, early sign-off, floorplan check
-make signoff          # every stage from a clean build to GDS and its ECO, signoff run in both modes, own checks, hand-off views
+make signoff          # every stage from a clean build to GDS and its ECO, supply feed points, signoff run in both modes, own checks, hand-off views
+make picture          # layout picture of the routed database
 make views-handoff    # netlists, LEF, SPEF and Liberty per corner, SDCs, GDS and pin order of the routed database
 make views-readback   # reads every view back and compares the Liberty model with flat timing
 make port-report      # per-lane cell-port report
 ```
 
-`make signoff` takes about two hours on eight threads (1 h 40 min in run release-14).
+`make signoff` takes about two hours on eight threads (2 h 0 min in run release-16, 1 h 40 min in run release-14).
 
 ## Tools
 
