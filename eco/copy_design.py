@@ -15,7 +15,10 @@ args = parser.parse_args()
 with open(args.design) as handle:
     design = json.load(handle)
 
-# Add the new bench runs
+# Add the new bench runs to the copy's own description only
+# The sign-off bench holds at most twelve runs, so the sign-off configuration of the ECO
+# runs the new tests as an extra bench instead.
+signoff_plusargs = list(design["bench"]["plusargs"])
 for name in args.test:
     plusarg = f"+test={name}"
     if plusarg not in design["bench"]["plusargs"]:
@@ -29,6 +32,7 @@ with open(own_path, "w") as handle:
 print(f"copy_design: wrote {own_path}")
 
 # Point the sources at the copy, for tools run from the project root
+design["bench"]["plusargs"] = signoff_plusargs
 for group in (design, design["bench"]):
     for key in ("files", "inc"):
         group[key] = [os.path.join(args.copy, path) for path in group[key]]
