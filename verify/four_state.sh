@@ -1,15 +1,17 @@
 #!/usr/bin/env bash
 # Four-state simulation after reset
 #
-# verify/four_state.sh [--out DIR] [--bench FILE]
+# verify/four_state.sh [--out DIR] [--bench FILE] [--root DIR]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/four_state
+root=
 bench=tb/four_state_tb.sv
 while [ $# -gt 0 ]; do
   case $1 in
     --out) out=$2; shift 2 ;;
+    --root) root=$2; shift 2 ;;
     --bench) bench=$2; shift 2 ;;
     *) echo "four_state: FAIL unknown option $1"; exit 1 ;;
   esac
@@ -19,6 +21,12 @@ fail() {
   echo "four_state: FAIL $*"
   exit 1
 }
+
+# Take the design description, RTL and bench from another tree, such as a patched copy
+if [ -n "$root" ]; then
+  cd "$root" || fail "cannot enter $root"
+  echo "four_state: design tree $(pwd)"
+fi
 
 # Check the tools and the kit's cell models
 for tool in iverilog vvp python3 timeout; do

@@ -30,10 +30,12 @@ parser.add_argument("--limit", type=float, default=15.0, help="idle power as a p
 parser.add_argument("--coverage", type=float, default=95.0, help="least share of pins annotated from the simulation, percent")
 parser.add_argument("--spef", help="typical-corner SPEF to read instead of extracting")
 parser.add_argument("--threads", type=int, default=4)
+parser.add_argument("--root", default=PROJECT_ROOT, help="tree whose design.json, RTL, bench and test cases are simulated, such as a patched copy")
 parser.add_argument("--timeout", type=int, default=3600, help="limit for each build, simulation and power session, s")
 args = parser.parse_args()
 
 output = os.path.abspath(args.output)
+root = os.path.abspath(args.root)
 os.makedirs(output, exist_ok=True)
 failures = []
 started = time.time()
@@ -53,7 +55,7 @@ def run(label, command, log_name, env=None):
     log_path = os.path.join(output, log_name)
     with open(log_path, "w") as log:
         try:
-            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=PROJECT_ROOT,
+            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=root,
                                     env=env, timeout=args.timeout).returncode
         except subprocess.TimeoutExpired:
             status = "timeout"
@@ -78,6 +80,10 @@ def figures(path):
     return found
 
 
+# Check the design tree
+if not os.path.isfile(os.path.join(root, "design.json")):
+    give_up(f"no design.json in {root}")
+
 # Write the netlist with plain instance names
 netlist = os.path.join(output, "netlist.v")
 env = dict(os.environ, VERIFY_STEP="netlist", VERIFY_DB=os.path.abspath(args.database), VERIFY_NETLIST=netlist)
@@ -95,8 +101,10 @@ for macro in SRAM_MACROS:
         copy.write(source.read().replace("parameter VERBOSE = 1", "parameter VERBOSE = 0"))
 sram_models = [os.path.join(models, f"{macro}.v") for macro in SRAM_MACROS]
 cell_models = ["-v", os.path.join(CELL_MODELS, "primitives.v"), "-v", os.path.join(CELL_MODELS, "sky130_fd_sc_hd.v")]
-with open(os.path.join(PROJECT_ROOT, "design.json")) as handle:
+with open(os.path.join(root, "design.json")) as handle:
     rtl = json.load(handle)["files"]
+if root != PROJECT_ROOT:
+    print(f"{NAME}: RTL, bench and test cases from {root}", flush=True)
 
 # Trace the nets of the netlist, not the cells' insides. The bench stays traced because
 # turning its file off also drops every scope below the instance that it declares.
@@ -121,7 +129,7 @@ built_netlist = os.path.join(gate_dir, "netlist.built.v")
 gate_binary = os.path.join(gate_dir, "Vspinette_mer_tb")
 gate_build = common + ["--cc", "--exe", "--build", "--trace-saif", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
                        "-Mdir", gate_dir, control, netlist] + sram_models + cell_models + BENCH_FILES + [os.path.join(VERIFY_DIR, "power_trace.cpp")]
-sources = [control, os.path.join(VERIFY_DIR, "power_trace.cpp")] + [os.path.join(PROJECT_ROOT, name) for name in BENCH_FILES]
+sources = [control, os.path.join(VERIFY_DIR, "power_trace.cpp")] + [os.path.join(root, name) for name in BENCH_FILES]
 current = (os.path.isfile(gate_binary) and os.path.isfile(built_netlist) and filecmp.cmp(netlist, built_netlist, shallow=False)
            and all(os.path.getmtime(source) < os.path.getmtime(gate_binary) for source in sources))
 if current:
@@ -300,6 +308,8 @@ for window in WINDOWS:
 
 # Print the report
 lines = [f"Idle power of {args.database}", ""]
+if root != PROJECT_ROOT:
+    lines.insert(1, f"RTL, bench and test cases from {root}")
 lines.append(f"Workload windows from the RTL run, matched by the netlist run: " +
              ", ".join(f"{window} {start} to {end} ns" for window, (start, end) in windows.items()))
 for window, result in results.items():

@@ -1,15 +1,17 @@
 #!/usr/bin/env bash
 # FIFO-to-accumulator latency
 #
-# verify/latency.sh [--out DIR] [LIMIT]
+# verify/latency.sh [--out DIR] [--root DIR] [LIMIT]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/latency
+root=
 limit=14
 while [ $# -gt 0 ]; do
   case $1 in
     --out) out=$2; shift 2 ;;
+    --root) root=$2; shift 2 ;;
     [0-9]*) limit=$1; shift ;;
     *) echo "latency: FAIL unknown option $1"; exit 1 ;;
   esac
@@ -19,6 +21,12 @@ fail() {
   echo "latency: FAIL $*"
   exit 1
 }
+
+# Take the design description, RTL and bench from another tree, such as a patched copy
+if [ -n "$root" ]; then
+  cd "$root" || fail "cannot enter $root"
+  echo "latency: design tree $(pwd)"
+fi
 
 # Check the tools and the kit's cell models
 for tool in iverilog vvp python3 timeout; do
