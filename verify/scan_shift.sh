@@ -4,6 +4,11 @@
 set -u -o pipefail
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
+ORDER=0
+if [ "${1:-}" = "--order" ]; then
+  ORDER=1
+  shift
+fi
 VARIANT=${FLOW_VARIANT:-base}
 RESULTS=$ROOT/build/flow/results/sky130hd/spinette_mer/$VARIANT
 if [ -z "${1:-}" ] && [ -f "$RESULTS/6_final.odb" ]; then
@@ -54,9 +59,33 @@ openroad -exit -no_splash -threads 1 "$WORK/write_netlist.tcl" > "$WORK/write_ne
   || fail "write_verilog failed, see $WORK/write_netlist.log"
 [ -s "$WORK/netlist.v" ] || fail "no netlist written"
 
+# Probe every listed flop, numbering the stages without the lockup latches
+ORDER_FLAGS=()
+if [ "$ORDER" = 1 ]; then
+  echo "scan_shift: probing every flop of the scan order"
+  awk '
+    $1 == "chain" || /^#/ { next }
+    $3 == "lockup" { lockups[$1]++; next }
+    $3 == "flop" {
+      name = $4
+      gsub(/\\/, "", name)
+      list = list sprintf("    order_chain[%d] = %d;\n    order_stage[%d] = %d;\n    order_name[%d] = \"%s\";\n", flops, $1, flops, $2 - lockups[$1], flops, name)
+      probe = probe sprintf("    if (order_time[%d] < 0 && dut.\\%s .Q === 1\x27b1) order_time[%d] = cycle;\n", flops, name, flops)
+      flops++
+    }
+    END {
+      printf "localparam int ORDER_FLOPS = %d;\n", flops
+      printf "integer order_chain [ORDER_FLOPS];\ninteger order_stage [ORDER_FLOPS];\ninteger order_time [ORDER_FLOPS];\nstring order_name [ORDER_FLOPS];\n\n"
+      printf "task automatic order_list;\n%sendtask\n\n", list
+      printf "task automatic order_sample(input integer cycle);\n%sendtask\n", probe
+    }
+  ' "$CHAINS" > "$WORK/scan_order.svh" || fail "cannot write $WORK/scan_order.svh"
+  ORDER_FLAGS=(-DSCAN_ORDER "-I$WORK")
+fi
+
 # Build with the kit's functional models, one unit of delay in each register
 echo "scan_shift: compiling"
-iverilog -g2012 -o "$WORK/scan_shift.vvp" -s scan_shift_tb -DFUNCTIONAL -DUNIT_DELAY=#1 \
+iverilog -g2012 -o "$WORK/scan_shift.vvp" -s scan_shift_tb -DFUNCTIONAL -DUNIT_DELAY=#1 "${ORDER_FLAGS[@]}" \
   "$CELLS/primitives.v" "$CELLS/sky130_fd_sc_hd.v" "$ROOT/verify/scan_sram_stubs.v" \
   "$WORK/netlist.v" "$ROOT/verify/scan_shift_tb.sv" > "$WORK/compile.log" 2>&1 \
   || { tail -20 "$WORK/compile.log"; fail "compilation failed, see $WORK/compile.log"; }

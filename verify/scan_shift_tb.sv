@@ -26,6 +26,11 @@ module scan_shift_tb;
   integer cycle;
   integer chain;
   integer failures;
+`ifdef SCAN_ORDER
+  `include "scan_order.svh"
+  integer flop;
+  integer misplaced;
+`endif
 
   // Hold every input but the scan controls at rest, with resets released
   spinette_mer dut (
@@ -100,6 +105,12 @@ module scan_shift_tb;
       lfsr[chain] = 32'h1234_5678 + 32'h0101_0101 * chain;
     end
     cycles = longest + MARGIN;
+`ifdef SCAN_ORDER
+    order_list();
+    for (flop = 0; flop < ORDER_FLOPS; flop = flop + 1) begin
+      order_time[flop] = -1;
+    end
+`endif
 
     // Fill every chain with zeros
     $display("scan_shift: flushing %0d cycles", cycles);
@@ -122,6 +133,9 @@ module scan_shift_tb;
           unknown[chain] = unknown[chain] + 1;
         end
       end
+`ifdef SCAN_ORDER
+      order_sample(cycle);
+`endif
     end
 
     // Shift a pseudo-random sequence and compare it one chain length later
@@ -156,6 +170,24 @@ module scan_shift_tb;
         failures = failures + 1;
       end
     end
+`ifdef SCAN_ORDER
+
+    // Check that each listed flop held the walking one in the cycle of its own stage
+    misplaced = 0;
+    for (flop = 0; flop < ORDER_FLOPS; flop = flop + 1) begin
+      if (order_time[flop] != order_stage[flop] + 1) begin
+        if (misplaced < 10) begin
+          $display("scan_shift: chain %0d stage %0d %0s held the one in cycle %0d, expected %0d, MISS",
+                   order_chain[flop], order_stage[flop], order_name[flop], order_time[flop], order_stage[flop] + 1);
+        end
+        misplaced = misplaced + 1;
+      end
+    end
+    $display("scan_shift: %0d flops of the scan order checked, %0d out of place", ORDER_FLOPS, misplaced);
+    if (misplaced > 0) begin
+      failures = failures + 1;
+    end
+`endif
     if (failures == 0) begin
       $display("scan_shift: PASS");
     end else begin
