@@ -19,6 +19,7 @@ parser.add_argument("later", nargs="*", help="placed or routed databases, report
 parser.add_argument("--band", nargs=2, type=float, default=(44.0, 46.0), metavar=("LOW", "HIGH"), help="starting utilization, percent")
 parser.add_argument("--aspect", nargs=2, type=float, default=(1.25, 1.35), metavar=("LOW", "HIGH"), help="core width over height")
 parser.add_argument("--csv", help="also write the table here")
+parser.add_argument("--same-outline", action="store_true", help="also fail when a later database's die or core differs from the floorplan's")
 args = parser.parse_args()
 
 
@@ -107,6 +108,20 @@ if not low <= floorplan["with_taps"] <= high:
     failures.append(f"starting utilization {floorplan['with_taps']:.2f}% (cells, taps and macros) is outside {low}% to {high}%")
 if not args.aspect[0] <= floorplan["aspect"] <= args.aspect[1]:
     failures.append(f"core aspect {floorplan['aspect']:.3f} is outside {args.aspect[0]} to {args.aspect[1]}")
+
+# Hold the later outlines to the floorplan's
+if args.same_outline:
+    for name, figures in results[1:]:
+        changed = 0
+        for outline in ("die", "core"):
+            size = (figures[f"{outline}_width"], figures[f"{outline}_height"])
+            planned = (floorplan[f"{outline}_width"], floorplan[f"{outline}_height"])
+            if size != planned:
+                failures.append(f"{name} {outline} is {size[0]:.2f} x {size[1]:.2f} um, the floorplan's {planned[0]:.2f} x {planned[1]:.2f} um")
+                changed += 1
+        if not changed:
+            print(f"{NAME}: {name} keeps the floorplan's die and core")
+
 print(f"{NAME}: starting utilization {floorplan['with_taps']:.2f}% in {results[0][0]}, band {low}% to {high}%, aspect {floorplan['aspect']:.3f}")
 for name, figures in results[1:]:
     inside = "inside" if low <= figures["with_taps"] <= high else "outside"
