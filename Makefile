@@ -222,3 +222,36 @@ eco-bench: eco-copy
 	$(ECO_COPY)/tb/run.sh all | tee $(ECO_COPY)/bench.log
 	@awk '/ s$$/ { runs++ } / s$$/ && !/BENCH PASS/ { failed++ } \
 	  END { printf "eco-bench: %d of %d tests pass\n", runs - failed, runs; exit (failed > 0 || runs == 0) }' $(ECO_COPY)/bench.log
+
+# Own checks of the ECO on its routed database, its scan order and the patched copy
+# The ECO keeps the base floorplan, so that floorplan is judged and the ECO's outline held to it.
+ECO_RESULTS := $(WORK_HOME)/results/sky130hd/spinette_mer/$(ECO)
+ECO_FLOORPLAN := $(WORK_HOME)/results/sky130hd/spinette_mer/base/2_floorplan.odb
+ECO_VERIFY := $(VERIFY)/$(ECO)
+ECO_CHECKS := eco-check-scan eco-check-four-state eco-check-latency eco-check-ports eco-check-clocks eco-check-power eco-check-utilization
+.PHONY: eco-checks $(ECO_CHECKS)
+
+eco-check-scan:
+	bash verify/scan_shift.sh --order $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/scan_chains.txt $(ECO_VERIFY)/scan_shift
+
+eco-check-four-state:
+	bash verify/four_state.sh --root $(ECO_COPY) --out $(ECO_VERIFY)/four_state
+
+eco-check-latency:
+	bash verify/latency.sh --root $(ECO_COPY) --out $(ECO_VERIFY)/latency
+
+eco-check-ports:
+	$(PYTHON) verify/port_lanes.py $(ECO_RESULTS)/6_final.odb $(ECO_VERIFY)/port_lanes
+
+eco-check-clocks:
+	$(PYTHON) verify/clock_tree.py $(ECO_RESULTS)/6_final.odb $(ECO_VERIFY)/clock_tree
+
+eco-check-power:
+	$(PYTHON) verify/idle_power.py --root $(ECO_COPY) $(ECO_RESULTS)/6_final.odb $(ECO_VERIFY)/idle_power
+
+eco-check-utilization:
+	mkdir -p $(ECO_VERIFY)
+	$(PYTHON) verify/utilization.py --same-outline $(ECO_FLOORPLAN) $(ECO_RESULTS)/6_final.odb --csv $(ECO_VERIFY)/utilization.csv
+
+eco-checks: eco-copy
+	$(MAKE) --no-print-directory -k $(ECO_CHECKS)
