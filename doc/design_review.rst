@@ -97,3 +97,43 @@ The plan was reviewed before design work by readers who had only the requirement
      - serious
      - The guaranteed delay range has a noise margin (3 samples at the chosen two sub-bands, 6 at four), checked with noise at -45 dB, and a block whose sub-band sum is below a minimum level restarts acquisition.
      - The model's lock check, ``test=lock_20``, ``test=lock_45``
+
+Lock interrupt ECO
+------------------
+
+The design of release 1.2's lock interrupt (specification, section "Lock interrupt ECO") was read by a reviewer who had no part in it and had only the specification, the interface, the RTL patch and the ECO scripts. The reviewer proved with Yosys ``sat``, over one step from any state of the patched loop engine, that the netlist's set term ``D(delay_lock) & D(level_lock) & ~(delay_lock & level_lock)`` equals the RTL's ``lock_set``, and worked the clock gate, arming, W1C, reset and scan cases through without a fault. The rows below are what the reviewer could show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1
+     - The design says that the gate feeding ``access_rdata[2]`` already qualifies the new read term with the read request and the upper address bits. That gate holds the register between accesses, so the claim needs a state where its hold input is low. If it were not, a write of ``IRQ_ENABLE`` would leave ``access_rdata[2]`` at 1 in the next cycle, and a read of an unmapped address could return bit 2 set.
+     - moderate
+     - Open in the script, which checks cell types and not this property. In the first ECO database the register matches the patched RTL, so the case does not occur there.
+     - Sign-off ``equiv`` and ``rtl`` on the ECO database (both passed in run eco-1). A bench read of unmapped addresses with both bit 2s set is not written yet.
+   * - ECO-2
+     - The script checks cell types and not pin roles. An enable multiplexer with its inputs swapped, or a read multiplexer in another order, passes its checks and gives a wrong ``IRQ_ENABLE[2]`` or reads it into ``RECORDS``.
+     - minor
+     - Open. The script should check each tapped pin's role and stop otherwise.
+     - Sign-off ``equiv`` on the ECO database (passed in run eco-1).
+   * - ECO-3
+     - The scan link search takes the cheapest link among scan flops within 100 um without checking the chain's clock. It could put the two ``core_clk`` registers on the ``apb_clk`` chain, and the scan shift simulation, which drives one clock on every pin, would still pass.
+     - minor
+     - Open. The script should require a ``core_clk`` chain and adjacent positions.
+     - ``make eco-checks`` scan order check (``--order``), which confirms chain 3 positions 34 and 35 in run eco-1.
+   * - ECO-4
+     - Antenna repair runs with release 1.1's fillers in place and locked, so a violation at a distant gate has no free site for a diode, and the last round is not checked again.
+     - minor
+     - Open. The script should remove the fillers before routing, refill at the end and stop on a remaining violation.
+     - Sign-off ``antenna`` (passed in run eco-1, no violation).
+   * - ECO-5
+     - The retry after DRT-1231 takes the wires off any net that the router names, which could be a clock net, and the clock nets held as special wires are not compared after the route.
+     - minor
+     - Open. The script should stop on a clock net in the retry, and compare each held net's wires before and after.
+     - Sign-off ``frozen`` ``clock_tree`` (0 changes in run eco-1), ``make eco-checks`` clock trees.

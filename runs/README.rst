@@ -422,6 +422,18 @@ Each row is one flow run that decided something. WNS and TNS are setup slack at 
      - 0 (decks and router)
      - 626,254
 
+   * - eco-1, lock interrupt ECO on release-16's database, ``signoff run`` of the ECO configuration (SIGNOFF FAIL: frozen, electrical, goals, record)
+     - 70a12f0 with the patches of ``eco/lock_irq``
+     - ECO to GDS, whole sign-off, own checks
+     - 47,898 placed
+     - +0.203 (extracted)
+     - 0
+     - met (extracted)
+     - +0.089
+     - ``-``
+     - 0 (decks and router)
+     - 626,391
+
 RTL freeze
 ----------
 
@@ -462,3 +474,4 @@ Records
 * `Routed clock tree and ECO <routed-tree.rst>`_
 * `Cell port read side <cell-port-read-side.rst>`_
 * `Release 1.1 <release-1.1.rst>`_
+* `Lock interrupt ECO <eco-lock-irq.rst>`_

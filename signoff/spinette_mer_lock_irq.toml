@@ -16,8 +16,8 @@ gds = "build/flow/results/sky130hd/spinette_mer/lock_irq/6_final.gds"
 [frozen]
 start = "build/flow/results/sky130hd/spinette_mer/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "u_ctrl_regs/irq_status\\[2\\]*", "u_ctrl_regs/irq_enable\\[2\\]*"]
-reason = "the ECO removes the filler cells on the free sites where its cells go, and its two new registers hang on an existing core_clk leaf, which adds them to the clock tree's sinks"
+except = ["u_ctrl_regs/irq_status\\[2\\]*", "u_ctrl_regs/irq_enable\\[2\\]*"]
+reason = "the two new registers hang on an existing core_clk leaf, which adds them to the clock tree's sinks"
 
 # The lock interrupt test, outside the sign-off bench's twelve runs
 [[extra_bench]]

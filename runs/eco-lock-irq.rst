@@ -1,0 +1,93 @@
+Lock interrupt ECO
+==================
+
+Release 1.2 adds the lock interrupt, ``IRQ_STATUS[2]`` and ``IRQ_ENABLE[2]``, as a functional ECO on the routed database of release 1.1 (commit 70a12f0, run release-16). The change is designed in the specification, section "Lock interrupt ECO". The RTL and bench changes are the patches ``eco/lock_irq/rtl.patch`` and ``eco/lock_irq/tb.patch``, which ``make eco-copy`` applies to a copy under ``build/eco/lock_irq``. ``make eco-synth`` synthesizes the copy, ``make eco-lock-irq`` runs ``eco/lock_irq/eco.tcl`` on release 1.1's ``6_final.odb`` into the flow variant ``lock_irq``, and ``make eco-checks`` runs every own check on the result. Release 1.2 is not signed off yet.
+
+Design of the change
+--------------------
+
+Two scan flops with the asynchronous core reset and eight gates join the register file. The set term is formed from the lock registers' own inputs and outputs, ``D(delay_lock) & D(level_lock) & ~(delay_lock & level_lock)``, which a reviewer proved equal to the RTL's ``lock_set`` in every state (review table, rows ECO-1 to ECO-5). The registers hang on ``core_tree_free_level4_40_clk``, the nearest leaf of the free-running ``core_clk`` branch, whose latency at ss (3.158 ns) lies inside the spread of the sinks (2.773 to 3.364 ns), and they join chain 3 between ``irq_status[1]`` and ``irq_enable[0]``. The goals of the configuration were set from this design before the first run: at most 12 cells added, none moved, and at most 40 nets routed again, against the 27 nets whose pins change.
+
+The patched RTL synthesizes to 36,510 cells against release 1.1's 36,566. The two new flops are there, and the other 56 cells are a different mapping by ABC of unchanged logic, which the ECO does not use, because it keeps release 1.1's cells.
+
+Bench
+-----
+
+``make eco-bench`` runs every bench test on the patched copy. All twelve tests of release 1.1 pass, and so do the new ``lock_irq`` test and a module bench of the register file (``ctrl_regs``). The ``lock_irq`` test uses the ports alone. It fails on release 1.1's RTL with 49 errors, the first being ``IRQ_ENABLE written all ones: read 0x010 = 0x00000003, expected 0x00000007``. It cannot aim a write at the exact cycle of the lock event from the ports, so it sweeps a W1C write over consecutive cycles around the event and checks that early writes keep the bit, late ones clear it and the outcome changes exactly once:
+
+::
+
+  W1C writes started -18 to -13 core_clk cycles from the locking record over 6 armings: kept up to -16, cleared from -15
+
+The module bench drives the register file cycle by cycle and checks the write in the event's own cycle. On a copy altered so that the clear wins over the event, it fails with six errors and the top-level test still passes, which is the top-level test's known blind spot. The sign-off bench holds at most twelve runs, so the configuration runs ``lock_irq`` as an extra bench, which the coverage and mutant checks count but a release does not.
+
+Run eco-1
+---------
+
+Run eco-1 is ``signoff run signoff/spinette_mer_lock_irq.toml`` on the ECO database of an early state of ``eco/lock_irq/eco.tcl``, whose detailed route ended with no violation and no new diode. The checkout held no copy of the locked limits, so the lock check did not apply. The verdict was
+
+::
+
+  SIGNOFF FAIL spinette_mer-lock_irq (not signed off): 26 passed; failed: frozen, electrical, goals, record; not applicable: lock, rebuilt, levels, faults
+
+with these failures:
+
+::
+
+  FAIL  frozen       6 of 7 items passed
+          fail listed: 1 frozen.except names that match no change: FILLER_*
+  FAIL  electrical   15 of 19 items passed
+          fail slew/func/ss_100C_1v60: 6 pins over; worst u_ctrl_regs/lock_irq_status_next/A1 1.371 ns (at most 0.75), u_track_loops/u_engine/_6486_/Y 1.371 ns (at most 0.75)
+  FAIL  goals        5 of 6 items passed
+          fail nets_rerouted: 64 (at most 40)
+  ERROR record       0 of 1 items passed
+          error run: runs/signoff.csv has no row for spinette_mer-lock_irq: run once with --record, and commit it
+
+Equivalence with the patched RTL's synthesis, the register comparison with the patched RTL, gate-level simulation, coverage, mutants, crossings, timing at every corner in both modes, the clock checks, routing, antennas, the grid, IR drop, DRC and LVS all passed. The ``[frozen]`` figures were 10 cells added, none removed, resized or moved, 0 changes to ports, pins, pin order, outline, placement and the clock tree, and 64 nets routed again.
+
+Causes and fixes:
+
+* ``frozen``: the check does not count filler cells as changes, so the exception for them matches nothing. It is removed from the ``except`` list.
+* ``electrical``: the set gate stood beside the register file, about 110 um from the lock registers, so the inputs of the lock registers, driven by small cells of the loop engine, carried that wire (1.371 ns of slew at ss). The script now places the set gate and its lock-flag gate beside the lock registers and sends the one result across.
+* ``goals``: the router rerouted 37 neighbours of the 27 changed nets. The goal stays as it was set from the design, and the next runs must show whether holding the clock nets as special wires keeps the neighbours.
+* ``record``: the ECO has no row in ``runs/signoff.csv`` yet. It gets one from ``--record`` on the run that passes every other check.
+
+Own checks of run eco-1's database (``make eco-checks``) all passed:
+
+::
+
+  scan_shift: chain 3 length 1656, measured 1656, 0 mismatches, ok
+  scan_shift: 7310 flops of the scan order checked, 0 out of place
+  scan_shift: PASS
+  ss  core_clk skew over 6636 sinks (20 macro pins)       0.592 ns  (limit 0.6)
+  ss  core_clk insertion                                  3.366 ns  (limit 3.5)
+  ss  fwd_clk insertion at the capture flops              2.228 ns  (limit 3.0)
+  idle against full load: 8.16% (limit 15.0%)
+  latency: PASS, 8 core_clk cycles against a limit of 14
+
+The cell-port lanes, the four-state simulation and utilization passed too. The latest ``core_clk`` sink moved from 3.361 to 3.366 ns, and which sink it is was not traced.
+
+Release 1.1 against run eco-1
+-----------------------------
+
+=========================================== ============================== ==============================
+Figure                                      Release 1.1 (run release-16)   Run eco-1
+=========================================== ============================== ==============================
+Setup at ss, ``func`` / ``shift``           +0.203 / +5.349 ns             +0.203 / +5.350 ns
+Setup at ff, ``func``                       +1.272 ns                      +1.273 ns
+Hold at ss, ``func``                        +0.405 ns                      +0.405 ns
+Hold at ff, ``func`` and ``shift``          +0.089 ns                      +0.089 ns
+``core_clk`` skew at ss / ff                0.592 / 0.220 ns               0.592 / 0.220 ns
+``core_clk`` insertion at ss / ff           3.361 / 1.244 ns               3.366 / 1.245 ns
+``fwd_clk`` insertion at ss / ff            2.227 / 0.844 ns               2.228 / 0.844 ns
+Clock slew at tt, worst                     135.1 ps                       135.1 ps
+Slew pins over 0.75 ns at ss                0                              6
+Placed cells                                47,888                         47,898
+Cell area                                   626,254 um2                    626,391 um2
+Power at tt, workload                       83.48 mW                       83.49 mW
+Idle against full load                      8.14%                          8.16%
+IR drop, worst rail                         0.215%                         0.215%
+DRC, LVS, antennas                          clean                          clean
+Scan chains                                 1,653 1,654 1,653 1,654 592    1,653 1,654 1,653 1,656 592
+                                            102                            102
+=========================================== ============================== ==============================

@@ -20,7 +20,7 @@ The lock check had nothing to compare there, because that checkout had no copy o
 SIGNOFF PASS spinette_mer: 30 passed; not applicable: frozen, rebuilt, levels, faults
 ```
 
-Every own check passed, and `make views-readback` read every hand-off view back (record "Release 1.1" in `runs/`). Against release 1.0 (run release-6, not signed off), release 1.1 closes the `core_clk` targets, the DRC, antenna, slew and clock-slew misses, and feeds the IR-drop check at the strap ends that the chip's grid reaches. Later commits change only the documents and the run records.
+Every own check passed, and `make views-readback` read every hand-off view back (record "Release 1.1" in `runs/`). Against release 1.0 (run release-6, not signed off), release 1.1 closes the `core_clk` targets, the DRC, antenna, slew and clock-slew misses, and feeds the IR-drop check at the strap ends that the chip's grid reaches. Later commits add the work toward release 1.2 below, the documents and the run records. They move the block's modes, macros, crossings and scan settings into `signoff/spinette_mer.common.toml`, which both configurations include, and give some own-check scripts options whose defaults keep their behaviour. They change no RTL, bench, constraint or flow step of release 1.1.
 
 ## Targets and results
 
@@ -70,6 +70,17 @@ Weaknesses that stay:
 - The GDS has no metal fill, and density is not checked.
 
 Release 1.0 (commit e33c215, run release-6) went out as SIGNOFF OPEN. Its record is "Release 1.0" in `runs/`.
+
+## Release 1.2, in progress
+
+Release 1.2 adds a lock interrupt (`IRQ_STATUS[2]`, `IRQ_ENABLE[2]`, Spinette-MER interface, section "Registers") as a functional ECO on release 1.1's routed database, and it is **not signed off**. The frozen design stays as it is, so `make signoff` still builds release 1.1. The RTL and bench changes are patches in `eco/lock_irq/`, and `make eco-copy`, `eco-synth`, `eco-bench`, `eco-lock-irq` and `eco-checks` apply them to a copy, synthesize it, run every bench test on it, make the ECO on the routed database and run the own checks on the result. Its sign-off configuration is `signoff/spinette_mer_lock_irq.toml`. Every bench test, own check and sign-off check passed on the first ECO database except these (record "Lock interrupt ECO", run eco-1):
+
+- `electrical`: six pins over 0.75 ns of slew at ss (1.371 ns) on the lock registers' inputs, which the first script carried 110 um to the set gate. The script now puts that gate beside them.
+- `goals`: 64 nets routed again, against the goal of at most 40 set from the design's 27.
+- `frozen`: an exception for filler cells that matched nothing, now removed.
+- `record`: no recorded figures for the ECO yet.
+
+`make signoff` does not yet run the ECO, so the release 1.2 run from a clean checkout has not been made.
 
 ## Build and test
 
