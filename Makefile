@@ -223,6 +223,20 @@ eco-bench: eco-copy
 	@awk '/ s$$/ { runs++ } / s$$/ && !/BENCH PASS/ { failed++ } \
 	  END { printf "eco-bench: %d of %d tests pass\n", runs - failed, runs; exit (failed > 0 || runs == 0) }' $(ECO_COPY)/bench.log
 
+# Lock interrupt ECO of release 1.2, on release 1.1's routed database
+# The ECO has its own results folder, and reads the floorplan outline of the database it starts from.
+LOCK_IRQ_BASE := $(WORK_HOME)/results/sky130hd/spinette_mer/base
+LOCK_IRQ_RESULTS := $(WORK_HOME)/results/sky130hd/spinette_mer/$(ECO)
+LOCK_IRQ_ORFS := env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+  FLOW_VARIANT=$(ECO) NUM_CORES=4 OUTLINE_FILE=$(WORK_HOME)/outline-base.mk
+.PHONY: eco-lock-irq
+
+eco-lock-irq:
+	mkdir -p $(LOCK_IRQ_RESULTS)
+	cp $(LOCK_IRQ_BASE)/6_1_fill.sdc $(LOCK_IRQ_RESULTS)/6_1_fill.sdc
+	ECO_BASE_RESULTS=$(LOCK_IRQ_BASE) $(LOCK_IRQ_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/lock_irq/eco.tcl RUN_LOG_NAME_STEM=6_eco_lock_irq
+	$(LOCK_IRQ_ORFS) do-6_report do-gds
+
 # Own checks of the ECO on its routed database, its scan order and the patched copy
 # The ECO keeps the base floorplan, so that floorplan is judged and the ECO's outline held to it.
 ECO_RESULTS := $(WORK_HOME)/results/sky130hd/spinette_mer/$(ECO)
