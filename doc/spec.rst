@@ -384,7 +384,7 @@ Net tapped                                      Role                            
 ``u_ctrl_regs/irq_status[1]``                   chain 3, link to ``irq_enable[0]``                         ``SCD`` of ``irq_status[2]``
 =============================================== ========================================================== ===========================================
 
-Every new cell is in ``u_ctrl_regs``. The registers are scan flops of the same kind as bits 0 and 1, with the asynchronous core reset.
+Every new cell is named in ``u_ctrl_regs``. The registers are scan flops of the same kind as bits 0 and 1, with the asynchronous core reset.
 
 ======================================= ======================== =============================================================
 Cell                                    Type                     Function
@@ -392,8 +392,8 @@ Cell                                    Type                     Function
 ``irq_status[2]$_DFF_PN0_``             ``sdfrtp_1``             ``IRQ_STATUS[2]``
 ``irq_enable[2]$_DFF_PN0_``             ``sdfrtp_1``             ``IRQ_ENABLE[2]``
 ``lock_irq_locked``                     ``nand2_1``              ``~(delay_lock & level_lock)``
-``lock_irq_clear``                      ``nand3_1``              low on a write of 1 to ``IRQ_STATUS[2]``
-``lock_irq_status_next``                ``a32o_1``               ``irq_status_next[2]``, a set wins over the clear
+``lock_irq_clear``                      ``nand3_2``              low on a write of 1 to ``IRQ_STATUS[2]``
+``lock_irq_status_next``                ``a32o_2``               ``irq_status_next[2]``, a set wins over the clear
 ``lock_irq_enable_next``                ``mux2_1``               ``irq_enable_next[2]``
 ``lock_irq_level``                      ``a21o_4``               joins bit 2 to the interrupt level, drives its buffers
 ``lock_irq_read_select``                ``mux2_1``               ``irq_enable[2]`` or ``irq_status[2]`` by address bit 0
@@ -404,7 +404,7 @@ Cell                                    Type                     Function
 Placement, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The cells start at the centre of the four interrupt registers of bits 0 and 1, at about (2,210, 829) um. The script removes the fillers nearest that point until they free four times the area of the new cells (99 fillers within 19 um, 553 um2 for 136 um2 of cells), holds every other cell with the status ``LOCKED`` through ``detailed_placement``, and sets them ``PLACED`` again afterwards. The new cells land within 15 um of the start point, and no cell of release 1.1 moves.
+Eight cells start at the centre of the four interrupt registers of bits 0 and 1, at about (2,210, 829) um. The lock detection (``lock_irq_locked`` and ``lock_irq_status_next``) starts between the two lock registers, at about (2,105, 860) um, because the inputs of those registers come from ``a21oi_1`` gates. Placed with the others, their taps ran 120 um and reached 1.37 ns of slew at ss against the limit of 0.75 ns. The two nets between the groups (``lock_irq_clear_n`` and ``irq_status_next[2]``) are driven at size 2 for the same reason, since size 1 gave them 0.84 ns. For each group the script removes the nearest fillers until they free four times the area of its cells, holds every other cell with the status ``LOCKED`` through ``detailed_placement``, and sets them ``PLACED`` again afterwards. No cell of release 1.1 moves.
 
 Both registers hang on the nearest leaf of the free-running ``core_clk`` branch, ``core_tree_free_level4_40_clk``, which already clocks ``irq_enable[0]``, ``irq_enable[1]``, ``irq_status[0]`` and ``access_rdata[8]``. Release 1.1 has 0.590 ns of ``core_clk`` skew at ss against the limit of 0.6 ns, so the leaves within 45 um were measured on the sign-off parasitics before the choice (OpenSTA, one corner a session, latest arrival at each sink after the clock edge at the port).
 
