@@ -434,6 +434,18 @@ Each row is one flow run that decided something. WNS and TNS are setup slack at 
      - 0 (decks and router)
      - 626,391
 
+   * - eco-2, lock interrupt ECO with the lock detection beside the lock registers (SIGNOFF FAIL: goals, record)
+     - 2889a24
+     - ECO to GDS, whole sign-off, own checks
+     - 47,898 placed
+     - +0.203 (extracted)
+     - 0
+     - met (extracted)
+     - +0.089
+     - ``-``
+     - 0 (decks and router)
+     - 626,397
+
 RTL freeze
 ----------
 

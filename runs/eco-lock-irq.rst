@@ -1,7 +1,7 @@
 Lock interrupt ECO
 ==================
 
-Release 1.2 adds the lock interrupt, ``IRQ_STATUS[2]`` and ``IRQ_ENABLE[2]``, as a functional ECO on the routed database of release 1.1 (commit 70a12f0, run release-16). The change is designed in the specification, section "Lock interrupt ECO". The RTL and bench changes are the patches ``eco/lock_irq/rtl.patch`` and ``eco/lock_irq/tb.patch``, which ``make eco-copy`` applies to a copy under ``build/eco/lock_irq``. ``make eco-synth`` synthesizes the copy, ``make eco-lock-irq`` runs ``eco/lock_irq/eco.tcl`` on release 1.1's ``6_final.odb`` into the flow variant ``lock_irq``, and ``make eco-checks`` runs every own check on the result. Release 1.2 is not signed off yet.
+Release 1.2 adds the lock interrupt, ``IRQ_STATUS[2]`` and ``IRQ_ENABLE[2]``, as a functional ECO on the routed database of release 1.1 (commit 70a12f0, run release-16). The change is designed in the specification, section "Lock interrupt ECO". The RTL and bench changes are the patches ``eco/lock_irq/rtl.patch`` and ``eco/lock_irq/tb.patch``, which ``make eco-copy`` applies to a copy under ``build/eco/lock_irq``. ``make eco-synth`` synthesizes the copy, ``make eco-lock-irq`` runs ``eco/lock_irq/eco.tcl`` on release 1.1's ``6_final.odb`` into the flow variant ``lock_irq``, and ``make eco-checks`` runs every own check on the result. Release 1.2 is not signed off yet. Runs eco-1 and eco-2 below are the first two attempts.
 
 Design of the change
 --------------------
@@ -67,27 +67,70 @@ Own checks of run eco-1's database (``make eco-checks``) all passed:
 
 The cell-port lanes, the four-state simulation and utilization passed too. The latest ``core_clk`` sink moved from 3.361 to 3.366 ns, and which sink it is was not traced.
 
-Release 1.1 against run eco-1
------------------------------
+Run eco-2
+---------
 
-=========================================== ============================== ==============================
-Figure                                      Release 1.1 (run release-16)   Run eco-1
-=========================================== ============================== ==============================
-Setup at ss, ``func`` / ``shift``           +0.203 / +5.349 ns             +0.203 / +5.350 ns
-Setup at ff, ``func``                       +1.272 ns                      +1.273 ns
-Hold at ss, ``func``                        +0.405 ns                      +0.405 ns
-Hold at ff, ``func`` and ``shift``          +0.089 ns                      +0.089 ns
-``core_clk`` skew at ss / ff                0.592 / 0.220 ns               0.592 / 0.220 ns
-``core_clk`` insertion at ss / ff           3.361 / 1.244 ns               3.366 / 1.245 ns
-``fwd_clk`` insertion at ss / ff            2.227 / 0.844 ns               2.228 / 0.844 ns
-Clock slew at tt, worst                     135.1 ps                       135.1 ps
-Slew pins over 0.75 ns at ss                0                              6
-Placed cells                                47,888                         47,898
-Cell area                                   626,254 um2                    626,391 um2
-Power at tt, workload                       83.48 mW                       83.49 mW
-Idle against full load                      8.14%                          8.16%
-IR drop, worst rail                         0.215%                         0.215%
-DRC, LVS, antennas                          clean                          clean
-Scan chains                                 1,653 1,654 1,653 1,654 592    1,653 1,654 1,653 1,656 592
-                                            102                            102
-=========================================== ============================== ==============================
+Run eco-2 is the same configuration, without the filler exception, on the database of the committed ``eco/lock_irq/eco.tcl``, run from a checkout with a copy of the locked limits. The script places ``lock_irq_locked`` and ``lock_irq_status_next`` between the two lock registers, drives ``lock_irq_clear_n`` and ``irq_status_next[2]`` at size 2, and routes with the non-default rule taken off the 21 clock nets that have one, whose wires it gives back after the route. Detailed routing stopped once on DRT-1231 at a correlator register's reset pin, routed that net again in a fresh session and ended with no violation:
+
+::
+
+  eco_lock_irq: 10 cells added, 0 cells moved, 0 removed, 108 fillers removed
+  eco_lock_irq: detailed route left 0 violations, 0 antenna diodes added
+  eco_lock_irq: 28 nets routed again in all
+  SIGNOFF FAIL spinette_mer-lock_irq (not signed off): 29 passed; failed: goals, record; not applicable: rebuilt, levels, faults
+  FAIL  goals        5 of 6 items passed
+          fail nets_rerouted: 54 (at most 40)
+  ERROR record       0 of 1 items passed
+          error run: runs/signoff.csv has no row for spinette_mer-lock_irq: run once with --record, and commit it
+
+The lock check passed, so the locked limits bind the configuration. ``frozen`` passed with 0 changes to ports, pins, pin order, outline, placement and the clock tree, and 10 cells added. ``electrical`` passed, but its worst slew at ss is now ``u_ctrl_regs/_0577_/Y`` at 0.747 ns against 0.75 ns, where release 1.1's worst was 0.738 ns. Every own check passed on the database (``make eco-checks`` targets):
+
+::
+
+  scan_shift: chain 3 length 1656, measured 1656, 0 mismatches, ok
+  scan_shift: 7310 flops of the scan order checked, 0 out of place
+  ss  core_clk skew over 6636 sinks (20 macro pins)       0.595 ns  (limit 0.6)
+  ss  core_clk insertion                                  3.364 ns  (limit 3.5)
+  idle against full load: 8.16% (limit 15.0%)
+  latency: PASS, 8 core_clk cycles against a limit of 14
+
+The ``core_clk`` skew at ss rose from 0.592 to 0.595 ns, so 5 ps of margin are left. The earliest sinks stayed at 2.769 ns, and the latest, the same ``u_txid_regen/bank_data[2]`` registers as in release 1.1, moved from 3.361 to 3.364 ns, although the ECO touches neither their branch nor their wires. The cause was not traced.
+
+The router still routed 26 nets beyond the 27 that the ECO changes and the net of the DRT-1231 retry, so ``nets_rerouted`` misses its goal of 40 with 54. The goal stays as it was set from the design. Which neighbours the router took, and whether holding them as special wires keeps them, is the next step. The record gets its row from ``--record`` on the run that passes every other check.
+
+Release 1.1 against runs eco-1 and eco-2
+----------------------------------------
+
+=========================================== ====================== ====================== ======================
+Figure                                      Release 1.1            Run eco-1              Run eco-2
+                                            (run release-16)
+=========================================== ====================== ====================== ======================
+Setup at ss, ``func`` / ``shift``           +0.203 / +5.349 ns     +0.203 / +5.350 ns     +0.203 / +5.350 ns
+Setup at ff, ``func``                       +1.272 ns              +1.273 ns              +1.272 ns
+Hold at ss, ``func``                        +0.405 ns              +0.405 ns              +0.405 ns
+Hold at ff, ``func`` and ``shift``          +0.089 ns              +0.089 ns              +0.089 ns
+``core_clk`` skew at ss / ff                0.592 / 0.220 ns       0.592 / 0.220 ns       0.595 / 0.220 ns
+``core_clk`` insertion at ss / ff           3.361 / 1.244 ns       3.366 / 1.245 ns       3.364 / 1.244 ns
+``fwd_clk`` insertion at ss / ff            2.227 / 0.844 ns       2.228 / 0.844 ns       2.227 / 0.844 ns
+Clock slew at tt, worst                     135.1 ps               135.1 ps               135.1 ps
+Slew pins over 0.75 ns at ss                0 (worst 0.738 ns)     6                      0 (worst 0.747 ns)
+Cells added / moved / nets rerouted         ``-``                  10 / 0 / 64            10 / 0 / 54
+Placed cells                                47,888                 47,898                 47,898
+Cell area                                   626,254 um2            626,391 um2            626,397 um2
+Power at tt, workload                       83.48 mW               83.49 mW               83.49 mW
+Idle against full load                      8.14%                  8.16%                  8.16%
+IR drop, worst rail                         0.215%                 0.215%                 0.215%
+DRC, LVS, antennas                          clean                  clean                  clean
+Chain 3                                     1,654 flops            1,656 flops            1,656 flops
+=========================================== ====================== ====================== ======================
+
+What stays open
+---------------
+
+* ``goals``: 54 nets routed again against the goal of 40.
+* ``record``: no recorded figures for the ECO.
+* ``make signoff`` does not run the ECO yet, so no release 1.2 run from a clean checkout has been made, and ``signoff run --release`` has not been run on the ECO configuration.
+* The hand-off views of the ECO database have not been built or read back.
+* Review rows ECO-1 to ECO-5 are open in the script. Equivalence, antennas, the clock-tree freeze and the scan order check passed on both databases, so none of them shows in these runs.
+* The ``core_clk`` skew at ss has 5 ps of margin, and the worst slew at ss 3 ps.
+* The base's own scan check compares chain lengths only. The order check (``--order``) runs on the ECO alone.

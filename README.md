@@ -56,7 +56,7 @@ Bold figures miss their limit. Paths that touch an SRAM rest on its typical-only
 
 Closed: release 1.1 (SIGNOFF PASS from `make signoff` and from `signoff run --release`, run release-16; earlier sign-offs runs release-14 and release-15), specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`), integration guide (`doc/integration.rst`), bit-exact reference model and its cases, full RTL at `NUM_SUBBANDS` = 2, the self-checking testbench (twelve runs, 99.85% of lines and 99.71% of branches), the mutant bars (28 of 30 caught, survivors argued in `runs/mutants.rst`), gate-level simulation, equivalence and the register comparison, crossings, constraints for `func` and `shift`, hold at every corner, setup at every corner in both modes, IR drop with the supply fed at the strap ends and the supply grid, LVS, DRC, routing, antennas, slew and capacitance, the sign-off clock checks, the planned `core_clk` tree within its skew and insertion targets on routed wires, the cell-port window, and the flow from synthesis to GDS with the cell port and its FIFO read multiplexers fenced at its pins, one delay cell per cell-port lane, six stitched scan chains, antenna repair, a two-pass routed-database ECO and filler cells.
 
-Open: nothing is in `signoff/pending`.
+Open: nothing of release 1.1 is in `signoff/pending`. Its two rows belong to the configuration of release 1.2 below.
 
 Weaknesses that stay:
 
@@ -73,14 +73,12 @@ Release 1.0 (commit e33c215, run release-6) went out as SIGNOFF OPEN. Its record
 
 ## Release 1.2, in progress
 
-Release 1.2 adds a lock interrupt (`IRQ_STATUS[2]`, `IRQ_ENABLE[2]`, Spinette-MER interface, section "Registers") as a functional ECO on release 1.1's routed database, and it is **not signed off**. The frozen design stays as it is, so `make signoff` still builds release 1.1. The RTL and bench changes are patches in `eco/lock_irq/`, and `make eco-copy`, `eco-synth`, `eco-bench`, `eco-lock-irq` and `eco-checks` apply them to a copy, synthesize it, run every bench test on it, make the ECO on the routed database and run the own checks on the result. Its sign-off configuration is `signoff/spinette_mer_lock_irq.toml`. Every bench test, own check and sign-off check passed on the first ECO database except these (record "Lock interrupt ECO", run eco-1):
+Release 1.2 adds a lock interrupt (`IRQ_STATUS[2]`, `IRQ_ENABLE[2]`, Spinette-MER interface, section "Registers") as a functional ECO on release 1.1's routed database, and it is **not signed off**. The frozen design stays as it is, so `make signoff` still builds release 1.1. The RTL and bench changes are patches in `eco/lock_irq/`, and `make eco-copy`, `eco-synth`, `eco-bench`, `eco-lock-irq` and `eco-checks` apply them to a copy, synthesize it, run every bench test on it, make the ECO on the routed database and run the own checks on the result. Its sign-off configuration is `signoff/spinette_mer_lock_irq.toml`. On the second ECO database (run eco-2, record "Lock interrupt ECO") every bench test and own check passed, and `signoff run` of that configuration passed 29 checks, the lock, the freeze, equivalence, timing, DRC and LVS among them. It failed two:
 
-- `electrical`: six pins over 0.75 ns of slew at ss (1.371 ns) on the lock registers' inputs, which the first script carried 110 um to the set gate. The script now puts that gate beside them.
-- `goals`: 64 nets routed again, against the goal of at most 40 set from the design's 27.
-- `frozen`: an exception for filler cells that matched nothing, now removed.
+- `goals`: 54 nets routed again, against the goal of at most 40 set from the design's 27 changed nets.
 - `record`: no recorded figures for the ECO yet.
 
-`make signoff` does not yet run the ECO, so the release 1.2 run from a clean checkout has not been made.
+The ECO leaves 5 ps of `core_clk` skew margin at ss (0.595 ns against 0.6 ns) and 3 ps of slew margin (0.747 ns against 0.75 ns). `make signoff` does not yet run the ECO, so the release 1.2 run from a clean checkout, `signoff run --release` on the ECO and its hand-off views have not been made.
 
 ## Build and test
 
