@@ -91,7 +91,8 @@ flow:
 	$(MAKE) --no-print-directory finish
 
 # Hand-off views of the routed database, one session per corner and mode
-HANDOFF ?= $(WORK_HOME)/handoff
+# A variant other than base writes its views beside the base's, in a folder of its own.
+HANDOFF ?= $(WORK_HOME)/handoff$(if $(filter base,$(FLOW_VARIANT)),,-$(FLOW_VARIANT))
 VIEWS_STEPS := common pins func shift ss ff tt
 
 views-handoff:
@@ -187,7 +188,7 @@ picture:
 ci: bench model-check place timing-place early test-check-floorplan
 
 # Read the hand-off views back with OpenROAD and OpenSTA, and compare the model with flat timing at ss
-READBACK ?= $(CURDIR)/build/verify/views_readback
+READBACK ?= $(CURDIR)/build/verify$(if $(filter base,$(FLOW_VARIANT)),,/$(FLOW_VARIANT))/views_readback
 READBACK_THREADS ?= 3
 .PHONY: views-readback
 
