@@ -16,7 +16,7 @@ ORFS_ARGS := DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_
 ORFS := env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) $(ORFS_ARGS)
 
 PHONY_CI := ci bench model-check early picture
-.PHONY: $(PHONY_CI) all views synth floorplan place timing-place cts route finish flow signoff signoff-run own-checks $(OWN_CHECKS) supply-sources views-handoff pin-order port-report check-floorplan test-check-floorplan clean-flow
+.PHONY: $(PHONY_CI) all views synth floorplan place timing-place cts route finish flow signoff signoff-base signoff-run own-checks $(OWN_CHECKS) supply-sources views-handoff pin-order port-report check-floorplan test-check-floorplan clean-flow
 
 all: place
 
@@ -149,17 +149,26 @@ supply-sources:
 	  || { head -20 $(WORK_HOME)/supply_sources.diff; echo "supply-sources: FAIL, the committed feed points are not the routed database's"; exit 1; }
 	@echo "supply-sources: PASS, the committed feed points are the routed database's"
 
-# Whole sign-off: every stage from a clean build, the sign-off command in both modes, and the own checks
+# Whole sign-off: the base from a clean build, then the lock interrupt ECO on its routed database
+# The ECO part runs even when a check of the base failed, and the target fails if either part did.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 
-signoff-run:
-	signoff run signoff/spinette_mer.toml -j $(SIGNOFF_JOBS) --out build/signoff/spinette_mer $(SIGNOFF_ARGS)
-
 signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || { echo "signoff: base part FAIL"; status=1; }; \
+	$(MAKE) --no-print-directory signoff-eco || { echo "signoff: ECO part FAIL"; status=1; }; \
+	if [ $$status -eq 0 ]; then echo "signoff: base and ECO parts PASS"; fi; \
+	exit $$status
+
+# Every stage to GDS, the sign-off command, the own checks and the hand-off views
+signoff-base:
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory flow
 	$(MAKE) --no-print-directory -k supply-sources signoff-run own-checks views-handoff
+
+signoff-run:
+	signoff run signoff/spinette_mer.toml -j $(SIGNOFF_JOBS) --out build/signoff/spinette_mer $(SIGNOFF_ARGS)
 
 clean-flow:
 	rm -rf $(WORK_HOME)/results/sky130hd/spinette_mer/$(FLOW_VARIANT) $(WORK_HOME)/logs/sky130hd/spinette_mer/$(FLOW_VARIANT) \
@@ -270,3 +279,14 @@ eco-check-utilization:
 
 eco-checks: eco-copy
 	$(MAKE) --no-print-directory -k $(ECO_CHECKS)
+
+# Sign-off of the ECO on a built base: its own variant from clean, the sign-off command, own checks and hand-off views
+# Only the ECO's variant is removed, because the ECO starts from the base's routed database.
+.PHONY: signoff-eco eco-signoff-run
+
+signoff-eco:
+	$(MAKE) --no-print-directory clean-flow FLOW_VARIANT=$(ECO)
+	$(MAKE) --no-print-directory -k eco-copy eco-synth eco-bench eco-lock-irq eco-signoff-run eco-checks views-handoff FLOW_VARIANT=$(ECO)
+
+eco-signoff-run:
+	signoff run signoff/spinette_mer_$(ECO).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(ECO) $(SIGNOFF_ARGS)
