@@ -192,7 +192,7 @@ The ten macros have a typical Liberty view only (tt, 1.8 V, 25 C). Every corner 
 Views and how to build them
 ---------------------------
 
-Every view is built from the routed database by ``make views-handoff``, which runs ``flow/views.tcl`` once for each step below, each in its own OpenROAD session. The views are written to ``build/flow/handoff/`` (``HANDOFF`` in the Makefile). ``make signoff`` builds them after the sign-off run and the block's own checks.
+Every view is built from the routed database by ``make views-handoff``, which runs ``flow/views.tcl`` once for each step below, each in its own OpenROAD session. The views are written to ``build/flow/handoff/`` (``HANDOFF`` in the Makefile). ``make signoff`` builds them after the sign-off run and the block's own checks, and then builds those of the lock interrupt ECO of release 1.2 into ``build/flow/handoff-lock_irq/``. You can build the ECO's views alone with ``make views-handoff FLOW_VARIANT=lock_irq``.
 
 =================================== ============ ===========================================================
 File                                Step         Content
@@ -217,7 +217,7 @@ File                                Step         Content
 
 The repository's constraints source the SDC procedures of the installed ``signoff`` command, which place each port budget against the mean clock arrival. You should use the written SDCs wherever that command is not installed, because they name the register clock pin of each budget (``-reference_pin``) and need nothing else. ``make pin-order`` writes the pin order alone.
 
-``make views-readback`` reads every view back with the tools that you would use. OpenROAD reads the LEF with the kit's technology LEF and checks it against the pin order, and it links both netlists against the cell and SRAM LEFs and checks the scan order against them. OpenSTA reads each corner's Liberty and SPEF and both written SDCs, and it compares the Liberty model's boundary timing at ss with flat timing of the netlist. The command fails on a read error, a missing view or an unparsed figure. Its report is ``build/verify/views_readback/views_readback.txt``, and the run record "Hand-off view read-back" gives its results on runs release-2 and release-6. The tables of this guide come from its run on release-16.
+``make views-readback`` reads every view back with the tools that you would use. OpenROAD reads the LEF with the kit's technology LEF and checks it against the pin order, and it links both netlists against the cell and SRAM LEFs and checks the scan order against them. OpenSTA reads each corner's Liberty and SPEF and both written SDCs, and it compares the Liberty model's boundary timing at ss with flat timing of the netlist. The command fails on a read error, a missing view or an unparsed figure. Its report is ``build/verify/views_readback/views_readback.txt``, or ``build/verify/lock_irq/views_readback/views_readback.txt`` with ``FLOW_VARIANT=lock_irq``, and the run record "Hand-off view read-back" gives its results on runs release-2 and release-6. The tables of this guide come from its run on release-16.
 
 Timing with the Liberty model
 -----------------------------

@@ -73,25 +73,27 @@ Release 1.0 (commit e33c215, run release-6) went out as SIGNOFF OPEN. Its record
 
 ## Release 1.2, in progress
 
-Release 1.2 adds a lock interrupt (`IRQ_STATUS[2]`, `IRQ_ENABLE[2]`, Spinette-MER interface, section "Registers") as a functional ECO on release 1.1's routed database, and it is **not signed off**. The frozen design stays as it is, so `make signoff` still builds release 1.1. The RTL and bench changes are patches in `eco/lock_irq/`, and `make eco-copy`, `eco-synth`, `eco-bench`, `eco-lock-irq` and `eco-checks` apply them to a copy, synthesize it, run every bench test on it, make the ECO on the routed database and run the own checks on the result. Its sign-off configuration is `signoff/spinette_mer_lock_irq.toml`. On the second ECO database (run eco-2, record "Lock interrupt ECO") every bench test and own check passed, and `signoff run` of that configuration passed 29 checks, the lock, the freeze, equivalence, timing, DRC and LVS among them. It failed two:
+Release 1.2 adds a lock interrupt (`IRQ_STATUS[2]`, `IRQ_ENABLE[2]`, Spinette-MER interface, section "Registers") as a functional ECO on release 1.1's routed database, and it is **not signed off**. The frozen design stays as it is, so `make signoff` still builds release 1.1 first and then makes the ECO on that routed database. The RTL and bench changes are patches in `eco/lock_irq/`, and `make eco-copy`, `eco-synth`, `eco-bench`, `eco-lock-irq` and `eco-checks` apply them to a copy, synthesize it, run every bench test on it, make the ECO on the routed database and run the own checks on the result. Its sign-off configuration is `signoff/spinette_mer_lock_irq.toml`. On the second ECO database (run eco-2, record "Lock interrupt ECO") every bench test and own check passed, and `signoff run` of that configuration passed 29 checks, the lock, the freeze, equivalence, timing, DRC and LVS among them. It failed two:
 
 - `goals`: 54 nets routed again, against the goal of at most 40 set from the design's 27 changed nets.
 - `record`: no recorded figures for the ECO yet.
 
-The ECO leaves 5 ps of `core_clk` skew margin at ss (0.595 ns against 0.6 ns) and 3 ps of slew margin (0.747 ns against 0.75 ns). `make signoff` does not yet run the ECO, so the release 1.2 run from a clean checkout, `signoff run --release` on the ECO and its hand-off views have not been made.
+The ECO leaves 5 ps of `core_clk` skew margin at ss (0.595 ns against 0.6 ns) and 3 ps of slew margin (0.747 ns against 0.75 ns). No `make signoff` with the ECO has been run from a clean checkout yet, and `signoff run --release` has not been run on the ECO.
 
 ## Build and test
 
 ```
 bash .ci/run          # CI: bench, coverage and mutants, model self-test, flow through placement, early sign-off, floorplan check
-make signoff          # every stage from a clean build to GDS and its ECO, supply feed points, signoff run in both modes, own checks, hand-off views
+make signoff          # signoff-base, then signoff-eco, and fails if either part fails
+make signoff-base     # every stage from a clean build to GDS, supply feed points, signoff run in both modes, own checks, hand-off views
+make signoff-eco      # the lock interrupt ECO on a built base: its variant from clean, bench, ECO, signoff run, own checks, hand-off views
 make picture          # layout picture of the routed database
 make views-handoff    # netlists, LEF, SPEF and Liberty per corner, SDCs, GDS and pin order of the routed database
 make views-readback   # reads every view back and compares the Liberty model with flat timing
 make port-report      # per-lane cell-port report
 ```
 
-`make signoff` takes about two hours on eight threads (2 h 0 min in run release-16, 1 h 40 min in run release-14).
+The base part takes about two hours on eight threads (2 h 0 min in run release-16, 1 h 40 min in run release-14, when `make signoff` ran the base alone). The ECO part writes its results to the variant `lock_irq`, its sign-off to `build/signoff/lock_irq` and its own checks to `build/verify/lock_irq`. For the ECO's views, add `FLOW_VARIANT=lock_irq` to `make views-handoff` and `make views-readback`, which then use `build/flow/handoff-lock_irq` and `build/verify/lock_irq/views_readback`.
 
 ## Tools
 
