@@ -116,7 +116,7 @@ The design of release 1.2's lock interrupt (specification, section "Lock interru
      - The design says that the gate feeding ``access_rdata[2]`` already qualifies the new read term with the read request and the upper address bits. That gate holds the register between accesses, so the claim needs a state where its hold input is low. If it were not, a write of ``IRQ_ENABLE`` would leave ``access_rdata[2]`` at 1 in the next cycle, and a read of an unmapped address could return bit 2 set.
      - moderate
      - Open in the script, which checks cell types and not this property. In the first ECO database the register matches the patched RTL, so the case does not occur there.
-     - Sign-off ``equiv`` and ``rtl`` on the ECO database (both passed in run eco-1). A bench read of unmapped addresses with both bit 2s set is not written yet.
+     - ``test=lock_irq``, which holds both bit 2s set while it reads every address from 0x000 to 0xFFC, then the aliases of ``IRQ_ENABLE`` and ``IRQ_STATUS``, the holes and every register right after a write of ``IRQ_ENABLE`` (passes on the patched RTL in ``make eco-bench``). Sign-off ``equiv`` and ``rtl`` on the ECO database (both passed in run eco-1).
    * - ECO-2
      - The script checks cell types and not pin roles. An enable multiplexer with its inputs swapped, or a read multiplexer in another order, passes its checks and gives a wrong ``IRQ_ENABLE[2]`` or reads it into ``RECORDS``.
      - minor
