@@ -165,7 +165,7 @@ signoff:
 signoff-base:
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory flow
-	$(MAKE) --no-print-directory -k supply-sources signoff-run own-checks views-handoff
+	$(MAKE) --no-print-directory -k supply-sources signoff-run own-checks views-handoff views-readback
 
 signoff-run:
 	signoff run signoff/spinette_mer.toml -j $(SIGNOFF_JOBS) --out build/signoff/spinette_mer $(SIGNOFF_ARGS)
@@ -286,7 +286,7 @@ eco-checks: eco-copy
 
 signoff-eco:
 	$(MAKE) --no-print-directory clean-flow FLOW_VARIANT=$(ECO)
-	$(MAKE) --no-print-directory -k eco-copy eco-synth eco-bench eco-lock-irq eco-signoff-run eco-checks views-handoff FLOW_VARIANT=$(ECO)
+	$(MAKE) --no-print-directory -k eco-copy eco-synth eco-bench eco-lock-irq eco-signoff-run eco-checks views-handoff views-readback FLOW_VARIANT=$(ECO)
 
 eco-signoff-run:
 	signoff run signoff/spinette_mer_$(ECO).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(ECO) $(SIGNOFF_ARGS)

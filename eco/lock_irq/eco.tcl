@@ -465,34 +465,47 @@ say "chain $chain takes the pair at positions $position and [expr {$position + 1
 
 # Clear the fillers around each group of new cells
 # Only the fillers nearest the group are taken out, until they free four times the
-# area of its cells, so the rest of the fill stays as it is. Fillers under a clock wire
-# on met1 or met2 stay as well, because a run that placed the lock detection under a
-# met1 wire of the code gate's branch had the router detour it, 3 ps later at ss.
-proc clock_boxes {group_target reach} {
+# area of its cells, so the rest of the fill stays as it is. Fillers under a wire or via
+# on li1 or met1 stay as well, because every net but the changed ones keeps its wires
+# in the route, and a new cell under such a wire would short its pins to it.
+proc wire_rows {group_target reach} {
   lassign $group_target x y
-  set boxes {}
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+  set rows [dict create]
   set path_iterator [odb::new_dbWirePathItr]
   set path [odb::new_dbWirePath]
   set path_shape [odb::new_dbWirePathShape]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
       continue
     }
     $path_iterator begin [$net getWire]
     while {[$path_iterator getNextPath $path]} {
       while {[$path_iterator getNextShape $path_shape]} {
         set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if {[$shape isVia] || [[$shape getTechLayer] getName] ni {met1 met2}} {
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer ni {li1 met1}} {
           continue
         }
         if {[$shape xMax] < $x - $reach || [$shape xMin] > $x + $reach || [$shape yMax] < $y - $reach || [$shape yMin] > $y + $reach} {
           continue
         }
-        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        for {set row [expr {[$shape yMin] / $row_height}]} {$row <= [$shape yMax] / $row_height} {incr row} {
+          dict lappend rows $row [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
       }
     }
   }
-  return $boxes
+  return [list $row_height $rows]
 }
 
 proc clear_fillers {group_target cells} {
@@ -503,7 +516,7 @@ proc clear_fillers {group_target cells} {
   foreach cell $cells {
     set needed [expr {$needed + double([[$cell getMaster] getWidth]) * [[$cell getMaster] getHeight]}]
   }
-  set clocks [clock_boxes $group_target [expr {200 * $dbu}]]
+  lassign [wire_rows $group_target [expr {200 * $dbu}]] row_height wires
   set nearby {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
@@ -514,15 +527,20 @@ proc clear_fillers {group_target cells} {
     if {$reach > 200 * $dbu} {
       continue
     }
-    set under_clock 0
-    foreach clock $clocks {
-      lassign $clock x1 y1 x2 y2
-      if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
-        set under_clock 1
-        break
+    set under_wire 0
+    for {set row [expr {[$box yMin] / $row_height}]} {$row <= ([$box yMax] - 1) / $row_height} {incr row} {
+      if {![dict exists $wires $row]} {
+        continue
+      }
+      foreach wire [dict get $wires $row] {
+        lassign $wire x1 y1 x2 y2
+        if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+          set under_wire 1
+          break
+        }
       }
     }
-    if {!$under_clock} {
+    if {!$under_wire} {
       lappend nearby [list $reach [expr {double([$box getDX]) * [$box getDY]}] $inst]
     }
   }
@@ -605,47 +623,26 @@ dict for {name net} $::touched {
 say "[dict size $::touched] nets to route again: [join [dict keys $::touched] {, }]"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 
-# Route in detail in a session of its own, and free the net of any pin without access
-# Even with no edit, a detailed route of the read-back database stops on DRT-1231 at the
-# reset pin of a correlator register far from the change. A second route in the same
-# session started from the first one's partial wires and kept 42 shorts at its worker
-# edges, so each attempt reads the placed database afresh, and the net of such a pin
-# loses its wires in this session before the next attempt.
+# Route in detail in a session of its own
 set ::env(ECO_PLACED) $::env(RESULTS_DIR)/6_eco_place.odb
-for {set attempt 1} {$attempt <= 6} {incr attempt} {
-  write_db $::env(ECO_PLACED)
-  set log $::env(LOG_DIR)/6_eco_route_$attempt.log
-  say "detailed route, attempt $attempt, log $log"
-  set failed [catch {exec $::env(OPENROAD_EXE) -exit -no_splash -no_init -threads $::env(NUM_CORES) $eco_dir/route.tcl >& $log}]
-  set pin_name ""
-  set channel [open $log]
-  while {[gets $channel line] >= 0} {
-    if {[string match "eco_lock_irq:*" $line]} {
-      puts $line
-    }
-    regexp {Pin (\S+) does not have access point} $line -> pin_name
+set ::env(ECO_NETS) $::env(RESULTS_DIR)/6_eco_nets.txt
+set ::env(ECO_GUIDES) $::env(RESULTS_DIR)/6_eco_place.guide
+write_db $::env(ECO_PLACED)
+write_guides $::env(ECO_GUIDES)
+set channel [open $::env(ECO_NETS) w]
+puts $channel [join [dict keys $::touched] "\n"]
+close $channel
+set log $::env(LOG_DIR)/6_eco_route.log
+say "detailed route, log $log"
+set failed [catch {exec $::env(OPENROAD_EXE) -exit -no_splash -no_init -threads $::env(NUM_CORES) $eco_dir/route.tcl >& $log}]
+set channel [open $log]
+while {[gets $channel line] >= 0} {
+  if {[string match "eco_lock_irq:*" $line] || [string match "*ERROR*" $line]} {
+    puts $line
   }
-  close $channel
-  if {!$failed} {
-    break
-  }
-  if {$pin_name eq ""} {
-    error "eco_lock_irq: detailed route failed, see $log"
-  }
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    error "eco_lock_irq: the router names $pin_name, which is not in the database"
-  }
-  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  dict set ::touched [$net getName] $net
-  say "no access point at $pin_name, so [$net getName] is routed again"
 }
+close $channel
 if {$failed} {
-  error "eco_lock_irq: detailed route failed $attempt times"
+  error "eco_lock_irq: detailed route failed, see $log"
 }
-file delete $::env(ECO_PLACED)
-say "[dict size $::touched] nets routed again in all"
+file delete $::env(ECO_PLACED) $::env(ECO_GUIDES)

@@ -5,89 +5,209 @@ proc say {message} {
   flush stdout
 }
 
+proc shapes {net} {
+  set result {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $result
+  }
+  set path_iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $path_iterator begin $wire
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [$via getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      lappend result [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return [lsort $result]
+}
+
 # Read the placed database
+set eco_dir [file dirname [file normalize [info script]]]
 read_db $::env(ECO_PLACED)
 set block [ord::get_db_block]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Take the non-default rules off the routed clock roots and trunks for the route
-# Read back from disk, the router routed every net with such a rule again, the core_clk
-# trunk and the cell port's fwd_clk delay nets among them, and left 68 faults on them.
-# Without the rule it keeps their paths, but writes them back at the default width, so
-# each net gets its rule and its own wire back from the placed database after the route.
-# Held as special nets instead, they stopped the router on DRT-0218 at their guides and,
-# without the guides, crashed it while it wrote its access points.
-set held {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
-    lappend held $net $rule
-    $net setNonDefaultRule NULL
+# List the nets to route, the ones without wires
+set changed {}
+set channel [open $::env(ECO_NETS)]
+while {[gets $channel name] >= 0} {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+    error "eco_lock_irq: $name is not a net without wires"
   }
-}
-say "[expr {[llength $held] / 2}] clock nets keep their wires without their non-default rule for the route"
-
-# Route the nets without wires
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/6_eco_maze.log -verbose 1]
-detailed_route {*}$route_args
-
-# Repair the antennas that the new wires break, as the flow does after routing
-# Every cell but the new diodes stays where it is.
-proc diode_count {} {
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
-      incr count
-    }
-  }
-  return $count
-}
-
-set diodes_before [diode_count]
-for {set round 1} {$round <= 3} {incr round} {
-  set violations [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]
-  say "antenna check, round $round: $violations nets over the ratio"
-  if {$violations == 0} {
-    break
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  repair_antennas
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  detailed_route {*}$route_args
-}
-
-# Give the clock nets their rules and their own wires back
-set placed [odb::dbDatabase_create]
-odb::read_db $placed $::env(ECO_PLACED)
-set placed_block [[$placed getChip] getBlock]
-foreach {net rule} $held {
-  $net setNonDefaultRule $rule
-  odb::dbWire_destroy [$net getWire]
-  set wire [odb::dbWire_create $net]
-  $wire append [[$placed_block findNet [$net getName]] getWire]
-}
-odb::dbDatabase_destroy $placed
-say "[expr {[llength $held] / 2}] clock nets have their own wires again"
-
-# Count the router's remaining violations
-set drc_count 0
-set channel [open $::env(REPORTS_DIR)/6_eco_drc.rpt]
-while {[gets $channel line] >= 0} {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr drc_count
-  }
+  lappend changed $net
 }
 close $channel
-say "detailed route left $drc_count violations, [expr {[diode_count] - $diodes_before}] antenna diodes added"
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && $net ni $changed} {
+    error "eco_lock_irq: [$net getName] has no wires and is not a changed net"
+  }
+}
+
+# Keep the global routes of the nets to route
+proc write_guides_of {nets path} {
+  set names [lmap net $nets {$net getName}]
+  set input [open $::env(ECO_GUIDES)]
+  set output [open $path w]
+  set keep 0
+  set kept 0
+  set depth 0
+  while {[gets $input line] >= 0} {
+    if {$line eq "("} {
+      set depth 1
+    } elseif {$line eq ")"} {
+      set depth 0
+    } elseif {!$depth} {
+      set keep [expr {$line in $names}]
+      incr kept $keep
+    }
+    if {$keep} {
+      puts $output $line
+    }
+  }
+  close $input
+  close $output
+  if {$kept != [llength $nets]} {
+    error "eco_lock_irq: $kept of [llength $nets] nets to route have global routes"
+  }
+}
+
+# Route the changed nets in a scratch session, with every other net held
+# A held net that the router cannot pass after a short route is released and routed
+# too, and the last round runs the router to its end.
+set scratch_def $::env(RESULTS_DIR)/6_eco_scratch.def
+set scratch_nets $::env(RESULTS_DIR)/6_eco_scratch_nets.txt
+set scratch_guides $::env(RESULTS_DIR)/6_eco_scratch.guide
+set scratch_routed $::env(RESULTS_DIR)/6_eco_scratch.odb
+write_def $scratch_def
+set released {}
+set rounds 4
+for {set round 1} {$round <= $rounds} {incr round} {
+  set routed [concat $changed $released]
+  set channel [open $scratch_nets w]
+  puts $channel [join [lmap net $routed {$net getName}] "\n"]
+  close $channel
+  write_guides_of $routed $scratch_guides
+  set end_iteration [expr {$round < $rounds ? 12 : 0}]
+  set log $::env(LOG_DIR)/6_eco_scratch_$round.log
+  say "scratch route, round $round, [llength $routed] nets, log $log"
+  file delete $scratch_routed
+  set failed [catch {
+    exec env ECO_SCRATCH_DEF=$scratch_def ECO_NETS=$scratch_nets ECO_GUIDES=$scratch_guides ECO_SCRATCH_ROUTED=$scratch_routed \
+      ECO_END_ITERATION=$end_iteration $::env(OPENROAD_EXE) -exit -no_splash -no_init -threads $::env(NUM_CORES) $eco_dir/scratch.tcl >& $log
+  }]
+  set channel [open $log]
+  while {[gets $channel line] >= 0} {
+    if {[string match "eco_lock_irq:*" $line] || [string match "*ERROR*" $line]} {
+      puts $line
+    }
+  }
+  close $channel
+  if {!$failed} {
+    break
+  }
+  if {![file exists $::env(REPORTS_DIR)/6_eco_drc.rpt]} {
+    error "eco_lock_irq: the scratch route failed, see $log"
+  }
+  set blocking {}
+  set channel [open $::env(REPORTS_DIR)/6_eco_drc.rpt]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source [split [string trim $sources]] {
+      if {![string match "net:*" $source]} {
+        continue
+      }
+      set net [$block findNet [string range $source 4 end]]
+      if {$net ne "NULL" && ![$net isSpecial] && $net ni $routed && $net ni $blocking} {
+        lappend blocking $net
+      }
+    }
+  }
+  close $channel
+  file rename -force $::env(REPORTS_DIR)/6_eco_drc.rpt $::env(REPORTS_DIR)/6_eco_drc_$round.rpt
+  if {$round == $rounds} {
+    error "eco_lock_irq: the scratch route failed in all $rounds rounds, see $log"
+  }
+  say "round $round releases [llength $blocking] held nets: [join [lmap net $blocking {$net getName}] {, }]"
+  lappend released {*}$blocking
+}
+set scratch [odb::dbDatabase_create]
+odb::read_db $scratch $scratch_routed
+set scratch_block [[$scratch getChip] getBlock]
+
+# Add the scratch session's antenna diodes
+# The fillers under a diode go, and the refill closes the gaps that remain.
+set diodes 0
+foreach inst [$scratch_block getInsts] {
+  if {[$block findInst [$inst getName]] ne "NULL"} {
+    continue
+  }
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE_ANTENNACELL"} {
+    error "eco_lock_irq: the scratch route added [$inst getName], a [$master getName]"
+  }
+  set box [$inst getBBox]
+  foreach filler [$block getInsts] {
+    set filler_box [$filler getBBox]
+    if {[[$filler getMaster] getType] eq "CORE_SPACER" && [$filler_box xMin] < [$box xMax] && [$filler_box xMax] > [$box xMin] \
+          && [$filler_box yMin] < [$box yMax] && [$filler_box yMax] > [$box yMin]} {
+      odb::dbInst_destroy $filler
+    }
+  }
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster [$master getName]] [$inst getName]]
+  $diode setOrient [$inst getOrient]
+  $diode setLocation {*}[$inst getLocation]
+  $diode setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      set target [$block findNet [$net getName]]
+      if {$target ni [concat $changed $released]} {
+        error "eco_lock_irq: diode [$inst getName] sits on [$net getName], not a changed net"
+      }
+      [$diode findITerm [[$iterm getMTerm] getName]] connect $target
+    }
+  }
+  say "antenna diode [$inst getName] at ([expr {[lindex [$inst getLocation] 0] / 1000.0}], [expr {[lindex [$inst getLocation] 1] / 1000.0}]) um"
+  incr diodes
+}
+
+# Copy the routed nets' wires and compare them shape by shape
+foreach net [concat $changed $released] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set source [$scratch_block findNet [$net getName]]
+  if {[$source getWire] eq "NULL"} {
+    error "eco_lock_irq: the scratch route left [$net getName] without wires"
+  }
+  set wire [odb::dbWire_create $net]
+  $wire append [$source getWire]
+  if {[shapes $net] ne [shapes $source]} {
+    error "eco_lock_irq: the wires of [$net getName] differ from the scratch route's"
+  }
+}
+odb::dbDatabase_destroy $scratch
+say "[llength $changed] changed and [llength $released] released nets routed, $diodes antenna diodes added, every other net kept its wires"
+
+# Check antennas over the whole design
+set violations [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas_final.log]
+if {$violations > 0} {
+  error "eco_lock_irq: $violations nets are over the antenna ratio"
+}
 
 # Fill the gaps and power the new cells
 filler_placement $::env(FILL_CELLS)
