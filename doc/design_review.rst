@@ -130,10 +130,10 @@ The design of release 1.2's lock interrupt (specification, section "Lock interru
    * - ECO-4
      - Antenna repair runs with release 1.1's fillers in place and locked, so a violation at a distant gate has no free site for a diode, and the last round is not checked again.
      - minor
-     - Open. The script should remove the fillers before routing, refill at the end and stop on a remaining violation.
-     - Sign-off ``antenna`` (passed in run eco-1, no violation).
+     - Fixed. The scratch routing session removes every filler before the antenna repair, with all other cells locked, and checks again after each round. The script stops on a violation left after three repairs, and checks antennas over the whole design once the wires are copied back, before the refill.
+     - Sign-off ``antenna`` (passed in runs eco-1 to eco-3). Run eco-3 needed no diode, so the repair path ran its check but not its repair.
    * - ECO-5
      - The retry after DRT-1231 takes the wires off any net that the router names, which could be a clock net, and the clock nets held as special wires are not compared after the route.
      - minor
-     - Open. The script should stop on a clock net in the retry, and compare each held net's wires before and after.
-     - Sign-off ``frozen`` ``clock_tree`` (0 changes in run eco-1), ``make eco-checks`` clock trees.
+     - Fixed by the new routing. No retry is left, since a held net needs no pin access and DRT-1231 no longer occurs. Every net but the changed ones is held as special wires in the scratch session, and the routing session writes wires only for the nets that it routes, after comparing them shape by shape with the scratch route. A held net that blocks the route is released only if it is not a clock net, and the script stops otherwise.
+     - Sign-off ``frozen`` ``clock_tree`` and the ``nets_rerouted`` figure (run eco-3), ``make eco-checks`` clock trees.

@@ -405,7 +405,7 @@ Cell                                    Type                     Function
 Placement, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Nine cells start at the centre of the four interrupt registers of bits 0 and 1, at about (2,210, 829) um. The lock detection (``lock_irq_locked`` and ``lock_irq_set``) starts between the two lock registers, at about (2,105, 860) um, because the inputs of those registers come from ``a21oi_1`` gates. With the set logic placed at the interrupt registers, those taps ran 120 um and reached 1.37 ns of slew at ss against the limit of 0.75 ns. Only ``lock_set`` crosses the 110 um between the groups, from a gate of size 2. A trial that crossed with the clear and the next state instead overloaded the weak address terms of the ``IRQ_STATUS`` write (0.78 ns). For each group the script removes the nearest fillers until they free four times the area of its cells, except fillers under a clock wire on met1 or met2, holds every other cell with the status ``LOCKED`` through ``detailed_placement``, and sets them ``PLACED`` again afterwards. No cell of release 1.1 moves. The fillers under clock wires stay because a trial placed the lock detection under the code gate's met1 wire, and the router's detour round it made ``core_clk`` 3 ps later at its latest sink.
+Nine cells start at the centre of the four interrupt registers of bits 0 and 1, at about (2,210, 829) um. The lock detection (``lock_irq_locked`` and ``lock_irq_set``) starts between the two lock registers, at about (2,105, 860) um, because the inputs of those registers come from ``a21oi_1`` gates. With the set logic placed at the interrupt registers, those taps ran 120 um and reached 1.37 ns of slew at ss against the limit of 0.75 ns. Only ``lock_set`` crosses the 110 um between the groups, from a gate of size 2. A trial that crossed with the clear and the next state instead overloaded the weak address terms of the ``IRQ_STATUS`` write (0.78 ns). For each group the script removes the nearest fillers until they free four times the area of its cells, except fillers under a wire or via of another net on li1 or met1. It holds every other cell with the status ``LOCKED`` through ``detailed_placement``, and sets them ``PLACED`` again afterwards. No cell of release 1.1 moves. The fillers under wires stay because every net that the ECO does not change keeps its wires during the route, and a trial that placed new cells under them still had 18 met1 violations after 16 router iterations, most of them shorts between new pins and held wires.
 
 Both registers hang on the nearest leaf of the free-running ``core_clk`` branch, ``core_tree_free_level4_40_clk``, which already clocks ``irq_enable[0]``, ``irq_enable[1]``, ``irq_status[0]`` and ``access_rdata[8]``. Release 1.1 has 0.590 ns of ``core_clk`` skew at ss against the limit of 0.6 ns, so the leaves within 45 um were measured on the sign-off parasitics before the choice (OpenSTA, one corner a session, latest arrival at each sink after the clock edge at the port).
 
@@ -428,7 +428,12 @@ The pair joins scan chain 3 between ``irq_status[1]`` and ``irq_enable[0]``, the
 Routing
 ~~~~~~~
 
-The script opens ``global_route -start_incremental`` before its first edit, with the flow's layers and adjustments, takes the wires off every net whose pins change and closes the incremental route, which routes only those nets. It then writes the placed database and runs ``detailed_route`` with the flow's options in a session of its own (``eco/lock_irq/route.tcl``), followed by the flow's antenna check and repair, the fillers and ``global_connect``. Two traps of a routed database read back from disk are handled there:
+The script opens ``global_route -start_incremental`` before its first edit, with the flow's layers and adjustments, takes the wires off every net whose pins change and closes the incremental route. It writes the placed database, the global routes and the list of changed nets, and ``eco/lock_irq/route.tcl`` routes them in a session of its own:
 
-* The router routes every net with a non-default rule again, the ``core_clk`` trunk and the cell port's ``fwd_clk`` nets among them. Without the rule it keeps their paths but writes them back at the default width, so the routing session takes the rule off those 21 nets for the route, and afterwards gives each its rule and its own wire back from the placed database.
-* Even with no edit, the route stops on DRT-1231 at the reset pin of a correlator register (``sum_im[0]`` of the first sub-band). The script then takes the wires off that pin's net as well and starts a fresh routing session, because a second route in the same session keeps the first one's partial wires as shorts.
+1. It writes the placed design as DEF. A scratch session (``eco/lock_irq/scratch.tcl``) reads that DEF, turns every net but the ones to route into a special net whose shapes are its old wires, and reads the global routes of the nets to route.
+2. ``detailed_route`` then routes only those nets. The held nets' shapes are fixed for the router, so it can neither move nor reroute a neighbour, the clock trunks and their non-default rules included.
+3. A route that ends with a violation against a held net releases that net. It loses its wires and is routed with the others in the next round. Each round but the last stops the router after 12 iterations, and the fourth runs it to its end. A violation left after the fourth round stops the script.
+4. With the fillers out of the scratch design and every cell locked, the session runs the antenna check and repair up to three times, and stops on a violation that remains.
+5. The routing session copies the scratch session's wires of the routed nets into the placed database and compares them shape by shape. It adds any new diode in place of the fillers under it, checks antennas over the whole design, refills the gaps and runs ``global_connect``.
+
+The scratch session reads DEF because the router crashed on special wires made from the database. The new cells are kept off sites under wires or vias on li1 or met1 (section "Placement, clock and scan"), because their pins would short to a held wire there.

@@ -141,6 +141,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$round == $rounds} {
     error "eco_lock_irq: the scratch route failed in all $rounds rounds, see $log"
   }
+  foreach net $blocking {
+    if {[$net getSigType] eq "CLOCK"} {
+      error "eco_lock_irq: round $round would route the clock net [$net getName] again, see $log"
+    }
+  }
   say "round $round releases [llength $blocking] held nets: [join [lmap net $blocking {$net getName}] {, }]"
   lappend released {*}$blocking
 }
