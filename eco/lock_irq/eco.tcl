@@ -113,6 +113,143 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+proc expect_pin {inst pin net role} {
+  if {[pin_net $inst $pin] ne $net} {
+    error "eco_lock_irq: [$inst getName]/$pin is on [[pin_net $inst $pin] getName], not on $role ([$net getName])"
+  }
+}
+
+# Look up the logic function of a cell output in the kit's Liberty
+proc cell_function {master pin} {
+  if {[dict exists $::cell_functions $master $pin]} {
+    return [dict get $::cell_functions $master $pin]
+  }
+  if {![info exists ::liberty]} {
+    set ::liberty ""
+    foreach file $::env(LIB_FILES) {
+      if {[string match *sky130_fd_sc_hd__* [file tail $file]]} {
+        set channel [open $file]
+        append ::liberty [read $channel]
+        close $channel
+      }
+    }
+  }
+  set function ""
+  set start [string first "cell (\"$master\")" $::liberty]
+  if {$start >= 0} {
+    set start [string first "pin (\"$pin\")" $::liberty $start]
+  }
+  if {$start >= 0} {
+    set end [string first "pin (" $::liberty [expr {$start + 1}]]
+    regexp {function : "([^"]*)"} [string range $::liberty $start $end] -> function
+  }
+  dict set ::cell_functions $master $pin $function
+  return $function
+}
+
+# Registers, clock gates and undriven nets end a cone
+proc logic_input {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set function [cell_function [master_of $iterm] [[$iterm getMTerm] getName]]
+      return [expr {$function eq "" || [string match *IQ* $function]}]
+    }
+  }
+  return 1
+}
+
+proc logic_inputs {net {inputs {}}} {
+  if {[lsearch -exact $inputs $net] >= 0} {
+    return $inputs
+  }
+  if {[logic_input $net]} {
+    return [concat $inputs [list $net]]
+  }
+  foreach iterm [[[driver $net] getInst] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set inputs [logic_inputs [pin_net [$iterm getInst] [[$iterm getMTerm] getName]] $inputs]
+    }
+  }
+  return $inputs
+}
+
+proc logic_value {net} {
+  if {[dict exists $::logic_values $net]} {
+    return [dict get $::logic_values $net]
+  }
+  set output [driver $net]
+  set function [cell_function [master_of $output] [[$output getMTerm] getName]]
+  if {![regexp {^[A-Za-z0-9_&|!^() ]+$} $function]} {
+    error "eco_lock_irq: [[$output getInst] getName] has the function '$function', which cannot be evaluated"
+  }
+  foreach iterm [[$output getInst] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pins([[$iterm getMTerm] getName]) [logic_value [$iterm getNet]]
+    }
+  }
+  regsub -all {[A-Za-z_][A-Za-z0-9_]*} [string map {! ~} $function] {$pins(&)} expression
+  set value [expr {[expr $expression] & $::logic_mask}]
+  if {$function eq "1"} {
+    set value $::logic_mask
+  }
+  dict set ::logic_values $net $value
+  return $value
+}
+
+# Tell whether an expression of named nets holds in any state of their cones
+# Sixteen inputs are spread over the bits of one integer, and every state of the
+# others is a pass of its own. A cone of more than 26 inputs is refused.
+proc logic_any {terms expression} {
+  set inputs {}
+  dict for {name net} $terms {
+    set inputs [logic_inputs $net $inputs]
+  }
+  if {[llength $inputs] > 26} {
+    error "eco_lock_irq: the logic of [join [dict keys $terms] {, }] has [llength $inputs] inputs, too many to evaluate"
+  }
+  set spread [expr {min([llength $inputs], 16)}]
+  set ::logic_mask [expr {(1 << (1 << $spread)) - 1}]
+  for {set pass 0} {$pass < (1 << ([llength $inputs] - $spread))} {incr pass} {
+    set ::logic_values [dict create]
+    set index 0
+    foreach net $inputs {
+      if {$index < $spread} {
+        set length [expr {1 << $index}]
+        set value [expr {((1 << $length) - 1) << $length}]
+        for {set length [expr {$length * 2}]} {$length < (1 << $spread)} {set length [expr {$length * 2}]} {
+          set value [expr {$value | ($value << $length)}]
+        }
+      } else {
+        set value [expr {($pass >> ($index - $spread)) & 1 ? $::logic_mask : 0}]
+      }
+      dict set ::logic_values $net [expr {$value & $::logic_mask}]
+      incr index
+    }
+    set values {}
+    dict for {name net} $terms {
+      dict set values $name [logic_value $net]
+    }
+    if {[logic_expression $values $expression] & $::logic_mask} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc logic_expression {values expression} {
+  dict with values {}
+  return [expr $expression]
+}
+
+# Decode of one register word on the access address
+proc word {number} {
+  set bits {}
+  for {set bit 0} {$bit < 10} {incr bit} {
+    lappend bits [expr {($number >> $bit) & 1 ? "\$address$bit" : "~\$address$bit"}]
+  }
+  return "([join $bits { & }])"
+}
+
 # Read release 1.1's routed database
 set eco_dir [file dirname [file normalize [info script]]]
 set base_results $::env(ECO_BASE_RESULTS)
@@ -122,6 +259,7 @@ set dbu [$block getDbUnitsPerMicron]
 set ::touched [dict create]
 set ::added {}
 set ::groups [dict create]
+set ::cell_functions [dict create]
 say "read $base_results/6_final.odb, [llength [$block getInsts]] cells"
 
 # Note every cell's place, to count what moves
@@ -146,41 +284,71 @@ foreach {key name} {
 }
 say "lock flags [$flop(delay_lock) getName] and [$flop(level_lock) getName]"
 
+# Name the access signals for the decode checks
+set access [dict create request [find_net access_request] write [find_net access_write]]
+for {set bit 0} {$bit < 10} {incr bit} {
+  dict set access address$bit [find_net "access_address\\\[$bit\\\]"]
+}
+set write_access {$request & $write}
+set read_access {$request & ~$write & ~($address5 | $address6 | $address7 | $address8 | $address9)}
+
 # Find the IRQ_STATUS write strobe beside bit 0's clear
 # The clear is a nand3 of one write data bit and two address terms, and the data
 # input is the one that comes from the access_wdata[0] tree.
 set status0_next [expect_master [driver [pin_net $flop(status0) D]] {__a21o_}]
+expect_pin $status0_next A1 $q_net(status0) {IRQ_STATUS[0]}
 set status0_clear [expect_master [driver [pin_net $status0_next A2]] {__nand3_}]
 set wdata0_nets [buffer_tree [find_net {access_wdata\[0\]}]]
 set status_strobe {}
+set data_pins {}
 foreach pin {A B C} {
   set net [pin_net $status0_clear $pin]
-  if {$net ni $wdata0_nets} {
+  if {$net in $wdata0_nets} {
+    lappend data_pins $pin
+  } else {
     lappend status_strobe $net
   }
 }
-if {[llength $status_strobe] != 2} {
-  error "eco_lock_irq: the IRQ_STATUS clear of bit 0 has [llength $status_strobe] address terms, expected 2"
+if {[llength $data_pins] != 1} {
+  error "eco_lock_irq: [$status0_clear getName] takes access_wdata\[0\] on [llength $data_pins] pins ($data_pins), expected 1"
+}
+set terms [dict merge $access [dict create first [lindex $status_strobe 0] second [lindex $status_strobe 1]]]
+if {[logic_any $terms "(\$first & \$second) ^ ($write_access & [word 5])"]} {
+  error "eco_lock_irq: the pins of [$status0_clear getName] other than $data_pins are not the write of IRQ_STATUS"
 }
 
 # Find the IRQ_ENABLE write strobe, the select of bit 0's next-state mux
 set enable0_next [expect_master [driver [pin_net $flop(enable0) D]] {__mux2_}]
+expect_pin $enable0_next A0 $q_net(enable0) {IRQ_ENABLE[0]}
+if {[pin_net $enable0_next A1] ni $wdata0_nets} {
+  error "eco_lock_irq: [$enable0_next getName]/A1 is on [[pin_net $enable0_next A1] getName], not on the access_wdata\[0\] tree"
+}
 set enable_strobe [pin_net $enable0_next S]
+if {[logic_any [dict merge $access [dict create strobe $enable_strobe]] "\$strobe ^ ($write_access & [word 4])"]} {
+  error "eco_lock_irq: [$enable0_next getName]/S is not the write of IRQ_ENABLE"
+}
 
 # Find the read decode of IRQ_ENABLE and IRQ_STATUS at bit 1
 # Bit 1 reads through a mux4 on address bits 1:0 that a nand2 takes with the
 # page of words 4 to 7.
 set read1_mux ""
 foreach iterm [loads $q_net(enable1)] {
-  if {[regexp {__mux4_} [master_of $iterm]] && [pin_net [$iterm getInst] A1] eq $q_net(status1)} {
+  if {[regexp {__mux4_} [master_of $iterm]]} {
     set read1_mux [$iterm getInst]
   }
 }
 if {$read1_mux eq ""} {
   error "eco_lock_irq: no read mux of IRQ_ENABLE[1] and IRQ_STATUS[1]"
 }
+expect_pin $read1_mux A0 $q_net(enable1) {IRQ_ENABLE[1]}
+expect_pin $read1_mux A1 $q_net(status1) {IRQ_STATUS[1]}
 set address0 [pin_net $read1_mux S0]
 set address1 [pin_net $read1_mux S1]
+foreach {pin bit} {S0 0 S1 1} {
+  if {[logic_any [dict merge $access [dict create select [pin_net $read1_mux $pin]]] "\$select ^ \$address$bit"]} {
+    error "eco_lock_irq: [$read1_mux getName]/$pin is not access_address\[$bit\]"
+  }
+}
 set read1_loads [loads [pin_net $read1_mux X]]
 if {[llength $read1_loads] != 1} {
   error "eco_lock_irq: the bit 1 read mux drives [llength $read1_loads] pins, expected 1"
@@ -188,24 +356,51 @@ if {[llength $read1_loads] != 1} {
 set read1_page [expect_master [lindex $read1_loads 0] {__nand2_}]
 set page_pin [expr {[[[lindex $read1_loads 0] getMTerm] getName] eq "A" ? "B" : "A"}]
 set page [pin_net $read1_page $page_pin]
+if {[logic_any [dict merge $access [dict create page $page]] {$page ^ ($address2 & ~$address3 & ~$address4)}]} {
+  error "eco_lock_irq: [$read1_page getName]/$page_pin is not the page of words 4 to 7"
+}
 
 # Find where the read value of bit 2 enters access_rdata[2]
 # The o21ba's other terms already qualify its A2 input with the read request and the
-# upper address bits, so only address bits 4:0 are decoded for the new term.
+# upper address bits, so only address bits 4:0 are decoded for the new term. A2 must
+# pass on every read of words 4 and 5 and in no other access or idle cycle, and its
+# value must be 0 on those two words, where release 1.1 reads bit 2 as 0.
 set read2_next [expect_master [driver [pin_net $flop(read2) D]] {__o21ba_}]
+set terms [dict merge $access [dict create hold [pin_net $read2_next A1] qualify [pin_net $read2_next B1_N]]]
+if {[logic_any $terms "~\$hold & ~\$qualify & ~($read_access)"]} {
+  error "eco_lock_irq: [$read2_next getName]/A2 passes outside a read with access_address\[9:5\] at 0"
+}
+if {[logic_any $terms "($read_access) & ([word 4] | [word 5]) & (\$hold | \$qualify)"]} {
+  error "eco_lock_irq: [$read2_next getName]/A2 does not pass on a read of IRQ_ENABLE or IRQ_STATUS"
+}
 set read2_value [source_net [pin_net $read2_next A2]]
+if {[logic_any [dict merge $access [dict create value $read2_value]] "\$value & ([word 4] | [word 5])"]} {
+  error "eco_lock_irq: [$read2_next getName]/A2 is not 0 on a read of IRQ_ENABLE or IRQ_STATUS"
+}
 set read2_value_loads [loads $read2_value]
 if {[llength $read2_value_loads] != 1} {
   error "eco_lock_irq: [$read2_value getName] has [llength $read2_value_loads] loads, expected 1"
 }
 
 # Find where the interrupt level leaves its logic for the buffers to irq_level
+# Each input pair of the a22o must be the next state of one bit's status and enable.
 set level_value [source_net [pin_net $flop(level) D]]
-expect_master [driver $level_value] {__a22o_}
+set level_gate [expect_master [driver $level_value] {__a22o_}]
+set pairs {}
+foreach bit {0 1} {
+  lappend pairs [lsort [list [[pin_net $flop(status$bit) D] getName] [[pin_net $flop(enable$bit) D] getName]]]
+}
+foreach pair {{A1 A2} {B1 B2}} {
+  set nets [lsort [list [[pin_net $level_gate [lindex $pair 0]] getName] [[pin_net $level_gate [lindex $pair 1]] getName]]]
+  if {$nets ni $pairs} {
+    error "eco_lock_irq: [$level_gate getName]/[join $pair /] are on [join $nets { and }], not on the next status and enable of one bit"
+  }
+}
 set level_value_loads [loads $level_value]
 if {[llength $level_value_loads] != 1} {
   error "eco_lock_irq: [$level_value getName] has [llength $level_value_loads] loads, expected 1"
 }
+say "register file taps checked"
 
 # Place the change at the interrupt registers
 set sum_x 0
