@@ -590,9 +590,48 @@ attach $cell X $read2_joined
 attach [$read2_buffer getInst] [[$read2_buffer getMTerm] getName] $read2_joined
 say "[llength $::added] cells added"
 
-# Break the scan chain at the link nearest the new registers
-# A link is a scan flop and the flop whose output feeds its scan input. The new pair
-# goes where it adds the least wire.
+# Read the base chain order
+set chain_lines {}
+set channel [open $base_results/scan_chains.txt]
+while {[gets $channel line] >= 0} {
+  lappend chain_lines $line
+}
+close $channel
+set chain_clocks [dict create]
+set chain_places [dict create]
+foreach line $chain_lines {
+  if {[regexp {^chain (\d+) (\S+) (\d+) (\d+)$} $line -> number clock length lockups]} {
+    dict set chain_clocks $number $clock
+  } elseif {[regexp {^(\d+) (\d+) (\S+) (\S+)$} $line -> number index kind name]} {
+    dict set chain_places $name [list $number $index $kind]
+  }
+}
+
+# Trace a register's clock back to its port through buffers and clock gates
+proc clock_port {inst} {
+  set net [pin_net $inst CLK]
+  for {set hops 0} {$hops < 32} {incr hops} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set source [[driver $net] getInst]
+    if {[[$source getMaster] findMTerm CLK] ne "NULL"} {
+      set net [pin_net $source CLK]
+    } elseif {[[$source getMaster] findMTerm A] ne "NULL"} {
+      set net [pin_net $source A]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Break a core_clk chain at the link nearest the new registers
+# A link is a scan flop and the flop whose output feeds its scan input. It qualifies
+# when the base order lists both on a core_clk chain and both are clocked from the
+# core_clk port, because the shift check drives one clock on every scan pin and
+# would not see the pair on another clock's chain. The new pair goes where it adds
+# the least wire.
 set link ""
 set best -1
 foreach inst [$block getInsts] {
@@ -605,7 +644,11 @@ foreach inst [$block getInsts] {
   }
   set scan_in [pin_net $inst SCD]
   set previous [[driver $scan_in] getInst]
-  if {[[$previous getMaster] findMTerm SCD] eq "NULL"} {
+  if {[[$previous getMaster] findMTerm SCD] eq "NULL" || ![dict exists $chain_places [$inst getName]]} {
+    continue
+  }
+  set chain [lindex [dict get $chain_places [$inst getName]] 0]
+  if {[dict get $chain_clocks $chain] ne "core_clk" || [clock_port $inst] ne "core_clk" || [clock_port $previous] ne "core_clk"} {
     continue
   }
   set there [centre $previous]
@@ -616,31 +659,21 @@ foreach inst [$block getInsts] {
   }
 }
 if {$link eq ""} {
-  error "eco_lock_irq: no scan link near the interrupt registers"
+  error "eco_lock_irq: no link of a core_clk scan chain near the interrupt registers"
 }
 lassign $link previous next scan_in
+
+# Check that the base order lists the link as neighbours
+lassign [dict get $chain_places [$next getName]] chain position
+if {![dict exists $chain_places [$previous getName]] || [dict get $chain_places [$previous getName]] ne [list $chain [expr {$position - 1}] flop]} {
+  error "eco_lock_irq: [$previous getName] feeds [$next getName]/SCD but is not listed at position [expr {$position - 1}] of chain $chain"
+}
 attach $status2 SCD $scan_in
 attach $enable2 SCD $status2_q
 attach $next SCD $enable2_q
-say "scan chain broken between [$previous getName] and [$next getName], [expr {$best / $dbu}] um added"
+say "scan chain $chain broken between [$previous getName] and [$next getName], [expr {$best / $dbu}] um added"
 
 # Write the chain order with the pair ahead of the flop after the break
-set chain_lines {}
-set channel [open $base_results/scan_chains.txt]
-while {[gets $channel line] >= 0} {
-  lappend chain_lines $line
-}
-close $channel
-set chain ""
-foreach line $chain_lines {
-  set fields [split $line " "]
-  if {[llength $fields] == 4 && [lindex $fields 2] eq "flop" && [lindex $fields 3] eq [$next getName]} {
-    lassign $fields chain position
-  }
-}
-if {$chain eq ""} {
-  error "eco_lock_irq: [$next getName] is not in $base_results/scan_chains.txt"
-}
 set output {}
 foreach line $chain_lines {
   if {[regexp {^chain (\d+) (\S+) (\d+) (\d+)$} $line -> number clock length lockups] && $number == $chain} {
