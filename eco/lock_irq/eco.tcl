@@ -296,25 +296,25 @@ set read_access {$request & ~$write & ~($address5 | $address6 | $address7 | $add
 # The clear is a nand3 of one write data bit and two address terms, and the data
 # input is the one that comes from the access_wdata[0] tree.
 set status0_next [expect_master [driver [pin_net $flop(status0) D]] {__a21o_}]
-expect_pin $status0_next A1 $q_net(status0) {IRQ_STATUS[0]}
-set status0_clear [expect_master [driver [pin_net $status0_next A2]] {__nand3_}]
+set clear_pin [expr {[pin_net $status0_next A1] eq $q_net(status0) ? "A2" : "A1"}]
+expect_pin $status0_next [expr {$clear_pin eq "A1" ? "A2" : "A1"}] $q_net(status0) {IRQ_STATUS[0]}
+set status0_clear [expect_master [driver [pin_net $status0_next $clear_pin]] {__nand3_}]
 set wdata0_nets [buffer_tree [find_net {access_wdata\[0\]}]]
 set status_strobe {}
-set data_pins {}
+set strobe_pins {}
 foreach pin {A B C} {
   set net [pin_net $status0_clear $pin]
-  if {$net in $wdata0_nets} {
-    lappend data_pins $pin
-  } else {
+  if {$net ni $wdata0_nets} {
     lappend status_strobe $net
+    lappend strobe_pins $pin
   }
 }
-if {[llength $data_pins] != 1} {
-  error "eco_lock_irq: [$status0_clear getName] takes access_wdata\[0\] on [llength $data_pins] pins ($data_pins), expected 1"
+if {[llength $status_strobe] != 2} {
+  error "eco_lock_irq: [$status0_clear getName] takes the access_wdata\[0\] tree on [expr {3 - [llength $status_strobe]}] pins, expected 1"
 }
 set terms [dict merge $access [dict create first [lindex $status_strobe 0] second [lindex $status_strobe 1]]]
 if {[logic_any $terms "(\$first & \$second) ^ ($write_access & [word 5])"]} {
-  error "eco_lock_irq: the pins of [$status0_clear getName] other than $data_pins are not the write of IRQ_STATUS"
+  error "eco_lock_irq: [$status0_clear getName]/[join $strobe_pins { and }] are not the write of IRQ_STATUS"
 }
 
 # Find the IRQ_ENABLE write strobe, the select of bit 0's next-state mux
@@ -366,20 +366,24 @@ if {[logic_any [dict merge $access [dict create page $page]] {$page ^ ($address2
 # pass on every read of words 4 and 5 and in no other access or idle cycle, and its
 # value must be 0 on those two words, where release 1.1 reads bit 2 as 0.
 set read2_next [expect_master [driver [pin_net $flop(read2) D]] {__o21ba_}]
-set terms [dict merge $access [dict create hold [pin_net $read2_next A1] qualify [pin_net $read2_next B1_N]]]
-if {[logic_any $terms "~\$hold & ~\$qualify & ~($read_access)"]} {
-  error "eco_lock_irq: [$read2_next getName]/A2 passes outside a read with access_address\[9:5\] at 0"
-}
-if {[logic_any $terms "($read_access) & ([word 4] | [word 5]) & (\$hold | \$qualify)"]} {
-  error "eco_lock_irq: [$read2_next getName]/A2 does not pass on a read of IRQ_ENABLE or IRQ_STATUS"
+set read2_hold [[driver [pin_net $read2_next B1_N]] getInst]
+if {[lsearch -exact [lmap iterm [$read2_hold getITerms] {$iterm getNet}] $q_net(read2)] < 0} {
+  error "eco_lock_irq: [$read2_next getName]/B1_N comes from [$read2_hold getName], which does not take access_rdata\[2\]"
 }
 set read2_value [source_net [pin_net $read2_next A2]]
-if {[logic_any [dict merge $access [dict create value $read2_value]] "\$value & ([word 4] | [word 5])"]} {
-  error "eco_lock_irq: [$read2_next getName]/A2 is not 0 on a read of IRQ_ENABLE or IRQ_STATUS"
-}
 set read2_value_loads [loads $read2_value]
 if {[llength $read2_value_loads] != 1} {
-  error "eco_lock_irq: [$read2_value getName] has [llength $read2_value_loads] loads, expected 1"
+  error "eco_lock_irq: [$read2_next getName]/A2 is on [$read2_value getName], which has [llength $read2_value_loads] loads, expected 1"
+}
+set terms [dict merge $access [dict create other [pin_net $read2_next A1] hold [pin_net $read2_next B1_N]]]
+if {[logic_any $terms "~\$other & ~\$hold & ~($read_access)"]} {
+  error "eco_lock_irq: [$read2_next getName]/A2 passes outside a read with access_address\[9:5\] at 0"
+}
+if {[logic_any $terms "($read_access) & ([word 4] | [word 5]) & (\$other | \$hold)"]} {
+  error "eco_lock_irq: [$read2_next getName]/A2 does not pass on a read of IRQ_ENABLE or IRQ_STATUS"
+}
+if {[logic_any [dict merge $access [dict create value $read2_value]] "\$value & ([word 4] | [word 5])"]} {
+  error "eco_lock_irq: [$read2_next getName]/A2 is not 0 on a read of IRQ_ENABLE or IRQ_STATUS"
 }
 
 # Find where the interrupt level leaves its logic for the buffers to irq_level
