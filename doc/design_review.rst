@@ -115,18 +115,18 @@ The design of release 1.2's lock interrupt (specification, section "Lock interru
    * - ECO-1
      - The design says that the gate feeding ``access_rdata[2]`` already qualifies the new read term with the read request and the upper address bits. That gate holds the register between accesses, so the claim needs a state where its hold input is low. If it were not, a write of ``IRQ_ENABLE`` would leave ``access_rdata[2]`` at 1 in the next cycle, and a read of an unmapped address could return bit 2 set.
      - moderate
-     - Open in the script, which checks cell types and not this property. In the first ECO database the register matches the patched RTL, so the case does not occur there.
-     - Sign-off ``equiv`` and ``rtl`` on the ECO database (both passed in run eco-1). A bench read of unmapped addresses with both bit 2s set is not written yet.
+     - The script evaluates the gate's other inputs, ``A1`` and the hold input ``B1_N``, over every state of their cones (23 register outputs in release 1.1) with the kit's Liberty functions. It stops unless ``A2`` passes only in a read with ``access_address[9:5]`` at 0, passes on every read of words 4 and 5, and is 0 on those two words before the change. Release 1.1 meets all three, so the new term cannot reach ``access_rdata[2]`` in an idle cycle or a write.
+     - The script's check, which stops on a copy of the database whose hold gate takes ``access_request`` on ``B1`` (``A2`` then passes in a write of ``IRQ_ENABLE``). Sign-off ``equiv`` and ``rtl`` on the ECO database (both passed in run eco-1). A bench read of unmapped addresses with both bit 2s set is not written yet.
    * - ECO-2
      - The script checks cell types and not pin roles. An enable multiplexer with its inputs swapped, or a read multiplexer in another order, passes its checks and gives a wrong ``IRQ_ENABLE[2]`` or reads it into ``RECORDS``.
      - minor
-     - Open. The script should check each tapped pin's role and stop otherwise.
-     - Sign-off ``equiv`` on the ECO database (passed in run eco-1).
+     - The script checks the pin of every tap. The register's own output must be on the hold input of bit 0's next state (``A0`` of the enable multiplexer, an AND input of the status ``a21o``), the ``access_wdata[0]`` tree on their data inputs, ``IRQ_ENABLE[1]`` and ``IRQ_STATUS[1]`` on ``A0`` and ``A1`` of bit 1's read ``mux4``, and the next status and enable of one bit on each input pair of the level's ``a22o``. The decodes are evaluated over their cones. The clear's two address terms must give the ``IRQ_STATUS`` write, the enable select the ``IRQ_ENABLE`` write, ``S0`` and ``S1`` of the read ``mux4`` address bits 0 and 1, and the ``nand2`` page words 4 to 7. Any other structure stops the script with the cell and pin.
+     - The script's checks, each of which stops on a copy of the database with its pin swapped or moved. Sign-off ``equiv`` on the ECO database (passed in run eco-1).
    * - ECO-3
      - The scan link search takes the cheapest link among scan flops within 100 um without checking the chain's clock. It could put the two ``core_clk`` registers on the ``apb_clk`` chain, and the scan shift simulation, which drives one clock on every pin, would still pass.
      - minor
-     - Open. The script should require a ``core_clk`` chain and adjacent positions.
-     - ``make eco-checks`` scan order check (``--order``), which confirms chain 3 positions 34 and 35 in run eco-1.
+     - The script reads the base chain order before the search and takes a link only when the order lists it on a ``core_clk`` chain and the clock pins of both flops trace back to the ``core_clk`` port. It stops when the order does not list the two flops of the link at neighbouring positions, so the pair always takes the two positions behind the first flop.
+     - ``make eco-checks`` scan order check (``--order``), which confirms chain 3 positions 34 and 35 in run eco-1. The script stops on an order with every ``core_clk`` chain relabelled, and on one that lists ``irq_status[1]`` away from ``irq_enable[0]``.
    * - ECO-4
      - Antenna repair runs with release 1.1's fillers in place and locked, so a violation at a distant gate has no free site for a diode, and the last round is not checked again.
      - minor
