@@ -113,6 +113,143 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+proc expect_pin {inst pin net role} {
+  if {[pin_net $inst $pin] ne $net} {
+    error "eco_lock_irq: [$inst getName]/$pin is on [[pin_net $inst $pin] getName], not on $role ([$net getName])"
+  }
+}
+
+# Look up the logic function of a cell output in the kit's Liberty
+proc cell_function {master pin} {
+  if {[dict exists $::cell_functions $master $pin]} {
+    return [dict get $::cell_functions $master $pin]
+  }
+  if {![info exists ::liberty]} {
+    set ::liberty ""
+    foreach file $::env(LIB_FILES) {
+      if {[string match *sky130_fd_sc_hd__* [file tail $file]]} {
+        set channel [open $file]
+        append ::liberty [read $channel]
+        close $channel
+      }
+    }
+  }
+  set function ""
+  set start [string first "cell (\"$master\")" $::liberty]
+  if {$start >= 0} {
+    set start [string first "pin (\"$pin\")" $::liberty $start]
+  }
+  if {$start >= 0} {
+    set end [string first "pin (" $::liberty [expr {$start + 1}]]
+    regexp {function : "([^"]*)"} [string range $::liberty $start $end] -> function
+  }
+  dict set ::cell_functions $master $pin $function
+  return $function
+}
+
+# Registers, clock gates and undriven nets end a cone
+proc logic_input {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set function [cell_function [master_of $iterm] [[$iterm getMTerm] getName]]
+      return [expr {$function eq "" || [string match *IQ* $function]}]
+    }
+  }
+  return 1
+}
+
+proc logic_inputs {net {inputs {}}} {
+  if {[lsearch -exact $inputs $net] >= 0} {
+    return $inputs
+  }
+  if {[logic_input $net]} {
+    return [concat $inputs [list $net]]
+  }
+  foreach iterm [[[driver $net] getInst] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set inputs [logic_inputs [pin_net [$iterm getInst] [[$iterm getMTerm] getName]] $inputs]
+    }
+  }
+  return $inputs
+}
+
+proc logic_value {net} {
+  if {[dict exists $::logic_values $net]} {
+    return [dict get $::logic_values $net]
+  }
+  set output [driver $net]
+  set function [cell_function [master_of $output] [[$output getMTerm] getName]]
+  if {![regexp {^[A-Za-z0-9_&|!^() ]+$} $function]} {
+    error "eco_lock_irq: [[$output getInst] getName] has the function '$function', which cannot be evaluated"
+  }
+  foreach iterm [[$output getInst] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pins([[$iterm getMTerm] getName]) [logic_value [$iterm getNet]]
+    }
+  }
+  regsub -all {[A-Za-z_][A-Za-z0-9_]*} [string map {! ~} $function] {$pins(&)} expression
+  set value [expr {[expr $expression] & $::logic_mask}]
+  if {$function eq "1"} {
+    set value $::logic_mask
+  }
+  dict set ::logic_values $net $value
+  return $value
+}
+
+# Tell whether an expression of named nets holds in any state of their cones
+# Sixteen inputs are spread over the bits of one integer, and every state of the
+# others is a pass of its own. A cone of more than 26 inputs is refused.
+proc logic_any {terms expression} {
+  set inputs {}
+  dict for {name net} $terms {
+    set inputs [logic_inputs $net $inputs]
+  }
+  if {[llength $inputs] > 26} {
+    error "eco_lock_irq: the logic of [join [dict keys $terms] {, }] has [llength $inputs] inputs, too many to evaluate"
+  }
+  set spread [expr {min([llength $inputs], 16)}]
+  set ::logic_mask [expr {(1 << (1 << $spread)) - 1}]
+  for {set pass 0} {$pass < (1 << ([llength $inputs] - $spread))} {incr pass} {
+    set ::logic_values [dict create]
+    set index 0
+    foreach net $inputs {
+      if {$index < $spread} {
+        set length [expr {1 << $index}]
+        set value [expr {((1 << $length) - 1) << $length}]
+        for {set length [expr {$length * 2}]} {$length < (1 << $spread)} {set length [expr {$length * 2}]} {
+          set value [expr {$value | ($value << $length)}]
+        }
+      } else {
+        set value [expr {($pass >> ($index - $spread)) & 1 ? $::logic_mask : 0}]
+      }
+      dict set ::logic_values $net [expr {$value & $::logic_mask}]
+      incr index
+    }
+    set values {}
+    dict for {name net} $terms {
+      dict set values $name [logic_value $net]
+    }
+    if {[logic_expression $values $expression] & $::logic_mask} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc logic_expression {values expression} {
+  dict with values {}
+  return [expr $expression]
+}
+
+# Decode of one register word on the access address
+proc word {number} {
+  set bits {}
+  for {set bit 0} {$bit < 10} {incr bit} {
+    lappend bits [expr {($number >> $bit) & 1 ? "\$address$bit" : "~\$address$bit"}]
+  }
+  return "([join $bits { & }])"
+}
+
 # Read release 1.1's routed database
 set eco_dir [file dirname [file normalize [info script]]]
 set base_results $::env(ECO_BASE_RESULTS)
@@ -122,6 +259,7 @@ set dbu [$block getDbUnitsPerMicron]
 set ::touched [dict create]
 set ::added {}
 set ::groups [dict create]
+set ::cell_functions [dict create]
 say "read $base_results/6_final.odb, [llength [$block getInsts]] cells"
 
 # Note every cell's place, to count what moves
@@ -146,41 +284,71 @@ foreach {key name} {
 }
 say "lock flags [$flop(delay_lock) getName] and [$flop(level_lock) getName]"
 
+# Name the access signals for the decode checks
+set access [dict create request [find_net access_request] write [find_net access_write]]
+for {set bit 0} {$bit < 10} {incr bit} {
+  dict set access address$bit [find_net "access_address\\\[$bit\\\]"]
+}
+set write_access {$request & $write}
+set read_access {$request & ~$write & ~($address5 | $address6 | $address7 | $address8 | $address9)}
+
 # Find the IRQ_STATUS write strobe beside bit 0's clear
 # The clear is a nand3 of one write data bit and two address terms, and the data
 # input is the one that comes from the access_wdata[0] tree.
 set status0_next [expect_master [driver [pin_net $flop(status0) D]] {__a21o_}]
-set status0_clear [expect_master [driver [pin_net $status0_next A2]] {__nand3_}]
+set clear_pin [expr {[pin_net $status0_next A1] eq $q_net(status0) ? "A2" : "A1"}]
+expect_pin $status0_next [expr {$clear_pin eq "A1" ? "A2" : "A1"}] $q_net(status0) {IRQ_STATUS[0]}
+set status0_clear [expect_master [driver [pin_net $status0_next $clear_pin]] {__nand3_}]
 set wdata0_nets [buffer_tree [find_net {access_wdata\[0\]}]]
 set status_strobe {}
+set strobe_pins {}
 foreach pin {A B C} {
   set net [pin_net $status0_clear $pin]
   if {$net ni $wdata0_nets} {
     lappend status_strobe $net
+    lappend strobe_pins $pin
   }
 }
 if {[llength $status_strobe] != 2} {
-  error "eco_lock_irq: the IRQ_STATUS clear of bit 0 has [llength $status_strobe] address terms, expected 2"
+  error "eco_lock_irq: [$status0_clear getName] takes the access_wdata\[0\] tree on [expr {3 - [llength $status_strobe]}] pins, expected 1"
+}
+set terms [dict merge $access [dict create first [lindex $status_strobe 0] second [lindex $status_strobe 1]]]
+if {[logic_any $terms "(\$first & \$second) ^ ($write_access & [word 5])"]} {
+  error "eco_lock_irq: [$status0_clear getName]/[join $strobe_pins { and }] are not the write of IRQ_STATUS"
 }
 
 # Find the IRQ_ENABLE write strobe, the select of bit 0's next-state mux
 set enable0_next [expect_master [driver [pin_net $flop(enable0) D]] {__mux2_}]
+expect_pin $enable0_next A0 $q_net(enable0) {IRQ_ENABLE[0]}
+if {[pin_net $enable0_next A1] ni $wdata0_nets} {
+  error "eco_lock_irq: [$enable0_next getName]/A1 is on [[pin_net $enable0_next A1] getName], not on the access_wdata\[0\] tree"
+}
 set enable_strobe [pin_net $enable0_next S]
+if {[logic_any [dict merge $access [dict create strobe $enable_strobe]] "\$strobe ^ ($write_access & [word 4])"]} {
+  error "eco_lock_irq: [$enable0_next getName]/S is not the write of IRQ_ENABLE"
+}
 
 # Find the read decode of IRQ_ENABLE and IRQ_STATUS at bit 1
 # Bit 1 reads through a mux4 on address bits 1:0 that a nand2 takes with the
 # page of words 4 to 7.
 set read1_mux ""
 foreach iterm [loads $q_net(enable1)] {
-  if {[regexp {__mux4_} [master_of $iterm]] && [pin_net [$iterm getInst] A1] eq $q_net(status1)} {
+  if {[regexp {__mux4_} [master_of $iterm]]} {
     set read1_mux [$iterm getInst]
   }
 }
 if {$read1_mux eq ""} {
   error "eco_lock_irq: no read mux of IRQ_ENABLE[1] and IRQ_STATUS[1]"
 }
+expect_pin $read1_mux A0 $q_net(enable1) {IRQ_ENABLE[1]}
+expect_pin $read1_mux A1 $q_net(status1) {IRQ_STATUS[1]}
 set address0 [pin_net $read1_mux S0]
 set address1 [pin_net $read1_mux S1]
+foreach {pin bit} {S0 0 S1 1} {
+  if {[logic_any [dict merge $access [dict create select [pin_net $read1_mux $pin]]] "\$select ^ \$address$bit"]} {
+    error "eco_lock_irq: [$read1_mux getName]/$pin is not access_address\[$bit\]"
+  }
+}
 set read1_loads [loads [pin_net $read1_mux X]]
 if {[llength $read1_loads] != 1} {
   error "eco_lock_irq: the bit 1 read mux drives [llength $read1_loads] pins, expected 1"
@@ -188,24 +356,55 @@ if {[llength $read1_loads] != 1} {
 set read1_page [expect_master [lindex $read1_loads 0] {__nand2_}]
 set page_pin [expr {[[[lindex $read1_loads 0] getMTerm] getName] eq "A" ? "B" : "A"}]
 set page [pin_net $read1_page $page_pin]
+if {[logic_any [dict merge $access [dict create page $page]] {$page ^ ($address2 & ~$address3 & ~$address4)}]} {
+  error "eco_lock_irq: [$read1_page getName]/$page_pin is not the page of words 4 to 7"
+}
 
 # Find where the read value of bit 2 enters access_rdata[2]
 # The o21ba's other terms already qualify its A2 input with the read request and the
-# upper address bits, so only address bits 4:0 are decoded for the new term.
+# upper address bits, so only address bits 4:0 are decoded for the new term. A2 must
+# pass on every read of words 4 and 5 and in no other access or idle cycle, and its
+# value must be 0 on those two words, where release 1.1 reads bit 2 as 0.
 set read2_next [expect_master [driver [pin_net $flop(read2) D]] {__o21ba_}]
+set read2_hold [[driver [pin_net $read2_next B1_N]] getInst]
+if {[lsearch -exact [lmap iterm [$read2_hold getITerms] {$iterm getNet}] $q_net(read2)] < 0} {
+  error "eco_lock_irq: [$read2_next getName]/B1_N comes from [$read2_hold getName], which does not take access_rdata\[2\]"
+}
 set read2_value [source_net [pin_net $read2_next A2]]
 set read2_value_loads [loads $read2_value]
 if {[llength $read2_value_loads] != 1} {
-  error "eco_lock_irq: [$read2_value getName] has [llength $read2_value_loads] loads, expected 1"
+  error "eco_lock_irq: [$read2_next getName]/A2 is on [$read2_value getName], which has [llength $read2_value_loads] loads, expected 1"
+}
+set terms [dict merge $access [dict create other [pin_net $read2_next A1] hold [pin_net $read2_next B1_N]]]
+if {[logic_any $terms "~\$other & ~\$hold & ~($read_access)"]} {
+  error "eco_lock_irq: [$read2_next getName]/A2 passes outside a read with access_address\[9:5\] at 0"
+}
+if {[logic_any $terms "($read_access) & ([word 4] | [word 5]) & (\$other | \$hold)"]} {
+  error "eco_lock_irq: [$read2_next getName]/A2 does not pass on a read of IRQ_ENABLE or IRQ_STATUS"
+}
+if {[logic_any [dict merge $access [dict create value $read2_value]] "\$value & ([word 4] | [word 5])"]} {
+  error "eco_lock_irq: [$read2_next getName]/A2 is not 0 on a read of IRQ_ENABLE or IRQ_STATUS"
 }
 
 # Find where the interrupt level leaves its logic for the buffers to irq_level
+# Each input pair of the a22o must be the next state of one bit's status and enable.
 set level_value [source_net [pin_net $flop(level) D]]
-expect_master [driver $level_value] {__a22o_}
+set level_gate [expect_master [driver $level_value] {__a22o_}]
+set pairs {}
+foreach bit {0 1} {
+  lappend pairs [lsort [list [[pin_net $flop(status$bit) D] getName] [[pin_net $flop(enable$bit) D] getName]]]
+}
+foreach pair {{A1 A2} {B1 B2}} {
+  set nets [lsort [list [[pin_net $level_gate [lindex $pair 0]] getName] [[pin_net $level_gate [lindex $pair 1]] getName]]]
+  if {$nets ni $pairs} {
+    error "eco_lock_irq: [$level_gate getName]/[join $pair /] are on [join $nets { and }], not on the next status and enable of one bit"
+  }
+}
 set level_value_loads [loads $level_value]
 if {[llength $level_value_loads] != 1} {
   error "eco_lock_irq: [$level_value getName] has [llength $level_value_loads] loads, expected 1"
 }
+say "register file taps checked"
 
 # Place the change at the interrupt registers
 set sum_x 0
@@ -395,9 +594,48 @@ attach $cell X $read2_joined
 attach [$read2_buffer getInst] [[$read2_buffer getMTerm] getName] $read2_joined
 say "[llength $::added] cells added"
 
-# Break the scan chain at the link nearest the new registers
-# A link is a scan flop and the flop whose output feeds its scan input. The new pair
-# goes where it adds the least wire.
+# Read the base chain order
+set chain_lines {}
+set channel [open $base_results/scan_chains.txt]
+while {[gets $channel line] >= 0} {
+  lappend chain_lines $line
+}
+close $channel
+set chain_clocks [dict create]
+set chain_places [dict create]
+foreach line $chain_lines {
+  if {[regexp {^chain (\d+) (\S+) (\d+) (\d+)$} $line -> number clock length lockups]} {
+    dict set chain_clocks $number $clock
+  } elseif {[regexp {^(\d+) (\d+) (\S+) (\S+)$} $line -> number index kind name]} {
+    dict set chain_places $name [list $number $index $kind]
+  }
+}
+
+# Trace a register's clock back to its port through buffers and clock gates
+proc clock_port {inst} {
+  set net [pin_net $inst CLK]
+  for {set hops 0} {$hops < 32} {incr hops} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set source [[driver $net] getInst]
+    if {[[$source getMaster] findMTerm CLK] ne "NULL"} {
+      set net [pin_net $source CLK]
+    } elseif {[[$source getMaster] findMTerm A] ne "NULL"} {
+      set net [pin_net $source A]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Break a core_clk chain at the link nearest the new registers
+# A link is a scan flop and the flop whose output feeds its scan input. It qualifies
+# when the base order lists both on a core_clk chain and both are clocked from the
+# core_clk port, because the shift check drives one clock on every scan pin and
+# would not see the pair on another clock's chain. The new pair goes where it adds
+# the least wire.
 set link ""
 set best -1
 foreach inst [$block getInsts] {
@@ -410,7 +648,11 @@ foreach inst [$block getInsts] {
   }
   set scan_in [pin_net $inst SCD]
   set previous [[driver $scan_in] getInst]
-  if {[[$previous getMaster] findMTerm SCD] eq "NULL"} {
+  if {[[$previous getMaster] findMTerm SCD] eq "NULL" || ![dict exists $chain_places [$inst getName]]} {
+    continue
+  }
+  set chain [lindex [dict get $chain_places [$inst getName]] 0]
+  if {[dict get $chain_clocks $chain] ne "core_clk" || [clock_port $inst] ne "core_clk" || [clock_port $previous] ne "core_clk"} {
     continue
   }
   set there [centre $previous]
@@ -421,31 +663,21 @@ foreach inst [$block getInsts] {
   }
 }
 if {$link eq ""} {
-  error "eco_lock_irq: no scan link near the interrupt registers"
+  error "eco_lock_irq: no link of a core_clk scan chain near the interrupt registers"
 }
 lassign $link previous next scan_in
+
+# Check that the base order lists the link as neighbours
+lassign [dict get $chain_places [$next getName]] chain position
+if {![dict exists $chain_places [$previous getName]] || [dict get $chain_places [$previous getName]] ne [list $chain [expr {$position - 1}] flop]} {
+  error "eco_lock_irq: [$previous getName] feeds [$next getName]/SCD but is not listed at position [expr {$position - 1}] of chain $chain"
+}
 attach $status2 SCD $scan_in
 attach $enable2 SCD $status2_q
 attach $next SCD $enable2_q
-say "scan chain broken between [$previous getName] and [$next getName], [expr {$best / $dbu}] um added"
+say "scan chain $chain broken between [$previous getName] and [$next getName], [expr {$best / $dbu}] um added"
 
 # Write the chain order with the pair ahead of the flop after the break
-set chain_lines {}
-set channel [open $base_results/scan_chains.txt]
-while {[gets $channel line] >= 0} {
-  lappend chain_lines $line
-}
-close $channel
-set chain ""
-foreach line $chain_lines {
-  set fields [split $line " "]
-  if {[llength $fields] == 4 && [lindex $fields 2] eq "flop" && [lindex $fields 3] eq [$next getName]} {
-    lassign $fields chain position
-  }
-}
-if {$chain eq ""} {
-  error "eco_lock_irq: [$next getName] is not in $base_results/scan_chains.txt"
-}
 set output {}
 foreach line $chain_lines {
   if {[regexp {^chain (\d+) (\S+) (\d+) (\d+)$} $line -> number clock length lockups] && $number == $chain} {
