@@ -538,9 +538,11 @@ attach $cell B $level_next
 attach $cell C $locked_n
 attach $cell X $lock_set
 
-# Clear the lock bit on a write of 1 to IRQ_STATUS[2]
+# Clear the lock bit on a write of 1 to IRQ_STATUS[2], beside bit 0's clear
+# The two address terms come from a nor4_2 and a nor2b_1 close to the slew limit at ss,
+# and a clear placed 20 um away took one of them to 0.79 ns against 0.75.
 set clear_n [new_net u_ctrl_regs/lock_irq_clear_n]
-set cell [new_cell nand3_1 u_ctrl_regs/lock_irq_clear $target]
+set cell [new_cell nand3_1 u_ctrl_regs/lock_irq_clear [centre $status0_clear]]
 attach $cell A $wdata2
 attach $cell B [lindex $status_strobe 0]
 attach $cell C [lindex $status_strobe 1]
