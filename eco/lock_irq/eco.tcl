@@ -540,9 +540,12 @@ attach $cell X $lock_set
 
 # Clear the lock bit on a write of 1 to IRQ_STATUS[2], beside bit 0's clear
 # The two address terms come from a nor4_2 and a nor2b_1 close to the slew limit at ss,
-# and a clear placed 20 um away took one of them to 0.79 ns against 0.75.
+# and a clear placed 20 um away took one of them to 0.79 ns against 0.75. No filler
+# free of wires lies within 40 um of bit 0's clear, so this one cell may take a site
+# under wires, and the nets of those wires are routed again.
 set clear_n [new_net u_ctrl_regs/lock_irq_clear_n]
-set cell [new_cell nand3_1 u_ctrl_regs/lock_irq_clear [centre $status0_clear]]
+set clear_target [centre $status0_clear]
+set cell [new_cell nand3_1 u_ctrl_regs/lock_irq_clear $clear_target]
 attach $cell A $wdata2
 attach $cell B [lindex $status_strobe 0]
 attach $cell C [lindex $status_strobe 1]
@@ -742,7 +745,7 @@ proc wire_rows {group_target reach} {
   return [list $row_height $rows]
 }
 
-proc clear_fillers {group_target cells} {
+proc clear_fillers {group_target cells avoid_wires} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   lassign $group_target x y
@@ -750,7 +753,9 @@ proc clear_fillers {group_target cells} {
   foreach cell $cells {
     set needed [expr {$needed + double([[$cell getMaster] getWidth]) * [[$cell getMaster] getHeight]}]
   }
-  lassign [wire_rows $group_target [expr {200 * $dbu}]] row_height wires
+  if {$avoid_wires} {
+    lassign [wire_rows $group_target [expr {200 * $dbu}]] row_height wires
+  }
   set nearby {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
@@ -762,15 +767,17 @@ proc clear_fillers {group_target cells} {
       continue
     }
     set under_wire 0
-    for {set row [expr {[$box yMin] / $row_height}]} {$row <= ([$box yMax] - 1) / $row_height} {incr row} {
-      if {![dict exists $wires $row]} {
-        continue
-      }
-      foreach wire [dict get $wires $row] {
-        lassign $wire x1 y1 x2 y2
-        if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
-          set under_wire 1
-          break
+    if {$avoid_wires} {
+      for {set row [expr {[$box yMin] / $row_height}]} {$row <= ([$box yMax] - 1) / $row_height} {incr row} {
+        if {![dict exists $wires $row]} {
+          continue
+        }
+        foreach wire [dict get $wires $row] {
+          lassign $wire x1 y1 x2 y2
+          if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+            set under_wire 1
+            break
+          }
         }
       }
     }
@@ -799,7 +806,7 @@ proc clear_fillers {group_target cells} {
 
 set fillers 0
 dict for {group_target cells} $::groups {
-  incr fillers [clear_fillers $group_target $cells]
+  incr fillers [clear_fillers $group_target $cells [expr {$group_target ne $clear_target}]]
 }
 
 # Legalize the new cells with every other cell held where it is
@@ -829,6 +836,47 @@ check_placement -verbose
 foreach cell $::added {
   lassign [$cell getLocation] x y
   say [format "%s %s at (%.2f, %.2f) um" [$cell getName] [[$cell getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Route again the nets whose wires cross a new cell on li1 or met1
+# They would short to its pins, since the route holds every net that it does not change.
+set cell_boxes [lmap cell $::added {$cell getBBox}]
+set path_iterator [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $::touched [$net getName]]} {
+    continue
+  }
+  set crossing ""
+  $path_iterator begin [$net getWire]
+  while {$crossing eq "" && [$path_iterator getNextPath $path]} {
+    while {$crossing eq "" && [$path_iterator getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer ni {li1 met1}} {
+        continue
+      }
+      foreach box $cell_boxes cell $::added {
+        if {[$shape xMin] < [$box xMax] && [$shape xMax] > [$box xMin] && [$shape yMin] < [$box yMax] && [$shape yMax] > [$box yMin]} {
+          set crossing $cell
+          break
+        }
+      }
+    }
+  }
+  if {$crossing ne ""} {
+    dict set ::touched [$net getName] $net
+    say "[$net getName] crosses [$crossing getName] and is routed again"
+  }
 }
 
 # Count the cells that were added, moved or removed, against the start
