@@ -446,6 +446,18 @@ Each row is one flow run that decided something. WNS and TNS are setup slack at 
      - 0 (decks and router)
      - 626,397
 
+   * - eco-3, lock interrupt ECO routed in a scratch session with every other net held (SIGNOFF FAIL: electrical, goals on a stale pending row; record open)
+     - 66c063a
+     - ECO to GDS, whole sign-off
+     - 47,899 placed
+     - +0.203 (extracted)
+     - 0
+     - met (extracted)
+     - +0.089
+     - ``-``
+     - 0 (decks and router)
+     - about 626,400 (sign-off's four digits)
+
 RTL freeze
 ----------
 

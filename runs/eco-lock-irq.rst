@@ -98,6 +98,30 @@ The ``core_clk`` skew at ss rose from 0.592 to 0.595 ns, so 5 ps of margin are l
 
 The router still routed 26 nets beyond the 27 that the ECO changes and the net of the DRT-1231 retry, so ``nets_rerouted`` misses its goal of 40 with 54. The goal stays as it was set from the design. Which neighbours the router took, and whether holding them as special wires keeps them, is the next step. The record gets its row from ``--record`` on the run that passes every other check.
 
+Run eco-3
+---------
+
+Run eco-3 is the same configuration on the database of a new routing step (commit 66c063a, specification section "Lock interrupt ECO", "Routing"). A scratch session reads the placed ECO as DEF, holds every other net as special wires, and routes only the changed nets. A net that still blocks the route after 12 router iterations is released and routed too. The new cells take only filler sites under no li1 or met1 wire. The route released two nets, one at a time, and ended clean:
+
+::
+
+  eco_lock_irq: round 1 releases 1 held nets: u_ctrl_regs/_0511_
+  eco_lock_irq: round 2 releases 1 held nets: scan_en_0_307
+  eco_lock_irq: detailed route left 0 violations
+  eco_lock_irq: antenna check, round 1: 0 nets over the ratio
+  eco_lock_irq: 28 changed and 2 released nets routed, 0 antenna diodes added, every other net kept its wires
+  SIGNOFF FAIL spinette_mer-lock_irq (not signed off): 28 passed; failed: electrical, goals; open: record; not applicable: rebuilt, levels, faults
+  FAIL  electrical   17 of 19 items passed
+          fail slew/func/ss_100C_1v60: 13 pins over; worst u_ctrl_regs/lock_irq_clear/C 0.7933 ns (at most 0.75), u_ctrl_regs/_1113_/C 0.7933 ns (at most 0.75)
+  FAIL  goals        6 of 7 items passed
+          fail pending/nets_rerouted: nothing fails under the pending row spinette_mer-lock_irq:goals:nets_rerouted: remove the row
+
+``nets_rerouted`` fell from 54 to 30, inside the goal of 40, so the pending row of that figure was removed. ``frozen`` passed with 11 cells added and 0 changes to ports, pins, pin order, outline, placement and the clock tree. Timing equals run eco-2's at every corner and mode.
+
+The slew failure comes from the placement. No filler free of wires lay near the interrupt registers, so the clear gate landed at (2,193, 816) um, about 20 um from the loads of the ``IRQ_STATUS`` write's address terms ``_0074_`` and ``_0078_``. Those nets come from a ``nor4_2`` and a ``nor2b_1`` near the slew limit, and ``_0078_`` reached 0.793 ns at ss. The own checks were not run on this database.
+
+A trial that only moved the clear's starting point next to bit 0's clear, with the same filler rule, put it at (2,193, 846) um, since no filler free of wires lay within 40 um of bit 0's clear. That database was not signed off. The committed script (commit 88f54d9) therefore lets the clear alone take the fillers nearest bit 0's clear, under wires or not, and takes the wires off every net whose li1 or met1 wires cross a new cell, so that they are routed with the changed nets.
+
 Release 1.1 against runs eco-1 and eco-2
 ----------------------------------------
 

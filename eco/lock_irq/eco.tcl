@@ -420,7 +420,9 @@ say "interrupt registers at ([expr {[lindex $target 0] / double($dbu)}], [expr {
 # Place the lock detection at the lock flags
 # Their inputs come from a21oi_1 gates, which reached 1.37 ns of slew at ss when the
 # taps ran 120 um to the interrupt registers, against the limit of 0.75 ns. Only the
-# lock flag, from a gate of size 2, crosses to the registers.
+# lock flag, from a gate of size 2, crosses to the registers. Kept to sites under no
+# wire, the detection landed 57 um from the flags and took one input to 0.78 ns, so
+# it takes the nearest fillers.
 lassign [centre $flop(delay_lock)] delay_x delay_y
 lassign [centre $flop(level_lock)] level_x level_y
 set lock_target [list [expr {($delay_x + $level_x) / 2}] [expr {($delay_y + $level_y) / 2}]]
@@ -541,8 +543,8 @@ attach $cell X $lock_set
 # Clear the lock bit on a write of 1 to IRQ_STATUS[2], beside bit 0's clear
 # The two address terms come from a nor4_2 and a nor2b_1 close to the slew limit at ss,
 # and a clear placed 20 um away took one of them to 0.79 ns against 0.75. No filler
-# free of wires lies within 40 um of bit 0's clear, so this one cell may take a site
-# under wires, and the nets of those wires are routed again.
+# free of wires lies within 40 um of bit 0's clear, so this cell, like the lock
+# detection, may take a site under wires, and the nets of those wires are routed again.
 set clear_n [new_net u_ctrl_regs/lock_irq_clear_n]
 set clear_target [centre $status0_clear]
 set cell [new_cell nand3_1 u_ctrl_regs/lock_irq_clear $clear_target]
@@ -806,7 +808,7 @@ proc clear_fillers {group_target cells avoid_wires} {
 
 set fillers 0
 dict for {group_target cells} $::groups {
-  incr fillers [clear_fillers $group_target $cells [expr {$group_target ne $clear_target}]]
+  incr fillers [clear_fillers $group_target $cells [expr {$group_target eq $target}]]
 }
 
 # Legalize the new cells with every other cell held where it is
