@@ -122,6 +122,34 @@ The slew failure comes from the placement. No filler free of wires lay near the 
 
 A trial that only moved the clear's starting point next to bit 0's clear, with the same filler rule, put it at (2,193, 846) um, since no filler free of wires lay within 40 um of bit 0's clear. That database was not signed off. The committed script (commit 88f54d9) therefore lets the clear alone take the fillers nearest bit 0's clear, under wires or not, and takes the wires off every net whose li1 or met1 wires cross a new cell, so that they are routed with the changed nets.
 
+Run eco-4
+---------
+
+Run eco-4 is ``make signoff-eco`` at commit 88f54d9, on the base that ``make signoff`` had built from a clean checkout of commit 98c4e54 (run release-17 below), whose RTL, bench, constraints and flow equal those of 88f54d9. The clear gate now sits at (2,216, 835) um beside bit 0's clear, and the two nets whose wires crossed a new cell were taken off and routed with the changed ones. The route released the same two nets as run eco-3, and the antenna check added one diode, ``ANTENNA_2891`` on ``delay_lock``, whose wires were compared shape by shape after the copy like all the others:
+
+::
+
+  eco_lock_irq: u_ctrl_regs/_0537_ crosses u_ctrl_regs/lock_irq_level and is routed again
+  eco_lock_irq: u_ctrl_regs/irq_enable\[1\] crosses u_ctrl_regs/lock_irq_clear and is routed again
+  eco_lock_irq: antenna check, round 1: 1 nets over the ratio
+  eco_lock_irq: antenna check, round 2: 0 nets over the ratio
+  eco_lock_irq: antenna diode ANTENNA_2891 at (2236.06, 837.76) um
+  eco_lock_irq: 30 changed and 2 released nets routed, 1 antenna diodes added, every other net kept its wires
+  FAIL  electrical   17 of 19 items passed
+          fail slew/func/ss_100C_1v60: 3 pins over; worst u_ctrl_regs/lock_irq_set/A 0.7786 ns (at most 0.75), u_track_loops/u_engine/_6486_/Y 0.7786 ns (at most 0.75)
+
+The same script, run again in a second checkout with its own build, wrote a DEF equal byte for byte to this run's, so the ECO repeats exactly at four threads. lock, design, size, structure, equiv, crossings, frozen, bench, antenna, placement, grid, coverage, gatesim, parasitics, slack, corners, power, macros, constrained, clocks, exceptions, sdc, routing and ir passed before the run was stopped for the fix below, so drc, lvs, rtl and mutants have no verdict and the run wrote no report. The DEF of the ``frozen`` check shows 32 nets routed again (21 nets of release 1.1 and the 11 new ones). Every own check passed on the second checkout's equal database:
+
+::
+
+  scan_shift: chain 3 length 1656, measured 1656, 0 mismatches, ok
+  scan_shift: 7310 flops of the scan order checked, 0 out of place
+  ss  core_clk skew over 6636 sinks (20 macro pins)       0.592 ns  (limit 0.6)
+  ss  core_clk insertion                                  3.361 ns  (limit 3.5)
+  latency: PASS, 8 core_clk cycles against a limit of 14
+
+The four-state simulation, the cell-port lanes, idle power and utilization passed as well. The slew failure is on ``_0317_``, the input of ``delay_lock``, which an ``a21oi_1`` drives. Held to filler sites under no wire, the lock detection landed at (2,108, 802) um, 57 um from the lock flags. The committed script (commit fe74cde) therefore lets the lock detection take the fillers nearest the lock flags as well, and only the nine cells at the interrupt registers keep to sites under no wire.
+
 Release 1.1 against runs eco-1 and eco-2
 ----------------------------------------
 

@@ -422,7 +422,7 @@ say "interrupt registers at ([expr {[lindex $target 0] / double($dbu)}], [expr {
 # taps ran 120 um to the interrupt registers, against the limit of 0.75 ns. Only the
 # lock flag, from a gate of size 2, crosses to the registers. Kept to sites under no
 # wire, the detection landed 57 um from the flags and took one input to 0.78 ns, so
-# it takes the nearest fillers.
+# it takes the nearest fillers that no clock wire crosses.
 lassign [centre $flop(delay_lock)] delay_x delay_y
 lassign [centre $flop(level_lock)] level_x level_y
 set lock_target [list [expr {($delay_x + $level_x) / 2}] [expr {($delay_y + $level_y) / 2}]]
@@ -544,7 +544,7 @@ attach $cell X $lock_set
 # The two address terms come from a nor4_2 and a nor2b_1 close to the slew limit at ss,
 # and a clear placed 20 um away took one of them to 0.79 ns against 0.75. No filler
 # free of wires lies within 40 um of bit 0's clear, so this cell, like the lock
-# detection, may take a site under wires, and the nets of those wires are routed again.
+# detection, may take a site under any wire but a clock wire.
 set clear_n [new_net u_ctrl_regs/lock_irq_clear_n]
 set clear_target [centre $status0_clear]
 set cell [new_cell nand3_1 u_ctrl_regs/lock_irq_clear $clear_target]
@@ -704,10 +704,12 @@ say "chain $chain takes the pair at positions $position and [expr {$position + 1
 
 # Clear the fillers around each group of new cells
 # Only the fillers nearest the group are taken out, until they free four times the
-# area of its cells, so the rest of the fill stays as it is. Fillers under a wire or via
-# on li1 or met1 stay as well, because every net but the changed ones keeps its wires
-# in the route, and a new cell under such a wire would short its pins to it.
-proc wire_rows {group_target reach} {
+# area of its cells, so the rest of the fill stays as it is. Every net but the changed
+# ones keeps its wires in the route, and a new cell under a wire or via on li1 or met1
+# would short its pins to it. The interrupt registers' group keeps off every such wire.
+# The lock detection and the clear keep off clock wires only, and the other nets whose
+# wires cross them are routed again.
+proc wire_rows {group_target reach kind} {
   lassign $group_target x y
   set block [ord::get_db_block]
   set row_height [[[lindex [$block getRows] 0] getBBox] dy]
@@ -716,7 +718,7 @@ proc wire_rows {group_target reach} {
   set path [odb::new_dbWirePath]
   set path_shape [odb::new_dbWirePathShape]
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || ($kind eq "clock" && [$net getSigType] ne "CLOCK")} {
       continue
     }
     $path_iterator begin [$net getWire]
@@ -747,7 +749,7 @@ proc wire_rows {group_target reach} {
   return [list $row_height $rows]
 }
 
-proc clear_fillers {group_target cells avoid_wires} {
+proc clear_fillers {group_target cells avoid} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   lassign $group_target x y
@@ -755,9 +757,7 @@ proc clear_fillers {group_target cells avoid_wires} {
   foreach cell $cells {
     set needed [expr {$needed + double([[$cell getMaster] getWidth]) * [[$cell getMaster] getHeight]}]
   }
-  if {$avoid_wires} {
-    lassign [wire_rows $group_target [expr {200 * $dbu}]] row_height wires
-  }
+  lassign [wire_rows $group_target [expr {200 * $dbu}] $avoid] row_height wires
   set nearby {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
@@ -769,17 +769,15 @@ proc clear_fillers {group_target cells avoid_wires} {
       continue
     }
     set under_wire 0
-    if {$avoid_wires} {
-      for {set row [expr {[$box yMin] / $row_height}]} {$row <= ([$box yMax] - 1) / $row_height} {incr row} {
-        if {![dict exists $wires $row]} {
-          continue
-        }
-        foreach wire [dict get $wires $row] {
-          lassign $wire x1 y1 x2 y2
-          if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
-            set under_wire 1
-            break
-          }
+    for {set row [expr {[$box yMin] / $row_height}]} {$row <= ([$box yMax] - 1) / $row_height} {incr row} {
+      if {![dict exists $wires $row]} {
+        continue
+      }
+      foreach wire [dict get $wires $row] {
+        lassign $wire x1 y1 x2 y2
+        if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+          set under_wire 1
+          break
         }
       }
     }
@@ -808,7 +806,7 @@ proc clear_fillers {group_target cells avoid_wires} {
 
 set fillers 0
 dict for {group_target cells} $::groups {
-  incr fillers [clear_fillers $group_target $cells [expr {$group_target eq $target}]]
+  incr fillers [clear_fillers $group_target $cells [expr {$group_target eq $target ? "all" : "clock"}]]
 }
 
 # Legalize the new cells with every other cell held where it is
@@ -842,6 +840,7 @@ foreach cell $::added {
 
 # Route again the nets whose wires cross a new cell on li1 or met1
 # They would short to its pins, since the route holds every net that it does not change.
+# A clock net there stops the script, because its wires must stay as they are.
 set cell_boxes [lmap cell $::added {$cell getBBox}]
 set path_iterator [odb::new_dbWirePathItr]
 set path [odb::new_dbWirePath]
@@ -876,6 +875,9 @@ foreach net [$block getNets] {
     }
   }
   if {$crossing ne ""} {
+    if {[$net getSigType] eq "CLOCK"} {
+      error "eco_lock_irq: the clock net [$net getName] crosses [$crossing getName]"
+    }
     dict set ::touched [$net getName] $net
     say "[$net getName] crosses [$crossing getName] and is routed again"
   }
