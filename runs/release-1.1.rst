@@ -98,6 +98,8 @@ Utilization at floorplan / routed           44.92 / 47.34%                 44.92
 Die                                         7,360,683 um2                  7,361,080 um2
 =========================================== ============================== ==============================
 
+Correction: the hold slack at ss of +0.405 ns and the ``shift`` setup slack of +5.349 ns in the release 1.1 column are not the sign-off's. The hold figure is the flow's own, from its ECO step, and the source of the shift figure was not traced. The sign-off slack check of run release-16 gives +0.449 ns (``code_wdata[0]`` to a scan input of ``bank_data[2]``) and +5.412 ns. The other slack figures of the column are the sign-off's.
+
 The die figures differ only in how they were computed. Release-6 took the rounded outline of the floorplan document, and release-16 takes the sign-off command's ``die_area_um2``.
 
 What stays weak
