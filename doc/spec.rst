@@ -350,7 +350,7 @@ Most of the diodes sit on the reference and code bank nets, which run 0.5 to 1.5
 Lock interrupt ECO
 ------------------
 
-Release 1.2 adds the lock interrupt, ``IRQ_STATUS[2]`` and ``IRQ_ENABLE[2]`` (Spinette-MER interface, section "Registers"), as a functional ECO on the routed database of release 1.1. ``make eco-lock-irq`` reads ``base/6_final.odb``, adds two registers and nine gates beside the register file and the lock flags, routes only the nets whose pins change and writes its own flow variant, ``lock_irq``, with ``6_1_fill.odb``, the flow's final database and report, and the GDS. ``make signoff`` still builds release 1.1 unchanged. The script is ``eco/lock_irq/eco.tcl``.
+Release 1.2 adds the lock interrupt, ``IRQ_STATUS[2]`` and ``IRQ_ENABLE[2]`` (Spinette-MER interface, section "Registers"), as a functional ECO on the routed database of release 1.1. ``make eco-lock-irq`` reads ``base/6_final.odb``, adds two registers and nine gates beside the register file and the lock flags, routes only the nets whose pins change, with the few whose wires cross a new cell or block the route, and writes its own flow variant, ``lock_irq``, with ``6_1_fill.odb``, the flow's final database and report, and the GDS. ``make signoff`` builds release 1.1 unchanged in its base part and then makes this ECO on it in its ECO part (``make signoff-eco``). The script is ``eco/lock_irq/eco.tcl``.
 
 Logic
 ~~~~~
@@ -405,7 +405,13 @@ Cell                                    Type                     Function
 Placement, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Nine cells start at the centre of the four interrupt registers of bits 0 and 1, at about (2,210, 829) um. The lock detection (``lock_irq_locked`` and ``lock_irq_set``) starts between the two lock registers, at about (2,105, 860) um, because the inputs of those registers come from ``a21oi_1`` gates. With the set logic placed at the interrupt registers, those taps ran 120 um and reached 1.37 ns of slew at ss against the limit of 0.75 ns. Only ``lock_set`` crosses the 110 um between the groups, from a gate of size 2. A trial that crossed with the clear and the next state instead overloaded the weak address terms of the ``IRQ_STATUS`` write (0.78 ns). For each group the script removes the nearest fillers until they free four times the area of its cells, except fillers under a wire or via of another net on li1 or met1. It holds every other cell with the status ``LOCKED`` through ``detailed_placement``, and sets them ``PLACED`` again afterwards. No cell of release 1.1 moves. The fillers under wires stay because every net that the ECO does not change keeps its wires during the route, and a trial that placed new cells under them still had 18 met1 violations after 16 router iterations, most of them shorts between new pins and held wires.
+Eight cells start at the centre of the four interrupt registers of bits 0 and 1, at about (2,210, 829) um. The lock detection (``lock_irq_locked`` and ``lock_irq_set``) starts between the two lock registers, at about (2,105, 860) um, because the inputs of those registers come from ``a21oi_1`` gates. With the set logic placed at the interrupt registers, those taps ran 120 um and reached 1.37 ns of slew at ss against the limit of 0.75 ns. Only ``lock_set`` crosses the 110 um between the groups, from a gate of size 2. The clear (``lock_irq_clear``) starts at bit 0's clear, at about (2,215, 836) um, because the two address terms of the ``IRQ_STATUS`` write come from a ``nor4_2`` and a ``nor2b_1`` close to the slew limit.
+
+For each group the script removes the nearest fillers until they free four times the area of its cells, holds every other cell with the status ``LOCKED`` through ``detailed_placement``, and sets them ``PLACED`` again afterwards. No cell of release 1.1 moves. Every net that the ECO does not change keeps its wires during the route, so a new cell under a wire or via of another net on li1 or met1 would short its pins to it:
+
+* The interrupt registers' group takes only fillers under no such wire. A trial that placed new cells under them still had 18 met1 violations after 16 router iterations, most of them shorts between new pins and held wires.
+* The lock detection and the clear take the nearest fillers that no clock wire crosses. Held to sites under no wire at all, the clear landed 20 um from its address terms and took one to 0.793 ns (run eco-3), and the lock detection landed 57 um from the lock flags and took ``delay_lock``'s input to 0.779 ns (run eco-4).
+* The script then takes the wires off every net whose li1 or met1 wires cross a new cell, and routes it with the changed nets. A clock net there stops the script, so that no clock wire is routed again.
 
 Both registers hang on the nearest leaf of the free-running ``core_clk`` branch, ``core_tree_free_level4_40_clk``, which already clocks ``irq_enable[0]``, ``irq_enable[1]``, ``irq_status[0]`` and ``access_rdata[8]``. Release 1.1 has 0.590 ns of ``core_clk`` skew at ss against the limit of 0.6 ns, so the leaves within 45 um were measured on the sign-off parasitics before the choice (OpenSTA, one corner a session, latest arrival at each sink after the clock edge at the port).
 
@@ -436,4 +442,4 @@ The script opens ``global_route -start_incremental`` before its first edit, with
 4. With the fillers out of the scratch design and every cell locked, the session runs the antenna check and repair up to three times, and stops on a violation that remains.
 5. The routing session copies the scratch session's wires of the routed nets into the placed database and compares them shape by shape. It adds any new diode in place of the fillers under it, checks antennas over the whole design, refills the gaps and runs ``global_connect``.
 
-The scratch session reads DEF because the router crashed on special wires made from the database. The new cells are kept off sites under wires or vias on li1 or met1 (section "Placement, clock and scan"), because their pins would short to a held wire there.
+The scratch session reads DEF because the router crashed on special wires made from the database. The placement keeps held wires off the new cells' pins (section "Placement, clock and scan"), because the router could not move them out of the way.
