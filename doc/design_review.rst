@@ -131,9 +131,9 @@ The design of release 1.2's lock interrupt (specification, section "Lock interru
      - Antenna repair runs with release 1.1's fillers in place and locked, so a violation at a distant gate has no free site for a diode, and the last round is not checked again.
      - minor
      - Fixed. The scratch routing session removes every filler before the antenna repair, with all other cells locked, and checks again after each round. The script stops on a violation left after three repairs, and checks antennas over the whole design once the wires are copied back, before the refill.
-     - Sign-off ``antenna`` (passed in runs eco-1 to eco-3). Run eco-3 needed no diode, so the repair path ran its check but not its repair.
+     - Sign-off ``antenna`` (passed in runs eco-1 to eco-5). In run eco-4 the scratch session's check found one net over the ratio, the repair added ``ANTENNA_2891`` on ``delay_lock`` and the check after it found none. Runs eco-3 and eco-5 needed no diode.
    * - ECO-5
      - The retry after DRT-1231 takes the wires off any net that the router names, which could be a clock net, and the clock nets held as special wires are not compared after the route.
      - minor
-     - Fixed by the new routing. No retry is left, since a held net needs no pin access and DRT-1231 no longer occurs. Every net but the changed ones is held as special wires in the scratch session, and the routing session writes wires only for the nets that it routes, after comparing them shape by shape with the scratch route. A held net that blocks the route is released only if it is not a clock net, and the script stops otherwise.
-     - Sign-off ``frozen`` ``clock_tree`` and the ``nets_rerouted`` figure (run eco-3), ``make eco-checks`` clock trees.
+     - Fixed by the new routing. No retry is left, since a held net needs no pin access and DRT-1231 no longer occurs. Every net but the changed ones is held as special wires in the scratch session, and the routing session writes wires only for the nets that it routes, after comparing them shape by shape with the scratch route. A held net that blocks the route is released only if it is not a clock net, and the script stops otherwise. It stops as well if a clock net's wires cross a new cell, after a trial at commit fe74cde routed the code gate's branch again because the lock detection sat under its met1 wire.
+     - Sign-off ``frozen`` ``clock_tree`` and the ``nets_rerouted`` figure (runs eco-3 to eco-5), ``make eco-checks`` clock trees (runs eco-4 and eco-5, 0.592 ns of skew at ss as in release 1.1). The comparison of the copied wires was seen to tell two different nets apart on run eco-3's databases. The stop on a clock net has not been seen to fire.

@@ -3,7 +3,25 @@ Spinette-MER integration guide
 
 Spinette-MER is delivered as one hard block, ``spinette_mer``, in sky130hd. It measures 3,089.36 by 2,382.72 um, holds ten SRAM macros, and runs on three asynchronous clocks (``core_clk`` at 82.944 MHz, ``fwd_clk`` at 55.296 MHz and ``apb_clk`` at 25 MHz). You place it as a macro, connect its supplies to the met5 straps across it, and drive its pins from the cell bus pads on the west, the exciter on the north, the result sink on the east and the control subsystem on the south. The behaviour at the ports and registers is given in the Spinette-MER interface, and the internal design in the Spinette-MER specification.
 
-The block is signed off, and this guide describes release 1.1. Every figure in it comes from run release-16 (``make signoff`` from a clean checkout of commit 70a12f0, the release commit) or from the read-back of that run's hand-off views, and each table names its source. Section `Known limits`_ lists the margins and models that you should allow for at the chip level.
+This guide describes release 1.2, which is release 1.1 with the lock interrupt added as an ECO on its routed database (section `Release 1.2`_). Release 1.1's figures come from run release-16 (``make signoff`` from a clean checkout of commit 70a12f0) or from the read-back of that run's hand-off views. Release 1.2's come from run eco-5 (``make signoff-eco`` at commit c3e9d80 on a base built from a clean checkout) and its read-back. Where a figure names run release-16, run eco-5 gave the same figure, and section `Release 1.2`_ lists the ones that differ. Section `Known limits`_ lists the margins and models that you should allow for at the chip level.
+
+Release 1.2
+-----------
+
+Release 1.2 adds ``IRQ_STATUS[2]`` and ``IRQ_ENABLE[2]``. ``IRQ_STATUS[2]`` is set in the update that completes the lock pair, and ``IRQ_ENABLE[2]`` passes it to ``irq`` (Spinette-MER interface, section "Registers"). No pin, clock, other register or record word changes. The pin-order file and the LEF of release 1.2 equal release 1.1's, apart from the LEF's header. These are the figures that the ECO changes:
+
+=========================================== ============================== ==============================
+Figure                                      Release 1.1 (run release-16)   Release 1.2 (run eco-5)
+=========================================== ============================== ==============================
+Placed cells                                47,888                         47,899
+Scan flops of chain 3                       1,654                          1,656
+``res_ready`` setup in the Liberty model    1.957 ns                       2.208 ns
+Model minus flat, ``res_ready`` setup       -0.351 ns                      -0.372 ns
+Power at tt, workload                       83.48 mW                       83.49 mW
+Idle against full load                      8.14%                          8.16%
+=========================================== ============================== ==============================
+
+The ``res_ready`` setup time grows because its path to the interrupt level now passes the ECO's ``a21o_4`` that joins bit 2 to the level, ahead of the level's buffers. That path keeps 3.62 ns of slack at ss against the block's input delay. Release 1.2's views are those of the ECO database, in ``build/flow/handoff-lock_irq/`` (section `Views and how to build them`_).
 
 Instantiation
 -------------
@@ -170,12 +188,12 @@ Chain   Clock pin    Scan flops       Lockup latches
 0       ``core_clk`` 1,653            0
 1       ``core_clk`` 1,654            0
 2       ``core_clk`` 1,653            0
-3       ``core_clk`` 1,654            0
+3       ``core_clk`` 1,656            0
 4       ``fwd_clk``  592              1
 5       ``apb_clk``  102              0
 ======= ============ ================ ===============
 
-All six chains shift through in the block's scan shift simulation (run release-16), each at its full length and without a mismatch. Chain 4 holds both rising-edge and falling-edge flops of the cell port, and it passes from the rising-edge to the falling-edge flops through one low-transparent lockup latch (``scan_lockup_4``, a ``sky130_fd_sc_hd__dlxtn``) at position 532. No chain starts at a falling-edge flop. ``scan_en`` drives the test enable of every clock gate, and ``scan_mode`` bypasses the reset synchronizers. Each of the two pins drives one buffer input, and the block's own buffer trees carry them on (596 and 3 leaf buffers in run release-16). Because of the bypass, the tester must hold every reset inactive for the whole shift. Shift-mode setup slack at ss is +5.35 ns (run release-16).
+All six chains shift through in the block's scan shift simulation (runs release-16 and eco-5), each at its full length and without a mismatch. In release 1.2 the two new registers sit in chain 3 at positions 34 and 35, between ``irq_status[1]`` and ``irq_enable[0]``. Chain 4 holds both rising-edge and falling-edge flops of the cell port, and it passes from the rising-edge to the falling-edge flops through one low-transparent lockup latch (``scan_lockup_4``, a ``sky130_fd_sc_hd__dlxtn``) at position 532. No chain starts at a falling-edge flop. ``scan_en`` drives the test enable of every clock gate, and ``scan_mode`` bypasses the reset synchronizers. Each of the two pins drives one buffer input, and the block's own buffer trees carry them on (596 and 3 leaf buffers in run release-16). Because of the bypass, the tester must hold every reset inactive for the whole shift. Shift-mode setup slack at ss is +5.41 ns in the sign-off (runs release-16 and eco-5).
 
 The scan order is the file ``spinette_mer.scan_chains.txt``. It begins with one header line for each chain (``chain``, number, clock, flops, lockup latches), followed by one line for each cell in shift order (chain, position, ``flop`` or ``lockup``, instance). The instance names escape the brackets with a backslash, while the netlist writes the same names as Verilog escaped identifiers.
 
@@ -192,7 +210,7 @@ The ten macros have a typical Liberty view only (tt, 1.8 V, 25 C). Every corner 
 Views and how to build them
 ---------------------------
 
-Every view is built from the routed database by ``make views-handoff``, which runs ``flow/views.tcl`` once for each step below, each in its own OpenROAD session. The views are written to ``build/flow/handoff/`` (``HANDOFF`` in the Makefile). ``make signoff`` builds them after the sign-off run and the block's own checks, and then builds those of the lock interrupt ECO of release 1.2 into ``build/flow/handoff-lock_irq/``. You can build the ECO's views alone with ``make views-handoff FLOW_VARIANT=lock_irq``.
+Every view is built from the routed database by ``make views-handoff``, which runs ``flow/views.tcl`` once for each step below, each in its own OpenROAD session. The views of the base database are written to ``build/flow/handoff/`` (``HANDOFF`` in the Makefile). ``make signoff`` builds them after the sign-off run and the block's own checks, and then builds those of the ECO database, which are release 1.2's views, into ``build/flow/handoff-lock_irq/``. You can build the ECO's views alone with ``make views-handoff FLOW_VARIANT=lock_irq``.
 
 =================================== ============ ===========================================================
 File                                Step         Content
@@ -222,7 +240,7 @@ The repository's constraints source the SDC procedures of the installed ``signof
 Timing with the Liberty model
 -----------------------------
 
-The Liberty model is written by OpenSTA's ``write_timing_model`` without the 5% derate, so it matches the flat netlist without derates within 0.004 ns and is optimistic against the derated flat timing. The table gives the worst case of each group at ss from the read-back of run release-16.
+The Liberty model is written by OpenSTA's ``write_timing_model`` without the 5% derate, so it matches the flat netlist without derates within 0.004 ns and is optimistic against the derated flat timing. The table gives the worst case of each group at ss from the read-back of run eco-5, which equals that of run release-16 except for the ``res_ready`` setup.
 
 .. list-table::
    :header-rows: 1
@@ -242,8 +260,8 @@ The Liberty model is written by OpenSTA's ``write_timing_model`` without the 5% 
      - -0.218
    * - ``res_ready``
      - setup
-     - 1.957
-     - -0.351
+     - 2.208
+     - -0.372
    * - ``res_ready``
      - hold
      - 1.276

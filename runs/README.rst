@@ -458,6 +458,42 @@ Each row is one flow run that decided something. WNS and TNS are setup slack at 
      - 0 (decks and router)
      - about 626,400 (sign-off's four digits)
 
+   * - eco-4, ``make signoff-eco`` with the clear beside bit 0's clear (SIGNOFF FAIL: electrical; stopped before drc, lvs, rtl and mutants ended)
+     - 88f54d9
+     - ECO to GDS, sign-off without a report, own checks of an equal database
+     - 47,899 placed
+     - +0.203 (extracted)
+     - 0
+     - met (extracted)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+
+   * - release-17, ``make signoff`` from a clean checkout of 98c4e54, the base of release 1.2 (SIGNOFF PASS, 30 passed)
+     - 98c4e54
+     - GDS, whole sign-off, own checks, views
+     - 47,888 placed
+     - +0.203 (extracted)
+     - 0
+     - met (extracted)
+     - +0.089
+     - 0 (global route)
+     - 0 (decks and router)
+     - 626,254
+
+   * - eco-5, ``make signoff-eco`` on release-17's base, then ``--record`` and ``--release`` (release 1.2: SIGNOFF OPEN on the record alone, then SIGNOFF PASS with 31 passed under ``--release``)
+     - c3e9d80, figures recorded in 862cada
+     - ECO to GDS, whole sign-off, own checks, views and read-back
+     - 47,899 placed
+     - +0.203 (extracted)
+     - 0
+     - met (extracted)
+     - +0.089
+     - ``-``
+     - 0 (decks and router)
+     - 626,396
+
 RTL freeze
 ----------
 

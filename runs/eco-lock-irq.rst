@@ -1,7 +1,7 @@
 Lock interrupt ECO
 ==================
 
-Release 1.2 adds the lock interrupt, ``IRQ_STATUS[2]`` and ``IRQ_ENABLE[2]``, as a functional ECO on the routed database of release 1.1 (commit 70a12f0, run release-16). The change is designed in the specification, section "Lock interrupt ECO". The RTL and bench changes are the patches ``eco/lock_irq/rtl.patch`` and ``eco/lock_irq/tb.patch``, which ``make eco-copy`` applies to a copy under ``build/eco/lock_irq``. ``make eco-synth`` synthesizes the copy, ``make eco-lock-irq`` runs ``eco/lock_irq/eco.tcl`` on release 1.1's ``6_final.odb`` into the flow variant ``lock_irq``, and ``make eco-checks`` runs every own check on the result. Release 1.2 is not signed off yet. Runs eco-1 and eco-2 below are the first two attempts.
+Release 1.2 adds the lock interrupt, ``IRQ_STATUS[2]`` and ``IRQ_ENABLE[2]``, as a functional ECO on the routed database of release 1.1 (commit 70a12f0, run release-16). The change is designed in the specification, section "Lock interrupt ECO". The RTL and bench changes are the patches ``eco/lock_irq/rtl.patch`` and ``eco/lock_irq/tb.patch``, which ``make eco-copy`` applies to a copy under ``build/eco/lock_irq``. ``make eco-synth`` synthesizes the copy, ``make eco-lock-irq`` runs ``eco/lock_irq/eco.tcl`` on release 1.1's ``6_final.odb`` into the flow variant ``lock_irq``, and ``make eco-checks`` runs every own check on the result. Runs eco-1 to eco-5 below are the attempts, and run eco-5 is the one that release 1.2 rests on (record "Release 1.2").
 
 Design of the change
 --------------------
@@ -150,39 +150,42 @@ The same script, run again in a second checkout with its own build, wrote a DEF 
 
 The four-state simulation, the cell-port lanes, idle power and utilization passed as well. The slew failure is on ``_0317_``, the input of ``delay_lock``, which an ``a21oi_1`` drives. Held to filler sites under no wire, the lock detection landed at (2,108, 802) um, 57 um from the lock flags. The committed script (commit fe74cde) therefore lets the lock detection take the fillers nearest the lock flags as well, and only the nine cells at the interrupt registers keep to sites under no wire.
 
-Release 1.1 against runs eco-1 and eco-2
-----------------------------------------
+Run eco-5
+---------
 
-=========================================== ====================== ====================== ======================
-Figure                                      Release 1.1            Run eco-1              Run eco-2
+A trial at commit fe74cde let the lock detection and the clear take the nearest fillers under any wire. It placed ``lock_irq_set`` under a met1 wire of the code gate's branch, ``core_tree_u_code_gate_level1_1_clk``, which the script would have routed again, so the trial was stopped before its route.
+
+Run eco-5 is ``make signoff-eco`` at commit c3e9d80, which keeps the lock detection and the clear off clock wires only, and stops if a clock net would cross a new cell. The lock detection now sits at the lock flags, at (2,103, 862) um, and the clear beside bit 0's clear. Four nets whose wires crossed a new cell and three released in turn were routed with the 28 changed ones, and no diode was needed. The record "Release 1.2" gives the run's lines, its verdicts and its figures:
+
+::
+
+  SIGNOFF OPEN spinette_mer-lock_irq (not signed off): 30 passed; open: record; not applicable: rebuilt, levels, faults
+
+Every check but the record passed, ``electrical`` among them with release 1.1's worst slew at ss (0.738 ns at ``u_code_gate/u_cell/SCE``), and ``goals`` with 11 cells added, 0 moved and 35 nets routed again. ``signoff run --record`` on the same build wrote the ECO's figures to ``runs/signoff.csv``, and the pending row of the record was removed. Every own check passed, and the hand-off views and their read-back passed.
+
+Release 1.1 against the ECO's runs
+----------------------------------
+
+=========================================== ================= ================= ================= ================= =================
+Figure                                      Release 1.1       Run eco-2         Run eco-3         Run eco-4         Run eco-5
                                             (run release-16)
-=========================================== ====================== ====================== ======================
-Setup at ss, ``func`` / ``shift``           +0.203 / +5.349 ns     +0.203 / +5.350 ns     +0.203 / +5.350 ns
-Setup at ff, ``func``                       +1.272 ns              +1.273 ns              +1.272 ns
-Hold at ss, ``func``                        +0.405 ns              +0.405 ns              +0.405 ns
-Hold at ff, ``func`` and ``shift``          +0.089 ns              +0.089 ns              +0.089 ns
-``core_clk`` skew at ss / ff                0.592 / 0.220 ns       0.592 / 0.220 ns       0.595 / 0.220 ns
-``core_clk`` insertion at ss / ff           3.361 / 1.244 ns       3.366 / 1.245 ns       3.364 / 1.244 ns
-``fwd_clk`` insertion at ss / ff            2.227 / 0.844 ns       2.228 / 0.844 ns       2.227 / 0.844 ns
-Clock slew at tt, worst                     135.1 ps               135.1 ps               135.1 ps
-Slew pins over 0.75 ns at ss                0 (worst 0.738 ns)     6                      0 (worst 0.747 ns)
-Cells added / moved / nets rerouted         ``-``                  10 / 0 / 64            10 / 0 / 54
-Placed cells                                47,888                 47,898                 47,898
-Cell area                                   626,254 um2            626,391 um2            626,397 um2
-Power at tt, workload                       83.48 mW               83.49 mW               83.49 mW
-Idle against full load                      8.14%                  8.16%                  8.16%
-IR drop, worst rail                         0.215%                 0.215%                 0.215%
-DRC, LVS, antennas                          clean                  clean                  clean
-Chain 3                                     1,654 flops            1,656 flops            1,656 flops
-=========================================== ====================== ====================== ======================
+=========================================== ================= ================= ================= ================= =================
+Setup at ss, ``func`` / ``shift``           +0.203 / +5.412   +0.203 / +5.412   +0.203 / +5.412   +0.203 / ``-``    +0.203 / +5.412
+Hold at ss / ff                             +0.449 / +0.089   +0.446 / +0.089   +0.449 / +0.089   ``-``             +0.449 / +0.089
+Slew pins over 0.75 ns at ss                0 (0.738)         0 (0.747)         13 (0.793)        3 (0.779)         0 (0.738)
+``core_clk`` skew at ss                     0.592 ns          0.595 ns          not run           0.592 ns          0.592 ns
+``core_clk`` insertion at ss                3.361 ns          3.364 ns          not run           3.361 ns          3.361 ns
+Cells added / moved                         ``-``             10 / 0            11 / 0            11 / 0            11 / 0
+Nets routed again                           ``-``             54                30                32                35
+Antenna diodes added                        ``-``             0                 0                 1                 0
+Power at tt, workload                       83.48 mW          83.49 mW          83.49 mW          ``-``             83.49 mW
+Idle against full load                      8.14%             8.16%             not run           8.16%             8.16%
+DRC, LVS, antennas                          clean             clean             clean             antennas clean    clean
+=========================================== ================= ================= ================= ================= =================
+
+Slacks are in ns. Run eco-4 was stopped before its report, so its figures come from the checks that had ended and from the own checks of its second checkout. Run eco-1's figures are in its section above. The hold at ss of release 1.1 and run eco-2 is the sign-off's, where an earlier version of this table gave the flow's +0.405 ns.
 
 What stays open
 ---------------
 
-* ``goals``: 54 nets routed again against the goal of 40.
-* ``record``: no recorded figures for the ECO.
-* ``make signoff`` does not run the ECO yet, so no release 1.2 run from a clean checkout has been made, and ``signoff run --release`` has not been run on the ECO configuration.
-* The hand-off views of the ECO database have not been built or read back.
-* Review rows ECO-1 to ECO-5 are open in the script. Equivalence, antennas, the clock-tree freeze and the scan order check passed on both databases, so none of them shows in these runs.
-* The ``core_clk`` skew at ss has 5 ps of margin, and the worst slew at ss 3 ps.
-* The base's own scan check compares chain lengths only. The order check (``--order``) runs on the ECO alone.
+Nothing of the ECO is in ``signoff/pending``. The record "Release 1.2" lists what stays weak.
