@@ -494,6 +494,18 @@ Each row is one flow run that decided something. WNS and TNS are setup slack at 
      - 0 (decks and router)
      - 626,396
 
+   * - release-18, ``make signoff`` from a clean checkout, base and ECO parts (SIGNOFF PASS on both configurations; base and ECO DEF equal to runs release-16 and eco-5)
+     - c3e9d80, brought to 862cada before its ECO part
+     - GDS, ECO, whole sign-off of both, own checks, views and read-back of both
+     - 47,888 and 47,899 placed
+     - +0.203 (extracted)
+     - 0
+     - met (extracted)
+     - +0.089
+     - 0 (global route)
+     - 0 (decks and router)
+     - 626,254 and 626,396
+
 RTL freeze
 ----------
 

@@ -26,10 +26,10 @@ Runs
      - ``signoff run --release`` of the ECO configuration at commit 862cada on eco-5's build, from a checkout beside the locked limits
      - ``SIGNOFF PASS spinette_mer-lock_irq``, 31 passed
    * - release-18
-     - @@RELEASE18@@
-     - @@RELEASE18V@@
+     - ``make signoff`` from a clean checkout with an empty ``build/``, made at commit c3e9d80 and brought to 862cada before its ECO part began, on eight threads with four for the ECO: base and ECO parts, sign-off of both configurations, own checks, hand-off views and read-back of both
+     - ``SIGNOFF PASS spinette_mer``, 30 passed, and ``SIGNOFF PASS spinette_mer-lock_irq``, 31 passed
 
-The ECO repeats exactly at its four threads. In run eco-4 the same script in two checkouts with their own builds wrote DEF files equal byte for byte.
+Both parts repeat exactly. The base DEF of runs release-17 and release-18 equals release-16's byte for byte, so ``make signoff`` still builds release 1.1's database. The ECO's DEF of runs eco-5 and release-18 are equal byte for byte too, as were those of two checkouts in run eco-4.
 
 Verdicts as printed
 -------------------
@@ -38,6 +38,13 @@ Verdicts as printed
 
   SIGNOFF PASS spinette_mer: 30 passed; not applicable: frozen, rebuilt, levels, faults
   SIGNOFF OPEN spinette_mer-lock_irq (not signed off): 30 passed; open: record; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS spinette_mer-lock_irq: 31 passed; not applicable: rebuilt, levels, faults
+
+Run release-18 printed the same two PASS lines, the first from its base part and the second from its ECO part:
+
+::
+
+  SIGNOFF PASS spinette_mer: 30 passed; not applicable: frozen, rebuilt, levels, faults
   SIGNOFF PASS spinette_mer-lock_irq: 31 passed; not applicable: rebuilt, levels, faults
 
 The ECO's own lines in run eco-5:
@@ -52,16 +59,25 @@ The ECO's own lines in run eco-5:
   eco_lock_irq: u_track_loops/u_engine/delta\[5\] crosses u_ctrl_regs/lock_irq_locked and is routed again
   eco_lock_irq: net5221 crosses u_ctrl_regs/lock_irq_locked and is routed again
   eco_lock_irq: 11 cells added, 0 cells moved, 0 removed, 88 fillers removed
+  eco_lock_irq: scratch route, round 1, 32 nets
+  eco_lock_irq: detailed route left 1 violations
   eco_lock_irq: round 1 releases 1 held nets: u_track_loops/u_engine/_2027_
+  eco_lock_irq: scratch route, round 2, 33 nets
+  eco_lock_irq: detailed route left 0 violations
+  eco_lock_irq: antenna check, round 1: 1 nets over the ratio
+  eco_lock_irq: detailed route left 1 violations
   eco_lock_irq: round 2 releases 1 held nets: u_ctrl_regs/_0511_
+  eco_lock_irq: scratch route, round 3, 34 nets
+  eco_lock_irq: detailed route left 1 violations
   eco_lock_irq: round 3 releases 1 held nets: scan_en_0_307
+  eco_lock_irq: scratch route, round 4, 35 nets
   eco_lock_irq: detailed route left 0 violations
   eco_lock_irq: antenna check, round 1: 0 nets over the ratio
   eco_lock_irq: 32 changed and 3 released nets routed, 0 antenna diodes added, every other net kept its wires
 
-Its ``[frozen]`` figures are 11 cells added, none removed, resized or moved, 35 nets routed again, and 0 changes to ports, pins, pin order, outline, placement and the clock tree beyond the two new registers that the ``except`` list names. The goals allow 12, 0 and 40.
+The log paths are left out of the round lines. In round 2 the route after the antenna repair left one violation against a held net, so that round ended in a release as well. Each round starts again from the placed design, and round 4 needed no diode. Its ``[frozen]`` figures are 11 cells added, none removed, resized or moved, 35 nets routed again, and 0 changes to ports, pins, pin order, outline, placement and the clock tree beyond the two new registers that the ``except`` list names. The goals allow 12, 0 and 40.
 
-Time per stage of run eco-5, on four threads for the ECO and eight for the sign-off command: patched copy, synthesis and bench 3 min, ECO 25 min, final report and GDS 4 min, ``signoff run`` 30 min, own checks 10 min, hand-off views and read-back 7 min.
+Run release-18 took 2 h 44 min: synthesis to the base GDS 55 min, the base sign-off 26 min, the base's own checks, views and read-back 15 min, the patched copy, synthesis, bench, ECO, final report and GDS 27 min, the ECO's sign-off 29 min, and its own checks, views and read-back 16 min. Other runs shared the machine for its first hour. Time per stage of run eco-5, on four threads for the ECO and eight for the sign-off command: patched copy, synthesis and bench 3 min, ECO 25 min, final report and GDS 4 min, ``signoff run`` 30 min, own checks 10 min, hand-off views and read-back 7 min.
 
 Release 1.1 against release 1.2
 -------------------------------

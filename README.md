@@ -4,7 +4,7 @@ Spinette-MER is a TxID-aware MER measurement engine for an ATSC 3.0 exciter moni
 
 ![Routed layout of release 1.2](runs/layout_release-1.2.png)
 
-The picture shows the routed block of release 1.2 without fillers, taps and the supply grid (`make picture FLOW_VARIANT=lock_irq`). The ten macros are grey, with the soft blockages over their channels in beige. The cell port (red) sits in its fence on the west edge. The logic is coloured by unit: the TxID regenerator in blue, the tracking loops in green, the MER accumulator in purple, the result stream in pink, the aligner in orange, the reference capture in brown and the register file, APB bridge and measurement control in cyan. Repair and scan buffers are grey, antenna diodes olive, and the clock buffers and the clock wires above the leaves black, with the `core_clk` trunk rising from the south-centre pins. At this scale it equals release 1.1's picture, because the ECO adds eleven cells and one diode.
+The picture shows the routed block of release 1.2 without fillers, taps and the supply grid (`make picture FLOW_VARIANT=lock_irq`). The ten macros are grey, with the soft blockages over their channels in beige. The cell port (red) sits in its fence on the west edge. The logic is coloured by unit: the TxID regenerator in blue, the tracking loops in green, the MER accumulator in purple, the result stream in pink, the aligner in orange, the reference capture in brown and the register file, APB bridge and measurement control in cyan. Repair and scan buffers are grey, antenna diodes olive, and the clock buffers and the clock wires above the leaves black, with the `core_clk` trunk rising from the south-centre pins. At this scale it looks like release 1.1's picture, because the ECO adds eleven cells.
 
 ## Release 1.2
 
@@ -20,7 +20,14 @@ Release 1.2 rests on these runs (record "Release 1.2" in `runs/`):
 SIGNOFF PASS spinette_mer-lock_irq: 31 passed; not applicable: rebuilt, levels, faults
 ```
 
-@@RELEASE18_PARA@@
+Run release-18 then repeated the whole of it as one command: `make signoff` from a clean checkout with an empty `build/`, made at commit c3e9d80 and brought to 862cada before its ECO part began (that step adds only the recorded figures and empties `signoff/pending`). It printed
+
+```
+SIGNOFF PASS spinette_mer: 30 passed; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF PASS spinette_mer-lock_irq: 31 passed; not applicable: rebuilt, levels, faults
+```
+
+Every own check, hand-off view and read-back of both parts passed, and the make ended with `signoff: base and ECO parts PASS` after 2 h 44 min. Its base DEF equals release 1.1's byte for byte, and its ECO DEF equals run eco-5's. Release 1.2 is therefore **signed off**, with 862cada as its release commit.
 
 The ECO adds 11 cells and moves none, and routes 35 nets again: the 28 whose pins change, 4 whose wires crossed a new cell and 3 that blocked the route. Every other wire of release 1.1 stays as it was, because the route runs in a scratch session that holds all other nets as fixed special wires. Its timing, clock tree, IR drop and slew equal release 1.1's, and the `res_ready` input needs 0.25 ns more setup time in the Liberty model, because its path to the interrupt level passes the new gate.
 
@@ -67,7 +74,7 @@ Closed: release 1.1 (SIGNOFF PASS from `make signoff` and from `signoff run --re
 
 Closed for release 1.2: the lock interrupt patches and their bench (every test passes on the patched copy, and `test=lock_irq` fails on release 1.1's RTL), the ECO script and its review rows ECO-1 to ECO-5, the ECO's sign-off configuration with its recorded figures, every own check and the hand-off views of the ECO database with their read-back.
 
-Open: `signoff/pending` is empty. @@OPEN12@@
+Open: `signoff/pending` is empty. No `make signoff` has started from a checkout of 862cada itself: run release-18 started at c3e9d80, whose ECO part differs from 862cada only in the recorded figures and the pending row, and was moved to 862cada before that part.
 
 Weaknesses that stay:
 
