@@ -17,6 +17,7 @@ module ctrl_regs (
   input  logic        block_open,
   input  logic        delay_lock,
   input  logic        level_lock,
+  input  logic        lock_set,
   input  logic        subtract_on,
   input  logic        record_pending,
   input  logic [15:0] records_sent,
@@ -60,11 +61,11 @@ module ctrl_regs (
   localparam logic [9:0] ADDR_REF_HI = 10'h013;
 
   logic [4:0]  error_bits;
-  logic [1:0]  irq_enable;
-  logic [1:0]  irq_status;
+  logic [2:0]  irq_enable;
+  logic [2:0]  irq_status;
   logic [4:0]  error_next;
-  logic [1:0]  irq_enable_next;
-  logic [1:0]  irq_status_next;
+  logic [2:0]  irq_enable_next;
+  logic [2:0]  irq_status_next;
   logic        irq_level;
   logic        irq_sync;
 
@@ -90,8 +91,8 @@ module ctrl_regs (
       ADDR_STATUS:       read_value = {26'd0, record_pending, subtract_on, level_lock, delay_lock,
                                        block_open, arm};
       ADDR_ERROR:        read_value = {27'd0, error_bits};
-      ADDR_IRQ_ENABLE:   read_value = {30'd0, irq_enable};
-      ADDR_IRQ_STATUS:   read_value = {30'd0, irq_status};
+      ADDR_IRQ_ENABLE:   read_value = {29'd0, irq_enable};
+      ADDR_IRQ_STATUS:   read_value = {29'd0, irq_status};
       ADDR_BLOCK_OFFSET: read_value = {19'd0, block_offset};
       ADDR_RECORDS:      read_value = {16'd0, records_sent};
       ADDR_DELAY:        read_value = {{16{d_hat[15]}}, d_hat};
@@ -118,13 +119,13 @@ module ctrl_regs (
       error_next = error_bits & ~access_wdata[4:0];
     end
     if (write_access && access_address == ADDR_IRQ_ENABLE) begin
-      irq_enable_next = access_wdata[1:0];
+      irq_enable_next = access_wdata[2:0];
     end
     if (write_access && access_address == ADDR_IRQ_STATUS) begin
-      irq_status_next = irq_status & ~access_wdata[1:0];
+      irq_status_next = irq_status & ~access_wdata[2:0];
     end
     error_next = error_next | error_events;
-    irq_status_next = irq_status_next | {|error_events, record_sent};
+    irq_status_next = irq_status_next | {lock_set, |error_events, record_sent};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

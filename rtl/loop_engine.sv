@@ -16,7 +16,8 @@ module loop_engine #(
   output logic [15:0]                               a_hat,
   output logic [23:0]                               phi_hat,
   output logic                                      delay_lock,
-  output logic                                      level_lock
+  output logic                                      level_lock,
+  output logic                                      lock_set
 );
 
   localparam int LOG_SUBBANDS = $clog2(NUM_SUBBANDS);
@@ -457,6 +458,15 @@ module loop_engine #(
   assign level_value = (energy == '0) ? 16'd0 : (overflow ? 16'hFFFF : quotient);
   assign level_value_weak = level_value[15:7] == '0;
   assign divide_count = 6'd15 + 6'(sum_shift) + 6'(total_shift);
+
+  // Flag the update that completes the lock pair, so that IRQ_STATUS[2] rises with the flags
+  assign lock_set = state == UPDATE_STATE
+      && !clear
+      && !acquire
+      && !(delay_lock && level_lock)
+      && delay_close
+      && level_close
+      && phase_close;
 
   // Saturate the delay to 16 bits
   always_comb begin

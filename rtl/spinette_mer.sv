@@ -132,6 +132,7 @@ module spinette_mer #(
   logic [23:0] phi_hat;
   logic        delay_lock;
   logic        level_lock;
+  logic        lock_set;
 
   // Records
   logic        commit;
@@ -236,6 +237,7 @@ module spinette_mer #(
     .block_open           (block_open),
     .delay_lock           (delay_lock),
     .level_lock           (level_lock),
+    .lock_set             (lock_set),
     .subtract_on          (subtract_enable),
     .record_pending       (record_busy),
     .records_sent         (records_sent),
@@ -445,7 +447,8 @@ module spinette_mer #(
     .a_hat        (a_hat),
     .phi_hat      (phi_hat),
     .delay_lock   (delay_lock),
-    .level_lock   (level_lock)
+    .level_lock   (level_lock),
+    .lock_set     (lock_set)
   );
 
   result_stream u_result_stream (

@@ -28,7 +28,8 @@ module track_loops #(
   output logic [15:0] a_hat,
   output logic [23:0] phi_hat,
   output logic        delay_lock,
-  output logic        level_lock
+  output logic        level_lock,
+  output logic        lock_set
 );
 
   localparam int LOG_SUBBANDS = $clog2(NUM_SUBBANDS);
@@ -104,7 +105,8 @@ module track_loops #(
     .a_hat(a_hat),
     .phi_hat(phi_hat),
     .delay_lock(delay_lock),
-    .level_lock(level_lock)
+    .level_lock(level_lock),
+    .lock_set(lock_set)
   );
 
   assign update_done = finish;

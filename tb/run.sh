@@ -3,6 +3,7 @@
 #
 # tb/run.sh TEST [PLUSARGS...]   build if needed, then run one test
 # tb/run.sh all                  run every test and print a summary
+# tb/run.sh ctrl_regs            run the register file testbench of the lock interrupt
 # tb/run.sh build                build only
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -10,7 +11,7 @@ cd "$(dirname "$0")/.."
 build=${BENCH_BUILD:-build/bench}
 cells_lib="$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
 sram_lib="$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog"
-tests="workload lock_20 lock_45 reset_core reset_fwd reset_apb reset_min pairing code_load abort apb_errors backpressure"
+tests="workload lock_20 lock_45 reset_core reset_fwd reset_apb reset_min pairing code_load abort apb_errors backpressure lock_irq"
 mkdir -p "$build/models"
 
 # Take the RTL from design.json, or the stub while it is incomplete
@@ -61,14 +62,58 @@ run_one() {
   printf "%-13s %-11s %6.1f s\n" "$name" "$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1 | cut -c1-10)" "$(echo "$end - $start" | bc)"
 }
 
+# Register file testbench of the lock interrupt, on its own binary
+module_bench=ctrl_regs_lock_irq_tb
+module_binary="$build/$module_bench/V$module_bench"
+
+build_module() {
+  local file rebuild=0
+  [ -x "$module_binary" ] || rebuild=1
+  for file in "tb/$module_bench.sv" "${rtl[@]}"; do
+    [ "$file" -nt "$module_binary" ] && rebuild=1
+  done
+  if [ "$rebuild" = 1 ]; then
+    echo "run.sh: building $module_binary"
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --timescale 1ns/1ps \
+      --top-module "$module_bench" -Mdir "$build/$module_bench" \
+      "${rtl[@]}" \
+      "$build/models/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
+      "$build/models/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
+      -v "$cells_lib/primitives.v" -v "$cells_lib/sky130_fd_sc_hd.v" \
+      "tb/$module_bench.sv" \
+      > "$build/$module_bench.build.log" 2>&1 || { tail -40 "$build/$module_bench.build.log"; return 1; }
+  fi
+}
+
+run_module() {
+  local log="$build/ctrl_regs.log"
+  local start end
+
+  # Report a failed build as a failed test, so that the summary counts it
+  if ! build_module; then
+    printf "%-13s %-11s %6.1f s\n" "ctrl_regs" "BUILD FAIL" 0
+    return
+  fi
+  start=$(date +%s.%N)
+  "$module_binary" +period_ns=12.056 > "$log" 2>&1 || true
+  end=$(date +%s.%N)
+  printf "%-13s %-11s %6.1f s\n" "ctrl_regs" "$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1 | cut -c1-10)" "$(echo "$end - $start" | bc)"
+}
+
 case "${1:-workload}" in
   build)
+    build_module || exit 1
     ;;
   all)
     for name in $tests; do
       run_one "$name"
     done
+    run_module
     grep -h '^FIGURE' "$build"/*.log || true
+    ;;
+  ctrl_regs)
+    build_module || exit 1
+    "$module_binary" +period_ns=12.056 | tee "$build/ctrl_regs.log"
     ;;
   *)
     name=$1

@@ -59,6 +59,7 @@ module spinette_mer_tb;
   bit      clocks_started = 0;
   bit      core_run = 1;
   bit      fwd_run = 1;
+  real     apb_stretch = 0.0;
   logic    core_clk = 1'b0;
   logic    fwd_clk = 1'b0;
   logic    apb_clk = 1'b0;
@@ -220,6 +221,12 @@ module spinette_mer_tb;
     forever begin
       #(APB_PERIOD / 2.0);
       apb_clk = ~apb_clk;
+
+      // Stretch one low phase on request, to move the apb_clk edges against core_clk
+      if (!apb_clk && apb_stretch > 0.0) begin
+        #(apb_stretch);
+        apb_stretch = 0.0;
+      end
     end
   end
 
@@ -2382,6 +2389,917 @@ module spinette_mer_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // lock_irq: the lock interrupt, IRQ_STATUS[2] and IRQ_ENABLE[2]
+
+  localparam logic [31:0] IRQ_RECORD = 32'h1;
+  localparam logic [31:0] IRQ_LOCK = 32'h4;
+  localparam logic [31:0] STATUS_LOCKS = 32'hC;
+  localparam int          IRQ_CYCLES = 3;
+
+  // irq edges
+  int      irq_rises = 0;
+  int      irq_falls = 0;
+  realtime irq_rise_time = 0.0;
+  realtime irq_fall_time = 0.0;
+
+  always @(irq) begin
+    if (irq === 1'b1) begin
+      irq_rises++;
+      irq_rise_time = $realtime;
+    end
+    else if (irq === 1'b0) begin
+      irq_falls++;
+      irq_fall_time = $realtime;
+    end
+  end
+
+  // Core_clk edges counted and timed together, so that a read between edges sees a matching pair
+  longint  core_edge_count = 0;
+  realtime core_edge_time = 0.0;
+
+  always @(posedge core_clk) begin
+    core_edge_count++;
+    core_edge_time = $realtime;
+  end
+
+  // Core_clk edge at which res_valid rose for the latest record
+  longint  record_start_edge = -1;
+  realtime record_start_time = 0.0;
+  bit      record_open = 0;
+
+  always @(negedge core_clk) begin
+    if (core_rst_n !== 1'b1)
+      record_open = 0;
+    else if (res_valid === 1'b1 && !record_open) begin
+      record_open = 1;
+      record_start_edge = core_edge_count;
+      record_start_time = core_edge_time;
+    end
+    if (res_valid === 1'b1 && res_ready === 1'b1 && res_last === 1'b1)
+      record_open = 0;
+  end
+
+  // End of the locking block's cells at the cell port, and the distance from there to its record
+  longint  lock_cells_end = -1;
+  longint  record_distance = -1;
+
+  task automatic wait_cells_end(input int pass);
+    wait (u_cells.plays >= pass && !u_cells.busy);
+    lock_cells_end = core_edge_count;
+  endtask
+
+  // Play block 2 of the synthetic TxID and time its record from the end of its cells
+  task automatic measure_lock_block(input string label);
+    int pass;
+    pass = u_cells.plays + 1;
+    fork
+      measure_synthetic(1, 2, label);
+      wait_cells_end(pass);
+    join
+    record_distance = record_start_edge - lock_cells_end;
+    note($sformatf("%s: record 2 rose %0d core_clk cycles after the block's last cell left the bench", label,
+                   record_distance));
+  endtask
+
+  // The apb_clk edge that raised apb_pready of the access that just returned
+  function automatic realtime ready_time();
+    return $realtime - APB_PERIOD - 1.0;
+  endfunction
+
+  // irq must be at a level three apb_clk cycles after a reference time
+  task automatic expect_irq_by(input logic level, input realtime reference, input string label);
+    realtime deadline;
+    deadline = reference + real'(IRQ_CYCLES) * APB_PERIOD + 0.5;
+    if ($realtime < deadline)
+      #(deadline - $realtime);
+    if (irq !== level)
+      fail($sformatf("%s: irq not %0d within %0d apb_clk cycles of %0.1f ns", label, level, IRQ_CYCLES, reference));
+  endtask
+
+  // Write a register and hold irq to a level from the apb_pready of that write
+  task automatic write_expect_irq(input logic [11:0] address, input logic [31:0] value, input logic level,
+                                  input string label);
+    realtime start;
+    apb_write(address, value);
+    start = u_apb.last_start;
+    expect_irq_by(level, ready_time(), label);
+    if (level && irq === 1'b1 && irq_rise_time < start)
+      fail($sformatf("%s: irq rose at %0.1f ns, before the write started at %0.1f ns", label, irq_rise_time, start));
+  endtask
+
+  // What the host has seen of the lock in this arming
+  int      lock_base = 0;
+  bit      lock_seen = 0;
+  bit      lock_clear_after_first = 0;
+  realtime lock_clear_start = 0.0;
+  realtime lock_seen_ready = 0.0;
+  int      poll_problems = 0;
+
+  task automatic lock_watch_start();
+    lock_base = u_res.records;
+    lock_seen = 0;
+    lock_clear_after_first = 0;
+    lock_clear_start = $realtime;
+    lock_seen_ready = 0.0;
+    irq_rises = 0;
+    irq_falls = 0;
+  endtask
+
+  function automatic void poll_problem(input string message);
+    poll_problems++;
+    if (poll_problems <= 4)
+      fail(message);
+  endfunction
+
+  // A read that shows the lock, or one that shows none yet, from the read just returned
+  function automatic void lock_evidence(input bit locked, input int records_before, input string label);
+    if (locked && !lock_seen) begin
+      lock_seen = 1;
+      lock_seen_ready = ready_time();
+      note($sformatf("%s: lock first seen by the host with %0d records of the arming received", label,
+                     u_res.records - lock_base));
+    end
+    else if (!locked && !lock_seen) begin
+      lock_clear_start = u_apb.last_start;
+      if (records_before > lock_base)
+        lock_clear_after_first = 1;
+    end
+  endfunction
+
+  // Read IRQ_STATUS and STATUS in turn until a record count. IRQ_STATUS[2] must agree with the lock
+  // flags read next to it, or stay clear once the host has cleared it in this arming.
+  task automatic poll_lock(input int records, input bit host_cleared, input real timeout_ns, input string label);
+    logic [31:0] irq_status;
+    logic [31:0] status;
+    bit          have_status;
+    bit          last_pass;
+    int          received;
+    realtime     limit;
+    have_status = 0;
+    status = 32'h0;
+    poll_problems = 0;
+    limit = $realtime + timeout_ns;
+    do begin
+      last_pass = u_res.records >= records;
+      if (!last_pass && $realtime > limit) begin
+        fail($sformatf("%s: %0d records after %0.0f us, expected %0d", label, u_res.records, timeout_ns / 1000.0,
+                       records));
+        finish_run();
+      end
+
+      // IRQ_STATUS
+      received = u_res.records;
+      apb_read(ADDR_IRQ_STATUS, irq_status);
+      if ((irq_status & ~(IRQ_RECORD | IRQ_LOCK)) != 0)
+        poll_problem($sformatf("%s: IRQ_STATUS 0x%08h, only bits 0 and 2 can be set here", label, irq_status));
+      if (host_cleared) begin
+        if (irq_status[2])
+          poll_problem($sformatf("%s: IRQ_STATUS 0x%08h, bit 2 set again in the same arming", label, irq_status));
+      end
+      else begin
+        if (have_status && status[3:2] == 2'b11 && !irq_status[2])
+          poll_problem($sformatf("%s: STATUS 0x%08h showed both lock flags, the next IRQ_STATUS read 0x%08h",
+                                 label, status, irq_status));
+        else if (lock_seen && !irq_status[2])
+          poll_problem($sformatf("%s: IRQ_STATUS 0x%08h lost bit 2 after the lock", label, irq_status));
+        lock_evidence(irq_status[2], received, label);
+      end
+
+      // STATUS
+      received = u_res.records;
+      apb_read(ADDR_STATUS, status);
+      have_status = 1;
+      if (host_cleared) begin
+        if (status[3:2] != 2'b11)
+          poll_problem($sformatf("%s: STATUS 0x%08h lost a lock flag", label, status));
+      end
+      else begin
+        if (irq_status[2] && status[3:2] != 2'b11)
+          poll_problem($sformatf("%s: IRQ_STATUS 0x%08h showed bit 2, the next STATUS read 0x%08h", label,
+                                 irq_status, status));
+        else if (lock_seen && status[3:2] != 2'b11)
+          poll_problem($sformatf("%s: STATUS 0x%08h lost a lock flag after the lock", label, status));
+        lock_evidence(status[3:2] == 2'b11, received, label);
+      end
+    end while (!last_pass);
+    if (poll_problems > 4)
+      fail($sformatf("%s: %0d more mismatches while polling", label, poll_problems - 4));
+  endtask
+
+  // After the arming's polls: the lock came with the second block, and irq followed it or stayed low
+  task automatic lock_watch_check(input bit expect_lock, input bit enabled, input string label);
+    realtime deadline;
+    if (!expect_lock) begin
+      if (lock_seen)
+        fail($sformatf("%s: IRQ_STATUS[2] or both lock flags set without a TxID", label));
+      if (irq_rises != 0)
+        fail($sformatf("%s: irq rose %0d times with only IRQ_ENABLE[2] set and no lock", label, irq_rises));
+      return;
+    end
+    if (!lock_seen) begin
+      fail($sformatf("%s: no read showed IRQ_STATUS[2] or both lock flags after the second record", label));
+      return;
+    end
+    if (!lock_clear_after_first)
+      fail($sformatf("%s: no read after the first record showed IRQ_STATUS[2] and the lock flags clear", label));
+    deadline = lock_seen_ready + real'(IRQ_CYCLES) * APB_PERIOD + 0.5;
+    if ($realtime < deadline)
+      #(deadline - $realtime);
+    if (!enabled) begin
+      if (irq_rises != 0)
+        fail($sformatf("%s: irq rose %0d times with IRQ_ENABLE clear", label, irq_rises));
+      return;
+    end
+    if (irq_rises != 1)
+      fail($sformatf("%s: irq rose %0d times in the arming, expected once", label, irq_rises));
+    else if (irq_rise_time < lock_clear_start)
+      fail($sformatf("%s: irq rose at %0.1f ns, before a read that still saw no lock started at %0.1f ns", label,
+                     irq_rise_time, lock_clear_start));
+    else if (irq_rise_time > deadline)
+      fail($sformatf("%s: irq rose at %0.1f ns, more than %0d apb_clk cycles after the lock was read at %0.1f ns",
+                     label, irq_rise_time, IRQ_CYCLES, lock_seen_ready));
+    else
+      note($sformatf("%s: irq rose at %0.3f us, between the last read without the lock (%0.3f us) and %0d apb_clk cycles after the first with it (%0.3f us)",
+                     label, irq_rise_time / 1000.0, lock_clear_start / 1000.0, IRQ_CYCLES,
+                     lock_seen_ready / 1000.0));
+  endtask
+
+  // Compare records of the arming with the case, from the arming's first record
+  task automatic compare_case_records(input int first, input int count, input string label);
+    for (int r = first; r < first + count; r++) begin
+      wait_records(lock_base + r + 1, 2.0 * case_ns() + 2.0e5, label);
+      report_record(lock_base + r);
+      compare_record(lock_base + r, 0, r, label);
+      checked_records++;
+    end
+  endtask
+
+  // Load a case's code and arm on it with IRQ_STATUS clear
+  task automatic arm_case(input string name, input logic [31:0] irq_enable);
+    load_case(name);
+    load_code(512);
+    configure(block_offset, irq_enable);
+    apb_write(ADDR_IRQ_STATUS, 32'h7);
+    read_check(ADDR_IRQ_STATUS, 32'h0, {name, ": IRQ_STATUS before arming"});
+    arm();
+    read_check_mask(ADDR_STATUS, STATUS_ARMED, STATUS_ARMED | STATUS_OPEN | STATUS_LOCKS,
+                    {name, ": STATUS after arming"});
+    read_check(ADDR_IRQ_STATUS, 32'h0, {name, ": IRQ_STATUS after arming"});
+    lock_sequence = 0;
+    lock_watch_start();
+    start_pass();
+  endtask
+
+  // Register bits of release 1.2
+  task automatic lock_registers();
+    note("IRQ_ENABLE and IRQ_STATUS bits");
+    check_cleared("after power-on");
+    irq_rises = 0;
+    apb_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
+    read_check(ADDR_IRQ_ENABLE, 32'h7, "IRQ_ENABLE written all ones");
+    apb_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFF8);
+    read_check(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE written with bits 2:0 clear");
+    apb_write(ADDR_IRQ_ENABLE, IRQ_LOCK);
+    read_check(ADDR_IRQ_ENABLE, IRQ_LOCK, "IRQ_ENABLE written 0x4");
+    apb_write(ADDR_IRQ_STATUS, 32'hFFFF_FFFF);
+    read_check(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after a W1C write of all ones");
+    apb_cycles(IRQ_CYCLES + 1);
+    if (irq_rises != 0 || irq !== 1'b0)
+      fail("irq rose with IRQ_STATUS clear");
+  endtask
+
+  // Noise alone: the multi_preamble case and synthetic blocks without TxID never set the bit
+  task automatic lock_noise();
+    logic [31:0] value;
+    note("noise only: multi_preamble case with IRQ_ENABLE[2] set");
+    arm_case("multi_preamble", IRQ_LOCK);
+    poll_lock(lock_base + expected_records, 0, 2.0 * case_ns() + 2.0e5, "multi_preamble");
+    compare_case_records(0, expected_records, "multi_preamble");
+    lock_watch_check(0, 1, "multi_preamble");
+    read_check(ADDR_IRQ_STATUS, IRQ_RECORD, "multi_preamble: IRQ_STATUS after the records");
+    wait_streams_idle();
+    disarm();
+
+    note("noise only: three synthetic blocks without TxID at a MER of about 35 dB");
+    apb_write(ADDR_BLOCK_OFFSET, 32'h0);
+    block_offset = 0;
+    make_frames(3, 0, 200, 128, 0.0, 0.0, 0.0);
+    apb_write(ADDR_IRQ_STATUS, 32'h7);
+    arm();
+    lock_watch_start();
+    for (int f = 0; f < 3; f++) begin
+      measure_synthetic(f, f + 1, "noise block");
+      apb_read(ADDR_STATUS, value);
+      if (value[3:2] != 2'b00)
+        fail($sformatf("noise block %0d: STATUS 0x%08h shows a lock flag", f + 1, value));
+      read_check(ADDR_IRQ_STATUS, IRQ_RECORD, $sformatf("noise block %0d: IRQ_STATUS", f + 1));
+    end
+    lock_watch_check(0, 1, "noise blocks");
+    disarm();
+  endtask
+
+  // lock_20 with IRQ_ENABLE[2] set: the event, then the W1C rules, then no second event
+  task automatic lock_enabled_before();
+    note("lock_20: IRQ_ENABLE[2] set before the lock");
+    arm_case("lock_20", IRQ_LOCK);
+    poll_lock(lock_base + 2, 0, 2.0 * case_ns() + 2.0e5, "lock_20");
+    compare_case_records(0, 2, "lock_20");
+    lock_watch_check(1, 1, "lock_20");
+
+    // W1C of 0, and of every other bit, leaves bit 2
+    read_check(ADDR_IRQ_STATUS, IRQ_LOCK | IRQ_RECORD, "lock_20: IRQ_STATUS after the second record");
+    apb_write(ADDR_IRQ_STATUS, 32'h0);
+    read_check(ADDR_IRQ_STATUS, IRQ_LOCK | IRQ_RECORD, "lock_20: IRQ_STATUS after a W1C write of 0");
+    apb_write(ADDR_IRQ_STATUS, 32'hFFFF_FFFB);
+    read_check(ADDR_IRQ_STATUS, IRQ_LOCK, "lock_20: IRQ_STATUS after a W1C write of every bit except 2");
+    apb_write(ADDR_IRQ_STATUS, 32'h3);
+    read_check(ADDR_IRQ_STATUS, IRQ_LOCK, "lock_20: IRQ_STATUS after a W1C write of bits 0 and 1");
+    if (irq_falls != 0 || irq !== 1'b1)
+      fail("lock_20: irq fell while IRQ_STATUS[2] and IRQ_ENABLE[2] stayed set");
+
+    // W1C of bit 2 clears it and drops irq
+    write_expect_irq(ADDR_IRQ_STATUS, IRQ_LOCK, 1'b0, "lock_20: W1C write of bit 2");
+    read_check(ADDR_IRQ_STATUS, 32'h0, "lock_20: IRQ_STATUS after a W1C write of bit 2");
+
+    // Block 3 tracks with both flags set and sets nothing
+    poll_lock(lock_base + 3, 1, 2.0 * case_ns() + 2.0e5, "lock_20 after clearing");
+    compare_case_records(2, 1, "lock_20");
+    check_lock("lock_20");
+    read_check(ADDR_IRQ_STATUS, IRQ_RECORD, "lock_20: IRQ_STATUS after the third record");
+    if (irq_rises != 1)
+      fail($sformatf("lock_20: irq rose %0d times in the arming, expected once", irq_rises));
+    wait_streams_idle();
+
+    // Disarm after the lock: the flags stay, the bit is not set again
+    disarm();
+    read_check_mask(ADDR_STATUS, STATUS_LOCKS, STATUS_ARMED | STATUS_LOCKS, "lock_20: STATUS after disarming");
+    read_check(ADDR_IRQ_STATUS, IRQ_RECORD, "lock_20: IRQ_STATUS after disarming");
+    read_check(ADDR_ERROR, 32'h0, "lock_20: ERROR");
+  endtask
+
+  // lock_45 with IRQ_ENABLE clear, enabled after the lock, then re-armed with the bit set
+  task automatic lock_enabled_after();
+    realtime start;
+    note("lock_45: IRQ_ENABLE clear over the lock");
+    arm_case("lock_45", 32'h0);
+    poll_lock(lock_base + 2, 0, 2.0 * case_ns() + 2.0e5, "lock_45");
+    compare_case_records(0, 2, "lock_45");
+    lock_watch_check(1, 0, "lock_45");
+    read_check(ADDR_IRQ_STATUS, IRQ_LOCK | IRQ_RECORD, "lock_45: IRQ_STATUS after the second record");
+    if (irq !== 1'b0)
+      fail("lock_45: irq high with IRQ_ENABLE clear");
+
+    // Bits 0 and 1 enabled: irq from the record bit only, and low once that is cleared
+    write_expect_irq(ADDR_IRQ_ENABLE, 32'h3, 1'b1, "lock_45: IRQ_ENABLE 0x3 with the record bit set");
+    write_expect_irq(ADDR_IRQ_STATUS, 32'h3, 1'b0, "lock_45: record bit cleared, bit 2 disabled");
+    read_check(ADDR_IRQ_STATUS, IRQ_LOCK, "lock_45: IRQ_STATUS with bit 2 disabled");
+    start = $realtime;
+    apb_cycles(20);
+    if (irq !== 1'b0 || irq_rise_time > start)
+      fail("lock_45: irq rose with IRQ_STATUS[2] set and IRQ_ENABLE[2] clear");
+
+    // Enabled after the event
+    write_expect_irq(ADDR_IRQ_ENABLE, IRQ_LOCK, 1'b1, "lock_45: IRQ_ENABLE[2] set after the lock");
+    read_check(ADDR_IRQ_ENABLE, IRQ_LOCK, "lock_45: IRQ_ENABLE");
+    poll_lock(lock_base + 3, 0, 2.0 * case_ns() + 2.0e5, "lock_45");
+    compare_case_records(2, 1, "lock_45");
+    check_lock("lock_45");
+    wait_streams_idle();
+
+    // Re-arm with the bit set: the flags clear, the bit stays
+    disarm();
+    read_check_mask(ADDR_STATUS, STATUS_LOCKS, STATUS_ARMED | STATUS_LOCKS, "lock_45: STATUS after disarming");
+    apb_write(ADDR_IRQ_STATUS, IRQ_RECORD);
+    start = $realtime;
+    arm();
+    read_check_mask(ADDR_STATUS, STATUS_ARMED, STATUS_ARMED | STATUS_OPEN | STATUS_LOCKS,
+                    "lock_45: STATUS after re-arming");
+    read_check(ADDR_IRQ_STATUS, IRQ_LOCK, "lock_45: IRQ_STATUS after re-arming");
+    if (irq !== 1'b1 || irq_fall_time > start)
+      fail("lock_45: irq fell at the re-arming with IRQ_STATUS[2] set");
+    write_expect_irq(ADDR_IRQ_STATUS, IRQ_LOCK, 1'b0, "lock_45: W1C write of bit 2 after re-arming");
+    read_check(ADDR_IRQ_STATUS, 32'h0, "lock_45: IRQ_STATUS cleared after re-arming");
+
+    // The new arming's lock sets it again, once
+    note("lock_45: second arming");
+    lock_sequence = 0;
+    lock_watch_start();
+    start_pass();
+    poll_lock(lock_base + 2, 0, 2.0 * case_ns() + 2.0e5, "lock_45 second arming");
+    compare_case_records(0, 2, "lock_45 second arming");
+    lock_watch_check(1, 1, "lock_45 second arming");
+    write_expect_irq(ADDR_IRQ_STATUS, IRQ_LOCK | IRQ_RECORD, 1'b0, "lock_45: W1C write in the second arming");
+    poll_lock(lock_base + 3, 1, 2.0 * case_ns() + 2.0e5, "lock_45 second arming after clearing");
+    compare_case_records(2, 1, "lock_45 second arming");
+    check_lock("lock_45 second arming");
+    wait_streams_idle();
+    disarm();
+    read_check(ADDR_ERROR, 32'h0, "lock_45: ERROR");
+  endtask
+
+  // Disarm and re-arm while the loop update that completes the pair runs. The writes start REARM_DELAY
+  // core_clk cycles after the block's last cell leaves the bench, past the FIFO and the 12 cycles before
+  // the update, and the ARM write must complete REARM_MARGIN cycles ahead of the record, because the
+  // lock edge comes only a few cycles before the record's first res_valid.
+  localparam int REARM_DELAY = 40;
+  localparam int REARM_MARGIN = 20;
+
+  task automatic lock_rearm_in_update();
+    logic [31:0] head;
+    int          pass;
+    realtime     disarm_start;
+    realtime     arm_ready;
+    real         lead;
+    note("synthetic TxID at -25 dB: disarm and re-arm during the loop update that completes the pair");
+    apb_write(ADDR_BLOCK_OFFSET, 32'h0);
+    block_offset = 0;
+    apb_write(ADDR_IRQ_ENABLE, IRQ_LOCK);
+    make_txid(3, 1.25, 40.0, 0.3, 32);
+    apb_write(ADDR_IRQ_STATUS, 32'h7);
+    arm();
+    measure_synthetic(0, 1, "re-arm in the update");
+    pass = u_cells.plays + 1;
+    fork
+      measure_synthetic(1, 2, "re-arm in the update");
+      begin
+        wait_cells_end(pass);
+        core_wait(REARM_DELAY);
+        disarm_start = $realtime;
+        disarm();
+        arm();
+        arm_ready = ready_time();
+      end
+    join
+    head = record_word(u_res.records - 1, 0);
+    if (head[31:16] != 16'd2 || head[2:1] != 2'b11)
+      fail($sformatf("re-arm in the update: record word 0 = 0x%08h, expected sequence 2 with both lock flags", head));
+
+    // Both writes between the block's end and the record
+    lead = (record_start_time - arm_ready) / core_period;
+    if (record_start_edge <= lock_cells_end || lead < real'(REARM_MARGIN))
+      fail($sformatf("re-arm in the update: ARM write completed %0.1f core_clk cycles before the record, expected at least %0d",
+                     lead, REARM_MARGIN));
+    else
+      note($sformatf("CTRL written 0 from %0.1f core_clk cycles after the last cell, and 1 with apb_pready %0.1f cycles before the record",
+                     (disarm_start - core_edge_time) / core_period + real'(core_edge_count - lock_cells_end), lead));
+    read_check_mask(ADDR_STATUS, STATUS_ARMED, STATUS_ARMED | STATUS_LOCKS, "re-arm in the update: STATUS");
+    read_check(ADDR_IRQ_STATUS, IRQ_LOCK | IRQ_RECORD, "re-arm in the update: IRQ_STATUS");
+    read_check(ADDR_ERROR, 32'h0, "re-arm in the update: ERROR");
+    if (irq !== 1'b1)
+      fail("re-arm in the update: irq low with IRQ_STATUS[2] and IRQ_ENABLE[2] set");
+
+    // The new arming's own lock sets the bit again
+    write_expect_irq(ADDR_IRQ_STATUS, IRQ_LOCK | IRQ_RECORD, 1'b0, "re-arm in the update: W1C write");
+    arm_record_base = u_res.records;
+    measure_synthetic(0, 1, "new arming");
+    read_check(ADDR_IRQ_STATUS, IRQ_RECORD, "new arming: IRQ_STATUS after block 1");
+    measure_synthetic(1, 2, "new arming");
+    read_check(ADDR_IRQ_STATUS, IRQ_LOCK | IRQ_RECORD, "new arming: IRQ_STATUS after block 2");
+    read_check_mask(ADDR_STATUS, STATUS_ARMED | STATUS_LOCKS, STATUS_ARMED | STATUS_LOCKS,
+                    "new arming: STATUS after block 2");
+    if (irq !== 1'b1)
+      fail("new arming: irq low after the lock");
+  endtask
+
+  // Reads with IRQ_STATUS[2] and IRQ_ENABLE[2] both set. Only IRQ_ENABLE, IRQ_STATUS and registers
+  // whose own field has bit 2 set may return it, and every unmapped address ends with apb_pslverr and
+  // data 0, also in the first access after a write of IRQ_ENABLE or IRQ_STATUS.
+  logic [31:0] map_irq_enable = 32'h0;
+  logic [31:0] map_code_address = 32'h0;
+  int          map_reads = 0;
+  int          map_bit2_reads = 0;
+  int          map_errors = 0;
+  int          map_problems = 0;
+
+  // Report the first mismatches of the map in full and count the rest
+  function automatic void map_problem(input string message);
+    map_problems++;
+    if (map_problems <= 8)
+      fail(message);
+  endfunction
+
+  // Expected read value in the locked state, and 0 where the core refuses the read
+  function automatic bit map_value(input logic [11:0] address, input int record, output logic [31:0] value);
+    value = 32'h0;
+    case ({address[11:2], 2'b00})
+      ADDR_ID:           value = ID_VALUE;
+      ADDR_CTRL:         value = 32'h1;
+      ADDR_STATUS:       value = STATUS_ARMED | STATUS_LOCKS;
+      ADDR_ERROR:        value = 32'h0;
+      ADDR_IRQ_ENABLE:   value = map_irq_enable;
+      ADDR_IRQ_STATUS:   value = IRQ_LOCK | IRQ_RECORD;
+      ADDR_BLOCK_OFFSET: value = 32'h0;
+      ADDR_RECORDS:      value = u_res.records - arm_record_base;
+      ADDR_DELAY:        value = record_word(record, 5);
+      ADDR_LEVEL:        value = record_word(record, 6);
+      ADDR_PHASE:        value = record_word(record, 7);
+      ADDR_CODE_ADDR:    value = map_code_address;
+      ADDR_ERR_LO:       value = record_word(record, 1);
+      ADDR_ERR_HI:       value = record_word(record, 2);
+      ADDR_REF_LO:       value = record_word(record, 3);
+      ADDR_REF_HI:       value = record_word(record, 4);
+      default:           return 0;
+    endcase
+    return 1;
+  endfunction
+
+  // Read one address and hold it to the register table
+  task automatic map_read(input logic [11:0] address, input string label);
+    logic [31:0] want;
+    bit          mapped;
+    mapped = map_value(address, u_res.records - 1, want);
+    u_apb.access(1'b0, address, 32'h0);
+    map_reads++;
+    if (u_apb.last_rdata[2] === 1'b1)
+      map_bit2_reads++;
+    if (u_apb.last_hung) begin
+      map_problem($sformatf("%s: read 0x%03h hung", label, address));
+      return;
+    end
+    if (!mapped) begin
+      map_errors++;
+      if (!u_apb.last_error)
+        map_problem($sformatf("%s: read 0x%03h returned 0x%08h without apb_pslverr", label, address,
+                              u_apb.last_rdata));
+      else if (u_apb.last_rdata !== 32'h0)
+        map_problem($sformatf("%s: read 0x%03h with apb_pslverr returned 0x%08h, expected 0", label, address,
+                              u_apb.last_rdata));
+    end
+    else if (u_apb.last_error)
+      map_problem($sformatf("%s: read 0x%03h returned apb_pslverr", label, address));
+    else if (u_apb.last_rdata !== want)
+      map_problem($sformatf("%s: read 0x%03h = 0x%08h, expected 0x%08h", label, address, u_apb.last_rdata, want));
+  endtask
+
+  task automatic lock_read_map(input string label);
+    logic [11:0] targets [$];
+    logic [11:0] address;
+    logic [31:0] value;
+    int          falls;
+    note($sformatf("%s: every address read with IRQ_STATUS[2] and IRQ_ENABLE[2] set", label));
+    map_irq_enable = IRQ_LOCK;
+    map_code_address = 32'h0;
+    map_reads = 0;
+    map_bit2_reads = 0;
+    map_errors = 0;
+    map_problems = 0;
+    falls = irq_falls;
+
+    // Set CODE_ADDR with bit 2 clear, since it can be written while armed
+    apb_write(ADDR_CODE_ADDR, 32'h7FB);
+    map_code_address = 32'h7FB;
+
+    // Read every word of the address space, with bits 1:0 stepping through their four values
+    for (int word = 0; word < 1024; word++) begin
+      address = {word[9:0], word[1:0]};
+      map_read(address, {label, ": address sweep"});
+    end
+    note($sformatf("%s: %0d reads, %0d with apb_pslverr, %0d with bit 2 set", label, map_reads, map_errors,
+                   map_bit2_reads));
+
+    // A CODE_DATA read refused while armed leaves CODE_ADDR
+    read_check(ADDR_CODE_ADDR, 32'h7FB, {label, ": CODE_ADDR after the refused CODE_DATA read"});
+
+    // Aliases of IRQ_ENABLE and IRQ_STATUS with one upper address bit set, holes in the register page,
+    // and every register
+    for (int bit_index = 5; bit_index < 12; bit_index++) begin
+      targets.push_back(ADDR_IRQ_ENABLE | (12'h1 << bit_index));
+      targets.push_back(ADDR_IRQ_STATUS | (12'h1 << bit_index));
+    end
+    targets.push_back(12'h02C);
+    targets.push_back(12'h038);
+    targets.push_back(12'h03C);
+    targets.push_back(12'h050);
+    targets.push_back(12'hFFC);
+    for (int word = 0; word < 20; word++)
+      if (map_value({word[9:0], 2'b00}, u_res.records - 1, value))
+        targets.push_back({word[9:0], 2'b00});
+
+    // Read each target in the first access after a write of IRQ_ENABLE, with 0x4 and 0x7 in turn
+    map_reads = 0;
+    map_bit2_reads = 0;
+    map_errors = 0;
+    for (int n = 0; n < targets.size(); n++) begin
+      map_irq_enable = n % 2 == 0 ? IRQ_LOCK : 32'h7;
+      apb_write(ADDR_IRQ_ENABLE, map_irq_enable);
+      map_read(targets[n], $sformatf("%s: read after IRQ_ENABLE written 0x%0h", label, map_irq_enable));
+    end
+    note($sformatf("%s: %0d reads after IRQ_ENABLE writes, %0d with apb_pslverr, %0d with bit 2 set", label,
+                   map_reads, map_errors, map_bit2_reads));
+
+    // Read each target in the first access after an IRQ_STATUS access, a W1C write of 0 and a read in turn
+    map_irq_enable = IRQ_LOCK;
+    apb_write(ADDR_IRQ_ENABLE, IRQ_LOCK);
+    foreach (targets[n]) begin
+      if (n % 2 == 0) begin
+        apb_write(ADDR_IRQ_STATUS, 32'h0);
+        map_read(targets[n], {label, ": read after a W1C write of 0 to IRQ_STATUS"});
+      end
+      else begin
+        map_read(ADDR_IRQ_STATUS, {label, ": IRQ_STATUS"});
+        map_read(targets[n], {label, ": read after a read of IRQ_STATUS"});
+      end
+    end
+    note($sformatf("%s: %0d targets read after IRQ_STATUS accesses", label, targets.size()));
+
+    // Restore CODE_ADDR, and irq stayed high all along
+    apb_write(ADDR_CODE_ADDR, 32'h0);
+    if (map_problems > 8)
+      fail($sformatf("%s: %0d more mismatches in the reads", label, map_problems - 8));
+    if (irq_falls != falls || irq !== 1'b1)
+      fail($sformatf("%s: irq fell while IRQ_STATUS[2] and IRQ_ENABLE[2] stayed set", label));
+  endtask
+
+  // Core reset in the open block 3, with the bit and its enable set
+  task automatic lock_core_reset();
+    int pass;
+    note("core reset in an open block with IRQ_STATUS[2] and IRQ_ENABLE[2] set");
+    pass = u_cells.plays + 1;
+    fork
+      play_synthetic_frame(2);
+    join_none
+    wait_cell(pass, marker_index[2] + 1000);
+    read_check_mask(ADDR_STATUS, STATUS_ARMED | STATUS_OPEN | STATUS_LOCKS, 32'hF,
+                    "STATUS in block 3 before the core reset");
+    read_check_mask(ADDR_IRQ_STATUS, IRQ_LOCK, IRQ_LOCK, "IRQ_STATUS in block 3 before the core reset");
+    read_check(ADDR_IRQ_ENABLE, IRQ_LOCK, "IRQ_ENABLE in block 3 before the core reset");
+    note("core reset at cell 1000 of block 3");
+    fork
+      pulse_core_reset("core reset in block 3");
+      begin
+        wait (core_rst_n === 1'b0);
+        expect_irq_by(1'b0, $realtime, "irq after the core reset");
+      end
+    join
+    u_res.drop_partial();
+    read_id_after_reset("first access after the core reset");
+    check_cleared("after the core reset");
+    wait_streams_idle();
+    expect_no_record(1000.0, "after the core reset");
+
+    // The block works after it, with the code kept, and times the lock block for the sweep
+    configure(0, IRQ_LOCK);
+    read_check(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS before arming after the core reset");
+    arm();
+    measure_synthetic(0, 1, "after the core reset");
+    read_check(ADDR_IRQ_STATUS, IRQ_RECORD, "after the core reset: IRQ_STATUS after block 1");
+    measure_lock_block("after the core reset");
+    read_check(ADDR_IRQ_STATUS, IRQ_LOCK | IRQ_RECORD, "after the core reset: IRQ_STATUS after block 2");
+    if (irq !== 1'b1)
+      fail("after the core reset: irq low after the lock");
+    lock_read_map("after the core reset");
+    write_expect_irq(ADDR_IRQ_STATUS, 32'h7, 1'b0, "after the core reset: W1C write");
+    disarm();
+  endtask
+
+  // Start a W1C write of IRQ_STATUS[2] on an apb_clk edge half a core_clk period after a given core_clk
+  // edge. One low phase of apb_clk is stretched to bring an edge there, so that every aimed write meets
+  // core_clk at the same phase and takes the same number of cycles to take effect.
+  task automatic write_lock_at(input longint target_edge, input string label, output bit placed);
+    realtime start;
+    realtime rise;
+    int      periods;
+    placed = 0;
+    @(posedge apb_clk);
+    #1;
+    rise = $realtime - 1.0;
+    start = core_edge_time + real'(target_edge - core_edge_count) * core_period + core_period / 2.0;
+    periods = int'($floor((start - rise) / APB_PERIOD));
+    if (periods < 1) begin
+      fail($sformatf("%s: core_clk edge %0d is too close to place the write", label, target_edge));
+      return;
+    end
+    apb_stretch = start - rise - real'(periods) * APB_PERIOD;
+    #(start - APB_PERIOD + 1.0 - $realtime);
+    apb_write(ADDR_IRQ_STATUS, IRQ_LOCK);
+    placed = u_apb.last_start - 1.0 > start - 0.01 && u_apb.last_start - 1.0 < start + 0.01;
+    if (!placed)
+      fail($sformatf("%s: write started at %0.3f ns, aimed at %0.3f ns", label, u_apb.last_start - 1.0, start));
+  endtask
+
+  // W1C writes of bit 2 by their start edge, counted from the locking record's first res_valid
+  localparam int SWEEP_ATTEMPTS = 14;
+  localparam int SWEEP_SIDE = 3;
+  localparam int SWEEP_STEP = 4;
+
+  int sweep_offset [SWEEP_ATTEMPTS];
+  bit sweep_kept [SWEEP_ATTEMPTS];
+  int sweep_count = 0;
+
+  // Outcome at an offset already tried: 1 kept, 0 cleared, -1 not tried
+  function automatic int sweep_outcome(input int offset);
+    for (int n = 0; n < sweep_count; n++)
+      if (sweep_offset[n] == offset)
+        return sweep_kept[n] ? 1 : 0;
+    return -1;
+  endfunction
+
+  // Offsets either side of the change: the last write that kept the bit and the first that cleared it
+  function automatic void sweep_change(output int last_kept, output int first_cleared);
+    last_kept = -(1 << 30);
+    first_cleared = 1 << 30;
+    for (int n = 0; n < sweep_count; n++) begin
+      if (sweep_kept[n] && sweep_offset[n] > last_kept)
+        last_kept = sweep_offset[n];
+      if (!sweep_kept[n] && sweep_offset[n] < first_cleared)
+        first_cleared = sweep_offset[n];
+    end
+  endfunction
+
+  // Next offset: step towards the change until both outcomes are seen, then fill every cycle between
+  // them and SWEEP_SIDE cycles on each side of the change
+  function automatic bit sweep_next(input int first, output int offset);
+    int lowest;
+    int highest;
+    int last_kept;
+    int first_cleared;
+    offset = first;
+    if (sweep_count == 0)
+      return 1;
+    lowest = sweep_offset[0];
+    highest = sweep_offset[0];
+    for (int n = 1; n < sweep_count; n++) begin
+      if (sweep_offset[n] < lowest)
+        lowest = sweep_offset[n];
+      if (sweep_offset[n] > highest)
+        highest = sweep_offset[n];
+    end
+    sweep_change(last_kept, first_cleared);
+    if (first_cleared == 1 << 30) begin
+      offset = highest + SWEEP_STEP;
+      return 1;
+    end
+    if (last_kept == -(1 << 30)) begin
+      offset = lowest - SWEEP_STEP;
+      return 1;
+    end
+    if (last_kept > first_cleared)
+      return 0;
+    for (int o = last_kept + 1; o < first_cleared; o++)
+      if (sweep_outcome(o) < 0) begin
+        offset = o;
+        return 1;
+      end
+    for (int o = last_kept - SWEEP_SIDE + 1; o < first_cleared + SWEEP_SIDE; o++)
+      if (sweep_outcome(o) < 0) begin
+        offset = o;
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  // One arming: block 1 acquires, block 2 locks with a W1C write of bit 2 aimed at an offset from the
+  // record that the previous arming's timing predicts
+  task automatic lock_write_attempt(input int attempt, input int target);
+    logic [31:0] value;
+    logic [31:0] head;
+    string       label;
+    longint      predicted;
+    int          pass;
+    int          offset;
+    int          earlier;
+    bit          placed;
+    bit          kept;
+    label = $sformatf("lock write %0d", attempt + 1);
+
+    // Re-arm with IRQ_STATUS clear
+    apb_read(ADDR_IRQ_STATUS, value);
+    apb_write(ADDR_CTRL, 32'h0);
+    arm();
+    read_check_mask(ADDR_STATUS, STATUS_ARMED, STATUS_ARMED | STATUS_OPEN | STATUS_LOCKS,
+                    {label, ": STATUS after re-arming"});
+    read_check_mask(ADDR_IRQ_STATUS, value, IRQ_LOCK, {label, ": IRQ_STATUS[2] kept over the re-arming"});
+    write_expect_irq(ADDR_IRQ_STATUS, 32'h7, 1'b0, {label, ": IRQ_STATUS cleared"});
+    read_check(ADDR_IRQ_STATUS, 32'h0, {label, ": IRQ_STATUS before block 1"});
+    measure_synthetic(0, 1, label);
+    read_check(ADDR_IRQ_STATUS, IRQ_RECORD, {label, ": IRQ_STATUS after block 1"});
+
+    // Block 2 with the write aimed from the end of its cells
+    pass = u_cells.plays + 1;
+    placed = 0;
+    predicted = -1;
+    fork
+      measure_synthetic(1, 2, label);
+      begin
+        wait_cells_end(pass);
+        predicted = lock_cells_end + record_distance;
+        write_lock_at(predicted + target, label, placed);
+      end
+    join
+    head = record_word(u_res.records - 1, 0);
+    if (head[2:1] != 2'b11)
+      fail($sformatf("%s: record 2 lock flags %0d%0d, the synthetic TxID must lock at block 2", label, head[2],
+                     head[1]));
+    if (!placed || record_start_edge <= lock_cells_end) begin
+      fail($sformatf("%s: no aimed write, or no record after the block", label));
+      return;
+    end
+    offset = int'(predicted + target - record_start_edge);
+    note($sformatf("%s: aimed %0d, started %0d core_clk cycles from the record's first res_valid (record %0d cycles after the cells, %0d predicted)",
+                   label, target, offset, record_start_edge - lock_cells_end, record_distance));
+    record_distance = record_start_edge - lock_cells_end;
+
+    // Outcome, with bit 0 from the records and nothing else
+    apb_read(ADDR_IRQ_STATUS, value);
+    kept = value[2];
+    if ((value & ~IRQ_LOCK) != IRQ_RECORD)
+      fail($sformatf("%s: IRQ_STATUS 0x%08h after block 2, expected bit 0 and at most bit 2", label, value));
+    read_check_mask(ADDR_STATUS, STATUS_ARMED | STATUS_LOCKS, STATUS_ARMED | STATUS_LOCKS,
+                    {label, ": STATUS after block 2"});
+    if (irq !== kept)
+      fail($sformatf("%s: irq %0d with IRQ_STATUS 0x%08h and IRQ_ENABLE[2] set", label, irq, value));
+    earlier = sweep_outcome(offset);
+    if (earlier >= 0 && earlier != int'(kept))
+      fail($sformatf("%s: IRQ_STATUS[2] %0s at offset %0d, %0s by an earlier write at the same offset", label,
+                     kept ? "kept" : "cleared", offset, earlier == 1 ? "kept" : "cleared"));
+    note($sformatf("%s: IRQ_STATUS[2] %0s", label, kept ? "kept" : "cleared"));
+    sweep_offset[sweep_count] = offset;
+    sweep_kept[sweep_count] = kept;
+    sweep_count++;
+  endtask
+
+  // W1C writes of bit 2 over consecutive core_clk cycles around the lock edge. The edge itself is not
+  // seen at the ports, so the window is placed from the locking record, which follows it by a fixed
+  // number of cycles: early writes must leave the bit set, late ones clear it, with one change between
+  // neighbouring cycles.
+  task automatic lock_write_sweep();
+    int first;
+    int target;
+    int last_kept;
+    int first_cleared;
+    int changes;
+    int lowest;
+    int highest;
+    int outcome;
+    int previous;
+    note("W1C writes of IRQ_STATUS[2] around the lock edge");
+    if (record_distance < 0) begin
+      fail("lock write sweep: no locking record was timed before the sweep");
+      return;
+    end
+
+    // First guess: a write that takes effect four core_clk cycles before its apb_pready, in the sixth
+    // access-phase cycle, against a lock edge two cycles before the record
+    first = -(int'($floor(6.0 * APB_PERIOD / core_period)) - 4 + 2);
+    sweep_count = 0;
+    while (sweep_count < SWEEP_ATTEMPTS && sweep_next(first, target))
+      lock_write_attempt(sweep_count, target);
+    disarm();
+    read_check(ADDR_ERROR, 32'h0, "ERROR at the end");
+
+    // Kept below the change and cleared above it, over a window of consecutive cycles
+    sweep_change(last_kept, first_cleared);
+    lowest = 1 << 30;
+    highest = -(1 << 30);
+    for (int n = 0; n < sweep_count; n++) begin
+      if (sweep_offset[n] < lowest)
+        lowest = sweep_offset[n];
+      if (sweep_offset[n] > highest)
+        highest = sweep_offset[n];
+    end
+    changes = 0;
+    previous = -1;
+    for (int o = lowest; o <= highest; o++) begin
+      outcome = sweep_outcome(o);
+      if (outcome < 0)
+        continue;
+      if (previous >= 0 && outcome != previous)
+        changes++;
+      if (previous < 0 && outcome == 0)
+        fail($sformatf("lock write sweep: the earliest write, %0d cycles from the record, cleared the bit", o));
+      previous = outcome;
+    end
+    if (previous == 1)
+      fail($sformatf("lock write sweep: the latest write, %0d cycles from the record, left the bit set", highest));
+    if (changes != 1)
+      fail($sformatf("lock write sweep: the outcome changes %0d times from %0d to %0d cycles", changes, lowest,
+                     highest));
+    else if (first_cleared != last_kept + 1)
+      fail($sformatf("lock write sweep: no write between offsets %0d and %0d", last_kept, first_cleared));
+    else if (first_cleared > 0)
+      fail($sformatf("lock write sweep: a write started %0d cycles after the record's first res_valid kept the bit",
+                     last_kept));
+    else begin
+      for (int o = last_kept - SWEEP_SIDE + 1; o < first_cleared + SWEEP_SIDE; o++)
+        if (sweep_outcome(o) < 0)
+          fail($sformatf("lock write sweep: offset %0d of the window not tried", o));
+      note($sformatf("W1C writes started %0d to %0d core_clk cycles from the locking record over %0d armings: kept up to %0d, cleared from %0d",
+                     lowest, highest, sweep_count, last_kept, first_cleared));
+    end
+  endtask
+
+  task automatic run_lock_irq();
+    watchdog_ns = 2.0e7;
+    power_on();
+    lock_registers();
+    lock_noise();
+    lock_enabled_before();
+    lock_enabled_after();
+    lock_rearm_in_update();
+    lock_core_reset();
+    lock_write_sweep();
+  endtask
+  //--------------------------------------------------------------------------
   // Each test in its own process
   bit run_done = 0;
   bit test_ready = 0;
@@ -2392,7 +3310,7 @@ module spinette_mer_tb;
       test_name = name;
     case (test_name)
       "workload", "lock_20", "lock_45", "reset_core", "reset_fwd", "reset_apb", "reset_min", "pairing",
-      "code_load", "abort", "apb_errors", "backpressure":
+      "code_load", "abort", "apb_errors", "backpressure", "lock_irq":
         ;
       default: begin
         fail({"unknown test ", test_name});
@@ -2496,6 +3414,14 @@ module spinette_mer_tb;
     wait (test_ready);
     if (test_name == "backpressure") begin
       run_backpressure();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "lock_irq") begin
+      run_lock_irq();
       run_done = 1;
     end
   end
