@@ -278,9 +278,9 @@ def loop_update(state, sums, code_energy, num_subbands):
     level = measure["level"]
     phase = measure["cell0_phase"]
 
-    # weak block: keep the state, restart acquisition
+    # weak block: keep the loop state, drop both locks and restart acquisition
     if level < LEVEL_MINIMUM:
-        return replace(state, acquire=1)
+        return replace(state, delay_lock=0, level_lock=0, acquire=1)
 
     # lock detectors from the second block on
     delay_lock = state.delay_lock

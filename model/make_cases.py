@@ -35,6 +35,8 @@ class Case:
     preambles: tuple = ()
     cell_gaps: bool = False
     ref_gaps: bool = False
+    txid_frames: tuple = ()
+    locked: tuple = ()
 
 
 CASES = [
@@ -43,6 +45,8 @@ CASES = [
     Case("lock_45", 3, -45.0, -2.9, 0.45, 35.0, 3, 2, 303),
     Case("multi_preamble", 3, None, 0.0, 0.0, 35.0, 42, 0, 404, preambles=(1, 3, 2), cell_gaps=True, ref_gaps=True),
     Case("plain", 2, None, 0.0, 0.0, 30.0, 0, 0, 505),
+    Case("txid_stop", 7, -20.0, 1.5, 0.6, 35.0, 24, 2, 606, txid_frames=(1, 2, 3, 6, 7),
+         locked=(0, 1, 1, 0, 0, 0, 1)),
 ]
 
 
@@ -85,8 +89,8 @@ def clip16(values):
     return numpy.clip(numpy.round(values), -32768, 32767).astype(numpy.int64)
 
 
-def txid_cells(case, code, count):
-    if case.level_db is None:
+def txid_cells(case, code, count, number):
+    if case.level_db is None or (case.txid_frames and number + 1 not in case.txid_frames):
         return numpy.zeros((count, 2))
     code_array = numpy.array(code, dtype=float)
     code_power = float((code_array ** 2).sum(axis=1).mean())
@@ -105,7 +109,7 @@ def frame_cells(case, rng, code, number):
 
     # Build the TxID symbol on both sides
     x = clip16(host_cells(rng, symbol_cells))
-    y = clip16(x + txid_cells(case, code, symbol_cells) + rng.normal(0.0, sigma, (symbol_cells, 2)))
+    y = clip16(x + txid_cells(case, code, symbol_cells, number) + rng.normal(0.0, sigma, (symbol_cells, 2)))
     cells = [[0, 0, int(i), int(q)] for i, q in y]
     cells[0][1] = 3
     reference = [[0, 0, int(i), int(q)] for i, q in x]
@@ -226,10 +230,15 @@ def main():
         print(f"{case.name}: {len(cell_lines)} cells, {len(ref_lines)} exciter cells, frame period {period_core} core cycles, about {length_us:.0f} us")
         print(f"{case.name}: MER {model.describe(records)}")
         print(f"{case.name}: lock frame {lock}, expected {case.lock}")
+        # Both lock flags of each record, and subtraction from the flags of the record before
+        locked = [int((words[0] >> 1) & 3 == 3) for words in records]
         subtracted = [words[0] & 1 for words in records]
-        wanted = [int(0 < case.lock < number) for number in range(1, case.frames + 1)]
-        if len(records) != case.frames or lock != case.lock or subtracted != wanted:
-            print(f"{case.name}: FAIL, {len(records)} records, lock frame {lock}, subtraction {subtracted}")
+        wanted_locked = list(case.locked) or [int(0 < case.lock <= number) for number in range(1, case.frames + 1)]
+        wanted = [0] + wanted_locked[:-1]
+        if (len(records) != case.frames or lock != case.lock or locked != wanted_locked
+                or subtracted != wanted):
+            print(f"{case.name}: FAIL, {len(records)} records, lock frame {lock}, locked {locked},"
+                  f" subtraction {subtracted}")
             failures += 1
     print("make_cases: FAIL" if failures else "make_cases: done")
     return 1 if failures else 0
