@@ -11,3 +11,9 @@ patience = 3
 synth = "build/flow/results/sky130hd/spinette_mer/base/1_2_yosys.v"
 odb = "build/flow/results/sky130hd/spinette_mer/base/6_final.odb"
 gds = "build/flow/results/sky130hd/spinette_mer/base/6_final.gds"
+
+# Pairing, lock and bridge tests outside the sign-off bench's twelve runs
+[[extra_bench]]
+top = "spinette_mer_tb"
+files = ["tb/apb_master.sv", "tb/cell_driver.sv", "tb/ref_driver.sv", "tb/result_monitor.sv", "tb/spinette_mer_tb.sv"]
+plusargs = ["+test=reset_wait", "+test=arm_race", "+test=txid_stop", "+test=reset_answer"]

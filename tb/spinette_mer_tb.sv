@@ -2527,7 +2527,9 @@ module spinette_mer_tb;
   endfunction
 
   // Read IRQ_STATUS and STATUS in turn until a record count. IRQ_STATUS[2] must agree with the lock
-  // flags read next to it, or stay clear once the host has cleared it in this arming.
+  // flags read next to it, or stay clear once the host has cleared it. Only a weak block clears the flags
+  // before the next arming, and every block of these cases carries the TxID, so the flags stay set and
+  // the bit is not set again.
   task automatic poll_lock(input int records, input bit host_cleared, input real timeout_ns, input string label);
     logic [31:0] irq_status;
     logic [31:0] status;
@@ -2554,7 +2556,8 @@ module spinette_mer_tb;
         poll_problem($sformatf("%s: IRQ_STATUS 0x%08h, only bits 0 and 2 can be set here", label, irq_status));
       if (host_cleared) begin
         if (irq_status[2])
-          poll_problem($sformatf("%s: IRQ_STATUS 0x%08h, bit 2 set again in the same arming", label, irq_status));
+          poll_problem($sformatf("%s: IRQ_STATUS 0x%08h, bit 2 set again with the TxID still present", label,
+                                 irq_status));
       end
       else begin
         if (have_status && status[3:2] == 2'b11 && !irq_status[2])
@@ -2698,7 +2701,7 @@ module spinette_mer_tb;
     disarm();
   endtask
 
-  // lock_20 with IRQ_ENABLE[2] set: the event, then the W1C rules, then no second event
+  // lock_20 with IRQ_ENABLE[2] set: the event, then the W1C rules, then no second event while the TxID stays
   task automatic lock_enabled_before();
     note("lock_20: IRQ_ENABLE[2] set before the lock");
     arm_case("lock_20", IRQ_LOCK);
@@ -3299,6 +3302,523 @@ module spinette_mer_tb;
     lock_core_reset();
     lock_write_sweep();
   endtask
+
+  //--------------------------------------------------------------------------
+  // Continuous streams for the pairing races. The cell bus streams filler cells at all times, and the
+  // loaded pair of frames is played into it from a TxID marker placed on a chosen fwd_clk edge.
+
+  // Cells from frame f's ref_first to frame f+1's. The frames overlap so that a frame passed over costs
+  // only these cells, because a TxID marker inside an open block is an ordinary cell.
+  localparam int PAIR_SPACING = 64;
+  localparam int PAIR_NOISE = 64;
+
+  realtime fwd_fall_time = 0.0;
+  bit      filler_run = 0;
+  bit      marker_request = 0;
+  realtime marker_time = 0.0;
+  int      filler_cells = 0;
+
+  always @(negedge fwd_clk)
+    fwd_fall_time = $realtime;
+
+  // First cell start (beat 0 driven) at or after a time
+  function automatic realtime slot_after(input realtime moment);
+    realtime base;
+    base = fwd_fall_time + FWD_PERIOD / 4.0;
+    return base + $ceil((moment - base) / FWD_PERIOD - 1.0e-6) * FWD_PERIOD;
+  endfunction
+
+  // First core_clk rising edge at or after a time
+  function automatic realtime core_edge_after(input realtime moment);
+    return core_edge_time + $ceil((moment - core_edge_time) / core_period - 1.0e-6) * core_period;
+  endfunction
+
+  // Send filler cells back to back, with an idle cycle where needed to start the loaded stream's
+  // TxID marker exactly at marker_time
+  task automatic stream_cells();
+    realtime next_slot;
+    @(posedge fwd_clk);
+    #(FWD_PERIOD / 4.0);
+    next_slot = $realtime + FWD_PERIOD / 2.0;
+    while (filler_run) begin
+      if (marker_request && marker_time - next_slot < 0.5) begin
+        if (marker_time - next_slot < -0.5)
+          fail($sformatf("TxID marker asked for %0.3f ns, next cell slot %0.3f ns", marker_time, next_slot));
+        u_cells.play(0, u_cells.count);
+        marker_request = 0;
+        next_slot = $realtime + FWD_PERIOD / 2.0;
+      end
+      else if (marker_request && marker_time - next_slot < 2.0 * FWD_PERIOD - 0.5) begin
+        u_cells.idle_cycle();
+        next_slot += FWD_PERIOD;
+      end
+      else begin
+        u_cells.send_cell(16'($urandom), 16'($urandom), filler_cells % 64 == 0, 1'b0, 1'b0);
+        filler_cells++;
+        next_slot += 2.0 * FWD_PERIOD;
+      end
+    end
+  endtask
+
+  // One exciter sequence at the cell port's full rate (one cell per three core_clk cycles) with ref_first
+  // on cells 0 and PAIR_SPACING, and the same cells plus noise on the cell port with a TxID marker on each
+  task automatic make_pair();
+    int total;
+    total = PAIR_SPACING + BLOCK_CELLS + 16;
+    for (int n = 0; n < total; n++) begin
+      logic [15:0] xi;
+      logic [15:0] xq;
+      logic [15:0] yi;
+      logic [15:0] yq;
+      logic        mark;
+      mark = n == 0 || n == PAIR_SPACING;
+      xi = 16'($signed(14'($urandom)));
+      xq = 16'($signed(14'($urandom)));
+      yi = xi + 16'(int'($urandom % (2 * PAIR_NOISE + 1)) - PAIR_NOISE);
+      yq = xq + 16'(int'($urandom % (2 * PAIR_NOISE + 1)) - PAIR_NOISE);
+      u_ref.cells[n] = {16'(n == 0 ? 0 : 2), 3'b000, mark, xi, xq};
+      u_cells.cells[n] = {16'd0, 6'd0, mark, mark, yi, yq};
+    end
+    u_ref.count = total;
+    u_cells.count = total;
+    params[5] = 0;
+    params[6] = 0;
+    block_offset = 0;
+    index_frames();
+    compute_frames(0);
+    if (frames != 2 || !frame_complete[0] || !frame_complete[1])
+      fail("pair of frames not built");
+  endtask
+
+  // Play the exciter stream with its first ref_first sampled at the core_clk edge first_time,
+  // and check that ref_ready takes it there
+  task automatic play_exciter_at(input realtime first_time);
+    #(first_time - 1.5 * core_period - $realtime);
+    fork
+      u_ref.play(0, u_ref.count);
+      begin
+        #(first_time - 0.5 - $realtime);
+        if (ref_valid !== 1'b1 || ref_first !== 1'b1 || ref_ready !== 1'b1)
+          fail($sformatf("ref_first at %0.3f ns not offered or not taken (ref_valid %0d ref_first %0d ref_ready %0d)",
+                         first_time, ref_valid, ref_first, ref_ready));
+      end
+    join
+  endtask
+
+  task automatic wait_pair_played();
+    #(100.0);
+    while (u_ref.busy || u_cells.busy || marker_request)
+      #(100.0);
+  endtask
+
+  // Start the cell bus and build the frames
+  task automatic start_pair_streams();
+    make_pair();
+    apb_write(ADDR_BLOCK_OFFSET, 32'h0);
+    apb_write(ADDR_IRQ_ENABLE, 32'h3);
+    filler_run = 1;
+    fork
+      stream_cells();
+    join_none
+    #(2000.0);
+  endtask
+
+  // Disarm and clear the sticky bits between trials
+  task automatic fresh_disarm();
+    apb_write(ADDR_CTRL, 32'h0);
+    apb_write(ADDR_ERROR, 32'h1F);
+    apb_write(ADDR_IRQ_STATUS, 32'h7);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // reset_wait: cell port reset while armed and waiting, over frame 0's ref_first and TxID marker
+
+  // Assert fwd_rst_n lead_ns before frame 0's ref_first (after it when negative), and release it
+  // 300 ns after frame 0's TxID marker, which starts four cells after ref_first. Frame 0 is lost on
+  // the cell port, so record 1 must be frame 1 against its own exciter cells.
+  task automatic reset_wait_trial(input real lead_ns, input string label);
+    realtime first_time;
+    realtime assert_time;
+    realtime release_time;
+    int      record;
+    int      frame;
+    logic [31:0] value;
+    fresh_disarm();
+    arm();
+    record = u_res.records;
+    first_time = core_edge_after($realtime + 1500.0 + (lead_ns > 0.0 ? lead_ns : 0.0));
+    marker_time = slot_after(first_time + 8.0 * FWD_PERIOD);
+    assert_time = first_time - lead_ns;
+    release_time = marker_time + 300.0;
+    note($sformatf("%s: fwd_rst_n low from %0.1f to %0.1f ns, TxID marker at %0.1f ns, counted from ref_first", label,
+                   assert_time - first_time, release_time - first_time, marker_time - first_time));
+    marker_request = 1;
+    fork
+      play_exciter_at(first_time);
+      begin
+        #(assert_time - $realtime);
+        fwd_rst_n = 1'b0;
+        #(release_time - $realtime);
+        fwd_rst_n = 1'b1;
+      end
+    join_none
+
+    // Record 1 is frame 1 with sequence number 1, and nothing else arrives
+    wait_records(record + 1, 2.0e5, label);
+    report_record(record);
+    check_record(record, 1, 1, label, frame);
+    checked_records++;
+    read_check(ADDR_ERROR, 32'h0, {label, ": ERROR"});
+    read_check(ADDR_RECORDS, 32'h1, {label, ": RECORDS"});
+    wait_pair_played();
+    #(20000.0);
+    if (u_res.records != record + 1)
+      fail($sformatf("%s: %0d records, expected one for frame 1", label, u_res.records - record));
+  endtask
+
+  task automatic run_reset_wait();
+    watchdog_ns = 1.5e6;
+    power_on();
+    start_pair_streams();
+    reset_wait_trial(1000.0, "reset 1 us before ref_first");
+    reset_wait_trial(100.0, "reset 100 ns before ref_first");
+    reset_wait_trial(25.0, "reset 25 ns before ref_first");
+    reset_wait_trial(-40.0, "reset 40 ns after ref_first");
+    fresh_disarm();
+    filler_run = 0;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // arm_race: CTRL.ARM written 1 with frame f's ref_first swept over the write's crossing
+
+  // The outcome depends on the number of core_clk cycles from the arming to ref_first, so steps of half
+  // a cycle are enough. Two more points lie before the arming can take effect.
+  localparam real RACE_FIRST = -130.0;
+  localparam real RACE_LAST = 20.0;
+  localparam real RACE_STEP = 6.0;
+  localparam real RACE_MARKER_MIN = 8.0;
+  localparam real RACE_MARKER_MAX = 12.0;
+
+  int race_cycles = 6;
+  int race_taken = 0;
+  int race_missed = 0;
+  int race_off_target = 0;
+  real race_last_missed = -1.0e9;
+  real race_first_taken = 1.0e9;
+
+  // Start an access with its setup edge at a given time, by stretching one apb_clk low phase
+  task automatic place_access(input realtime start, input logic write, input logic [11:0] address,
+                              input logic [31:0] value, output bit placed);
+    realtime rise;
+    int      periods;
+    @(posedge apb_clk);
+    #1;
+    rise = $realtime - 1.0;
+    periods = int'($floor((start - rise) / APB_PERIOD));
+    placed = 0;
+    if (periods < 1) begin
+      fail($sformatf("access at %0.3f ns is too close to place", start));
+      return;
+    end
+    apb_stretch = start - rise - real'(periods) * APB_PERIOD;
+    #(start - APB_PERIOD + 1.0 - $realtime);
+    u_apb.access(write, address, value);
+    placed = u_apb.last_start - 1.0 > start - 0.01 && u_apb.last_start - 1.0 < start + 0.01;
+    if (!placed)
+      fail($sformatf("access started at %0.3f ns, aimed at %0.3f ns", u_apb.last_start - 1.0, start));
+  endtask
+
+  // apb_clk cycles from a CTRL write's setup edge to its apb_pready, measured with a write of 0 while
+  // disarmed whose setup edge has the same phase against core_clk as start
+  task automatic race_calibrate(input realtime start, output int cycles);
+    realtime trial;
+    bit      placed;
+    trial = start - core_period * $floor((start - $realtime - 2.0 * APB_PERIOD) / core_period);
+    place_access(trial, 1'b1, ADDR_CTRL, 32'h0, placed);
+    cycles = int'($floor((ready_time() - trial) / APB_PERIOD + 0.5));
+    if (u_apb.last_error || u_apb.last_hung)
+      fail("arm_race: calibration write of CTRL failed");
+  endtask
+
+  // One point: ref_first of frame 0 at target ns from the ARM write's apb_pready
+  task automatic race_point(input real target);
+    realtime first_time;
+    realtime start;
+    real     achieved;
+    int      cycles;
+    int      record;
+    int      frame;
+    bit      placed;
+    string   label;
+    fresh_disarm();
+
+    // Find a cycle count that holds at the phase that it gives the setup edge. That phase against
+    // core_clk depends only on the target and the count, so any core_clk edge serves here.
+    cycles = race_cycles;
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      int measured;
+      apb_cycles(12);
+      race_calibrate(core_edge_after($realtime) - target - real'(cycles) * APB_PERIOD, measured);
+      if (measured == cycles)
+        break;
+      cycles = measured;
+    end
+    race_cycles = cycles;
+    apb_cycles(12);
+
+    // A core_clk edge whose next cell slot gives the marker its delay
+    first_time = core_edge_after($realtime + 700.0);
+    while (slot_after(first_time) - first_time < RACE_MARKER_MIN
+           || slot_after(first_time) - first_time > RACE_MARKER_MAX)
+      first_time += core_period;
+    marker_time = slot_after(first_time);
+    start = first_time - target - real'(cycles) * APB_PERIOD;
+    if (start - $realtime < 3.0 * APB_PERIOD) begin
+      fail($sformatf("arm_race: no time left to place the ARM write for %0.1f ns", target));
+      return;
+    end
+
+    // Streams and the ARM write
+    record = u_res.records;
+    marker_request = 1;
+    fork
+      play_exciter_at(first_time);
+    join_none
+    place_access(start, 1'b1, ADDR_CTRL, 32'h1, placed);
+    arm_record_base = u_res.records;
+    if (u_apb.last_error || u_apb.last_hung)
+      fail("arm_race: ARM write failed");
+    achieved = first_time - ready_time();
+    if (achieved - target > 0.5 || target - achieved > 0.5)
+      race_off_target++;
+    label = $sformatf("ref_first %0.1f ns from apb_pready", achieved);
+
+    // Frame 0 measured, or frame 0 missed and frame 1 measured, each against its own cells
+    wait_records(record + 1, 2.0e5, label);
+    report_record(record);
+    check_record(record, 1, -1, label, frame);
+    checked_records++;
+    read_check(ADDR_ERROR, 32'h0, {label, ": ERROR"});
+    if (frame == 0) begin
+      race_taken++;
+      if (achieved < race_first_taken)
+        race_first_taken = achieved;
+    end
+    else if (frame == 1) begin
+      race_missed++;
+      if (achieved > race_last_missed)
+        race_last_missed = achieved;
+      if (achieved > 0.0)
+        fail($sformatf("%s: frame 0 missed with ref_first after the ARM write completed", label));
+    end
+    note($sformatf("%s (aimed %0.1f, %0d apb_clk cycles, marker %0.3f ns after): frame %0s", label, target, cycles,
+                   marker_time - first_time, frame == 0 ? "f taken" : frame == 1 ? "f missed, f+1 taken" : "unknown"));
+    wait_pair_played();
+  endtask
+
+  task automatic run_arm_race();
+    real targets [$];
+    int  points;
+    targets.push_back(-160.0);
+    targets.push_back(-145.0);
+    for (real target = RACE_FIRST; target < RACE_LAST + 0.1; target += RACE_STEP)
+      targets.push_back(target);
+    points = targets.size();
+    watchdog_ns = real'(points) * 1.2e5 + 1.0e5;
+
+    // Place fwd_clk so that a TxID marker can start 9.5 ns after a core_clk edge
+    fwd_phase = 5.0;
+    power_on();
+    start_pair_streams();
+    foreach (targets[n])
+      race_point(targets[n]);
+    fresh_disarm();
+    filler_run = 0;
+    note($sformatf("arm_race: %0d points, frame f taken %0d times (from %0.1f ns), missed %0d times (up to %0.1f ns)",
+                   points, race_taken, race_first_taken, race_missed, race_last_missed));
+    if (race_off_target > points / 10)
+      fail($sformatf("arm_race: %0d of %0d points more than 0.5 ns from their aim", race_off_target, points));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // txid_stop: the TxID stops after block 3 and returns at block 6
+
+  task automatic txid_stop_status(input logic [31:0] want, input string label);
+    read_check_mask(ADDR_STATUS, want, STATUS_ARMED | STATUS_LOCKS | 32'h10, label);
+  endtask
+
+  task automatic run_txid_stop();
+    logic [31:0] head;
+    real         mer;
+    load_case("txid_stop");
+    if (frames != 7 || expected_records != 7) begin
+      fail("txid_stop needs its case with seven frames and records");
+      finish_run();
+    end
+    watchdog_ns = 1.5 * case_ns() + 1.0e6;
+    power_on();
+
+    // Load only the code words that the blocks read, and the regenerator's read-ahead, to keep the run short
+    note("loading the code words of the block");
+    apb_write(ADDR_CODE_ADDR, 32'h0);
+    for (int w = 0; w < (block_offset + BLOCK_CELLS) / 4 + 8; w++)
+      apb_write(ADDR_CODE_DATA, code[w]);
+    configure(block_offset, IRQ_LOCK);
+    apb_write(ADDR_IRQ_STATUS, 32'h7);
+    arm();
+    start_pass();
+    for (int r = 0; r < 7; r++) begin
+      string label;
+      label = $sformatf("txid_stop block %0d", r + 1);
+
+      // Subtraction for blocks 4 and 5 is chosen when their capture starts
+      if (r == 3 || r == 4) begin
+        wait_cell(1, marker_index[r] + block_offset + 1000);
+        txid_stop_status(r == 3 ? STATUS_ARMED | STATUS_LOCKS | 32'h10 : STATUS_ARMED, {label, ": STATUS in the block"});
+      end
+
+      wait_records(r + 1, 2.0 * frame_ns() + 1.0e5, label);
+      report_record(r);
+      compare_record(r, 0, r, label);
+      checked_records++;
+      head = record_word(r, 0);
+      mer = mer_db(record_pair(r, 3), record_pair(r, 1));
+      case (r)
+        1: begin
+          read_check_mask(ADDR_IRQ_STATUS, IRQ_LOCK, IRQ_LOCK, {label, ": IRQ_STATUS after the lock"});
+          expect_irq(1'b1, 4, {label, ": lock irq"});
+          apb_write(ADDR_IRQ_STATUS, 32'h7);
+          expect_irq(1'b0, 4, {label, ": irq after clearing"});
+        end
+        2: begin
+          if (head[2:0] != 3'b111 || mer < 34.0 || mer > 36.0)
+            fail($sformatf("%s: word 0 = 0x%08h, MER %0.2f dB, expected subtraction on and about 35 dB", label, head,
+                           mer));
+        end
+        3: begin
+          if (head[2:0] != 3'b001)
+            fail($sformatf("%s: word 0 = 0x%08h, expected subtraction on and both lock flags clear", label, head));
+          read_check_mask(ADDR_STATUS, STATUS_ARMED, STATUS_ARMED | STATUS_LOCKS,
+                          {label, ": STATUS after the block without TxID"});
+        end
+        4: begin
+          if (head[2:0] != 3'b000 || mer < 34.0 || mer > 36.0)
+            fail($sformatf("%s: word 0 = 0x%08h, MER %0.2f dB, expected subtraction off and about 35 dB", label, head,
+                           mer));
+          read_check_mask(ADDR_IRQ_STATUS, 32'h0, IRQ_LOCK, {label, ": IRQ_STATUS"});
+        end
+        5: begin
+          if (head[2:1] != 2'b00)
+            fail($sformatf("%s: word 0 = 0x%08h, the block that acquires again locked", label, head));
+          read_check_mask(ADDR_IRQ_STATUS, 32'h0, IRQ_LOCK, {label, ": IRQ_STATUS"});
+        end
+        6: begin
+          if (head[2:1] != 2'b11)
+            fail($sformatf("%s: word 0 = 0x%08h, expected the loops locked again", label, head));
+          read_check_mask(ADDR_IRQ_STATUS, IRQ_LOCK, IRQ_LOCK, {label, ": IRQ_STATUS after locking again"});
+          read_check_mask(ADDR_STATUS, STATUS_ARMED | STATUS_LOCKS, STATUS_ARMED | STATUS_LOCKS,
+                          {label, ": STATUS after locking again"});
+          expect_irq(1'b1, 4, {label, ": lock irq again"});
+        end
+        default: ;
+      endcase
+    end
+    read_check(ADDR_ERROR, 32'h0, "txid_stop: ERROR");
+    wait_streams_idle();
+    disarm();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // reset_answer: core reset swept over refused accesses, from before the request to after apb_pready
+
+  localparam real ANSWER_FIRST = -60.0;
+  localparam real ANSWER_LAST = 340.0;
+  localparam real ANSWER_STEP = 4.0;
+
+  int answer_before = 0;
+  int answer_after = 0;
+
+  // Start an access two apb_clk cycles ahead and assert core_rst_n offset_ns from its setup edge. A refused
+  // access must end with apb_pslverr, and an ID read with the ID, or with apb_pslverr if the reset came first.
+  task automatic access_across_reset(input logic write, input logic [11:0] address, input logic [31:0] value,
+                                     input real offset_ns, input string label);
+    bit      refused;
+    realtime start;
+    realtime assert_time;
+    realtime ready;
+    refused = address != ADDR_ID;
+    @(posedge apb_clk);
+    #1;
+    start = $realtime - 1.0 + 2.0 * APB_PERIOD;
+    assert_time = start + offset_ns;
+    fork
+      begin
+        #(start - APB_PERIOD + 1.0 - $realtime);
+        u_apb.access(write, address, value);
+        ready = ready_time();
+      end
+      begin
+        #(assert_time - $realtime);
+        core_rst_n = 1'b0;
+        #(RESET_NS);
+        core_rst_n = 1'b1;
+      end
+    join
+    if (ready < assert_time)
+      answer_before++;
+    else
+      answer_after++;
+    if (u_apb.last_hung)
+      fail($sformatf("%s: access hung", label));
+    else if (!refused) begin
+      if (u_apb.last_error ? u_apb.last_rdata !== 32'h0 || ready < assert_time : u_apb.last_rdata !== ID_VALUE)
+        fail($sformatf("%s: apb_pready at %0.1f ns, core_rst_n asserted at %0.1f ns, pslverr %0d data 0x%08h", label,
+                       ready, assert_time, u_apb.last_error, u_apb.last_rdata));
+    end
+    else if (!u_apb.last_error)
+      fail($sformatf("%s: access started at %0.1f ns, core_rst_n asserted at %0.1f ns, apb_pready at %0.1f ns without apb_pslverr (data 0x%08h)",
+                     label, start, assert_time, ready, u_apb.last_rdata));
+    else if (u_apb.last_rdata !== 32'h0)
+      fail($sformatf("%s: access ended with apb_pslverr and data 0x%08h", label, u_apb.last_rdata));
+
+    // A normal access after the reset
+    read_id_after_reset(label);
+    apb_write(ADDR_IRQ_ENABLE, 32'h5);
+    read_check(ADDR_IRQ_ENABLE, 32'h5, {label, ": IRQ_ENABLE after the reset"});
+  endtask
+
+  task automatic run_reset_answer();
+    int steps;
+    steps = int'($floor((ANSWER_LAST - ANSWER_FIRST) / ANSWER_STEP)) + 1;
+    watchdog_ns = 4.0 * real'(steps) * 3000.0 + 1.0e5;
+    power_on();
+    for (int kind = 0; kind < 4; kind++) begin
+      string what;
+      what = kind == 0 ? "unmapped read 0x02C" : kind == 1 ? "unmapped write 0x3F8"
+           : kind == 2 ? "BLOCK_OFFSET write of 6145" : "ID read";
+      note($sformatf("core reset swept over an %s", what));
+      answer_before = 0;
+      answer_after = 0;
+      for (int step = 0; step < steps; step++) begin
+        real offset;
+        offset = ANSWER_FIRST + real'(step) * ANSWER_STEP;
+        case (kind)
+          0: access_across_reset(1'b0, 12'h02C, 32'h0, offset, $sformatf("%s, reset at %0.0f ns", what, offset));
+          1: access_across_reset(1'b1, 12'h3F8, 32'hFFFF_FFFF, offset, $sformatf("%s, reset at %0.0f ns", what, offset));
+          2: access_across_reset(1'b1, ADDR_BLOCK_OFFSET, 32'd6145, offset, $sformatf("%s, reset at %0.0f ns", what,
+                                                                                     offset));
+          default: access_across_reset(1'b0, ADDR_ID, 32'h0, offset, $sformatf("%s, reset at %0.0f ns", what, offset));
+        endcase
+      end
+      note($sformatf("%s: %0d accesses answered before the reset, %0d ended by it", what, answer_before,
+                     answer_after));
+      if (answer_before == 0 || answer_after == 0)
+        fail($sformatf("%s: the sweep did not cross the end of the access", what));
+    end
+    read_check(ADDR_BLOCK_OFFSET, 32'h0, "BLOCK_OFFSET after the sweeps");
+    read_check(ADDR_ERROR, 32'h0, "ERROR after the sweeps");
+  endtask
+
   //--------------------------------------------------------------------------
   // Each test in its own process
   bit run_done = 0;
@@ -3310,7 +3830,8 @@ module spinette_mer_tb;
       test_name = name;
     case (test_name)
       "workload", "lock_20", "lock_45", "reset_core", "reset_fwd", "reset_apb", "reset_min", "pairing",
-      "code_load", "abort", "apb_errors", "backpressure", "lock_irq":
+      "code_load", "abort", "apb_errors", "backpressure", "lock_irq", "reset_wait", "arm_race", "txid_stop",
+      "reset_answer":
         ;
       default: begin
         fail({"unknown test ", test_name});
@@ -3422,6 +3943,38 @@ module spinette_mer_tb;
     wait (test_ready);
     if (test_name == "lock_irq") begin
       run_lock_irq();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "reset_wait") begin
+      run_reset_wait();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "arm_race") begin
+      run_arm_race();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "txid_stop") begin
+      run_txid_stop();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "reset_answer") begin
+      run_reset_answer();
       run_done = 1;
     end
   end
