@@ -16,7 +16,7 @@ ORFS_ARGS := DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_
 ORFS := env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) $(ORFS_ARGS)
 
 PHONY_CI := ci bench model-check early picture
-.PHONY: $(PHONY_CI) all views synth floorplan place timing-place cts route finish flow signoff signoff-base signoff-run own-checks $(OWN_CHECKS) supply-sources views-handoff pin-order port-report check-floorplan test-check-floorplan clean-flow
+.PHONY: $(PHONY_CI) all views synth floorplan place timing-place cts route finish flow signoff signoff-run own-checks $(OWN_CHECKS) supply-sources views-handoff pin-order port-report check-floorplan test-check-floorplan clean-flow
 
 all: place
 
@@ -149,20 +149,11 @@ supply-sources:
 	  || { head -20 $(WORK_HOME)/supply_sources.diff; echo "supply-sources: FAIL, the committed feed points are not the routed database's"; exit 1; }
 	@echo "supply-sources: PASS, the committed feed points are the routed database's"
 
-# Whole sign-off: the base from a clean build, then the lock interrupt ECO on its routed database
-# The ECO part runs even when a check of the base failed, and the target fails if either part did.
+# Whole sign-off: every stage to GDS, the sign-off command, the own checks and the hand-off views
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-base || { echo "signoff: base part FAIL"; status=1; }; \
-	$(MAKE) --no-print-directory signoff-eco || { echo "signoff: ECO part FAIL"; status=1; }; \
-	if [ $$status -eq 0 ]; then echo "signoff: base and ECO parts PASS"; fi; \
-	exit $$status
-
-# Every stage to GDS, the sign-off command, the own checks and the hand-off views
-signoff-base:
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory flow
 	$(MAKE) --no-print-directory -k supply-sources signoff-run own-checks views-handoff views-readback
@@ -203,90 +194,3 @@ READBACK_THREADS ?= 3
 
 views-readback: views
 	$(PYTHON) verify/views_readback.py $(HANDOFF) $(READBACK) --threads $(READBACK_THREADS) --platform $(FLOW_HOME)/platforms/sky130hd
-
-# ECO lock_irq: the frozen RTL and bench, copied and patched under build/eco
-ECO := lock_irq
-ECO_COPY := build/eco/$(ECO)
-ECO_PATCHES := $(wildcard eco/$(ECO)/rtl.patch eco/$(ECO)/tb.patch)
-ECO_PATCHES += $(filter-out $(ECO_PATCHES),$(sort $(wildcard eco/$(ECO)/*.patch)))
-ECO_TESTS := $(if $(wildcard eco/$(ECO)/tb.patch),--test lock_irq)
-.PHONY: eco-copy eco-synth eco-bench
-
-eco-copy:
-	rm -rf $(ECO_COPY)
-	mkdir -p $(ECO_COPY)/tests
-	cp -r rtl tb $(ECO_COPY)/
-	cp -r tests/cases $(ECO_COPY)/tests/
-	for patch in $(ECO_PATCHES); do \
-	  echo "eco-copy: applying $$patch"; \
-	  patch -d $(ECO_COPY) -p1 --batch --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	$(PYTHON) eco/copy_design.py design.json $(ECO_COPY) $(ECO_TESTS)
-
-# Synthesis of the patched RTL, with the base flow's settings
-eco-synth: eco-copy
-	$(MAKE) --no-print-directory synth FLOW_VARIANT=$(ECO) VERILOG_FILES="$$(LC_ALL=C ls $(CURDIR)/$(ECO_COPY)/rtl/*.sv | tr '\n' ' ')"
-
-# Every bench test on the patched copy, run from the copy's root
-eco-bench: eco-copy
-	$(ECO_COPY)/tb/run.sh all | tee $(ECO_COPY)/bench.log
-	@awk '/ s$$/ { runs++ } / s$$/ && !/BENCH PASS/ { failed++ } \
-	  END { printf "eco-bench: %d of %d tests pass\n", runs - failed, runs; exit (failed > 0 || runs == 0) }' $(ECO_COPY)/bench.log
-
-# Lock interrupt ECO of release 1.2, on release 1.1's routed database
-# The ECO has its own results folder, and reads the floorplan outline of the database it starts from.
-LOCK_IRQ_BASE := $(WORK_HOME)/results/sky130hd/spinette_mer/base
-LOCK_IRQ_RESULTS := $(WORK_HOME)/results/sky130hd/spinette_mer/$(ECO)
-LOCK_IRQ_ORFS := env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
-  FLOW_VARIANT=$(ECO) NUM_CORES=4 OUTLINE_FILE=$(WORK_HOME)/outline-base.mk
-.PHONY: eco-lock-irq
-
-eco-lock-irq:
-	mkdir -p $(LOCK_IRQ_RESULTS)
-	cp $(LOCK_IRQ_BASE)/6_1_fill.sdc $(LOCK_IRQ_RESULTS)/6_1_fill.sdc
-	ECO_BASE_RESULTS=$(LOCK_IRQ_BASE) $(LOCK_IRQ_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/lock_irq/eco.tcl RUN_LOG_NAME_STEM=6_eco_lock_irq
-	$(LOCK_IRQ_ORFS) do-6_report do-gds
-
-# Own checks of the ECO on its routed database, its scan order and the patched copy
-# The ECO keeps the base floorplan, so that floorplan is judged and the ECO's outline held to it.
-ECO_RESULTS := $(WORK_HOME)/results/sky130hd/spinette_mer/$(ECO)
-ECO_FLOORPLAN := $(WORK_HOME)/results/sky130hd/spinette_mer/base/2_floorplan.odb
-ECO_VERIFY := $(VERIFY)/$(ECO)
-ECO_CHECKS := eco-check-scan eco-check-four-state eco-check-latency eco-check-ports eco-check-clocks eco-check-power eco-check-utilization
-.PHONY: eco-checks $(ECO_CHECKS)
-
-eco-check-scan:
-	bash verify/scan_shift.sh --order $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/scan_chains.txt $(ECO_VERIFY)/scan_shift
-
-eco-check-four-state:
-	bash verify/four_state.sh --root $(ECO_COPY) --out $(ECO_VERIFY)/four_state
-
-eco-check-latency:
-	bash verify/latency.sh --root $(ECO_COPY) --out $(ECO_VERIFY)/latency
-
-eco-check-ports:
-	$(PYTHON) verify/port_lanes.py $(ECO_RESULTS)/6_final.odb $(ECO_VERIFY)/port_lanes
-
-eco-check-clocks:
-	$(PYTHON) verify/clock_tree.py $(ECO_RESULTS)/6_final.odb $(ECO_VERIFY)/clock_tree
-
-eco-check-power:
-	$(PYTHON) verify/idle_power.py --root $(ECO_COPY) $(ECO_RESULTS)/6_final.odb $(ECO_VERIFY)/idle_power
-
-eco-check-utilization:
-	mkdir -p $(ECO_VERIFY)
-	$(PYTHON) verify/utilization.py --same-outline $(ECO_FLOORPLAN) $(ECO_RESULTS)/6_final.odb --csv $(ECO_VERIFY)/utilization.csv
-
-eco-checks: eco-copy
-	$(MAKE) --no-print-directory -k $(ECO_CHECKS)
-
-# Sign-off of the ECO on a built base: its own variant from clean, the sign-off command, own checks and hand-off views
-# Only the ECO's variant is removed, because the ECO starts from the base's routed database.
-.PHONY: signoff-eco eco-signoff-run
-
-signoff-eco:
-	$(MAKE) --no-print-directory clean-flow FLOW_VARIANT=$(ECO)
-	$(MAKE) --no-print-directory -k eco-copy eco-synth eco-bench eco-lock-irq eco-signoff-run eco-checks views-handoff views-readback FLOW_VARIANT=$(ECO)
-
-eco-signoff-run:
-	signoff run signoff/spinette_mer_$(ECO).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(ECO) $(SIGNOFF_ARGS)

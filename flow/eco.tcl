@@ -240,11 +240,11 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   }
 
   # Repair setup and hold only where they miss, with the flow's hold margin
+  # The repair times the extracted wires read above, not placement estimates.
   set timing [eco_violations]
   set setup_misses [expr {[dict get $timing setup_slow] + [dict get $timing setup_fast]}]
   set hold_misses [expr {[dict get $timing hold_slow] + [dict get $timing hold_fast]}]
   if {$setup_misses + $hold_misses > 0} {
-    estimate_parasitics -placement
     set sides {}
     if {$setup_misses > 0} {
       lappend sides -setup
@@ -252,7 +252,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     if {$hold_misses > 0} {
       lappend sides -hold
     }
-    repair_timing {*}$sides -setup_margin 0 -hold_margin 0.05 -verbose
+    repair_timing {*}$sides -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   }
 
   # Legalize the new and resized cells with every other cell held where it is

@@ -221,7 +221,6 @@ module apb_bridge (
       settle_count <= '0;
       core_ready <= 1'b0;
       acknowledge <= 1'b0;
-      ack_error <= 1'b0;
     end else begin
       core_state <= core_state_next;
       core_ready <= core_state_next == CORE_IDLE;
@@ -229,12 +228,12 @@ module apb_bridge (
       if (settle_count != 2'd3) begin
         settle_count <= settle_count + 2'd1;
       end
-      if (core_state == CORE_BUSY && access_done) begin
-        ack_error <= access_error;
-      end
     end
   end
 
+  // Hold the access and its answer, without a reset
+  // apb_clk can be taking the answer of an acknowledged access when the core
+  // reset asserts, so the reset must not clear it.
   always_ff @(posedge core_clk) begin
     if (core_state == CORE_IDLE && request_seen) begin
       access_write <= hold_write;
@@ -242,6 +241,7 @@ module apb_bridge (
       access_wdata <= hold_wdata;
     end
     if (core_state == CORE_BUSY && access_done) begin
+      ack_error <= access_error;
       ack_rdata <= access_rdata;
     end
   end

@@ -15,15 +15,16 @@ module cell_port (
   output logic        cell_valid,
   output logic [33:0] cell_word,
   output logic        overflow_event,
-  output logic        fwd_reset_event
+  output logic        fwd_reset_event,
+  output logic        receiving
 );
 
   localparam int DEPTH = 16;
 
   logic        fwd_reset_n;
-  logic        fwd_reset_core_n;
-  logic        read_reset_n;
+  logic        read_running;
   logic        write_reset_n;
+  logic        open_reset_n;
   logic        capture_enable_fwd;
   logic        capture_clk;
   logic        lane_clk;
@@ -60,6 +61,7 @@ module cell_port (
   logic        fwd_running;
   logic        fwd_running_core;
   logic        fwd_running_seen;
+  logic        read_active;
 
   // Synchronize the fwd reset in its own domain
   reset_sync u_fwd_reset_sync (
@@ -69,21 +71,16 @@ module cell_port (
     .rst_out_n (fwd_reset_n)
   );
 
-  // Carry the fwd reset into the read side
-  reset_sync u_fwd_reset_core_sync (
-    .clk       (core_clk),
-    .rst_in_n  (fwd_reset_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (fwd_reset_core_n)
-  );
+  // Reset the write side from the read side's running state
+  // The read side learns of a fwd reset only through u_fwd_state_sync and holds
+  // its head off from then on, so no reset assertion clears a register while
+  // the other clock samples it. The write side is released last.
+  // In scan mode the core reset takes the place of the running flag, which shifts.
+  assign read_running = scan_mode ? core_reset_n : fwd_running_seen;
 
-  assign read_reset_n = core_reset_n & fwd_reset_core_n;
-
-  // The write side takes the combined read-side reset, so it is released
-  // last and no pointer moves before both sides are out of reset.
   reset_sync u_read_reset_fwd_sync (
     .clk       (fwd_clk),
-    .rst_in_n  (read_reset_n),
+    .rst_in_n  (read_running),
     .scan_mode (scan_mode),
     .rst_out_n (write_reset_n)
   );
@@ -108,8 +105,11 @@ module cell_port (
 
   // The first gated edge after the gate opens still sees capture and
   // assembly state from before it closed, so hold off assembly for that edge.
-  always_ff @(posedge fwd_clk or negedge fwd_reset_n) begin
-    if (!fwd_reset_n) begin
+  // The flag also tells the core that the port receives cells.
+  assign open_reset_n = fwd_reset_n & write_reset_n;
+
+  always_ff @(posedge fwd_clk or negedge open_reset_n) begin
+    if (!open_reset_n) begin
       capture_open <= 1'b0;
     end else begin
       capture_open <= capture_enable_fwd;
@@ -214,7 +214,7 @@ module cell_port (
     .STAGES (2)
   ) u_write_pointer_sync (
     .clk   (core_clk),
-    .rst_n (read_reset_n),
+    .rst_n (core_reset_n),
     .d     (write_gray),
     .q     (write_gray_core)
   );
@@ -224,7 +224,7 @@ module cell_port (
     .STAGES (2)
   ) u_overflow_sync (
     .clk   (core_clk),
-    .rst_n (read_reset_n),
+    .rst_n (core_reset_n),
     .d     (overflow_toggle),
     .q     (overflow_toggle_core)
   );
@@ -236,13 +236,18 @@ module cell_port (
     end
   end
 
+  // Hold the read side off from the cycle that the fwd reset is seen
+  assign read_active = fwd_running_core && fwd_running_seen;
+
   // Advance or flush the read pointer
   assign fifo_filled = read_gray != write_gray_core;
-  assign head_load = fifo_filled && (!head_valid || pop);
+  assign head_load = read_active && fifo_filled && (!head_valid || pop);
   assign read_count_next = {read_gray[4], read_address} + 5'd1;
 
-  always_ff @(posedge core_clk or negedge read_reset_n) begin
-    if (!read_reset_n) begin
+  // Clear the pointer on the clock, a cycle after the write side's reset, since
+  // fwd_clk samples it. The running flag is cleared by a core reset as well.
+  always_ff @(posedge core_clk) begin
+    if (!fwd_running_seen) begin
       read_address <= '0;
       read_gray <= '0;
     end else if (flush) begin
@@ -257,10 +262,10 @@ module cell_port (
   // Register the head entry in core_clk
   // The qualified entry is taken into a core register first, so that the crossing
   // ends here and the aligner's pop decision starts from a flop.
-  always_ff @(posedge core_clk or negedge read_reset_n) begin
-    if (!read_reset_n) begin
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
       head_valid <= 1'b0;
-    end else if (flush) begin
+    end else if (!read_active || flush) begin
       head_valid <= 1'b0;
     end else if (head_load) begin
       head_valid <= 1'b1;
@@ -275,21 +280,23 @@ module cell_port (
     end
   end
 
-  assign cell_valid = head_valid;
+  assign cell_valid = head_valid && read_active;
   assign cell_word = head_word;
 
   // Turn the overflow toggle into a pulse
-  always_ff @(posedge core_clk or negedge read_reset_n) begin
-    if (!read_reset_n) begin
+  // The write side's reset clears the toggle while the read side is held off,
+  // so that change makes no pulse.
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
       overflow_toggle_seen <= 1'b0;
     end else begin
       overflow_toggle_seen <= overflow_toggle_core;
     end
   end
 
-  assign overflow_event = overflow_toggle_core != overflow_toggle_seen;
+  assign overflow_event = read_active && overflow_toggle_core != overflow_toggle_seen;
 
-  // Pulse once when the fwd reset asserts
+  // Tell the core that the fwd side is out of reset, and pulse once when it asserts
   always_ff @(posedge fwd_clk or negedge fwd_reset_n) begin
     if (!fwd_reset_n) begin
       fwd_running <= 1'b0;
@@ -317,5 +324,16 @@ module cell_port (
   end
 
   assign fwd_reset_event = fwd_running_seen && !fwd_running_core;
+
+  // Tell the core that the port receives cells
+  sync_bits #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_receiving_sync (
+    .clk   (core_clk),
+    .rst_n (core_reset_n),
+    .d     (capture_open),
+    .q     (receiving)
+  );
 
 endmodule

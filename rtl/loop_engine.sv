@@ -649,10 +649,14 @@ module loop_engine #(
         end
         DIVIDE_WAIT: state <= LEVEL;
 
-        // Keep the state on a weak block
+        // Drop lock on a weak block and keep the loop state
+        // Subtraction then stops at the next capture, so a TxID that stops is
+        // no longer removed at its old level.
         LEVEL: begin
           if (level_value_weak) begin
             acquire <= 1'b1;
+            delay_lock <= 1'b0;
+            level_lock <= 1'b0;
             state <= FINISH;
           end else begin
             state <= UPDATE_PHASE;

@@ -13,6 +13,7 @@ module measure_ctrl (
   input  logic       timeout_event,
   input  logic       overflow_event,
   input  logic       fwd_reset_event,
+  input  logic       receiving,
   output logic       capture_enable,
   output logic       flush,
   output logic       loop_clear,
@@ -58,7 +59,7 @@ module measure_ctrl (
                     & (~arm | timeout_event | overflow_event | fwd_reset_event);
 
   // Restart a capture that lost its received cells before the block opened
-  assign capture_restart = (state == CAPTURE) & (~arm | overflow_event | fwd_reset_event);
+  assign capture_restart = (state == CAPTURE) & (~arm | overflow_event | fwd_reset_event | ~receiving);
 
   assign block_abort = open_abort | capture_restart;
   assign flush = block_abort | (state == START);
@@ -66,7 +67,8 @@ module measure_ctrl (
   assign commit = state == COMMIT;
   assign block_open = state == OPEN;
   assign block_done = (state == DRAIN) & (drain_count == DRAIN_LAST);
-  assign capture_arm = (state == WAIT_FIRST) & arm & next_half_free;
+  // Start a capture only while the cell port can receive its block's marker
+  assign capture_arm = (state == WAIT_FIRST) & arm & next_half_free & receiving;
   assign overrun_event = (state == WAIT_FIRST) & arm & first_seen & ~next_half_free;
 
   assign error_events[0] = open_abort & ~arm;

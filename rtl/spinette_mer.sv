@@ -76,6 +76,7 @@ module spinette_mer #(
   logic [33:0] cell_word;
   logic        overflow_event;
   logic        fwd_reset_event;
+  logic        port_receiving;
 
   // Reference capture
   logic        capture_arm;
@@ -271,6 +272,7 @@ module spinette_mer #(
     .timeout_event    (timeout_event),
     .overflow_event   (overflow_event),
     .fwd_reset_event  (fwd_reset_event),
+    .receiving        (port_receiving),
     .capture_enable   (capture_enable),
     .flush            (flush),
     .loop_clear       (loop_clear),
@@ -306,7 +308,8 @@ module spinette_mer #(
     .cell_valid      (cell_valid),
     .cell_word       (cell_word),
     .overflow_event  (overflow_event),
-    .fwd_reset_event (fwd_reset_event)
+    .fwd_reset_event (fwd_reset_event),
+    .receiving       (port_receiving)
   );
 
   ref_capture u_ref_capture (

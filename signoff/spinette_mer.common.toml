@@ -28,8 +28,8 @@ reason = "the SRAM views ask for 0.04 ns at address and mask pins, which no cell
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_bridge.acknowledge", "u_apb_bridge.core_ready", "u_apb_bridge.request", "u_cell_port.overflow_toggle", "u_cell_port.read_gray", "u_cell_port.write_gray", "u_ctrl_regs.irq_level", "u_measure_ctrl.capture_enable"]
-reason = "FIFO Gray pointers and overflow toggle, APB request and acknowledge toggles, core status into the bridge, interrupt level and the fwd_clk gate enable, each through a two-flop sync_bits"
+from = ["u_apb_bridge.acknowledge", "u_apb_bridge.core_ready", "u_apb_bridge.request", "u_cell_port.capture_open", "u_cell_port.fwd_running", "u_cell_port.overflow_toggle", "u_cell_port.read_gray", "u_cell_port.write_gray", "u_ctrl_regs.irq_level", "u_measure_ctrl.capture_enable"]
+reason = "FIFO Gray pointers and overflow toggle, the cell port's running and receiving flags, APB request and acknowledge toggles, core status into the bridge, interrupt level and the fwd_clk gate enable, each through a two-flop sync_bits"
 
 [[crossing]]
 scheme = "reset"
@@ -40,8 +40,8 @@ reason = "each reset input is released through its own reset_sync"
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["u_cell_port.fwd_running", "u_cell_port.u_fwd_reset_core_sync.second_q", "u_cell_port.u_fwd_reset_sync.second_q", "u_core_reset_sync.second_q"]
-reason = "each FIFO side's reset and the fwd_clk reset state reach the other domain only through a reset_sync or sync_bits"
+from = ["u_cell_port.fwd_running_seen", "u_core_reset_sync.second_q"]
+reason = "the core reset state reaches apb_clk only through a sync_bits, and the FIFO read side's running flag resets the write side only through a reset_sync, a cycle after the read side has held the FIFO head off; no reset reaches a core_clk register from another domain"
 
 [[crossing]]
 scheme = "qualified"

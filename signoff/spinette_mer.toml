@@ -6,8 +6,12 @@ design = "design.json"
 # About 45,000 placed cells: the tools get three times their usual time
 patience = 3
 
+# Stage of the database that the logic and layout checks read (-D stage=3_6_place_repair_timing for a placed one)
+[vars]
+stage = "6_final"
+
 # Routed files appear with the first full pass
 [files]
 synth = "build/flow/results/sky130hd/spinette_mer/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/spinette_mer/base/6_final.odb"
+odb = "build/flow/results/sky130hd/spinette_mer/base/$stage.odb"
 gds = "build/flow/results/sky130hd/spinette_mer/base/6_final.gds"
