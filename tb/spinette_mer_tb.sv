@@ -1503,7 +1503,7 @@ module spinette_mer_tb;
     int      record;
 
     // Reset of the cell port in the open block of frame 1, released just before a cell starts
-    open_plain_block(3.0, 2.5e6);
+    open_plain_block(3.0, 3.0e6);
     while (u_cells.beat != 3)
       #(1.0);
     release_time = $realtime + 0.25 * FWD_PERIOD + 1.0;
@@ -1569,14 +1569,109 @@ module spinette_mer_tb;
     read_check(ADDR_ERROR, 32'h0, "ERROR after the cancelled capture");
 
     // Offer ref_first in the first core_clk cycle after a cell port reset
-    // The reset has ended at the exciter port, so this capture must run to a record.
+    // The port is not receiving yet, and the frame must be passed over without an error bit.
     wait_streams_idle();
+    apb_write(ADDR_IRQ_STATUS, 32'h3);
     record = u_res.records;
     u_ref.cells[first_index[1]][51:36] = 16'd0;
     note("cell port reset while armed, ref_first right after its release");
     pulse_resets(1'b0, 1'b1, 1'b0);
-    measure_synthetic(1, record + 1, "reset_fwd with ref_first right after the release");
-    read_check(ADDR_ERROR, 32'h0, "ERROR after ref_first right after the release");
+    release_time = $realtime;
+    play_synthetic_frame(1);
+    note($sformatf("ref_first taken %0.1f ns after fwd_rst_n rose", u_ref.first_time - 1.0 - release_time));
+    expect_no_record(20000.0, "reset_fwd after ref_first right after the release");
+    check_passed_over(record, "ref_first right after the release");
+
+    // The next frame is measured with the next sequence number
+    measure_synthetic(0, record + 1, "reset_fwd after the passed-over ref_first");
+    read_check(ADDR_ERROR, 32'h0, "ERROR after the passed-over ref_first");
+
+    // Sweep ref_first over the first 400 ns after the release
+    sweep_first_after_release(record + 2);
+    read_check(ADDR_ERROR, 32'h0, "ERROR after the sweep");
+  endtask
+
+  // Check a frame that was passed over
+  task automatic check_passed_over(input int record, input string label);
+    read_check(ADDR_ERROR, 32'h0, {"ERROR after ", label});
+    read_check(ADDR_IRQ_STATUS, 32'h0, {"IRQ_STATUS after ", label});
+    read_check_mask(ADDR_STATUS, STATUS_ARMED, STATUS_ARMED | STATUS_OPEN, {"STATUS after ", label});
+    read_check(ADDR_RECORDS, record - arm_record_base, {"RECORDS after ", label});
+    if (u_res.records != record)
+      fail($sformatf("reset_fwd: a record was sent for the frame of %s", label));
+  endtask
+
+  // Sweep ref_first over the first 400 ns after a cell port reset
+  // A frame that opens no block at its marker is stopped there to keep the run short.
+  task automatic sweep_first_after_release(input int sequence_number);
+    realtime     release_time;
+    real         taken_ns;
+    real         first_measured_ns;
+    real         last_passed_ns;
+    int          record;
+    int          markers;
+    int          found;
+    string       label;
+    logic [31:0] status;
+
+    first_measured_ns = -1.0;
+    last_passed_ns = -1.0;
+    for (int delay_ns = 0; delay_ns <= 400; delay_ns += 25) begin
+      label = $sformatf("reset_fwd ref_first %0d ns after the release", delay_ns);
+      wait_streams_idle();
+      apb_write(ADDR_IRQ_STATUS, 32'h3);
+      record = u_res.records;
+      markers = u_cells.markers;
+
+      // Reset the cell port and start the frame after the delay
+      pulse_resets(1'b0, 1'b1, 1'b0);
+      release_time = $realtime;
+      #(real'(delay_ns));
+      fork
+        play_synthetic_frame(1);
+      join_none
+
+      // Look for an open block once the marker has reached the core
+      while (u_cells.markers == markers)
+        #(50.0);
+      #(1000.0);
+      taken_ns = u_ref.first_time - 1.0 - release_time;
+      if (taken_ns < 0.0)
+        fail({label, ": ref_first was not taken before the marker"});
+      apb_read(ADDR_STATUS, status);
+
+      // Check the record of a measured frame
+      if ((status & (STATUS_ARMED | STATUS_OPEN)) == (STATUS_ARMED | STATUS_OPEN)) begin
+        wait_streams_idle();
+        wait_records(record + 1, 40000.0, label);
+        report_record(record);
+        check_record(record, sequence_number, 1, label, found);
+        checked_records++;
+        sequence_number++;
+        read_check(ADDR_ERROR, 32'h0, {"ERROR after ", label});
+        note($sformatf("ref_first taken %0.1f ns after the release: measured", taken_ns));
+        if (first_measured_ns < 0.0 || taken_ns < first_measured_ns)
+          first_measured_ns = taken_ns;
+      end
+
+      // Stop a passed-over frame and check the registers
+      else begin
+        u_cells.stop = 1;
+        u_ref.stop = 1;
+        wait_streams_idle();
+        u_cells.stop = 0;
+        u_ref.stop = 0;
+        expect_no_record(5000.0, label);
+        check_passed_over(record, label);
+        note($sformatf("ref_first taken %0.1f ns after the release: passed over", taken_ns));
+        if (taken_ns > last_passed_ns)
+          last_passed_ns = taken_ns;
+        if (delay_ns >= 250)
+          fail($sformatf("%s: frame passed over, the port must receive by then", label));
+      end
+    end
+    note($sformatf("sweep: first measured with ref_first %0.1f ns after the release, last passed over at %0.1f ns",
+                   first_measured_ns, last_passed_ns));
   endtask
 
   // Hold the cells before a synthetic frame's TxID marker and play its exciter block
