@@ -15,7 +15,7 @@ OUTLINE_ARGS ?=
 ORFS_ARGS := DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 ORFS := env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) $(ORFS_ARGS)
 
-PHONY_CI := ci bench model-check early picture
+PHONY_CI := ci bench model-check early crossings-place picture
 .PHONY: $(PHONY_CI) all views synth floorplan place timing-place cts route finish flow signoff signoff-run own-checks $(OWN_CHECKS) supply-sources views-handoff pin-order port-report check-floorplan test-check-floorplan clean-flow
 
 all: place
@@ -177,6 +177,10 @@ model-check:
 early:
 	signoff run signoff/spinette_mer.toml --early $(RESULTS)/3_6_place_repair_timing.odb -j 4 --out build/signoff/early
 
+# Clock-domain crossings of the placed database, which has the scan chains
+crossings-place:
+	signoff run signoff/spinette_mer.toml --only crossings -D stage=3_6_place_repair_timing -j 4 --out build/signoff/crossings-place
+
 # Layout picture of a stage, without fillers, taps and the supply grid
 PICTURE_STAGE ?= 6_final
 picture:
@@ -184,8 +188,8 @@ picture:
 	  $(OPENROAD) -exit -no_splash -no_init -threads 1 flow/layout_shapes.tcl | grep '^layout_shapes:'
 	klayout -zz -r flow/layout_picture.py -rd shapes=$(WORK_HOME)/picture_shapes.txt -rd png=$(WORK_HOME)/$(PICTURE_STAGE).png
 
-# Continuous integration: bench, model, flow through placement, early sign-off, floorplan checks
-ci: bench model-check place timing-place early test-check-floorplan
+# Continuous integration: bench, model, flow through placement, early sign-off, crossings, floorplan checks
+ci: bench model-check place timing-place early crossings-place test-check-floorplan
 
 # Read the hand-off views back with OpenROAD and OpenSTA, and compare the model with flat timing at ss
 READBACK ?= $(CURDIR)/build/verify$(if $(filter base,$(FLOW_VARIANT)),,/$(FLOW_VARIANT))/views_readback
