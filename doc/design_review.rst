@@ -101,7 +101,7 @@ The plan was reviewed before design work by readers who had only the requirement
 Lock interrupt ECO
 ------------------
 
-The design of release 1.2's lock interrupt (specification, section "Lock interrupt ECO") was read by a reviewer who had no part in it and had only the specification, the interface, the RTL patch and the ECO scripts. The reviewer proved with Yosys ``sat``, over one step from any state of the patched loop engine, that the netlist's set term ``D(delay_lock) & D(level_lock) & ~(delay_lock & level_lock)`` equals the RTL's ``lock_set``, and worked the clock gate, arming, W1C, reset and scan cases through without a fault. The rows below are what the reviewer could show.
+The design of release 1.2's lock interrupt (document "Lock interrupt ECO of release 1.2", kept with the ECO's scripts) was read by a reviewer who had no part in it and had only the specification, the interface, the RTL patch and the ECO scripts. The reviewer proved with Yosys ``sat``, over one step from any state of the patched loop engine, that the netlist's set term ``D(delay_lock) & D(level_lock) & ~(delay_lock & level_lock)`` equals the RTL's ``lock_set``, and worked the clock gate, arming, W1C, reset and scan cases through without a fault. The rows below are what the reviewer could show.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,38 @@ The design of release 1.2's lock interrupt (specification, section "Lock interru
      - minor
      - Fixed by the new routing. No retry is left, since a held net needs no pin access and DRT-1231 no longer occurs. Every net but the changed ones is held as special wires in the scratch session, and the routing session writes wires only for the nets that it routes, after comparing them shape by shape with the scratch route. A held net that blocks the route is released only if it is not a clock net, and the script stops otherwise. It stops as well if a clock net's wires cross a new cell, after a trial at commit fe74cde routed the code gate's branch again because the lock detection sat under its met1 wire.
      - Sign-off ``frozen`` ``clock_tree`` and the ``nets_rerouted`` figure (runs eco-3 to eco-5), ``make eco-checks`` clock trees (runs eco-4 and eco-5, 0.592 ns of skew at ss as in release 1.1). The comparison of the copied wires was seen to tell two different nets apart on run eco-3's databases. The stop on a clock net has not been seen to fire.
+
+Capture start, resets and lock after release 1.2
+------------------------------------------------
+
+These cases were worked through release 1.2's RTL and flow, and each was reproduced in the bench or in the sign-off crossing check. Release 1.3 carries the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13-1
+     - Armed and waiting, with the cell bus streaming and a demodulator latency of four cells, ``fwd_rst_n`` is asserted and frame 0's ``ref_first`` is taken 1 us later. Its TxID marker reaches the port while the port is in reset, and the block opens at frame 1's marker, so record 1 pairs frame 0's exciter cells with frame 1's received cells (a MER near -3 dB) with no error bit. The same happens when ``ref_first`` comes 131 to 137 ns before the arming write's ``apb_pready`` and its marker 8 ns later, while the port's gate is still opening.
+     - serious
+     - The port's receive flag (gate open, write side out of reset) crosses into ``core_clk``, and a capture starts only while it is set. A capture whose port stops receiving is cancelled without an error bit.
+     - ``test=reset_wait``, ``test=arm_race``, ``test=reset_fwd`` (sweep of ``ref_first`` after the reset's release)
+   * - R13-2
+     - After lock at -20 dB the TxID stops. Weak blocks keep both lock flags, so the code is subtracted at its old level in every later record, which reads about 19.9 dB for a 35 dB exciter, until the host arms again.
+     - serious
+     - A weak block clears both lock flags, so subtraction stops from the next capture. The lock interrupt is set again when the loops lock again.
+     - ``test=txid_stop``, ``test=lock_irq``
+   * - R13-3
+     - ``fwd_rst_n`` falls within the setup and hold window of the ``core_clk`` edge at which the TxID marker reaches the head of the FIFO. The core-side reset synchronizer cleared the head and read pointer at once, so the sequencer and aligner could take a mixed next state, and an overflow pulse could fire as both toggle flops cleared. An acknowledged APB answer's error flag was cleared by a core reset while ``apb_clk`` took it.
+     - serious
+     - The fwd reset reaches the core only as the running flag through a two-flop synchronizer. The read side holds the head off from the cycle that it sees the flag fall, resets the write side through a reset synchronizer, and clears its pointer on the clock. The bridge's answer registers have no reset.
+     - Sign-off ``crossings`` with the reset crossing listed only for the core reset state and the read side's running flag (``make crossings-place`` in CI), which fails on release 1.2's netlist; ``test=reset_answer``
+   * - R13-4
+     - The routed-database ECO stage repaired hold with a 0.05 ns margin on placement estimates, where the flow's margin is 0.10 ns and the stage had already read the extracted wires.
+     - minor
+     - The stage repairs on the extracted parasitics with ``HOLD_SLACK_MARGIN``.
+     - The ECO stage's log in run release-19

@@ -68,7 +68,9 @@ FIFO
 
 The FIFO is 16 entries deep. An entry is 34 bits: I, Q, the symbol marker and the TxID marker. Its pointers are 5-bit Gray counters that cross through two-flop synchronizers, and the data is read from the entry that the synchronized write pointer qualifies. The oldest entry is then taken into a head register in ``core_clk``, which the aligner reads, so the FIFO and its head hold 17 cells. A cell that arrives while the FIFO is full is dropped and sets the ``overflow`` event, which crosses into ``core_clk`` as a toggle.
 
-Each FIFO side's reset is synchronized into the other domain. Either reset clears both pointers, and neither side moves until both sides are out of reset. A cell that was being assembled when the reset arrived is lost.
+Either reset clears both pointers, and neither side moves until both sides are out of reset. A cell that was being assembled when the reset arrived is lost. A reset reaches the other domain only through a synchronizer. The ``fwd_clk`` side's running flag, cleared by ``fwd_rst_n``, crosses into ``core_clk`` on a two-flop synchronizer. From the cycle in which the core sees it fall, the read side holds the head off, so no cell, marker or overflow pulse reaches the aligner. The next cycle it resets the write side through a reset synchronizer in ``fwd_clk``, and the cycle after that it clears its own pointer on the clock, so no reset assertion changes a register while the other clock samples it. The core reset resets the write side the same way. The write side is released last.
+
+The port's receive flag (gate open and write side out of reset) crosses into ``core_clk`` on a two-flop synchronizer. The sequencer starts a capture only while it is set, and cancels a capture whose received block has not opened when it falls.
 
 Exciter port and reference capture
 ----------------------------------
@@ -91,16 +93,16 @@ An abort flushes the FIFO (the read pointer is set to the synchronized write poi
 
 An abort is taken in the cycle of its event. Its error bit and ``IRQ_STATUS[1]`` are set at the next edge, and the sequencer returns to waiting for ``ref_first`` (or to idle on a disarm). The timeout counts the cycles of an open block without a pop, starting in the cycle after the block opens, while the TxID marker is still at the head of the FIFO. An aborted block uses no sequence number.
 
-A disarm, overflow or cell-port reset after the capture has started but before the received block opens cancels the capture without an error bit, flushes the FIFO and waits for the next ``ref_first``. A disarm after the block's last cell was popped lets the loop update and the record complete. An overflow outside an open block sets no error bit.
+A ``ref_first`` starts a capture only while the cell port receives (section "FIFO"), because the block opens at the first TxID marker that reaches the core after it, and a marker that the port did not receive would pair the frame's exciter cells with the next frame's received cells. A disarm, overflow or cell-port reset after the capture has started but before the received block opens cancels the capture without an error bit, flushes the FIFO and waits for the next ``ref_first``. A disarm after the block's last cell was popped lets the loop update and the record complete. An overflow outside an open block sets no error bit.
 
-If the group-table half that the next block needs still holds a record that has not been sent, that block is skipped. Each ``ref_first`` that finds the half still pending sets ``ERROR.OVERRUN`` and the overrun flag of the next record, and the capture tries again at the next ``ref_first``. The overrun flag stays pending through aborts and leaves with the next record sent.
+If the group-table half that the next block needs still holds a record that has not been sent, that block is skipped. Each ``ref_first`` that finds the half still pending sets ``ERROR.OVERRUN`` and the overrun flag of the next record, and the capture tries again at the next ``ref_first``. The overrun flag stays pending through aborts and leaves with the next record committed.
 
 Arming (``CTRL.ARM`` written from 0 to 1) clears the loop state, both lock flags, the sequence number, ``RECORDS`` and a pending overrun flag. It does not stop a record that is being sent. The first block after arming uses half 0.
 
 Block timing
 ~~~~~~~~~~~~
 
-Twelve cycles after the block's last cell is popped, the loop engine starts, and it needs 263 cycles at two sub-bands (479 at four, 911 at eight). The record fields are then copied into the block's half in one cycle, the result stream starts on the next cycle, and the sequencer waits for ``ref_first`` again. A ``ref_first`` that arrives before then is ignored, so the next block always starts with the updated loop state. The exciter's next TxID symbol must therefore start at least 12 us after the demodulator delivered the last cell of the previous block.
+Twelve cycles after the block's last cell is popped, the loop engine starts, and it needs at most 263 cycles at two sub-bands (479 at four, 911 at eight). The record fields are then copied into the block's half in one cycle, the result stream starts on the next cycle, and the sequencer waits for ``ref_first`` again. A ``ref_first`` that arrives before then is ignored, so the next block always starts with the updated loop state. The exciter's next TxID symbol must therefore start at least 12 us after the demodulator delivered the last cell of the previous block.
 
 Regenerator arithmetic
 ----------------------
@@ -225,7 +227,7 @@ The steps for one block, with ``n = log2(N)``:
 Updates and gains
 ~~~~~~~~~~~~~~~~~
 
-A block with ``A_meas < 128`` (a level of 2.0) is weak. It leaves ``d_hat``, ``a_hat``, ``phi_hat`` and both lock flags unchanged and sets the acquisition flag, so the next block acquires afresh. Arming also sets the acquisition flag. Otherwise the state is updated as follows, and the acquisition flag is cleared.
+A block with ``A_meas < 128`` (a level of 2.0) is weak. It leaves ``d_hat``, ``a_hat`` and ``phi_hat`` unchanged, clears both lock flags and sets the acquisition flag, so subtraction is off from the next capture and the next block acquires afresh. Arming also sets the acquisition flag. Otherwise the state is updated as follows, and the acquisition flag is cleared.
 
 =========== ============================================ ==========================================================
 State       Acquisition block (gain 1)                   Tracking block
@@ -235,7 +237,7 @@ State       Acquisition block (gain 1)                   Tracking block
 ``phi_hat`` ``(phi_hat + epsilon) mod 2^24``             ``(phi_hat + (epsilon >> 1)) mod 2^24``
 =========== ============================================ ==========================================================
 
-The level of 2.0 is 53 dB below a host of RMS 4,096 per component for a code of uniformly distributed cells (mean ``|c|^2`` of 43), and at least 8 dB below an injection of -45 dB for any code. Noise alone gives a level of about 0.5.
+The level of 2.0 is 53 dB below a host of RMS 4,096 per component for a code of uniformly distributed cells (mean ``|c|^2`` of 43), and at least 8 dB below an injection of -45 dB for a code of mean ``|c|^2`` up to 43. Noise alone gives a level of about 0.5.
 
 Lock detectors
 ~~~~~~~~~~~~~~
@@ -245,7 +247,7 @@ The detectors are evaluated on tracking blocks only, so the first evaluation com
 * delay lock: ``|delta| < 256`` (one sample)
 * level lock: ``|A_meas - a_old| < (a_old >> 1)`` and ``|epsilon_c| < 2^20`` (1/16 turn at the block centre)
 
-Both flags are rewritten on every tracking block until a block sets them both. They then stay set until arming clears them.
+Both flags are rewritten on every tracking block until a block sets them both. They then stay set until arming or a weak block clears them.
 
 Sequencing
 ~~~~~~~~~~
@@ -346,100 +348,3 @@ Routed block, without taps, fillers and decaps                  47,888
 =============================================================== =========
 
 Most of the diodes sit on the reference and code bank nets, which run 0.5 to 1.5 mm from the datapath to the outer macros of the north and south rows. Before the FIFO's read multiplexers joined the cell port's fence, the FIFO entries crossed the die as well, and the block held 53,657 cells with 6,681 diodes (run record "Cell port read side").
-
-Lock interrupt ECO
-------------------
-
-Release 1.2 adds the lock interrupt, ``IRQ_STATUS[2]`` and ``IRQ_ENABLE[2]`` (Spinette-MER interface, section "Registers"), as a functional ECO on the routed database of release 1.1. ``make eco-lock-irq`` reads ``base/6_final.odb``, adds two registers and nine gates beside the register file and the lock flags, routes only the nets whose pins change, with the few whose wires cross a new cell or block the route, and writes its own flow variant, ``lock_irq``, with ``6_1_fill.odb``, the flow's final database and report, and the GDS. ``make signoff`` builds release 1.1 unchanged in its base part and then makes this ECO on it in its ECO part (``make signoff-eco``). The script is ``eco/lock_irq/eco.tcl``.
-
-Logic
-~~~~~
-
-The new registers follow the register file of the release's RTL patch:
-
-* ``irq_status_next[2] = lock_set | (irq_status[2] & ~(IRQ_STATUS write & access_wdata[2]))``
-* ``irq_enable_next[2] = IRQ_ENABLE write ? access_wdata[2] : irq_enable[2]``
-* ``irq_level`` takes ``irq_status_next[2] & irq_enable_next[2]`` as a third term.
-* Bit 2 of ``access_rdata`` takes ``irq_enable[2]`` on a read of word 4 and ``irq_status[2]`` on a read of word 5.
-
-``lock_set`` is the RTL's flag for the loop update that completes the lock pair, and the new net carries that name. In the database it is formed from the lock registers' own inputs and outputs, ``D(delay_lock) & D(level_lock) & ~(delay_lock & level_lock)``, because both flags are written in the same update and arming clears both. The lock registers sit behind the datapath clock gate while the new registers are on the free-running branch. The gate's enable includes the loop engine's busy flag, so it is open in every update, and outside an update each flag's input equals its output, which keeps ``lock_set`` low.
-
-The write strobes, the address decode and the data bit are taken from the logic that serves bits 0 and 1, so the patch decodes nothing again. The read term needs only address bits 4:0, because the gate that feeds ``access_rdata[2]`` already qualifies that input with the read request and the upper address bits. The script finds every tapped net from the named registers (the flops of ``irq_status[0]``, ``irq_enable[0]`` and ``[1]``, ``access_rdata[2]``, ``irq_level`` and the two lock flags) and stops if the structure around them is not the one below. The net names in the table are those of release 1.1's database.
-
-=============================================== ========================================================== ===========================================
-Net tapped                                      Role                                                       New load
-=============================================== ========================================================== ===========================================
-``u_track_loops/u_engine/_0317_``, ``_0318_``   input of the ``delay_lock`` and ``level_lock`` registers   ``lock_irq_set`` A, B                        
-``delay_lock``, ``level_lock``                  lock flags                                                 ``lock_irq_locked`` A, B
-``net7119``                                     ``access_wdata[2]``, copy of its buffer tree               ``lock_irq_clear`` A, ``lock_irq_enable_next`` A1
-``u_ctrl_regs/_0074_``, ``_0078_``              address terms of the ``IRQ_STATUS`` write (bit 0's clear)  ``lock_irq_clear`` B, C
-``u_ctrl_regs/_0075_``                          ``IRQ_ENABLE`` write (select of bit 0's next state)        ``lock_irq_enable_next`` S
-``u_ctrl_regs/_0065_``, ``_0076_``              address bits 0 and 1 (selects of bit 1's read mux)         ``lock_irq_read_select`` S, ``lock_irq_read_bit`` A_N
-``u_ctrl_regs/net5351``                         words 4 to 7 (page of bit 1's read)                        ``lock_irq_read_bit`` B
-``u_ctrl_regs/_0507_``                          bit 2 of the read value, ahead of its buffers              ``lock_irq_read_value`` A, in place of the buffer
-``u_ctrl_regs/_0000_``                          interrupt level, ahead of its buffers to ``irq_level``     ``lock_irq_level`` B1, in place of the buffer
-``net5213``                                     core reset of ``IRQ_STATUS[0]``                            ``RESET_B`` of both registers
-``scan_en_0_306``                               ``scan_en`` leaf of ``IRQ_STATUS[0]``                      ``SCE`` of both registers
-``core_tree_free_level4_40_clk``                free-running ``core_clk`` leaf                             ``CLK`` of both registers
-``u_ctrl_regs/irq_status[1]``                   chain 3, link to ``irq_enable[0]``                         ``SCD`` of ``irq_status[2]``
-=============================================== ========================================================== ===========================================
-
-Every new cell is named in ``u_ctrl_regs``. The registers are scan flops of the same kind as bits 0 and 1, with the asynchronous core reset.
-
-======================================= ======================== =============================================================
-Cell                                    Type                     Function
-======================================= ======================== =============================================================
-``irq_status[2]$_DFF_PN0_``             ``sdfrtp_1``             ``IRQ_STATUS[2]``
-``irq_enable[2]$_DFF_PN0_``             ``sdfrtp_1``             ``IRQ_ENABLE[2]``
-``lock_irq_locked``                     ``nand2_1``              ``~(delay_lock & level_lock)``
-``lock_irq_set``                        ``and3_2``               ``lock_set``, driven to the interrupt registers
-``lock_irq_clear``                      ``nand3_1``              low on a write of 1 to ``IRQ_STATUS[2]``
-``lock_irq_status_next``                ``a21o_1``               ``irq_status_next[2]``, a set wins over the clear
-``lock_irq_enable_next``                ``mux2_1``               ``irq_enable_next[2]``
-``lock_irq_level``                      ``a21o_4``               joins bit 2 to the interrupt level, drives its buffers
-``lock_irq_read_select``                ``mux2_1``               ``irq_enable[2]`` or ``irq_status[2]`` by address bit 0
-``lock_irq_read_bit``                   ``and3b_1``              the selected bit on a read of word 4 or 5
-``lock_irq_read_value``                 ``or2_4``                joins it to bit 2 of the read value, drives its buffers
-======================================= ======================== =============================================================
-
-Placement, clock and scan
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Eight cells start at the centre of the four interrupt registers of bits 0 and 1, at about (2,210, 829) um. The lock detection (``lock_irq_locked`` and ``lock_irq_set``) starts between the two lock registers, at about (2,105, 860) um, because the inputs of those registers come from ``a21oi_1`` gates. With the set logic placed at the interrupt registers, those taps ran 120 um and reached 1.37 ns of slew at ss against the limit of 0.75 ns. Only ``lock_set`` crosses the 110 um between the groups, from a gate of size 2. The clear (``lock_irq_clear``) starts at bit 0's clear, at about (2,215, 836) um, because the two address terms of the ``IRQ_STATUS`` write come from a ``nor4_2`` and a ``nor2b_1`` close to the slew limit.
-
-For each group the script removes the nearest fillers until they free four times the area of its cells, holds every other cell with the status ``LOCKED`` through ``detailed_placement``, and sets them ``PLACED`` again afterwards. No cell of release 1.1 moves. Every net that the ECO does not change keeps its wires during the route, so a new cell under a wire or via of another net on li1 or met1 would short its pins to it:
-
-* The interrupt registers' group takes only fillers under no such wire. A trial that placed new cells under them still had 18 met1 violations after 16 router iterations, most of them shorts between new pins and held wires.
-* The lock detection and the clear take the nearest fillers that no clock wire crosses. Held to sites under no wire at all, the clear landed 20 um from its address terms and took one to 0.793 ns (run eco-3), and the lock detection landed 57 um from the lock flags and took ``delay_lock``'s input to 0.779 ns (run eco-4).
-* The script then takes the wires off every net whose li1 or met1 wires cross a new cell, and routes it with the changed nets. A clock net there stops the script, so that no clock wire is routed again.
-
-Both registers hang on the nearest leaf of the free-running ``core_clk`` branch, ``core_tree_free_level4_40_clk``, which already clocks ``irq_enable[0]``, ``irq_enable[1]``, ``irq_status[0]`` and ``access_rdata[8]``. Release 1.1 has 0.590 ns of ``core_clk`` skew at ss against the limit of 0.6 ns, so the leaves within 45 um were measured on the sign-off parasitics before the choice (OpenSTA, one corner a session, latest arrival at each sink after the clock edge at the port).
-
-=================================== ============= ======= ==================== ==================== ===============
-Leaf                                Distance (um) Sinks   Latency at ss (ns)   Latency at ff (ns)   Slew at ss (ns)
-=================================== ============= ======= ==================== ==================== ===============
-``core_tree_free_level4_40_clk``    17            4       3.158                1.181                0.063
-``core_tree_free_level4_43_clk``    25            4       3.155                1.179                0.061
-``core_tree_free_level4_38_clk``    32            1       3.137                1.171                0.047
-``core_tree_free_level4_39_clk``    37            2       3.145                1.175                0.053
-``core_tree_free_level4_37_clk``    43            1       3.134                1.170                0.046
-=================================== ============= ======= ==================== ==================== ===============
-
-The distance is from the leaf buffer to ``irq_status[0]``. The ``core_clk`` sinks spread from 2.773 to 3.364 ns at ss (1.026 to 1.245 ns at ff), so every candidate lies in the middle of the spread, and two more register clock pins move a leaf by a few picoseconds. The nearest leaf therefore keeps the new registers' wires short without changing the clock's skew or insertion.
-
-On the ECO's routed wires, extracted in OpenROAD with the kit's OpenRCX rules, the leaf has six sinks and arrives at 3.169 ns at ss (1.185 ns at ff) with 0.074 ns of slew, 14 ps later than on release 1.1's wires extracted the same way. The ``core_clk`` skew stays at 0.592 ns and the insertion at 3.361 ns at ss.
-
-The pair joins scan chain 3 between ``irq_status[1]`` and ``irq_enable[0]``, the link that adds the least wire, as positions 34 and 35 (``irq_status[2]`` first). Chain 3 grows from 1,654 to 1,656 flops, and the script writes the variant's ``scan_chains.txt`` with the new order, so the scan shift simulation runs through every chain of the ECO's database.
-
-Routing
-~~~~~~~
-
-The script opens ``global_route -start_incremental`` before its first edit, with the flow's layers and adjustments, takes the wires off every net whose pins change and closes the incremental route. It writes the placed database, the global routes and the list of changed nets, and ``eco/lock_irq/route.tcl`` routes them in a session of its own:
-
-1. It writes the placed design as DEF. A scratch session (``eco/lock_irq/scratch.tcl``) reads that DEF, turns every net but the ones to route into a special net whose shapes are its old wires, and reads the global routes of the nets to route.
-2. ``detailed_route`` then routes only those nets. The held nets' shapes are fixed for the router, so it can neither move nor reroute a neighbour, the clock trunks and their non-default rules included.
-3. A route that ends with a violation against a held net releases that net. It loses its wires and is routed with the others in the next round. Each round but the last stops the router after 12 iterations, and the fourth runs it to its end. A violation left after the fourth round stops the script.
-4. With the fillers out of the scratch design and every cell locked, the session runs the antenna check and repair up to three times, and stops on a violation that remains.
-5. The routing session copies the scratch session's wires of the routed nets into the placed database and compares them shape by shape. It adds any new diode in place of the fillers under it, checks antennas over the whole design, refills the gaps and runs ``global_connect``.
-
-The scratch session reads DEF because the router crashed on special wires made from the database. The placement keeps held wires off the new cells' pins (section "Placement, clock and scan"), because the router could not move them out of the way.

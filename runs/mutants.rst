@@ -17,7 +17,7 @@ Survivors
      - Outcome
    * - 20
      - ``u_cell_port.u_overflow_sync.first_q`` inverted (``sync_bits``, line 17)
-     - Caught by ``test=reset_fwd``. The overflow toggle then reads as changed when the FIFO read side leaves reset, so a false overflow event follows every cell-port reset by a few ``core_clk`` cycles. The new check resets the cell port while armed and offers ``ref_first`` in the first ``core_clk`` cycle after ``fwd_rst_n`` rises. In the specification a cell-port reset cancels only a capture that is running when the reset comes, so this block must be measured. The false event cancels it and the record never comes.
+     - Equivalent since release 1.3 (``signoff`` mutants check on commit d3973e3, survivor). The inverted stage makes the synchronized overflow toggle differ from its source by a constant, and the overflow event compares it with its own value one cycle earlier, so only the first cycles after a reset differ. The FIFO read side now ignores the toggle until its running flag and the flag's registered copy are both set, one cycle after the toggle's synchronizer has its first value, so no false event leaves the cell port. In release 1.2 the read side took the event from its first cycle out of reset, and ``test=reset_fwd`` caught the mutant through the false overflow after a cell-port reset.
    * - 8
      - ``u_ref_capture.held_bank`` never reset (``ref_capture``, line 149)
      - Equivalent. ``held_bank`` is loaded from ``data_bank`` on every edge of the capture clock, in the same edge that loads ``held_valid`` from ``data_valid``, and both of those are reset. The aligner takes ``read_data`` only while ``read_valid`` (``held_valid``) is set, so the value that ``held_bank`` holds after a reset is always replaced before it is read.
