@@ -77,7 +77,9 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 
 # One delay cell on every cell-port lane centres the data in the window at ss and ff with
 # the capture clock at its place in the fwd_clk tree (floorplan document, "Cell port window").
+# One buffer of the same size beside each pin keeps the lanes' paths equal.
 export LANE_DELAY_CELL = sky130_fd_sc_hd__dlygate4sd3_1
+export LANE_BUFFER_CELL = sky130_fd_sc_hd__buf_8
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_pre.tcl
