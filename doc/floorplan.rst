@@ -121,7 +121,7 @@ Each lane is valid from 2.0 ns before to 2.0 ns after every ``fwd_clk`` edge at 
 
 The two are equal when C - D = 0.247 + (t_setup - t_hold) / 2, about 0.7 ns at ss and 0.4 ns at ff for the capture flops, whose setup time includes the scan multiplexer, and their sum, about 3.3 ns, shrinks only by a tenth of C + D.
 
-The capture clock cannot simply be made short. The capture flops are the port's registers, and sign-off holds their clock within the setup uncertainty (0.543 ns) of the mean arrival over the ``fwd_clk`` domain, which the tree puts at about 2.1 ns at ss. C therefore stays near 2.2 ns at ss, and each lane needs about 1.5 ns of data delay D to be centred. ``flow/lane_delay.tcl`` puts one ``sky130_fd_sc_hd__dlygate4sd3_1`` in front of each lane's two capture flops, beside them, after the tree is built.
+The capture clock cannot simply be made short. The capture flops are the port's registers, and sign-off holds their clock within the setup uncertainty (0.543 ns) of the mean arrival over the ``fwd_clk`` domain, which the tree puts at about 2.1 ns at ss. C therefore stays near 2.2 ns at ss, and each lane needs about 1.5 ns of data delay D to be centred. ``flow/lane_delay.tcl`` puts one ``sky130_fd_sc_hd__dlygate4sd3_1`` in front of each lane's two capture flops, beside them, after the tree is built. It also leaves a single ``sky130_fd_sc_hd__buf_8`` on each pin's net, 12 um west of the fence in the pin's row, and removes any other buffer on the lane. The placement repair buffers the lanes where the global placer left the port's input buffers, far east of the fence, and in run release-19 four of them were legalized just east of it and three lanes got a second buffer, so the lanes spread by 0.687 ns at ss.
 
 ============================== ================ ================= ===================
 Attempt                        C at ss (ns)     Worst setup,      Port registers
