@@ -331,20 +331,20 @@ Read data appears after the falling clock edge, so every macro output is capture
 Size
 ----
 
-Synthesis gives 36,566 cells at ``NUM_SUBBANDS`` = 2, the lowest accepted value, which is the requirements' figure of about 37,000. The routed block holds about 48,000 cells, and the planned placed size is corrected to that figure. Neither padding nor a cut in function would close the difference, which comes from the physical steps below (run release-14, routed database).
+The requirements give the block as about 37,000 placed cells. Synthesis gives 36,642 cells at ``NUM_SUBBANDS`` = 2, the lowest accepted value, but the routed block holds 48,318 placed cells, so the placed count misses the requirements' figure by 31%. Neither padding nor a cut in function would close the difference, which comes from the physical steps below (routed database of run release-20, counted by instance name and cell type).
 
 =============================================================== =========
 Cells                                                           Count
 =============================================================== =========
-Synthesized cells, with a tie cell for each constant load       39,794
-Repair buffers for slew, capacitance and long wires             3,310
+Synthesized cells, with a tie cell for each constant load       39,928
+Repair buffers for slew, capacitance and long wires             3,457
 Input and output buffers                                        153
-Hold buffers                                                    113
+Hold buffers                                                    67
 Lane delay cells                                                9
-Clock tree buffers                                              838
-``scan_en`` and ``scan_mode`` trees and the lockup latch        781
-Antenna diodes                                                  2,890
-Routed block, without taps, fillers and decaps                  47,888
+Clock tree buffers                                              745
+``scan_en`` and ``scan_mode`` trees and the lockup latch        770
+Antenna diodes                                                  3,189
+Routed block, without taps, fillers and decaps                  48,318
 =============================================================== =========
 
 Most of the diodes sit on the reference and code bank nets, which run 0.5 to 1.5 mm from the datapath to the outer macros of the north and south rows. Before the FIFO's read multiplexers joined the cell port's fence, the FIFO entries crossed the die as well, and the block held 53,657 cells with 6,681 diodes (run record "Cell port read side").

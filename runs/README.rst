@@ -506,6 +506,30 @@ Each row is one flow run that decided something. WNS and TNS are setup slack at 
      - 0 (decks and router)
      - 626,254 and 626,396
 
+   * - release-19, release 1.3's first layout: ``make signoff`` from a clean checkout (SIGNOFF FAIL: the bench's old ``reset_fwd``, and the record; own check: lane spread missed)
+     - 36b9a78
+     - GDS with the ECO, whole sign-off, own checks, views and read-back
+     - 48,417 placed
+     - +0.005 (extracted)
+     - 0
+     - met (extracted)
+     - +0.068
+     - 0 (global route)
+     - 0 (decks and router)
+     - 623,903
+
+   * - release-20, release 1.3: ``make signoff`` from a clean checkout, then ``--record`` and ``--release`` (SIGNOFF FAIL on the record alone, then SIGNOFF PASS with 30 passed under ``--release``; own check: ``core_clk`` skew missed)
+     - 2965b86
+     - GDS with the ECO, whole sign-off, own checks, views and read-back, release bars
+     - 48,318 placed
+     - +0.004 (extracted)
+     - 0
+     - met (extracted)
+     - +0.068
+     - 0 (global route)
+     - 0 (decks and router)
+     - 623,477
+
 RTL freeze
 ----------
 
@@ -514,6 +538,8 @@ The RTL is frozen at commit 4371bf9. From there on an RTL change needs a reason 
 * The CORDIC's first stage holds only the two signs, and the group table's high-word address drops its constant bit (record "RTL comparison"), because the sign-off register comparison found 156 registers that synthesis had merged or tied.
 * The datapath gate stays enabled in the commit cycle (record "Mutant survivors"), because surviving mutant 103 showed the gate closing for one cycle while a record was pending.
 * The CORDIC's first stage is driven from an ``always_comb`` block (commit 988d4d0), because Icarus refused the continuous assignment of the first change (run release-4).
+
+Release 1.3 changed the RTL for the faults of review rows R13-1 to R13-3 and took in the lock interrupt of release 1.2 (record "Release 1.3").
 
 The testbench reaches 99.85% of lines and 99.71% of branches (sign-off coverage check), and coverage is part of CI.
 
@@ -526,7 +552,7 @@ Die                    3,089.36     2,382.72     7,360,683
 Core                   3,069.12     2,360.96     7,246,149
 ====================== ============ ============ ===============
 
-The core's aspect ratio is 1.300 and its starting utilization 44.92% as measured on the floorplan. The rows need 3,032.4 um of width, so the width is set by 45% and not by the macro rows.
+The core's aspect ratio is 1.300 and its starting utilization 44.92% as measured on the floorplan. The rows need 3,032.4 um of width, so the width is set by 45% and not by the macro rows. Release 1.3's netlist (36,642 cells, 465,648 um2 before scan) gives a die 0.46 um narrower, 3,088.90 by 2,382.72 um, with a core of 3,068.66 by 2,360.96 um (runs release-19 and release-20).
 
 Records
 -------
@@ -547,3 +573,4 @@ Records
 * `Cell port read side <cell-port-read-side.rst>`_
 * `Release 1.1 <release-1.1.rst>`_
 * `Lock interrupt ECO <eco-lock-irq.rst>`_
+* `Release 1.3 <release-1.3.rst>`_

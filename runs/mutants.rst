@@ -32,7 +32,7 @@ Survivors
      - Equivalent. A ``CODE_DATA`` write then also loads the bank's read register at the macro pins. The register file answers a write with read data 0, the next ``CODE_DATA`` read loads the register again before its data is used, and a regenerator fetch loads it when the word lands. A code write is refused while armed, so the only fetched word that it could overwrite belongs to a block that the next ``block_start`` discards.
    * - 108
      - ``u_cell_port.u_read_reset_fwd_sync.first_q`` stuck at 1 (``reset_sync``, line 14)
-     - Equivalent in RTL simulation. The FIFO write side then leaves reset one ``fwd_clk`` edge earlier, behind one synchronizer stage instead of two, which only matters for metastability. After a cell-port reset the ``fwd_clk`` reset synchronizer releases on edge 2, the read side two ``core_clk`` edges later (under 2 ``fwd_clk`` periods), and the write side on edge 4 or 5 (3 or 4 with the mutant). The capture gate's enable synchronizer is reset with the ``fwd_clk`` domain, so the first gated edge is edge 5, at which every write-side register loads its reset value again, and assembly starts on edge 6 in both. After a core reset the measurement is disarmed and the capture gate stays closed until an APB write arms it.
+     - Equivalent in RTL simulation. The FIFO write side then leaves reset one ``fwd_clk`` edge earlier, behind one synchronizer stage instead of two, which only matters for metastability. After a cell-port reset the ``fwd_clk`` reset synchronizer releases on edge 2, the read side two ``core_clk`` edges later (under 2 ``fwd_clk`` periods), and the write side on edge 4 or 5 (3 or 4 with the mutant). The capture gate's enable synchronizer is reset with the ``fwd_clk`` domain, so the first gated edge is edge 5, at which every write-side register loads its reset value again, and assembly starts on edge 6 in both. After a core reset the measurement is disarmed and the capture gate stays closed until an APB write arms it. This argument is release 1.2's. In release 1.3 (survivor 106 of the draw on commit d3973e3) the write side's reset comes from the read side's running flag and also holds ``capture_open``, so the mutant lets the port receive one ``fwd_clk`` edge earlier. The bench passes with it, and the argument has not been worked through again for release 1.3.
    * - 103
      - ``(state_next != IDLE) | record_busy`` stuck at 1 in ``u_measure_ctrl.datapath_enable`` (``measure_ctrl``, line 177)
      - Equivalent at the ports since the RTL fix below, and not caught. The datapath gate then stays open, which only raises idle power, the figure that ``verify/idle_power.py`` measures. Before the fix, the unmutated design closed the gate for one cycle after a disarm during a loop update, so the record started one ``core_clk`` cycle later than with the mutant (record 6 of ``test=abort`` in the trace comparison, first word at 1,598.114 us instead of 1,598.102 us).
