@@ -171,7 +171,7 @@ At the block ports each lane is valid from 2.0 ns before to 2.0 ns after every `
 
 A received cell reaches the head of the FIFO, where the core sees it, at the third ``core_clk`` rising edge after the ``fwd_clk`` rising edge that follows the cell's last beat. The port receives cells once its ``fwd_clk`` gate is open and its write side is out of reset, and the core takes a ``ref_first`` only while it sees the port receiving (section `Measuring`_). This flag crosses into ``core_clk`` through a two-flop synchronizer, so the port receives again:
 
-* after an arming, from the second ``core_clk`` rising edge after the third ``fwd_clk`` rising edge that follows the ``core_clk`` edge after the arming took effect, at most 91 ns after the arming took effect, which is before the write's ``apb_pready`` (92 to 133 ns after it),
+* after an arming, from the second ``core_clk`` rising edge after the third ``fwd_clk`` rising edge that follows the ``core_clk`` edge after the arming took effect, at most 91 ns after the arming took effect, which is before the write's ``apb_pready`` (92 to 132 ns after it),
 * after ``fwd_rst_n`` rises, at most 170 ns later. The cell port's reset synchronizer releases at the second ``fwd_clk`` rising edge, the core sees that at the second ``core_clk`` rising edge after the next ``fwd_clk`` rising edge, the FIFO's write side leaves reset at the second ``fwd_clk`` rising edge after the next ``core_clk`` rising edge, and the gate opens for assembly at the next ``fwd_clk`` rising edge, which the core sees at the second ``core_clk`` rising edge after it.
 
 Each synchronizer can take one more cycle of its clock when its input changes within its first flop's setup and hold window, which adds at most 31 ns to the first figure and 61 ns to the second.

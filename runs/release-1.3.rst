@@ -66,6 +66,8 @@ Runs
      - ``signoff run --release`` at commit 873ed19 on run release-20's build, from a checkout beside the locked limits
      - ``SIGNOFF PASS spinette_mer``, 30 passed
 
+Commit 873ed19's extra bench holds the four new runs. The next commit adds ``test=lock_irq`` to it, which had been a run of ``tb/run.sh`` alone since the lock interrupt left the ECO's configuration. ``signoff run --only lock,design,bench,coverage,mutants`` at that commit passed (bench 17 of 17, coverage 99.852% of lines and 99.706% of branches, mutants 27 of 30 and 17 of 20). The layout checks of the ``--release`` run do not read the bench, and the ``--release`` run itself has not been repeated with it.
+
 Commits 36b9a78 to 873ed19 change the flow's inputs only in ``flow/lane_delay.tcl`` and ``flow/config.mk`` (commit 2965b86). The others change the bench, the model, the sign-off configuration's extra bench, documents and records.
 
 Verdicts as printed
