@@ -23,7 +23,7 @@ Release 1.3 rests on run release-20, `make signoff` from a clean checkout of com
 SIGNOFF PASS spinette_mer: 30 passed; not applicable: frozen, rebuilt, levels, faults
 ```
 
-Every own check, hand-off view and read-back passed except the `core_clk` skew at ss, 0.643 ns against 0.6 ns, which stands in `signoff/pending`. Release 1.3 is therefore **not signed off**.
+Every own check, hand-off view and read-back passed except the `core_clk` skew at ss, 0.643 ns against 0.6 ns, which stands in `signoff/pending`. Release 1.3 is therefore **not signed off**. Commit 5928f3f adds `test=lock_irq` to the sign-off's extra bench, and the bench, coverage and mutant checks passed with it, but the `--release` run was not repeated.
 
 Release 1.2 made the lock interrupt as an ECO on release 1.1's routed database. Its scripts, patches and sign-off configuration stay in `eco/lock_irq/`, outside the build and CI, and run from a checkout of commit 862cada, release 1.2's release commit (`make signoff`, whose ECO part is `make signoff-eco`). Release 1.2 was signed off by runs eco-5 and release-18, and release 1.1 by run release-16 (records "Release 1.2" and "Release 1.1" in `runs/`).
 
