@@ -95,7 +95,7 @@ An abort is taken in the cycle of its event. Its error bit and ``IRQ_STATUS[1]``
 
 A ``ref_first`` starts a capture only while the cell port receives (section "FIFO"), because the block opens at the first TxID marker that reaches the core after it, and a marker that the port did not receive would pair the frame's exciter cells with the next frame's received cells. A disarm, overflow or cell-port reset after the capture has started but before the received block opens cancels the capture without an error bit, flushes the FIFO and waits for the next ``ref_first``. A disarm after the block's last cell was popped lets the loop update and the record complete. An overflow outside an open block sets no error bit.
 
-If the group-table half that the next block needs still holds a record that has not been sent, that block is skipped. Each ``ref_first`` that finds the half still pending sets ``ERROR.OVERRUN`` and the overrun flag of the next record, and the capture tries again at the next ``ref_first``. The overrun flag stays pending through aborts and leaves with the next record committed.
+If the group-table half that the next block needs still holds a record that has not been sent, that block is skipped. Each ``ref_first`` that finds the half still pending sets ``ERROR.OVERRUN`` and the overrun flag of the next record committed, and the capture tries again at the next ``ref_first``. The overrun flag stays pending through aborts and leaves with the next record committed.
 
 Arming (``CTRL.ARM`` written from 0 to 1) clears the loop state, both lock flags, the sequence number, ``RECORDS`` and a pending overrun flag. It does not stop a record that is being sent. The first block after arming uses half 0.
 
