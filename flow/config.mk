@@ -88,6 +88,11 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/eco.tcl
 
+# The routed-database ECO pads core_clk leaves that arrive more than this ahead of the
+# latest sink at ss. It keeps 0.05 ns of the 0.6 ns skew target for the wires that the
+# ECO routes after it has timed the pads.
+export CORE_SKEW_GOAL = 0.55
+
 # Finishing
 # Filler cells only: the flow's metal fill reached the database but not the GDS layers
 # that the kit gives fill (run dev2), so no metal fill is added.

@@ -246,3 +246,92 @@ proc balance_subtrees {phase parasitics} {
   set stepped [llength [lsearch -all -not [lmap subtree $subtrees {step_index $phase [lindex $subtree 0]}] 0]]
   puts "core_clock_balance: $stepped of [llength $subtrees] middle buffers stepped in $phase"
 }
+
+# Late latency of each core_clk sink, grouped by the cell that drives its clock net
+proc sink_latency {pin} {
+  set edge [expr {[string match *_N [get_name $pin]] ? "fall" : "rise"}]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [sta::Pin_vertices $pin] 0] $edge max]
+  if {$path eq "NULL"} {
+    error "core_clock_balance: [get_full_name $pin] has no core_clk arrival"
+  }
+  return [expr {([sta::Path_arrival $path] - [sta::Path_arrival [sta::Path_start_path $path]]) * 1e9}]
+}
+
+proc leaf_span {pins} {
+  sta::find_timing_cmd 0
+  set latencies [lmap pin $pins {sink_latency $pin}]
+  return [list [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
+}
+
+proc core_leaves {} {
+  set leaves {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    dict lappend leaves [get_full_name [get_cells -of_objects $driver]] $pin
+  }
+  return $leaves
+}
+
+# Find the leaves off the skew goal
+# A leaf is off when its earliest sink is more than the goal ahead of the latest sink
+# of the leaves without a pad, or when it has a pad and ends later than that sink.
+proc leaves_off_goal {goal} {
+  set leaves [core_leaves]
+  set spans {}
+  set latest 0
+  dict for {name pins} $leaves {
+    dict set spans $name [leaf_span $pins]
+    if {[$::block findInst ${name}_pad0] eq "NULL"} {
+      set latest [expr {max($latest, [lindex [dict get $spans $name] 1])}]
+    }
+  }
+  set off {}
+  dict for {name span} $spans {
+    lassign $span early late
+    if {$early < $latest - $goal || ($late > $latest && [$::block findInst ${name}_pad0] ne "NULL")} {
+      dict set off $name [dict get $leaves $name]
+    }
+  }
+  set earliest [tcl::mathfunc::min {*}[lmap {name span} $spans {lindex $span 0}]]
+  set last [tcl::mathfunc::max {*}[lmap {name span} $spans {lindex $span 1}]]
+  puts [format "core_clock_balance: core_clk sinks from %.3f to %.3f ns at the slow corner, skew %.3f ns, latest unpadded %.3f ns, %d leaves off the %.3f ns goal" \
+    $earliest $last [expr {$last - $earliest}] $latest [dict size $off] $goal]
+  return [list $latest $off]
+}
+
+# Pad the leaves that arrive early on the routed wires
+# The tree is balanced on the global routes, and detailed routing can leave one leaf
+# earlier than the rest (run release-20: 0.643 ns of skew at ss, 0.05 ns of it from one
+# leaf of four registers). An early leaf gets delay cells ahead of its buffer, stepped
+# up the balance's ladder until it is within the goal, and stepped back if it then
+# ends later than the latest unpadded sink. A padded leaf that is late steps down.
+proc pad_early_leaves {goal} {
+  lassign [leaves_off_goal $goal] latest off
+  set steps 0
+  dict for {name pins} $off {
+    set buffer [$::block findInst $name]
+    if {![string match core_tree_* $name] || [step_index pad $buffer] < 0} {
+      puts "core_clock_balance: leaf of $name is not a tree buffer with a known pad, left as it is"
+      continue
+    }
+    lassign [leaf_span $pins] early late
+    set direction [expr {$early < $latest - $goal ? 1 : -1}]
+    set before [pad_chain $buffer]
+    while {[step_subtree pad $buffer $direction]} {
+      incr steps
+      lassign [leaf_span $pins] early late
+      if {$direction > 0 && $late > $latest} {
+        step_subtree pad $buffer -1
+        incr steps
+        lassign [leaf_span $pins] early late
+        break
+      }
+      if {($direction > 0 && $early >= $latest - $goal) || ($direction < 0 && $late <= $latest)} {
+        break
+      }
+    }
+    puts [format "core_clock_balance: %s pad {%s} to {%s}, its sinks now from %.3f to %.3f ns" \
+      $name $before [pad_chain $buffer] $early $late]
+  }
+  return $steps
+}

@@ -10,6 +10,7 @@ read_sdc $::env(SPINETTE_SDC)
 # This session does not read the don't-use list, and release-10's repair placed a probe
 # cell (probec_p_8), whose supply shapes on met5 left its VPWR off the grid (PSM-0069).
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PROJECT_DIR)/flow/core_clock_balance.tcl
 
 # Time the routed wires, each corner with its own extraction rules as at sign-off
 # Extracting in this session dropped the router's 3,653 minimum-area patches, which
@@ -37,6 +38,7 @@ proc eco_violations {} {
   dict set counts slew [sta::max_slew_violation_count]
   dict set counts capacitance [sta::max_capacitance_violation_count]
   dict set counts antenna [check_antennas]
+  dict set counts skew_leaves [dict size [lindex [leaves_off_goal $::env(CORE_SKEW_GOAL)] 1]]
   return $counts
 }
 
@@ -66,12 +68,13 @@ proc stronger_master {cell} {
 }
 
 # Repair in passes
-# A repair's new wires can break a limit of their own, so the repair runs again on
-# what the extraction after it finds, at most twice in all.
+# A repair's new wires can break a limit of their own, and a pad ahead of a leaf
+# changes the load on its neighbours, so the repair runs again on what the extraction
+# after it finds, at most three times in all.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set buffers 0
-for {set pass 1} {$pass <= 2} {incr pass} {
+for {set pass 1} {$pass <= 3} {incr pass} {
   # Report what the routed database misses
   set before [eco_violations]
   eco_report "before pass $pass" $before
@@ -89,6 +92,11 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   set cells {}
   foreach inst [$block getInsts] {
     dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  # Pad the core_clk leaves that arrive early
+  if {[dict get $before skew_leaves] > 0} {
+    puts "eco: [pad_early_leaves $::env(CORE_SKEW_GOAL)] pad steps on core_clk leaves"
   }
 
   # Upsize the drivers of the pins over the slew or load limit on the extracted wires
