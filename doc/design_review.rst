@@ -171,4 +171,4 @@ These cases were worked through release 1.2's RTL and flow, and each was reprodu
      - The routed-database ECO stage repaired hold with a 0.05 ns margin on placement estimates, where the flow's margin is 0.10 ns and the stage had already read the extracted wires.
      - minor
      - The stage repairs on the extracted parasitics with ``HOLD_SLACK_MARGIN``.
-     - Not exercised. In runs release-19 and release-20 the stage's sizing left no miss, so its repair did not run (record "Release 1.3").
+     - Not exercised. In runs release-19 to release-21 the stage's sizing left no miss, so its repair did not run (record "Release 1.3").

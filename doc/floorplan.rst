@@ -212,6 +212,8 @@ The balance runs twice. At the tree stage it uses placement parasitics, which ta
 
 The balance is done at the middle level because a middle buffer carries a few leaves from one part of the die, while an upper buffer carries a wide mix of early and late leaves. Balancing never delays the latest subtree, so the insertion is set by the datapath branch as built.
 
+Detailed routing can still leave a single leaf early, since the balance sees only the global routes. In run release-20, one leaf of four reference read registers came out 0.051 ns ahead of every other sink, and the skew at ss missed its target by 0.043 ns. The routed-database ECO (``flow/eco.tcl``) therefore times every ``core_clk`` sink on its own extraction at ss. A leaf whose earliest sink is more than ``CORE_SKEW_GOAL`` (0.55 ns) ahead of the latest sink of the unpadded leaves gets cells from the same ladder ahead of its leaf buffer, one rung at a time, until it is within the goal. A step that makes the leaf later than that sink is taken back. The remaining 0.05 ns of the target covers the wires that the ECO routes after it has timed the cells. A cell ahead of a leaf buffer also takes load off the middle buffer above it, which brings that buffer's other leaves about 0.01 ns earlier, so each ECO pass times the sinks again on its new extraction and pads any leaf that has fallen outside the goal.
+
 Built tree
 ~~~~~~~~~~
 
@@ -227,4 +229,4 @@ Code gate                  185     8       28      8       4       2
 Free-running               273     0       29      5       2       1
 ========================== ======= ======= ======= ======= ======= =======
 
-The leaves include one for each macro clock pin. The tree has 512 buffers in run t2, counting the trunk buffer and the free-running root. In run clk3, after the stock builder and detailed placement, the tree's cells had moved by 2.7 um on average and 12.2 um at most from where the script put them. With placement parasitics (run record "Core clock tree", run t2), ``core_clk`` insertion is 3.47 ns at ss and 1.38 ns at ff, and skew 0.45 ns at ss and 0.22 ns at ff. The insertion leaves only 35 ps of margin at ss. On the routed and extracted wires of run release-14, after both balance passes and the ECO, the tree measured 3.361 ns of insertion and 0.592 ns of skew at ss (1.244 and 0.220 ns at ff), within both targets but only 8 ps inside the skew target. Run release-12, whose FIFO read multiplexers sat outside the cell port's fence, gave 3.361 and 0.487 ns, run release-9 3.361 and 0.485 ns, and run dev5 3.358 and 0.497 ns. Balanced at the tree stage only, it had reached 3.706 and 1.016 ns once routed (run release-6).
+The leaves include one for each macro clock pin. The tree has 512 buffers in run t2, counting the trunk buffer and the free-running root. In run clk3, after the stock builder and detailed placement, the tree's cells had moved by 2.7 um on average and 12.2 um at most from where the script put them. With placement parasitics (run record "Core clock tree", run t2), ``core_clk`` insertion is 3.47 ns at ss and 1.38 ns at ff, and skew 0.45 ns at ss and 0.22 ns at ff. The insertion leaves only 35 ps of margin at ss. On the routed and extracted wires of run release-21, after both balance passes and the ECO's five leaf pads, the tree measured 3.420 ns of insertion and 0.522 ns of skew at ss (1.253 and 0.185 ns at ff). The same layout without the leaf pads (run release-20) gave 0.643 ns of skew at ss, and run release-14 gave 3.361 and 0.592 ns. Run release-12, whose FIFO read multiplexers sat outside the cell port's fence, gave 3.361 and 0.487 ns, run release-9 3.361 and 0.485 ns, and run dev5 3.358 and 0.497 ns. Balanced at the tree stage only, it had reached 3.706 and 1.016 ns once routed (run release-6).

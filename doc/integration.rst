@@ -3,7 +3,7 @@ Spinette-MER integration guide
 
 Spinette-MER is delivered as one hard block, ``spinette_mer``, in sky130hd. It measures 3,088.90 by 2,382.72 um, holds ten SRAM macros, and runs on three asynchronous clocks (``core_clk`` at 82.944 MHz, ``fwd_clk`` at 55.296 MHz and ``apb_clk`` at 25 MHz). You place it as a macro, connect its supplies to the met5 straps across it, and drive its pins from the cell bus pads on the west, the exciter on the north, the result sink on the east and the control subsystem on the south. The behaviour at the ports and registers is given in the Spinette-MER interface, and the internal design in the Spinette-MER specification.
 
-This guide describes release 1.3. Its figures come from run release-20, ``make signoff`` from a clean checkout of commit 2965b86, or from the read-back of that run's hand-off views. Section `Known limits`_ lists the margins and models that you should allow for at the chip level.
+This guide describes release 1.3. Its figures come from run release-21, ``make signoff`` from a clean checkout of commit 7255fd4, or from the read-back of that run's hand-off views. Section `Known limits`_ lists the margins and models that you should allow for at the chip level.
 
 Release 1.3
 -----------
@@ -19,7 +19,7 @@ The die is 0.46 um narrower than release 1.2's, because the outline follows the 
 Instantiation
 -------------
 
-The top module is ``spinette_mer`` with one parameter, ``NUM_SUBBANDS``, the number of sub-band correlators. The RTL accepts 2, 4 or 8, and the default is 2. Every hand-off view is built at 2, so the hard block must be instantiated at that value. Another value needs its own run of the whole flow, and it grows the block (44,350 synthesized cells at 4 in run fa against 36,642 at 2 in run release-20).
+The top module is ``spinette_mer`` with one parameter, ``NUM_SUBBANDS``, the number of sub-band correlators. The RTL accepts 2, 4 or 8, and the default is 2. Every hand-off view is built at 2, so the hard block must be instantiated at that value. Another value needs its own run of the whole flow, and it grows the block (44,350 synthesized cells at 4 in run fa against 36,642 at 2 in run release-21).
 
 .. code-block:: systemverilog
 
@@ -62,7 +62,7 @@ The port list, the directions and the protocols are in the Spinette-MER interfac
 Pins
 ----
 
-Every pin lies on the die edge. The order below is that of the pin-order file of run release-20, where x and y are pin centres in um from the block's lower left corner.
+Every pin lies on the die edge. The order below is that of the pin-order file of run release-21, where x and y are pin centres in um from the block's lower left corner.
 
 ================================================= ====== ====== ===== ======================= ==============
 Interface                                         Edge   Layer  Pins  Span along the edge     Pitch (um)
@@ -98,14 +98,14 @@ Clock        Source                    Period (ns)       Chip-level requirement
 
 The port budgets of the block's constraints count from the mean clock arrival at the block's own port registers, not from the clock pin. The chip's tree must therefore deliver ``core_clk`` and ``apb_clk`` to the block's clock pins early by the block's insertion, so that the block's port registers and the chip's registers on the other side of each interface see the same edge. The Liberty model carries the insertion from the clock pin as its clock-tree path, which you give your tree builder as the block's insertion. ``fwd_clk`` is not balanced by the chip's tree, because it arrives with its data from the demodulator.
 
-The table gives the insertion from the clock pin to the registers of each clock (rising edge, earliest to latest, in ns). The first column is the Liberty model's clock-tree path, which has no derate and no driver at the pin. The second is the flat netlist with its SPEF, the written functional SDC and its 5% derates, with the pin driven by a ``sky130_fd_sc_hd__buf_4``. Both come from the read-back of run release-20.
+The table gives the insertion from the clock pin to the registers of each clock (rising edge, earliest to latest, in ns). The first column is the Liberty model's clock-tree path, which has no derate and no driver at the pin. The second is the flat netlist with its SPEF, the written functional SDC and its 5% derates, with the pin driven by a ``sky130_fd_sc_hd__buf_4``. Both come from the read-back of run release-21.
 
 ============ ====== ======================== ========================
 Clock        Corner Liberty model            Flat, derated and driven
 ============ ====== ======================== ========================
-``core_clk`` ss     2.57 to 3.18             2.51 to 3.42
-``core_clk`` tt     1.43 to 1.78             1.39 to 1.91
-``core_clk`` ff     0.95 to 1.17             0.92 to 1.25
+``core_clk`` ss     2.69 to 3.18             2.62 to 3.42
+``core_clk`` tt     1.49 to 1.78             1.46 to 1.91
+``core_clk`` ff     0.99 to 1.17             0.97 to 1.25
 ``fwd_clk``  ss     1.83 to 2.04             1.86 to 2.28
 ``fwd_clk``  tt     0.99 to 1.12             1.02 to 1.26
 ``fwd_clk``  ff     0.67 to 0.75             0.68 to 0.84
@@ -114,14 +114,14 @@ Clock        Corner Liberty model            Flat, derated and driven
 ``apb_clk``  ff     0.26 to 0.27             0.31 to 0.35
 ============ ====== ======================== ========================
 
-The block's own clock-tree check gives 3.420 ns of ``core_clk`` insertion and 0.643 ns of skew at ss in run release-20, against 3.5 ns and 0.6 ns, so the skew misses its target, and 1.253 ns and 0.231 ns at ff. It counts the 6,636 flops and macro clock pins. The latest sinks at ss are the result stream's buffer registers at 3.420 ns, and the earliest are four read registers of the first reference bank (``u_ref_capture/bank_held[0][27]`` to ``[30]``) at 2.777 ns, with the next at 2.828 ns.
+The block's own clock-tree check gives 3.420 ns of ``core_clk`` insertion and 0.522 ns of skew at ss in run release-21, against 3.5 ns and 0.6 ns, and 1.253 ns and 0.185 ns at ff. It counts the 6,636 flops and macro clock pins. The latest sinks at ss are the result stream's buffer registers at 3.420 ns, and the earliest are APB bridge registers at 2.898 ns.
 
 Cell port timing
 ----------------
 
 The cell port is a center-aligned DDR bus. At the block pins each of the nine lanes (``cell_data[7:0]``, ``cell_frame``) is valid from 2.0 ns before to 2.0 ns after every ``fwd_clk`` edge. The block's constraints express this window against the pin, on both edges, as an input delay of 2.0 ns minimum and 7.042 ns maximum. Your routes from the pads to the west pins must keep the lanes and ``fwd_clk`` matched so that the window still holds at the block pins, because the block keeps 1.082 ns of setup margin on the lanes at ss. Inside the block each lane passes through one buffer (``sky130_fd_sc_hd__buf_8``) beside its pin and one delay cell (``sky130_fd_sc_hd__dlygate4sd3_1``) in front of its two capture flops, and the capture flops take their clock from the ``fwd_clk`` tree like the rest of the domain.
 
-The Liberty model gives the window that the block needs at each lane. The figures below are the range over the nine lanes at ss, from the read-back of run release-20, with the flat netlist's figures including the 5% derate.
+The Liberty model gives the window that the block needs at each lane. The figures below are the range over the nine lanes at ss, from the read-back of run release-21, with the flat netlist's figures including the 5% derate.
 
 ================= ================ ================ =================
 Capture edge      Figure           Liberty model    Flat, derated
@@ -132,7 +132,7 @@ falling           setup (ns)       0.024 to 0.147   0.190 to 0.319
 falling           hold (ns)        0.667 to 0.799   0.833 to 0.959
 ================= ================ ================ =================
 
-Every lane needs at most 0.443 ns of setup and 0.959 ns of hold at ss, inside the 2.0 ns that the bus gives on each side. The per-lane port report of run release-20, which times each lane against the constraints, gives a worst setup slack of 1.082 ns (``cell_data[5]``, rising edge) and a worst hold slack of 0.958 ns (``cell_data[2]``, falling edge) at ss, and 1.453 ns and 1.525 ns at ff. The lanes agree within 0.115 ns at ss and 0.042 ns at ff, against 0.4 ns, and ``fwd_clk`` reaches the capture flops 2.228 ns after the pin at ss, against 3.0 ns.
+Every lane needs at most 0.443 ns of setup and 0.959 ns of hold at ss, inside the 2.0 ns that the bus gives on each side. The per-lane port report of run release-21, which times each lane against the constraints, gives a worst setup slack of 1.082 ns (``cell_data[5]``, rising edge) and a worst hold slack of 0.958 ns (``cell_data[2]``, falling edge) at ss, and 1.453 ns and 1.525 ns at ff. The lanes agree within 0.115 ns at ss and 0.042 ns at ff, against 0.4 ns, and ``fwd_clk`` reaches the capture flops 2.228 ns after the pin at ss, against 3.0 ns.
 
 Demodulator latency
 ~~~~~~~~~~~~~~~~~~~
@@ -166,9 +166,9 @@ Pin         Layer  Straps       Width     Pitch of one net            Extent in 
 ``VSS``     met5   87           1.60 um   27.20 um, first at y 24.48  0 to 3,088.90
 =========== ====== ============ ========= =========================== ================
 
-The straps run the full width of the die, and the LEF gives each a pin square of 1.60 um at both die edges (run release-20). You join the chip's grid to the strap ends at the west and east edges of the block. The LEF obstructs every layer from li1 to met5 over the whole outline, so nothing of the chip may route across the block. Below the straps the block has met4 straps at 27.14 um and met1 rails, and the macros' supply rings join the met5 straps.
+The straps run the full width of the die, and the LEF gives each a pin square of 1.60 um at both die edges (run release-21). You join the chip's grid to the strap ends at the west and east edges of the block. The LEF obstructs every layer from li1 to met5 over the whole outline, so nothing of the chip may route across the block. Below the straps the block has met4 straps at 27.14 um and met1 rails, and the macros' supply rings join the met5 straps.
 
-The block drew 83.00 mW at tt in the sign-off workload (65.71 mW of it in the macros), about 46 mA at 1.8 V, and 3.54 mW of standard-cell power when idle (run release-20). The specification's limit for static IR drop is 3% per rail, for the chip's grid and the block together, since their drops add. The block's own share is the drop from the strap ends to its cells, with each macro taken at its Liberty power plus 5 mW and the supply fed only at the 172 ``VDD`` and 174 ``VSS`` strap ends on the west and east edges. That share is 0.212% (3.82 mV) on ``VDD`` and 0.215% (3.86 mV) on ``VSS`` in run release-20, with every supply pin of the block on its net. The chip's grid therefore has 2.78% of the supply, about 50 mV, from its own source to the strap ends. The figure holds only for a grid that joins every strap at both ends. The derivation is in the Spinette-MER floorplan, section "Static IR drop".
+The block drew 83.01 mW at tt in the sign-off workload (65.71 mW of it in the macros), about 46 mA at 1.8 V, and 3.54 mW of standard-cell power when idle (run release-21). The specification's limit for static IR drop is 3% per rail, for the chip's grid and the block together, since their drops add. The block's own share is the drop from the strap ends to its cells, with each macro taken at its Liberty power plus 5 mW and the supply fed only at the 172 ``VDD`` and 174 ``VSS`` strap ends on the west and east edges. That share is 0.212% (3.82 mV) on ``VDD`` and 0.215% (3.86 mV) on ``VSS`` in run release-21, with every supply pin of the block on its net. The chip's grid therefore has 2.78% of the supply, about 50 mV, from its own source to the strap ends. The figure holds only for a grid that joins every strap at both ends. The derivation is in the Spinette-MER floorplan, section "Static IR drop".
 
 Scan
 ----
@@ -186,14 +186,14 @@ Chain   Clock pin    Scan flops       Lockup latches
 5       ``apb_clk``  102              0
 ======= ============ ================ ===============
 
-All six chains shift through in the block's scan shift simulation (run release-20), each at its full length and without a mismatch. Chain 4 holds both rising-edge and falling-edge flops of the cell port, and it passes from the rising-edge to the falling-edge flops through one low-transparent lockup latch (``scan_lockup_4``, a ``sky130_fd_sc_hd__dlxtn``) at position 532. No chain starts at a falling-edge flop. ``scan_en`` drives the test enable of every clock gate, and ``scan_mode`` bypasses the reset synchronizers. Each of the two pins drives one buffer input, and the block's own buffer trees carry them on (581 and 3 leaf buffers in run release-20). Because of the bypass, the tester must hold every reset inactive for the whole shift. Shift-mode setup slack at ss is +4.89 ns in the sign-off (run release-20).
+All six chains shift through in the block's scan shift simulation (run release-21), each at its full length and without a mismatch. Chain 4 holds both rising-edge and falling-edge flops of the cell port, and it passes from the rising-edge to the falling-edge flops through one low-transparent lockup latch (``scan_lockup_4``, a ``sky130_fd_sc_hd__dlxtn``) at position 532. No chain starts at a falling-edge flop. ``scan_en`` drives the test enable of every clock gate, and ``scan_mode`` bypasses the reset synchronizers. Each of the two pins drives one buffer input, and the block's own buffer trees carry them on (581 and 3 leaf buffers in run release-21). Because of the bypass, the tester must hold every reset inactive for the whole shift. Shift-mode setup slack at ss is +4.89 ns in the sign-off (run release-21).
 
 The scan order is the file ``spinette_mer.scan_chains.txt``. It begins with one header line for each chain (``chain``, number, clock, flops, lockup latches), followed by one line for each cell in shift order (chain, position, ``flop`` or ``lockup``, instance). The instance names escape the brackets with a backslash, while the netlist writes the same names as Verilog escaped identifiers.
 
 Metal fill
 ----------
 
-The block's GDS contains no metal fill, because the flow's fill did not reach the kit's fill layers (run record "First routed run and release-1"). The block's own DRC does not check density, and in run release-20 it finds no fault. Your chip's fill must therefore cover the block's area. Fill the merged layout, not a LEF view, because the LEF obstructs every layer over the block, and run the chip's density checks over the block's area too.
+The block's GDS contains no metal fill, because the flow's fill did not reach the kit's fill layers (run record "First routed run and release-1"). The block's own DRC does not check density, and in run release-21 it finds no fault. Your chip's fill must therefore cover the block's area. Fill the merged layout, not a LEF view, because the LEF obstructs every layer over the block, and run the chip's density checks over the block's area too.
 
 SRAM timing
 -----------
@@ -228,12 +228,12 @@ File                                Step         Content
 
 The repository's constraints source the SDC procedures of the installed ``signoff`` command, which place each port budget against the mean clock arrival. You should use the written SDCs wherever that command is not installed, because they name the register clock pin of each budget (``-reference_pin``) and need nothing else. ``make pin-order`` writes the pin order alone.
 
-``make views-readback`` reads every view back with the tools that you would use. OpenROAD reads the LEF with the kit's technology LEF and checks it against the pin order, and it links both netlists against the cell and SRAM LEFs and checks the scan order against them. OpenSTA reads each corner's Liberty and SPEF and both written SDCs, and it compares the Liberty model's boundary timing at ss with flat timing of the netlist. The command fails on a read error, a missing view or an unparsed figure. Its report is ``build/verify/views_readback/views_readback.txt``, and the run record "Hand-off view read-back" gives its results on runs release-2 and release-6. The tables of this guide come from its run on release-20.
+``make views-readback`` reads every view back with the tools that you would use. OpenROAD reads the LEF with the kit's technology LEF and checks it against the pin order, and it links both netlists against the cell and SRAM LEFs and checks the scan order against them. OpenSTA reads each corner's Liberty and SPEF and both written SDCs, and it compares the Liberty model's boundary timing at ss with flat timing of the netlist. The command fails on a read error, a missing view or an unparsed figure. Its report is ``build/verify/views_readback/views_readback.txt``, and the run record "Hand-off view read-back" gives its results on runs release-2 and release-6. The tables of this guide come from its run on release-21.
 
 Timing with the Liberty model
 -----------------------------
 
-The Liberty model is written by OpenSTA's ``write_timing_model`` without the 5% derate, so it matches the flat netlist without derates within 0.002 ns and is optimistic against the derated flat timing. The table gives the worst case of each group at ss from the read-back of run release-20.
+The Liberty model is written by OpenSTA's ``write_timing_model`` without the 5% derate, so it matches the flat netlist without derates within 0.002 ns and is optimistic against the derated flat timing. The table gives the worst case of each group at ss from the read-back of run release-21.
 
 .. list-table::
    :header-rows: 1
@@ -301,12 +301,12 @@ All figures are taken from the clock pin, so they include the block's insertion.
 Known limits
 ------------
 
-Release 1.3 is not signed off: the ``core_clk`` skew at ss misses its target (section `Clocks`_). These margins and models are the ones to allow for at the chip level:
+Release 1.3 is signed off. These margins and models are the ones to allow for at the chip level:
 
-* The ``core_clk`` skew at ss is 0.643 ns against the 0.6 ns target, because one leaf of four registers arrives 0.051 ns before the next sink. The tree is balanced on global-route estimates, and nothing balances it again on the routed wires. You should balance the chip's tree against the block's insertion in the Liberty model rather than against the target.
-* Setup at ss holds by 0.004 ns, and hold at ff by 0.068 ns at the worst register, inside the 0.10 ns margin that the flow repairs to.
+* The ``core_clk`` insertion at ss is 3.420 ns, 0.08 ns inside the 3.5 ns target, and the skew is 0.522 ns. The skew meets its target only after the routed-database ECO has delayed five early leaves (Spinette-MER floorplan, section "Clock trees"), so a new layout of the block can bring either figure back near its target.
+* Setup at ss holds by 0.005 ns, and hold at ff by 0.068 ns at the worst register, inside the 0.10 ns margin that the flow repairs to.
 * The Liberty model is written without the 5% derate, so it is optimistic by the differences in section `Timing with the Liberty model`_.
 * The SRAM paths rest on the macros' typical-only timing view (section `SRAM timing`_).
-* 3,189 antenna diodes protect the long nets, most of them on the reference and code bank nets to the outer macros of the north and south rows.
+* 3,190 antenna diodes protect the long nets, most of them on the reference and code bank nets to the outer macros of the north and south rows.
 * The sign-off comparison of the netlist with the RTL rests 333 of its compare points on random simulation rather than proof.
 * The GDS has no metal fill (section `Metal fill`_).

@@ -331,7 +331,7 @@ Read data appears after the falling clock edge, so every macro output is capture
 Size
 ----
 
-The requirements give the block as about 37,000 placed cells. Synthesis gives 36,642 cells at ``NUM_SUBBANDS`` = 2, the lowest accepted value, but the routed block holds 48,318 placed cells, so the placed count misses the requirements' figure by 31%. Neither padding nor a cut in function would close the difference, which comes from the physical steps below (routed database of run release-20, counted by instance name and cell type).
+The requirements give the block as about 37,000 placed cells. Synthesis gives 36,642 cells at ``NUM_SUBBANDS`` = 2, the lowest accepted value, but the routed block holds 48,324 placed cells, so the placed count misses the requirements' figure by 31%. Neither padding nor a cut in function would close the difference, which comes from the physical steps below (routed database of run release-21, counted by instance name and cell type).
 
 =============================================================== =========
 Cells                                                           Count
@@ -341,10 +341,10 @@ Repair buffers for slew, capacitance and long wires             3,457
 Input and output buffers                                        153
 Hold buffers                                                    67
 Lane delay cells                                                9
-Clock tree buffers                                              745
+Clock tree buffers                                              750
 ``scan_en`` and ``scan_mode`` trees and the lockup latch        770
-Antenna diodes                                                  3,189
-Routed block, without taps, fillers and decaps                  48,318
+Antenna diodes                                                  3,190
+Routed block, without taps, fillers and decaps                  48,324
 =============================================================== =========
 
 Most of the diodes sit on the reference and code bank nets, which run 0.5 to 1.5 mm from the datapath to the outer macros of the north and south rows. Before the FIFO's read multiplexers joined the cell port's fence, the FIFO entries crossed the die as well, and the block held 53,657 cells with 6,681 diodes (run record "Cell port read side").

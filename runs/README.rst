@@ -530,6 +530,30 @@ Each row is one flow run that decided something. WNS and TNS are setup slack at 
      - 0 (decks and router)
      - 623,477
 
+   * - skew-1, release 1.3's routing stage again from run release-20's global routes, with the ECO's leaf pads (own clock-tree check PASS, 0.522 ns of skew at ss)
+     - 7255fd4, routing stage only
+     - GDS with the ECO, own clock-tree check only
+     - 48,324 placed
+     - +0.009 (the ECO's extraction)
+     - 0
+     - met (the ECO's extraction)
+     - +0.072 (the ECO's extraction)
+     - 0 (global route)
+     - 0 (router)
+     - 623,504 (the same DEF as release-21)
+
+   * - release-21, release 1.3: ``make signoff`` from a clean checkout, then ``--release`` (SIGNOFF PASS with 30 passed; every own check passed)
+     - 7255fd4
+     - GDS with the ECO, whole sign-off, own checks, views and read-back, release bars
+     - 48,324 placed
+     - +0.005 (extracted)
+     - 0
+     - met (extracted)
+     - +0.068
+     - 0 (global route)
+     - 0 (decks and router)
+     - 623,504
+
 RTL freeze
 ----------
 
