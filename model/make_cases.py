@@ -8,6 +8,7 @@ from dataclasses import dataclass
 
 import numpy
 
+import dsp
 import spinette_model as model
 
 HOST_RMS = 4096.0
@@ -37,6 +38,7 @@ class Case:
     ref_gaps: bool = False
     txid_frames: tuple = ()
     locked: tuple = ()
+    frame_levels_db: tuple = ()
 
 
 CASES = [
@@ -47,6 +49,8 @@ CASES = [
     Case("plain", 2, None, 0.0, 0.0, 30.0, 0, 0, 505),
     Case("txid_stop", 7, -20.0, 1.5, 0.6, 35.0, 24, 2, 606, txid_frames=(1, 2, 3, 6, 7),
          locked=(0, 1, 1, 0, 0, 0, 1)),
+    Case("level_step", 4, -30.0, -1.2, 0.15, 35.0, 40, 3, 707, frame_levels_db=(-30.0, -25.4, -25.4, -25.4),
+         locked=(0, 0, 1, 1)),
 ]
 
 
@@ -92,9 +96,10 @@ def clip16(values):
 def txid_cells(case, code, count, number):
     if case.level_db is None or (case.txid_frames and number + 1 not in case.txid_frames):
         return numpy.zeros((count, 2))
+    level_db = case.frame_levels_db[number] if case.frame_levels_db else case.level_db
     code_array = numpy.array(code, dtype=float)
     code_power = float((code_array ** 2).sum(axis=1).mean())
-    amplitude = math.sqrt(2 * HOST_RMS ** 2 * 10 ** (case.level_db / 10) / code_power)
+    amplitude = math.sqrt(2 * HOST_RMS ** 2 * 10 ** (level_db / 10) / code_power)
     relative = numpy.arange(count) - case.offset
     angle = 2 * math.pi * (case.phase_turns - relative * case.delay / model.CODE_CELLS)
     rotator = numpy.exp(1j * angle)
@@ -181,6 +186,22 @@ def build_case(case, code):
     return cell_lines, ref_lines, cell_start, period_core, end_core * model.CORE_NS / 1000
 
 
+def tracking_figures(loaded, records):
+    """Per tracking block: (A_meas, a_old, delta, epsilon_c), measured with the loop state of the record before."""
+    offset = loaded["params"][model.PARAM_OFFSET]
+    code_i = [i for i, _ in loaded["code"]]
+    code_q = [q for _, q in loaded["code"]]
+    energy = dsp.code_energy(loaded["code"], offset)
+    figures = []
+    for frame, before in zip(model.pair_blocks(loaded)[1:], records):
+        _, _, u_i, u_q = dsp.regen_arrays(code_i, code_q, offset, model.signed(before[5], 32), before[6], before[7])
+        residual = numpy.array(frame["y"], dtype=numpy.int64) - numpy.array(frame["x"], dtype=numpy.int64)
+        sums = dsp.correlate_arrays(residual[:, 0], residual[:, 1], u_i, u_q, model.NUM_SUBBANDS)
+        measure = dsp.loop_measure(sums, energy, model.NUM_SUBBANDS)
+        figures.append((measure["level"], before[6], measure["delta"], measure["centre_phase"]))
+    return figures
+
+
 def write_lines(path, lines):
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -240,6 +261,24 @@ def main():
             print(f"{case.name}: FAIL, {len(records)} records, lock frame {lock}, locked {locked},"
                   f" subtraction {subtracted}")
             failures += 1
+
+        # Hold block 2 of a level step between the window a_old >> 1 and the wider window a_old,
+        # so that a detector with the wider window would lock there
+        if case.frame_levels_db:
+            figures = tracking_figures(loaded, records)
+            for number, (level, previous, delta, centre) in enumerate(figures, start=2):
+                print(f"{case.name}: block {number}: A_meas {level}, a_old {previous},"
+                      f" |A_meas - a_old| = {abs(level - previous) / previous:.3f} a_old, delta {delta},"
+                      f" epsilon_c {centre}")
+            level, previous, delta, centre = figures[0]
+            steady = abs(delta) < dsp.DELAY_LOCK_LIMIT and abs(centre) < dsp.PHASE_LOCK_LIMIT
+            narrow = steady and abs(level - previous) < previous >> 1
+            wide = steady and abs(level - previous) < previous
+            print(f"{case.name}: block 2 locks with the window a_old >> 1: {'yes' if narrow else 'no'},"
+                  f" with the window a_old: {'yes' if wide else 'no'}")
+            if narrow or not wide:
+                print(f"{case.name}: FAIL, block 2 does not separate the two windows")
+                failures += 1
     print("make_cases: FAIL" if failures else "make_cases: done")
     return 1 if failures else 0
 

@@ -20,4 +20,4 @@ gds = "build/flow/results/sky130hd/spinette_mer/base/6_final.gds"
 [[extra_bench]]
 top = "spinette_mer_tb"
 files = ["tb/apb_master.sv", "tb/cell_driver.sv", "tb/ref_driver.sv", "tb/result_monitor.sv", "tb/spinette_mer_tb.sv"]
-plusargs = ["+test=lock_irq", "+test=reset_wait", "+test=arm_race", "+test=txid_stop", "+test=reset_answer"]
+plusargs = ["+test=lock_irq", "+test=reset_wait", "+test=arm_race", "+test=txid_stop", "+test=level_step", "+test=reset_answer"]

@@ -12,7 +12,7 @@ build=${BENCH_BUILD:-build/bench}
 cells_lib="$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
 sram_lib="$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog"
 tests="workload lock_20 lock_45 reset_core reset_fwd reset_apb reset_min pairing code_load abort apb_errors backpressure lock_irq
-  reset_wait arm_race txid_stop reset_answer"
+  reset_wait arm_race txid_stop level_step reset_answer"
 mkdir -p "$build/models"
 
 # Take the RTL from design.json, or the stub while it is incomplete

@@ -3824,6 +3824,77 @@ module spinette_mer_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // level_step: the TxID level rises 4.6 dB after block 1, and block 2 measures 1.73 times the acquired level
+
+  task automatic run_level_step();
+    logic [31:0] head;
+    load_case("level_step");
+    if (frames != 4 || expected_records != 4 || params[4] != 3) begin
+      fail("level_step needs its case with four frames and records and lock at block 3");
+      finish_run();
+    end
+    watchdog_ns = 1.5 * case_ns() + 1.0e6;
+    power_on();
+
+    // Load only the code words that the blocks read, and the regenerator's read-ahead, to keep the run short
+    note("loading the code words of the block");
+    apb_write(ADDR_CODE_ADDR, 32'h0);
+    for (int w = 0; w < (block_offset + BLOCK_CELLS) / 4 + 8; w++)
+      apb_write(ADDR_CODE_DATA, code[w]);
+    configure(block_offset, IRQ_LOCK);
+    apb_write(ADDR_IRQ_STATUS, 32'h7);
+    arm();
+    start_pass();
+    for (int r = 0; r < 4; r++) begin
+      string label;
+      label = $sformatf("level_step block %0d", r + 1);
+
+      // Subtraction for blocks 3 and 4 is chosen when their capture starts
+      if (r == 2 || r == 3) begin
+        wait_cell(1, marker_index[r] + block_offset + 1000);
+        read_check_mask(ADDR_STATUS, r == 2 ? STATUS_ARMED | 32'h4 : STATUS_ARMED | STATUS_LOCKS | 32'h10,
+                        STATUS_ARMED | STATUS_LOCKS | 32'h10, {label, ": STATUS in the block"});
+      end
+
+      wait_records(r + 1, 2.0 * frame_ns() + 1.0e5, label);
+      report_record(r);
+      compare_record(r, 0, r, label);
+      checked_records++;
+      head = record_word(r, 0);
+      case (r)
+        1: begin
+          // The step is 0.73 of the old level, outside the level lock window of half of it
+          if (head[2:0] != 3'b010)
+            fail($sformatf("%s: word 0 = 0x%08h, expected delay lock alone and subtraction off", label, head));
+          read_check_mask(ADDR_STATUS, STATUS_ARMED | 32'h4, STATUS_ARMED | STATUS_LOCKS,
+                          {label, ": STATUS without level lock"});
+          read_check_mask(ADDR_IRQ_STATUS, 32'h0, IRQ_LOCK, {label, ": IRQ_STATUS"});
+          expect_irq(1'b0, 4, {label, ": irq"});
+        end
+        2: begin
+          if (head[2:0] != 3'b110)
+            fail($sformatf("%s: word 0 = 0x%08h, expected both lock flags and subtraction off", label, head));
+          read_check_mask(ADDR_STATUS, STATUS_ARMED | STATUS_LOCKS, STATUS_ARMED | STATUS_LOCKS,
+                          {label, ": STATUS after the lock"});
+          read_check_mask(ADDR_IRQ_STATUS, IRQ_LOCK, IRQ_LOCK, {label, ": IRQ_STATUS after the lock"});
+          expect_irq(1'b1, 4, {label, ": lock irq"});
+          apb_write(ADDR_IRQ_STATUS, 32'h7);
+          expect_irq(1'b0, 4, {label, ": irq after clearing"});
+        end
+        3: begin
+          if (head[2:0] != 3'b111)
+            fail($sformatf("%s: word 0 = 0x%08h, expected both lock flags and subtraction on", label, head));
+          read_check_mask(ADDR_IRQ_STATUS, 32'h0, IRQ_LOCK, {label, ": IRQ_STATUS"});
+        end
+        default: ;
+      endcase
+    end
+    read_check(ADDR_ERROR, 32'h0, "level_step: ERROR");
+    wait_streams_idle();
+    disarm();
+  endtask
+
+  //--------------------------------------------------------------------------
   // reset_answer: core reset swept over refused accesses, from before the request to after apb_pready
 
   localparam real ANSWER_FIRST = -60.0;
@@ -3926,7 +3997,7 @@ module spinette_mer_tb;
     case (test_name)
       "workload", "lock_20", "lock_45", "reset_core", "reset_fwd", "reset_apb", "reset_min", "pairing",
       "code_load", "abort", "apb_errors", "backpressure", "lock_irq", "reset_wait", "arm_race", "txid_stop",
-      "reset_answer":
+      "level_step", "reset_answer":
         ;
       default: begin
         fail({"unknown test ", test_name});
@@ -4062,6 +4133,14 @@ module spinette_mer_tb;
     wait (test_ready);
     if (test_name == "txid_stop") begin
       run_txid_stop();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "level_step") begin
+      run_level_step();
       run_done = 1;
     end
   end

@@ -23,7 +23,7 @@ Release 1.3 is signed off by run release-21, `make signoff` from a clean checkou
 SIGNOFF PASS spinette_mer: 30 passed; not applicable: frozen, rebuilt, levels, faults
 ```
 
-with the record within the bars of the figures in `runs/signoff.csv`, and every own check, hand-off view and read-back passed. `signoff run --release` on the same build at commit f48829b, which empties `signoff/pending`, from a checkout beside the locked limits, printed the same line. Both runs include `test=lock_irq` in the sign-off's extra bench.
+with the record within the bars of the figures in `runs/signoff.csv`, and every own check, hand-off view and read-back passed. `signoff run --release` on the same build at commit f48829b, which empties `signoff/pending`, from a checkout beside the locked limits, printed the same line. Both runs include `test=lock_irq` in the sign-off's extra bench. `test=level_step`, which holds the level lock window to half of the old level, joined the extra bench after these runs, and no sign-off run has included it yet.
 
 Release 1.2 made the lock interrupt as an ECO on release 1.1's routed database. Its scripts, patches and sign-off configuration stay in `eco/lock_irq/`, outside the build and CI, and run from a checkout of commit 862cada, release 1.2's release commit (`make signoff`, whose ECO part is `make signoff-eco`). Release 1.2 was signed off by runs eco-5 and release-18, and release 1.1 by run release-16 (records "Release 1.2" and "Release 1.1" in `runs/`).
 
@@ -61,7 +61,7 @@ Bold figures miss their limit. Paths that touch an SRAM rest on its typical-only
 
 ## What is closed and open
 
-Closed: the specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`, rows R13-1 to R13-4 for release 1.3), integration guide (`doc/integration.rst`), bit-exact reference model and its cases, full RTL at `NUM_SUBBANDS` = 2 with the lock interrupt, the self-checking testbench (twelve runs and an extra bench of five, 99.85% of lines and 99.71% of branches), the mutant bars (27 of 30 and 17 of 20 caught, survivors argued in `runs/mutants.rst`), gate-level simulation, equivalence and the register comparison, crossings (also in CI on the placed database), constraints for `func` and `shift`, setup and hold at every corner in both modes, IR drop, LVS, DRC, routing, antennas, slew and capacitance, the sign-off clock checks, the `core_clk` skew and insertion, the cell-port window and spread, idle power, latency, scan shift, four-state simulation, the hand-off views and their read-back, and the flow from synthesis to GDS.
+Closed: the specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`, rows R13-1 to R13-4 for release 1.3), integration guide (`doc/integration.rst`), bit-exact reference model and its cases, full RTL at `NUM_SUBBANDS` = 2 with the lock interrupt, the self-checking testbench (twelve runs and an extra bench of six, 99.85% of lines and 99.71% of branches with the first five), the mutant bars (27 of 30 and 17 of 20 caught, survivors argued in `runs/mutants.rst`), gate-level simulation, equivalence and the register comparison, crossings (also in CI on the placed database), constraints for `func` and `shift`, setup and hold at every corner in both modes, IR drop, LVS, DRC, routing, antennas, slew and capacitance, the sign-off clock checks, the `core_clk` skew and insertion, the cell-port window and spread, idle power, latency, scan shift, four-state simulation, the hand-off views and their read-back, and the flow from synthesis to GDS.
 
 Open: nothing is pending in `signoff/pending`. The placed count misses the requirements' figure of about 37,000 by 31%, for the reasons that the specification's section "Size" gives. Releases 1.2 and 1.1 stay signed off.
 
@@ -75,7 +75,7 @@ Weaknesses that stay:
 - Paths that touch an SRAM rest on its typical-only timing view, and power and IR drop on its Liberty power plus 5 mW.
 - The GDS has no metal fill, and density is not checked.
 - A `ref_first` up to 30 ns after the arming write's `apb_pready` can be missed when the cell port's synchronizers take their extra cycles (Spinette-MER interface, "Requests that meet").
-- The bench's five extra runs (`lock_irq`, `reset_wait`, `arm_race`, `txid_stop`, `reset_answer`) count for coverage and mutants but not in the sign-off's `bench` check, whose twelve runs are full, and all runs together take about 55 s against the 40 s that the sign-off aims at.
+- The bench's six extra runs (`lock_irq`, `reset_wait`, `arm_race`, `txid_stop`, `level_step`, `reset_answer`) count for coverage and mutants but not in the sign-off's `bench` check, whose twelve runs are full. All runs together took about 55 s in run release-21 against the 40 s that the sign-off aims at, and `level_step` alone takes about 1 s in `tb/run.sh`.
 - The `reset_fwd` sweep and `arm_race` sample each delay at one clock phase, so they do not reach the worst-case bounds that the interface states.
 - The base's own scan check compares chain lengths and shift data only, not the written order.
 
