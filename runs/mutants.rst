@@ -89,3 +89,27 @@ The mutants check at commit 5ab8844 reported:
     20,all,caught,test=reset_fwd,rtl/sync_bits.sv:17: u_cell_port.u_overflow_sync.first_q inverted
 
 The same two lines (``rtl/measure_ctrl.sv``, lines 89 and 90) and two branches (the else arms at ``rtl/aligner.sv``, line 140, and ``rtl/measure_ctrl.sv``, line 87) stay uncovered. ``verify/latency.sh`` (8 cycles) and ``verify/four_state.sh`` pass on the shared SRAM model at commit beb4c96, and their benches have not changed since. Gate-level simulation was not run. The design has not changed, and the only new stimulus is the end of ``test=reset_fwd``.
+
+Level lock window
+-----------------
+
+A one-line change outside the mutants check's draw passed every run at commit 46a7477. With ``a_hat[15:0]`` in place of ``a_hat[15:1]`` as the first operand of the ``UPDATE_COMPARE`` step (``loop_engine``, line 237), the level lock detector compares ``|A_meas - a_old|`` with ``a_old`` instead of ``a_old >> 1`` (Spinette-MER specification, "Lock detectors"). No case had a tracking block whose measured level moved by between one half and one times the old estimate. In the lock cases the second block measures close to the acquired level, and in ``txid_stop`` the block after the weak ones acquires again.
+
+The case ``level_step`` injects the TxID at -30 dB in block 1 and at -25.4 dB from block 2 on. ``model/make_cases.py`` prints each tracking block's figures from the model and fails unless block 2 locks with the wider window and not with the specified one:
+
+.. code-block:: text
+
+    level_step: MER #1 28.93 dB (sub off), #2 24.93 dB (sub off), #3 24.83 dB (sub off), #4 33.29 dB (sub on)
+    level_step: block 2: A_meas 2319, a_old 1344, |A_meas - a_old| = 0.725 a_old, delta -5, epsilon_c 13805
+    level_step: block 3: A_meas 2318, a_old 1587, |A_meas - a_old| = 0.461 a_old, delta -2, epsilon_c -13643
+    level_step: block 2 locks with the window a_old >> 1: no, with the window a_old: yes
+
+With a step to -27 dB instead, in a copy of the generator, it printed ``FAIL, block 2 does not separate the two windows``. ``test=level_step`` compares every record with the model and checks the lock flags, ``STATUS``, ``IRQ_STATUS[2]`` and ``irq`` after blocks 2 and 3, and the subtraction chosen for blocks 3 and 4. It joined the extra bench at commit c6218f0 and takes about 1 s. It passes on the RTL. On a copy of the RTL with the wider window it ended ``BENCH FAIL level_step: 14 errors``, the first of them on record 2:
+
+.. code-block:: text
+
+    BENCH FAIL level_step at 377589.3 ns: level_step block 2: record 2 word 0 expected last=0 0x00020002, got last=0 0x00020006
+
+Record 3 then came with subtraction on at 32.08 dB, where the model gives 24.83 dB without it.
+
+``signoff run signoff/spinette_mer.toml --only lock,design,bench,coverage,mutants -j 4``, run by ``.ci/run`` on a clean checkout of commit c6218f0, passed with the bench at 12 of 12 runs, 99.852% of lines (1,349 of 1,351) and 99.706% of branches (678 of 680), and mutants at 27 of 30 and 17 of 20. Its draw holds no mutant of line 237, so these figures do not show the new test. Its survivors are six of the seven in the table above, under the numbers 8, 20, 27, 90, 93 and 106. The datapath-enable change of release-2's mutant 103 was not drawn.

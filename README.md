@@ -61,7 +61,7 @@ Bold figures miss their limit. Paths that touch an SRAM rest on its typical-only
 
 ## What is closed and open
 
-Closed: the specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`, rows R13-1 to R13-4 for release 1.3), integration guide (`doc/integration.rst`), bit-exact reference model and its cases, full RTL at `NUM_SUBBANDS` = 2 with the lock interrupt, the self-checking testbench (twelve runs and an extra bench of six, 99.85% of lines and 99.71% of branches with the first five), the mutant bars (27 of 30 and 17 of 20 caught, survivors argued in `runs/mutants.rst`), gate-level simulation, equivalence and the register comparison, crossings (also in CI on the placed database), constraints for `func` and `shift`, setup and hold at every corner in both modes, IR drop, LVS, DRC, routing, antennas, slew and capacitance, the sign-off clock checks, the `core_clk` skew and insertion, the cell-port window and spread, idle power, latency, scan shift, four-state simulation, the hand-off views and their read-back, and the flow from synthesis to GDS.
+Closed: the specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`, rows R13-1 to R13-4 for release 1.3), integration guide (`doc/integration.rst`), bit-exact reference model and its cases, full RTL at `NUM_SUBBANDS` = 2 with the lock interrupt, the self-checking testbench (twelve runs and an extra bench of six, 99.85% of lines and 99.71% of branches), the mutant bars (27 of 30 and 17 of 20 caught, survivors argued in `runs/mutants.rst`, with the level lock window test that a change outside the draw needed), with bench, coverage and mutant figures from `.ci/run` at commit c6218f0, gate-level simulation, equivalence and the register comparison, crossings (also in CI on the placed database), constraints for `func` and `shift`, setup and hold at every corner in both modes, IR drop, LVS, DRC, routing, antennas, slew and capacitance, the sign-off clock checks, the `core_clk` skew and insertion, the cell-port window and spread, idle power, latency, scan shift, four-state simulation, the hand-off views and their read-back, and the flow from synthesis to GDS.
 
 Open: nothing is pending in `signoff/pending`. The placed count misses the requirements' figure of about 37,000 by 31%, for the reasons that the specification's section "Size" gives. Releases 1.2 and 1.1 stay signed off.
 
