@@ -23,7 +23,7 @@ Release 1.3 is signed off by run release-21, `make signoff` from a clean checkou
 SIGNOFF PASS spinette_mer: 30 passed; not applicable: frozen, rebuilt, levels, faults
 ```
 
-with the record within the bars of the figures in `runs/signoff.csv`, and every own check, hand-off view and read-back passed. `signoff run --release` on the same build at commit f48829b, which empties `signoff/pending`, from a checkout beside the locked limits, printed the same line. Both runs include `test=lock_irq` in the sign-off's extra bench. `test=level_step`, which holds the level lock window to half of the old level, joined the extra bench after these runs, and no sign-off run has included it yet.
+with the record within the bars of the figures in `runs/signoff.csv`, and every own check, hand-off view and read-back passed. `signoff run --release` on the same build at commit f48829b, which empties `signoff/pending`, from a checkout beside the locked limits, printed the same line. Both runs include `test=lock_irq` in the sign-off's extra bench. `test=level_step`, which holds the level lock window to half of the old level, joined the extra bench after these runs. No `make signoff` or `--release` run has included it yet, while the bench, coverage and mutant checks of `.ci/run` at commit c6218f0 have.
 
 Release 1.2 made the lock interrupt as an ECO on release 1.1's routed database. Its scripts, patches and sign-off configuration stay in `eco/lock_irq/`, outside the build and CI, and run from a checkout of commit 862cada, release 1.2's release commit (`make signoff`, whose ECO part is `make signoff-eco`). Release 1.2 was signed off by runs eco-5 and release-18, and release 1.1 by run release-16 (records "Release 1.2" and "Release 1.1" in `runs/`).
 
